@@ -17,26 +17,26 @@ Top level ports
 All ports are synchronous to ``clk`` except ``rst_n``. Bus bit 0 is the least
 significant bit.
 
-================  ====  =====  ==================================================
-Port              Dir   Width  Meaning
-================  ====  =====  ==================================================
-``clk``           in    1      core clock in mode ``func``, scan clock in ``shift``
-``rst_n``         in    1      asynchronous reset request, active low
-``s_axis_tdata``  in    64     64 pixels of a row, or a configuration word
-``s_axis_tvalid`` in    1      AXI4-Stream valid
-``s_axis_tready`` out   1      AXI4-Stream ready
-``s_axis_tlast``  in    1      last beat of a row or of a configuration packet
-``s_axis_tuser``  in    3      bit 0 configuration, bit 1 start of frame,
-                               bit 2 end of frame
-``m_axis_tdata``  out   64     defect record in bits 47:0, tile index in 50:48,
-                               bits 63:51 zero
-``m_axis_tvalid`` out   1      AXI4-Stream valid
-``m_axis_tready`` in    1      AXI4-Stream ready
-``m_axis_tlast``  out   1      high with every end-of-frame record
-``scan_en``       in    1      scan shift enable and clock gate test enable
-``scan_in``       in    8      scan chain inputs
-``scan_out``      out   8      scan chain outputs
-================  ====  =====  ==================================================
+=================  ====  =====  ==================================================
+Port               Dir   Width  Meaning
+=================  ====  =====  ==================================================
+``clk``            in    1      core clock in mode ``func``, scan clock in ``shift``
+``rst_n``          in    1      asynchronous reset request, active low
+``s_axis_tdata``   in    64     64 pixels of a row, or a configuration word
+``s_axis_tvalid``  in    1      AXI4-Stream valid
+``s_axis_tready``  out   1      AXI4-Stream ready
+``s_axis_tlast``   in    1      last beat of a row or of a configuration packet
+``s_axis_tuser``   in    3      bit 0 configuration, bit 1 start of frame,
+                                bit 2 end of frame
+``m_axis_tdata``   out   64     defect record in bits 47:0, tile index in 50:48,
+                                bits 63:51 zero
+``m_axis_tvalid``  out   1      AXI4-Stream valid
+``m_axis_tready``  in    1      AXI4-Stream ready
+``m_axis_tlast``   out   1      high with every end-of-frame record
+``scan_en``        in    1      scan shift enable and clock gate test enable
+``scan_in``        in    8      scan chain inputs
+``scan_out``       out   8      scan chain outputs
+=================  ====  =====  ==================================================
 
 Both streams follow AXI4-Stream. A transfer takes place at a rising edge of
 ``clk`` where valid and ready are both high. ``m_axis_tvalid`` never falls
@@ -224,18 +224,18 @@ to right within a row. A pass with ``s`` greater than ``pass_count`` changes
 nothing. An enabled pass decides each pixel of code 15 from its eight
 neighbors, numbered counterclockwise from the east:
 
-====  ======  ============  ===========================================
-``i``  Name   Position      Value read
-====  ======  ============  ===========================================
-1     E       (r, c+1)      code at the start of the pass
-2     NE      (r-1, c+1)    code after this pass
-3     N       (r-1, c)      code after this pass
-4     NW      (r-1, c-1)    code after this pass
-5     W       (r, c-1)      code after this pass
-6     SW      (r+1, c-1)    code at the start of the pass
-7     S       (r+1, c)      code at the start of the pass
-8     SE      (r+1, c+1)    code at the start of the pass
-====  ======  ============  ===========================================
+=====  ======  ============  ===========================================
+Index  Name    Position      Value read
+=====  ======  ============  ===========================================
+1      E       (r, c+1)      code at the start of the pass
+2      NE      (r-1, c+1)    code after this pass
+3      N       (r-1, c)      code after this pass
+4      NW      (r-1, c-1)    code after this pass
+5      W       (r, c-1)      code after this pass
+6      SW      (r+1, c-1)    code at the start of the pass
+7      S       (r+1, c)      code at the start of the pass
+8      SE      (r+1, c+1)    code at the start of the pass
+=====  ======  ============  ===========================================
 
 A neighbor outside strip columns 0 to 79, in the row above row 0, or below the
 frame's last row reads as code 0.
