@@ -1,0 +1,36 @@
+# margins
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# budgets against the mean clock arrival at the tile's registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $clock_name]
+set spine_arrival 450
+set spine_required 450
+
+# strip, configuration and reset from the spine
+set spine_inputs [get_ports {strip_valid strip_pixels* strip_sof strip_eof strip_flush strip_trunc strip_short_rows* strip_long_rows* cfg_* rst_n}]
+set_input_delay {*}$outside -max $spine_arrival $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+set_output_delay {*}$outside -max $spine_required [get_ports strip_ready]
+set_output_delay {*}$outside -min 0 [get_ports strip_ready]
+
+# records to the relay register beside the tile
+set_input_delay {*}$outside -max $spine_arrival [get_ports rec_ready]
+set_input_delay {*}$outside -min 0 [get_ports rec_ready]
+set_output_delay {*}$outside -max $spine_required [get_ports {rec_valid rec_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {rec_valid rec_data*}]
+
+# scan
+set_input_delay {*}$outside -max $spine_arrival [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max $spine_required [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
