@@ -1,0 +1,68 @@
+include = "signoff/merlot_aoi.limits.toml"
+design = "designs/merlot_aoi.json"
+
+[files]
+synth = "build/flow/merlot_aoi/synth.v"
+def = "build/flow/merlot_aoi/final.def"
+gds = "build/flow/merlot_aoi/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/merlot_aoi_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/merlot_aoi_shift.sdc"]
+
+# shift keeps the stream budgets of func
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# clock, reset and scan: inputs on the west edge, scan outputs on the east edge
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched into chains after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "an outside pin, taken in by the two flip-flops of the reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift every flip-flop takes its scan input, so the pin reaches no register"
+
+[[macro]]
+name = "thin_tile"
+lef = "build/flow/thin_tile/thin_tile.lef"
+gds = "build/flow/thin_tile/final.gds"
+lib = { slow = "build/flow/thin_tile/thin_tile_slow.lib", typical = "build/flow/thin_tile/thin_tile_typical.lib", fast = "build/flow/thin_tile/thin_tile_fast.lib" }
+
+# holds synthesis to 1.5 times the requirements' estimate of 11,000 cells, half the locked figure
+[limits]
+size_ratio = 0.75

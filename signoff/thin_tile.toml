@@ -1,0 +1,33 @@
+include = "signoff/thin_tile.limits.toml"
+design = "designs/thin_tile.json"
+
+[files]
+synth = "build/flow/thin_tile/synth.v"
+def = "build/flow/thin_tile/final.def"
+gds = "build/flow/thin_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/thin_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/thin_tile_shift.sdc"]
+
+# every tile port faces a register in the spine
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched into chains after global placement"
+
+# holds synthesis to 1.5 times the requirements' estimate of 28,000 cells, half the locked figure
+[limits]
+size_ratio = 0.75
