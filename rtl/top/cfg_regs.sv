@@ -1,0 +1,100 @@
+module cfg_regs #(
+  parameter int STAGES = 7,
+  parameter int TILES = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  input  logic                       config_valid,
+  input  logic                       config_first,
+  input  logic                       config_last,
+  input  logic [63:0]                config_data,
+
+  // a frame's first row enters a slot
+  input  logic                       frame_start,
+  output logic                       next_bank,
+
+  output logic [1:0][4:0]            bank_min_width,
+  output logic [1:0][3:0]            bank_pass_count,
+  output logic [1:0][TILES-1:0][6:0] bank_offset
+);
+
+  localparam logic [63:0] HEADER = 64'h4D45_524C_0000_0003;
+
+  logic [1:0]            beat;
+  logic [1:0]            index;
+  logic                  intact;
+  logic                  fields_ok;
+  logic                  load;
+  logic [4:0]            pending_min_width;
+  logic [3:0]            pending_pass_count;
+
+  logic [4:0]            shadow_min_width;
+  logic [3:0]            shadow_pass_count;
+  logic [TILES-1:0][6:0] shadow_offset;
+
+  // packet check
+  assign index = config_first ? 2'd0 : beat;
+  assign fields_ok = (config_data[4:0] != 5'd0) & (config_data[11:8] != 4'd0) & (config_data[11:8] <= 4'(STAGES));
+  assign load = config_valid & (index == 2'd2) & intact & config_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat <= 2'd0;
+      intact <= 1'b0;
+    end else if (config_valid) begin
+      if (index != 2'd3) begin
+        beat <= index + 2'd1;
+      end
+      case (index)
+        2'd0: intact <= (config_data == HEADER) & ~config_last;
+        2'd1: intact <= intact & fields_ok & ~config_last;
+        default: intact <= 1'b0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (config_valid && index == 2'd1) begin
+      pending_min_width <= config_data[4:0];
+      pending_pass_count <= config_data[11:8];
+    end
+  end
+
+  // shadow configuration
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shadow_min_width <= 5'd4;
+      shadow_pass_count <= 4'(STAGES);
+      for (int k = 0; k < TILES; k++) begin
+        shadow_offset[k] <= 7'(16 * k);
+      end
+    end else if (load) begin
+      shadow_min_width <= pending_min_width;
+      shadow_pass_count <= pending_pass_count;
+      for (int k = 0; k < TILES; k++) begin
+        shadow_offset[k] <= config_data[8*k +: 7];
+      end
+    end
+  end
+
+  // banks, alternating per frame
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_bank <= 1'b0;
+    end else if (frame_start) begin
+      next_bank <= ~next_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (frame_start && next_bank == 1'(b)) begin
+        bank_min_width[b] <= shadow_min_width;
+        bank_pass_count[b] <= shadow_pass_count;
+        bank_offset[b] <= shadow_offset;
+      end
+    end
+  end
+
+endmodule

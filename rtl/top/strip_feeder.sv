@@ -1,0 +1,173 @@
+module strip_feeder #(
+  parameter int STAGES = 7
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // row slots
+  input  logic [1:0][511:0] slot_pixels,
+  input  logic [1:0]        slot_full,
+  input  logic [1:0]        slot_sent,
+  input  logic [1:0]        slot_sof,
+  input  logic [1:0]        slot_bank,
+  input  logic [1:0]        slot_pre_flush,
+  input  logic [1:0]        slot_post_flush,
+  input  logic [1:0][7:0]   slot_pre_short_rows,
+  input  logic [1:0][7:0]   slot_pre_long_rows,
+  input  logic [1:0][7:0]   slot_post_short_rows,
+  input  logic [1:0][7:0]   slot_post_long_rows,
+
+  // this strip's configuration in each bank
+  input  logic [1:0][4:0]   bank_min_width,
+  input  logic [1:0][3:0]   bank_pass_count,
+  input  logic [1:0][6:0]   bank_offset,
+
+  output logic              sent,
+  output logic              sent_slot,
+
+  // tile
+  output logic              strip_valid,
+  input  logic              strip_ready,
+  output logic [3:0]        strip_pixels,
+  output logic              strip_sof,
+  output logic              strip_eof,
+  output logic              strip_flush,
+  output logic              strip_trunc,
+  output logic [7:0]        strip_short_rows,
+  output logic [7:0]        strip_long_rows,
+  output logic [4:0]        cfg_min_width,
+  output logic [3:0]        cfg_pass_count,
+  output logic [8:0]        cfg_col_base
+);
+
+  localparam int BEATS = 20;
+  localparam int FLUSH_ROWS = STAGES + 3;
+
+  logic            gated_clk;
+  logic            read_slot;
+  logic [4:0]      beat;
+  logic            row_flush;
+  logic [7:0]      position;
+  logic [3:0]      flush_left;
+  logic            post_pending;
+  logic            pre_done;
+
+  logic            ready;
+  logic            bank;
+  logic [6:0]      offset;
+  logic            boundary;
+  logic            row_end;
+  logic            flush_next;
+  logic            pre_needed;
+  logic            start_post;
+  logic            start_pre;
+  logic            start_image;
+  logic            available;
+  logic            load;
+  logic            image_beat;
+  logic [7:0]      select;
+  logic [1:0][3:0] group;
+  logic [3:0]      pixels;
+
+  // row choice at a row boundary
+  assign ready = slot_full[read_slot] & ~slot_sent[read_slot];
+  assign bank = slot_bank[read_slot];
+  assign offset = bank_offset[bank];
+  assign boundary = beat == 5'd0;
+  assign row_end = beat == 5'(BEATS - 1);
+  assign flush_next = flush_left != 4'd0;
+  assign pre_needed = slot_pre_flush[read_slot] & ~pre_done;
+  assign start_post = ~flush_next & post_pending;
+  assign start_pre = ~flush_next & ~post_pending & ready & pre_needed;
+  assign start_image = ~flush_next & ~post_pending & ready & ~pre_needed;
+  assign available = ~boundary | flush_next | post_pending | ready;
+  assign load = (~strip_valid | strip_ready) & available;
+  assign image_beat = boundary ? start_image : ~row_flush;
+
+  // slot done: after the last image beat, or with the first flush row when that needs the slot counts
+  assign sent = load & ((row_end & ~row_flush & ~slot_post_flush[read_slot]) | (boundary & start_post));
+  assign sent_slot = read_slot;
+
+  // group multiplexer, position counts from offset so groups -2 and -1 read the zero pad
+  assign select = boundary ? {1'b0, offset} : position;
+
+  for (genvar s = 0; s < 2; s++) begin : g_read
+    logic [1023:0] padded;
+
+    assign padded = {504'd0, slot_pixels[s], 8'd0};
+    assign group[s] = padded[{select, 2'b00} +: 4];
+  end
+
+  assign pixels = image_beat ? group[read_slot] : 4'd0;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (strip_valid | available | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // sequencing
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      strip_valid <= 1'b0;
+      read_slot <= 1'b0;
+      beat <= 5'd0;
+      flush_left <= 4'd0;
+      post_pending <= 1'b0;
+      pre_done <= 1'b0;
+    end else begin
+      if (load) begin
+        strip_valid <= 1'b1;
+      end else if (strip_ready) begin
+        strip_valid <= 1'b0;
+      end
+
+      if (load) begin
+        beat <= row_end ? 5'd0 : beat + 5'd1;
+      end
+      if (load && boundary) begin
+        if (start_pre || start_post) begin
+          flush_left <= 4'(FLUSH_ROWS - 1);
+        end else if (flush_next) begin
+          flush_left <= flush_left - 4'd1;
+        end
+        if (start_post) begin
+          post_pending <= 1'b0;
+        end
+        if (start_pre) begin
+          pre_done <= 1'b1;
+        end
+      end
+      if (load && row_end && !row_flush && slot_post_flush[read_slot]) begin
+        post_pending <= 1'b1;
+      end
+      if (sent) begin
+        read_slot <= ~read_slot;
+        pre_done <= 1'b0;
+      end
+    end
+  end
+
+  // beat register toward the tile, row fields held from beat 0
+  always_ff @(posedge gated_clk) begin
+    if (load) begin
+      strip_pixels <= pixels;
+      position <= select + 8'd1;
+    end
+    if (load && boundary) begin
+      row_flush <= ~start_image;
+      strip_sof <= start_image & slot_sof[read_slot];
+      strip_eof <= start_pre | start_post;
+      strip_flush <= ~start_image;
+      strip_trunc <= start_pre;
+      strip_short_rows <= start_pre ? slot_pre_short_rows[read_slot] : slot_post_short_rows[read_slot];
+      strip_long_rows <= start_pre ? slot_pre_long_rows[read_slot] : slot_post_long_rows[read_slot];
+      cfg_min_width <= bank_min_width[bank];
+      cfg_pass_count <= bank_pass_count[bank];
+      cfg_col_base <= {offset, 2'b00};
+    end
+  end
+
+endmodule
