@@ -1,0 +1,43 @@
+{
+  "top": "thin_tile",
+  "files": [
+    "rtl/lib/clock_gate.sv",
+    "rtl/tile/tile_ctrl.sv",
+    "rtl/tile/thin_stage.sv",
+    "rtl/tile/skel_classify.sv",
+    "rtl/tile/defect_queue.sv",
+    "rtl/tile/thin_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.88889, "target_ns": 0.88889}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "merlot_tb",
+    "files": ["rtl/top/reset_sync.sv", "rtl/top/axis_ingest.sv", "rtl/top/cfg_regs.sv", "rtl/top/row_assembler.sv", "rtl/top/strip_feeder.sv", "rtl/top/record_merge.sv", "rtl/top/merlot_aoi.sv", "tb/merlot_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=backlog",
+      "+test=cfgchange",
+      "+test=malformed",
+      "+test=reset_mid",
+      "+test=reset_stall",
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=widths",
+      "+test=plane",
+      "+test=dense",
+      "+test=random +seed=3"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/merlot_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/thin_tile/config.mk", "sdc": ["flow/constraints/thin_tile.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
