@@ -1,0 +1,335 @@
+module skel_classify #(
+  parameter int STAGES = 7
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [3:0][3:0]  in_codes,
+  output logic [5:0][3:0]  tap_codes,
+  input  logic [4:0]       min_width,
+  input  logic [8:0]       col_base,
+  input  logic             parity,
+  input  logic             end_trunc,
+  input  logic [7:0]       end_short_rows,
+  input  logic [7:0]       end_long_rows,
+  input  logic             window_first,
+  input  logic             record_image,
+  input  logic             record_first,
+  input  logic             record_end,
+  input  logic [4:0]       record_beat,
+  output logic [7:0]       cand_valid,
+  output logic [7:0][41:0] cand_data
+);
+
+  // final codes are 0, 1 to STAGES or 15, stored with 15 as all ones
+  localparam int DEPTH = 42;
+  localparam int WIDTH = STAGES >= 7 ? 4 : STAGES >= 3 ? 3 : 2;
+
+  localparam logic [1:0] NONE = 2'd0;
+  localparam logic [1:0] NARROW = 2'd1;
+  localparam logic [1:0] PLANE = 2'd2;
+
+  localparam logic [1:0] ENDPOINT = 2'd1;
+  localparam logic [1:0] BRANCH = 2'd2;
+  localparam logic [1:0] GAP = 2'd3;
+
+  function automatic logic [WIDTH-1:0] pack(input logic [3:0] code);
+    return (code == 4'd15) ? '1 : code[WIDTH-1:0];
+  endfunction
+
+  function automatic logic [3:0] unpack(input logic [WIDTH-1:0] value);
+    return (&value) ? 4'd15 : 4'(value);
+  endfunction
+
+  function automatic logic [3:0] ones(input logic [7:0] bits);
+    logic [3:0] total;
+    total = '0;
+    for (int i = 0; i < 8; i++) begin
+      total = total + 4'(bits[i]);
+    end
+    return total;
+  endfunction
+
+  function automatic logic [14:0] thermometer(input logic [3:0] value);
+    logic [14:0] bits;
+    for (int k = 0; k < 15; k++) begin
+      bits[k] = value > 4'(k);
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [3:0] level(input logic [14:0] bits);
+    logic [3:0] value;
+    value = '0;
+    for (int k = 0; k < 15; k++) begin
+      if (bits[k] && (k == 14 || !bits[k + 1])) begin
+        value = value | 4'(k + 1);
+      end
+    end
+    return value;
+  endfunction
+
+  logic [DEPTH:1][3:0][WIDTH-1:0] line;
+
+  // input line
+  always_ff @(posedge clk) begin
+    line[DEPTH:2] <= line[DEPTH-1:1];
+    for (int p = 0; p < 4; p++) begin
+      line[1][p] <= pack(in_codes[p]);
+    end
+  end
+
+  // row above for the last stage
+  always_comb begin
+    tap_codes[0] = unpack(line[20][3]);
+    for (int p = 0; p < 4; p++) begin
+      tap_codes[p + 1] = unpack(line[19][p]);
+    end
+    tap_codes[5] = unpack(line[18][0]);
+  end
+
+  // window, columns 4g-1 to 4g+5
+  logic [6:0][3:0] upper;
+  logic [6:0][3:0] middle;
+  logic [6:0][3:0] lower;
+  logic [6:0]      upper_skeleton;
+  logic [6:0]      middle_skeleton;
+  logic [6:0]      lower_skeleton;
+  logic [6:0][2:0] upper_depth;
+  logic [6:0][2:0] middle_depth;
+  logic [6:0][2:0] lower_depth;
+
+  always_comb begin
+    upper[0] = unpack(line[42][3]);
+    middle[0] = unpack(line[22][3]);
+    lower[0] = unpack(line[2][3]);
+    for (int p = 0; p < 4; p++) begin
+      upper[p + 1] = unpack(line[41][p]);
+      middle[p + 1] = unpack(line[21][p]);
+      lower[p + 1] = unpack(line[1][p]);
+    end
+    for (int p = 0; p < 2; p++) begin
+      upper[p + 5] = unpack(line[40][p]);
+      middle[p + 5] = unpack(line[20][p]);
+      lower[p + 5] = in_codes[p];
+    end
+
+    for (int c = 0; c < 7; c++) begin
+      upper_skeleton[c] = (upper[c] == 4'd15) & ~window_first;
+      middle_skeleton[c] = middle[c] == 4'd15;
+      lower_skeleton[c] = lower[c] == 4'd15;
+      upper_depth[c] = (upper[c][3] | window_first) ? 3'd0 : upper[c][2:0];
+      middle_depth[c] = middle[c][3] ? 3'd0 : middle[c][2:0];
+      lower_depth[c] = lower[c][3] ? 3'd0 : lower[c][2:0];
+    end
+  end
+
+  // pixel attributes, columns 4g to 4g+4
+  logic [4:0][1:0] point_next;
+  logic [4:0][3:0] width_next;
+  logic [4:0][1:0] class_next;
+
+  always_comb begin
+    for (int p = 0; p < 5; p++) begin
+      logic [8:1] ring;
+      logic [7:0] rises;
+      logic [3:0][3:0] spans;
+      logic [3:0] widest;
+      logic       skeleton;
+      logic       plane;
+      logic       line_pixel;
+      logic       gap;
+
+      ring[1] = middle_skeleton[p + 2];
+      ring[2] = upper_skeleton[p + 2];
+      ring[3] = upper_skeleton[p + 1];
+      ring[4] = upper_skeleton[p];
+      ring[5] = middle_skeleton[p];
+      ring[6] = lower_skeleton[p];
+      ring[7] = lower_skeleton[p + 1];
+      ring[8] = lower_skeleton[p + 2];
+
+      for (int i = 1; i <= 8; i++) begin
+        rises[i - 1] = ~ring[i] & ring[i % 8 + 1];
+      end
+
+      skeleton = middle_skeleton[p + 1];
+      plane = skeleton & ((ring[1] & ring[2] & ring[3]) | (ring[3] & ring[4] & ring[5])
+                        | (ring[5] & ring[6] & ring[7]) | (ring[7] & ring[8] & ring[1]));
+      line_pixel = skeleton & ~plane;
+      gap = (middle[p + 1] == 4'd0)
+          & ((ring[1] & ring[5]) | (ring[2] & ring[6]) | (ring[3] & ring[7]) | (ring[4] & ring[8]));
+
+      spans[0] = 4'(middle_depth[p + 2]) + 4'(middle_depth[p]);
+      spans[1] = 4'(upper_depth[p + 2]) + 4'(lower_depth[p]);
+      spans[2] = 4'(upper_depth[p + 1]) + 4'(lower_depth[p + 1]);
+      spans[3] = 4'(upper_depth[p]) + 4'(lower_depth[p + 2]);
+      widest = spans[0];
+      for (int i = 1; i < 4; i++) begin
+        if (spans[i] > widest) begin
+          widest = spans[i];
+        end
+      end
+      width_next[p] = widest + 4'd1;
+
+      if (line_pixel && ones(ring) <= 4'd1) begin
+        point_next[p] = ENDPOINT;
+      end else if (line_pixel && ones(rises) >= 4'd3) begin
+        point_next[p] = BRANCH;
+      end else if (gap) begin
+        point_next[p] = GAP;
+      end else begin
+        point_next[p] = NONE;
+      end
+
+      if (line_pixel && 5'(width_next[p]) < min_width) begin
+        class_next[p] = NARROW;
+      end else if (plane) begin
+        class_next[p] = PLANE;
+      end else begin
+        class_next[p] = NONE;
+      end
+    end
+  end
+
+  logic [3:0][1:0] point_kind;
+  logic [3:0][3:0] pixel_width;
+  logic [4:0][1:0] pixel_class;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      point_kind[p] <= point_next[p];
+      pixel_width[p] <= width_next[p];
+    end
+    pixel_class <= class_next;
+  end
+
+  // runs, columns 8 to 71 of image rows
+  logic        beat_center;
+  logic        next_center;
+  logic [5:0][1:0] kind;
+  logic [8:0]  column_base;
+  logic [1:0]  run_class;
+  logic [8:0]  run_column;
+  logic [6:0]  run_length;
+  logic [3:0]  run_width;
+  logic [3:0]  run_start;
+  logic [3:0]  run_stop;
+  logic [3:0][8:0]  from_column;
+  logic [3:0][6:0]  span_length;
+  logic [3:0][14:0] floor_width;
+
+  always_comb begin
+    beat_center = record_image & (record_beat >= 5'd2) & (record_beat <= 5'd17);
+    next_center = record_image & (record_beat >= 5'd1) & (record_beat <= 5'd16);
+    column_base = col_base + {2'b00, record_beat, 2'b00} - 9'd8;
+
+    kind[0] = run_class;
+    for (int p = 0; p < 4; p++) begin
+      kind[p + 1] = beat_center ? pixel_class[p] : NONE;
+    end
+    kind[5] = next_center ? pixel_class[4] : NONE;
+
+    for (int p = 0; p < 4; p++) begin
+      run_start[p] = (kind[p + 1] != NONE) && (kind[p + 1] != kind[p]);
+      run_stop[p] = (kind[p + 1] != NONE) && (kind[p + 1] != kind[p + 2]);
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      from_column[p] = run_column;
+      span_length[p] = run_length + 7'(p + 1);
+      floor_width[p] = thermometer(run_width);
+      for (int q = 0; q <= p; q++) begin
+        if (run_start[q]) begin
+          from_column[p] = column_base + 9'(q);
+          span_length[p] = 7'(p - q + 1);
+          floor_width[p] = thermometer(pixel_width[q]);
+        end else begin
+          floor_width[p] = floor_width[p] & thermometer(pixel_width[q]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_class <= NONE;
+    end else begin
+      run_class <= kind[4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    run_column <= from_column[3];
+    run_length <= span_length[3];
+    run_width <= level(floor_width[3]);
+  end
+
+  // row number
+  logic [15:0] row_index;
+  logic [15:0] row_after;
+
+  assign row_after = row_index + 16'd1;
+
+  always_ff @(posedge clk) begin
+    if (record_image && record_beat == 5'd0) begin
+      row_index <= record_first ? 16'd0 : row_after;
+    end
+  end
+
+  // candidates
+  logic [3:0]       point_valid;
+  logic [3:0][1:0]  point_type;
+  logic [3:0][3:0]  point_width;
+  logic [3:0]       run_valid;
+  logic [3:0]       run_plane;
+  logic [3:0][3:0]  run_min;
+  logic [3:0][6:0]  run_span;
+  logic [3:0][8:0]  run_from;
+  logic [8:0]       point_column;
+  logic             end_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      point_valid <= '0;
+      run_valid <= '0;
+      end_valid <= 1'b0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        point_valid[p] <= beat_center & (point_kind[p] != NONE);
+      end
+      run_valid <= run_stop;
+      end_valid <= record_end & (record_beat == 5'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      point_type[p] <= point_kind[p];
+      point_width[p] <= (point_kind[p] == GAP) ? 4'd0 : pixel_width[p];
+      run_plane[p] <= kind[p + 1] == PLANE;
+      run_min[p] <= level(floor_width[p]);
+      run_span[p] <= span_length[p];
+      run_from[p] <= from_column[p];
+    end
+    point_column <= column_base;
+  end
+
+  // records in slot order
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      cand_valid[2 * p] = point_valid[p];
+      cand_valid[2 * p + 1] = run_valid[p];
+      cand_data[2 * p] = {parity, 1'b0, 7'd1, 1'b0, point_width[p], 1'b0, point_type[p],
+                          point_column + 9'(p), row_index};
+      cand_data[2 * p + 1] = {parity, 1'b0, run_span[p],
+                              run_plane[p] ? 5'd31 : {1'b0, run_min[p]},
+                              run_plane[p] ? 3'd5 : 3'd4,
+                              run_from[p], row_index};
+    end
+    if (end_valid) begin
+      cand_valid[0] = 1'b1;
+      cand_data[0] = {parity, end_trunc, 4'd0, end_long_rows, 3'd7, 1'b0, end_short_rows, row_after};
+    end
+  end
+
+endmodule
