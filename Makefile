@@ -1,0 +1,133 @@
+ROOT := $(abspath .)
+include tools/flow.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(ROOT)/build/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SCRIPTS := $(ROOT)/flow/scripts
+
+VTS := LVT RVT SLVT
+corner_libs = $(foreach vt,$(VTS),$(foreach kind,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_2*.lib*)))
+SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+# the platform overwrites a design's list, so it goes on the command line
+FLOW_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* DFFASRHQN* DHL* DLL* ICGx*DC*
+
+RTL_DIR ?= $(ROOT)/rtl
+TILE_RTL = $(sort $(wildcard $(RTL_DIR)/lib/*.sv)) $(sort $(wildcard $(RTL_DIR)/tile/*.sv))
+TOP_RTL = $(sort $(wildcard $(RTL_DIR)/lib/*.sv)) $(sort $(wildcard $(RTL_DIR)/top/*.sv))
+
+# flow constraints, or a stand-in with the same clock until they exist
+constraints = $(firstword $(wildcard $(ROOT)/flow/constraints/$(1).sdc) $(BUILD)/sdc/$(1).sdc)
+
+FORCE:
+.PHONY: FORCE
+
+# a stamp is rewritten only when the content that it hashes changes
+stage_vars = $(shell python3 -c 'import yaml; d = yaml.safe_load(open("$(FLOW_HOME)/scripts/variables.yaml")); \
+  print(" ".join(sorted(k for k, v in d.items() if set(v.get("stages", [])) & {"All stages", "$(1)"})))')
+COMMON_VARS := DESIGN_NAME SDC_FILE CORNERS SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS DONT_USE_CELLS SC_LEF PLACE_SITE
+
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) | sed 's| .*/| |'; $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
+endef
+
+# $(1) level, $(2) rtl, $(3) sdc, $(4) views of hardened blocks
+define level
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_RESULTS := $(BUILD)/$(1)/results/asap7/$(1)/base
+$(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/$(1) FLOW_BUILD=$(BUILD) FLOW_ROOT=$(ROOT) FLOW_SDC=$(3) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE_CELLS)" $(PNR_ARGS)
+$(1)_SCRIPTS = $(SCRIPTS)/$(1)_floorplan.tcl $(SCRIPTS)/pins.tcl $(SCRIPTS)/$(1)_pdn.tcl $(SCRIPTS)/tap.tcl $(SCRIPTS)/scan_swap.tcl
+
+$(BUILD)/$(1)/synth/inputs.stamp: $(4) FORCE
+	$$(call stamp,$(2) $(3) $(4) $(ROOT)/tools/synth.tcl $(ROOT)/tools/flow.mk,echo $(notdir $(SLOW_LIBS)))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.stamp
+	rm -rf $(BUILD)/$(1)/synth/stages
+	cd $(BUILD)/$(1)/synth && $$(call SYNTH_RUN,$(1),$(2),$(3),$(filter %_slow.lib,$(4)),$$@) > synth.log 2>&1 || (tail -30 synth.log; false)
+	@head -20 $(BUILD)/$(1)/synth/synth_results.txt
+
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/$(1).v FORCE
+	$$(call stamp,$(BUILD)/$(1)/synth/$(1).v $(3) $(4) $$($(1)_SCRIPTS),$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,floorplan)))
+
+$$($(1)_RESULTS)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
+	mkdir -p $$($(1)_RESULTS)
+	cp $(BUILD)/$(1)/synth/$(1).v $$($(1)_RESULTS)/1_2_yosys.v
+	echo "source $(3)" > $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_ORFS) do-1_synth do-floorplan
+
+$(BUILD)/$(1)/place.stamp: $$($(1)_RESULTS)/2_floorplan.odb FORCE
+	$$(call stamp,$$($(1)_RESULTS)/2_floorplan.odb $(SCRIPTS)/first_placement.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/root_clock_gate.tcl $(SCRIPTS)/pre_resize.tcl,$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,place)))
+
+$$($(1)_RESULTS)/3_3_place_gp.odb: $(BUILD)/$(1)/place.stamp
+	$$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
+	$$($(1)_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(BUILD)/$(1)/$(1).placed.def: $$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/report.tcl $(SCRIPTS)/picture.tcl
+	$$($(1)_ORFS) run RUN_SCRIPT=$(SCRIPTS)/report.tcl RUN_LOG_NAME_STEM=report_place \
+	  STAGE=3_place REPORT_FILE=$(BUILD)/$(1)/place_report.txt > /dev/null
+	cp $$($(1)_RESULTS)/3_place.def $$@
+	QT_QPA_PLATFORM=offscreen $$($(1)_ORFS) run RUN_SCRIPT=$(SCRIPTS)/picture.tcl RUN_LOG_NAME_STEM=picture_place \
+	  OPENROAD_EXE=$(PICTURE_EXE) STAGE=3_place PICTURE=$(BUILD)/$(1)/$(1).placed.png > /dev/null
+	@head -12 $(BUILD)/$(1)/place_report.txt
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place
+$(1)-synth: $(BUILD)/$(1)/synth/$(1).v
+$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
+$(1)-place: $(BUILD)/$(1)/$(1).placed.def
+endef
+
+PICTURE_EXE := $(shell command -v openroad)
+
+$(eval $(call level,thin_tile,$(TILE_RTL),$(call constraints,thin_tile),))
+
+# views of the tile for the top, one corner a session, from constraints without drivers at the ports
+TILE_VIEW_STAGE ?= 3_place
+TILE_VIEWS := $(addprefix $(BUILD)/thin_tile/views/thin_tile,.lef _slow.lib _fast.lib)
+
+$(TILE_VIEWS) &: $(thin_tile_RESULTS)/$(TILE_VIEW_STAGE).odb $(wildcard $(ROOT)/flow/constraints/thin_tile*.sdc) $(SCRIPTS)/abstract.tcl
+	mkdir -p $(BUILD)/thin_tile/views/sdc
+	for file in $(ROOT)/flow/constraints/thin_tile*.sdc; do \
+	  sed '/set_driving_cell/d' $$file > $(BUILD)/thin_tile/views/sdc/$$(basename $$file); done
+	for corner in slow fast; do \
+	  $(thin_tile_ORFS) run RUN_SCRIPT=$(SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    STAGE=$(TILE_VIEW_STAGE) VIEW_SDC=$(BUILD)/thin_tile/views/sdc/thin_tile.sdc VIEW_DIR=$(BUILD)/thin_tile/views \
+	    > /dev/null || exit 1; done
+
+# the tile through global placement, failing on loose constraints and open supplies
+thin_tile-gpl-ci: $(thin_tile_RESULTS)/3_3_place_gp.odb $(SCRIPTS)/checks.tcl
+	$(thin_tile_ORFS) run RUN_SCRIPT=$(SCRIPTS)/checks.tcl RUN_LOG_NAME_STEM=checks STAGE=3_3_place_gp > /dev/null
+	@if grep -E -H '$(PNR_LOG_FAULTS)' $(BUILD)/thin_tile/logs/asap7/thin_tile/base/[123]_*.log \
+	  $(BUILD)/thin_tile/logs/asap7/thin_tile/base/checks.log; then echo "gpl-ci: failed"; exit 1; fi
+	@echo "gpl-ci: constraints, endpoints and supplies are clean"
+
+# the tile's last netlist against the rtl, with scan shifting off
+TILE_EQ_STAGE ?= 3_place
+thin_tile-eqcheck: $(thin_tile_RESULTS)/$(TILE_EQ_STAGE).odb $(SCRIPTS)/eq_netlist.tcl
+	$(thin_tile_ORFS) run RUN_SCRIPT=$(SCRIPTS)/eq_netlist.tcl RUN_LOG_NAME_STEM=eq_netlist STAGE=$(TILE_EQ_STAGE) \
+	  NETLIST=$(BUILD)/thin_tile/eq_netlist.v > /dev/null
+	$(call EQUIV_RUN,thin_tile,$(TILE_RTL),$(BUILD)/thin_tile/eq_netlist.v,$(BUILD)/thin_tile/synth/stages,$(realpath $(BUILD))/thin_tile/eqcheck)
+
+$(eval $(call level,merlot_aoi,$(TOP_RTL),$(call constraints,merlot_aoi),$(TILE_VIEWS)))
+
+.PHONY: tile-synth tile-floorplan tile-place tile-views tile-gpl-ci tile-eqcheck top-synth top-floorplan top-place
+.PHONY: thin_tile-gpl-ci thin_tile-eqcheck
+tile-synth: thin_tile-synth
+tile-floorplan: thin_tile-floorplan
+tile-place: thin_tile-place
+tile-views: $(TILE_VIEWS)
+tile-gpl-ci: thin_tile-gpl-ci
+tile-eqcheck: thin_tile-eqcheck
+top-synth: merlot_aoi-synth
+top-floorplan: merlot_aoi-floorplan
+top-place: merlot_aoi-place

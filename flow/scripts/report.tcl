@@ -1,0 +1,46 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(STAGE).odb $::env(STAGE).sdc
+estimate_parasitics -placement
+
+set report $::env(REPORT_FILE)
+set block [ord::get_db_block]
+
+# cells by threshold, without taps and fill
+set counts {L 0 R 0 SL 0}
+set total 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] != "CORE" || [string match TAPCELL* [$master getName]] } {
+    continue
+  }
+  if { [regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt] } {
+    dict incr counts $vt
+  }
+  incr total
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set out [open $report w]
+puts $out "design [$block getName] at $::env(STAGE)"
+puts $out [format "die %.2f x %.2f um, core %.2f x %.2f um" \
+  [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] \
+  [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
+puts $out "cells $total"
+dict for {vt count} $counts {
+  puts $out [format "cells %s %d (%.1f%%)" $vt $count [expr { 100.0 * $count / max($total, 1) }]]
+}
+puts $out "wns [format %.1f [worst_slack -max -corner slow]] ps at slow"
+puts $out "tns [format %.1f [total_negative_slack -max -corner slow]] ps"
+puts $out "hold wns [format %.1f [worst_slack -min -corner fast]] ps at fast"
+close $out
+
+sta::redirect_file_append_begin $report
+report_design_area
+sta::redirect_file_end
+report_checks -path_delay max -corner slow -group_path_count 10 -unique_paths_to_endpoint \
+  -fields {fanout capacitance slew} -digits 1 >> $report
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+write_def $::env(RESULTS_DIR)/$::env(STAGE).def

@@ -1,0 +1,36 @@
+export DESIGN_NAME = thin_tile
+export DESIGN_NICKNAME = thin_tile
+export PLATFORM = asap7
+
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/thin_tile/synth/thin_tile.v
+export SDC_FILE = $(FLOW_SDC)
+export FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
+
+# libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# floorplan
+export CORE_UTILIZATION = 58
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN = 1.08
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/thin_tile_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tap.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/thin_tile_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/first_placement.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/root_clock_gate.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
