@@ -4,7 +4,9 @@ module defect_queue (
   input  logic             rst_n,
   input  logic             advance,
   input  logic [7:0]       cand_valid,
-  input  logic [7:0][41:0] cand_data,
+  input  logic [7:0][24:0] cand_data,
+  input  logic [15:0]      cand_row,
+  input  logic             cand_parity,
   output logic             queue_room,
   output logic             rec_valid,
   input  logic             rec_ready,
@@ -23,7 +25,7 @@ module defect_queue (
 
   logic [3:0]              writes;
   logic [SLOTS-1:0][2:0]   lane_of;
-  logic [SLOTS-1:0][41:0]  lane;
+  logic [SLOTS-1:0][24:0]  lane;
   logic [ENTRIES-1:0]      write_enable;
   logic                    pop;
   logic [3:0]              next_head;
@@ -58,11 +60,11 @@ module defect_queue (
     end
   end
 
-  // storage
+  // storage, row and parity shared by the slots of a beat
   always_ff @(posedge gated_clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (write_enable[e]) begin
-        entry[e] <= lane[e % SLOTS];
+        entry[e] <= {cand_parity, lane[e % SLOTS], cand_row};
       end
     end
   end

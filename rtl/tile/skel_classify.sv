@@ -7,7 +7,6 @@ module skel_classify #(
   output logic [5:0][3:0]  tap_codes,
   input  logic [4:0]       min_width,
   input  logic [8:0]       col_base,
-  input  logic             parity,
   input  logic             end_trunc,
   input  logic [7:0]       end_short_rows,
   input  logic [7:0]       end_long_rows,
@@ -17,7 +16,8 @@ module skel_classify #(
   input  logic             record_end,
   input  logic [4:0]       record_beat,
   output logic [7:0]       cand_valid,
-  output logic [7:0][41:0] cand_data
+  output logic [7:0][24:0] cand_data,
+  output logic [15:0]      cand_row
 );
 
   // final codes are 0, 1 to STAGES or 15, stored with 15 as all ones
@@ -314,21 +314,22 @@ module skel_classify #(
     point_column <= column_base;
   end
 
-  // records in slot order
+  // records in slot order, bits 40 to 16
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       cand_valid[2 * p] = point_valid[p];
       cand_valid[2 * p + 1] = run_valid[p];
-      cand_data[2 * p] = {parity, 1'b0, 7'd1, 1'b0, point_width[p], 1'b0, point_type[p],
-                          point_column + 9'(p), row_index};
-      cand_data[2 * p + 1] = {parity, 1'b0, run_span[p],
+      cand_data[2 * p] = {1'b0, 7'd1, 1'b0, point_width[p], 1'b0, point_type[p], point_column + 9'(p)};
+      cand_data[2 * p + 1] = {1'b0, run_span[p],
                               run_plane[p] ? 5'd31 : {1'b0, run_min[p]},
                               run_plane[p] ? 3'd5 : 3'd4,
-                              run_from[p], row_index};
+                              run_from[p]};
     end
+    cand_row = row_index;
     if (end_valid) begin
       cand_valid[0] = 1'b1;
-      cand_data[0] = {parity, end_trunc, 4'd0, end_long_rows, 3'd7, 1'b0, end_short_rows, row_after};
+      cand_data[0] = {end_trunc, 4'd0, end_long_rows, 3'd7, 1'b0, end_short_rows};
+      cand_row = row_after;
     end
   end
 

@@ -49,7 +49,8 @@ module thin_tile #(
   logic [STAGES+1:1][5:0][3:0] taps;
 
   logic [7:0]       cand_valid;
-  logic [7:0][41:0] cand_data;
+  logic [7:0][24:0] cand_data;
+  logic [15:0]      cand_row;
 
   // root clock gate
   clock_gate u_clock_gate (
@@ -126,7 +127,6 @@ module thin_tile #(
     .tap_codes      (taps[STAGES + 1]),
     .min_width      (min_width),
     .col_base       (col_base),
-    .parity         (parity),
     .end_trunc      (end_trunc),
     .end_short_rows (end_short_rows),
     .end_long_rows  (end_long_rows),
@@ -136,20 +136,23 @@ module thin_tile #(
     .record_end     (record_end),
     .record_beat    (record_beat),
     .cand_valid     (cand_valid),
-    .cand_data      (cand_data)
+    .cand_data      (cand_data),
+    .cand_row       (cand_row)
   );
 
   defect_queue u_queue (
-    .clk        (clk),
-    .gated_clk  (gated_clk),
-    .rst_n      (rst_n),
-    .advance    (advance),
-    .cand_valid (cand_valid),
-    .cand_data  (cand_data),
-    .queue_room (queue_room),
-    .rec_valid  (rec_valid),
-    .rec_ready  (rec_ready),
-    .rec_data   (rec_data)
+    .clk         (clk),
+    .gated_clk   (gated_clk),
+    .rst_n       (rst_n),
+    .advance     (advance),
+    .cand_valid  (cand_valid),
+    .cand_data   (cand_data),
+    .cand_row    (cand_row),
+    .cand_parity (parity),
+    .queue_room  (queue_room),
+    .rec_valid   (rec_valid),
+    .rec_ready   (rec_ready),
+    .rec_data    (rec_data)
   );
 
   assign scan_out = '0;
