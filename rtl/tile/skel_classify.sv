@@ -138,6 +138,7 @@ module skel_classify #(
       logic       plane;
       logic       line_pixel;
       logic       gap;
+      logic       thin;
 
       ring[1] = middle_skeleton[p + 2];
       ring[2] = upper_skeleton[p + 2];
@@ -171,6 +172,12 @@ module skel_classify #(
       end
       width_next[p] = widest + 4'd1;
 
+      // each direction against the limit, off the path of the maximum
+      thin = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        thin = thin & (5'(spans[i]) + 5'd1 < min_width);
+      end
+
       if (line_pixel && ones(ring) <= 4'd1) begin
         point_next[p] = ENDPOINT;
       end else if (line_pixel && ones(rises) >= 4'd3) begin
@@ -181,7 +188,7 @@ module skel_classify #(
         point_next[p] = NONE;
       end
 
-      if (line_pixel && 5'(width_next[p]) < min_width) begin
+      if (line_pixel && thin) begin
         class_next[p] = NARROW;
       end else if (plane) begin
         class_next[p] = PLANE;
