@@ -14,7 +14,14 @@ sdc = ["flow/constraints/thin_tile_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/thin_tile_shift.sdc"]
 
-# every tile port faces a register in the spine
+# the reset and record registers stand beside the tile, the feeders up to 200 um away
+[[timing.port]]
+name = ["rst_n", "rec_*"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.450]

@@ -13,24 +13,28 @@ set_load 5 [all_outputs]
 # budgets against the mean clock arrival at the tile's registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock_name]
-set spine_arrival 450
-set spine_required 450
+set far_budget 450
+set near_budget 200
 
-# strip, configuration and reset from the spine
-set spine_inputs [get_ports {strip_valid strip_pixels* strip_sof strip_eof strip_flush strip_trunc strip_short_rows* strip_long_rows* cfg_* rst_n}]
-set_input_delay {*}$outside -max $spine_arrival $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
-set_output_delay {*}$outside -max $spine_required [get_ports strip_ready]
+# strip and configuration from the feeder, up to 200 um along the spine
+set feeder_inputs [get_ports {strip_valid strip_pixels* strip_sof strip_eof strip_flush strip_trunc strip_short_rows* strip_long_rows* cfg_*}]
+set_input_delay {*}$outside -max $far_budget $feeder_inputs
+set_input_delay {*}$outside -min 0 $feeder_inputs
+set_output_delay {*}$outside -max $far_budget [get_ports strip_ready]
 set_output_delay {*}$outside -min 0 [get_ports strip_ready]
 
+# reset from the tile's own register beside it
+set_input_delay {*}$outside -max $near_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
 # records to the relay register beside the tile
-set_input_delay {*}$outside -max $spine_arrival [get_ports rec_ready]
+set_input_delay {*}$outside -max $near_budget [get_ports rec_ready]
 set_input_delay {*}$outside -min 0 [get_ports rec_ready]
-set_output_delay {*}$outside -max $spine_required [get_ports {rec_valid rec_data*}]
+set_output_delay {*}$outside -max $near_budget [get_ports {rec_valid rec_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {rec_valid rec_data*}]
 
-# scan
-set_input_delay {*}$outside -max $spine_arrival [get_ports {scan_en scan_in*}]
+# scan through the top's buffers
+set_input_delay {*}$outside -max $far_budget [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max $spine_required [get_ports scan_out*]
+set_output_delay {*}$outside -max $far_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
