@@ -89,8 +89,8 @@ class Layout:
         self.design, self.dbu = design[1], int(units[1])
         points = [tuple(map(int, pair)) for pair in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die[1])]
         self.die = (min(x for x, _ in points), min(y for _, y in points), max(x for x, _ in points), max(y for _, y in points))
-        self.rows = [(site, int(across) * int(up)) for site, across, up in
-                     re.findall(r"^\s*ROW\s+\S+\s+(\S+)\s+-?\d+\s+-?\d+\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)", text, re.M)]
+        self.rows = [(site, int(x), int(y), int(across), int(up)) for site, x, y, across, up in
+                     re.findall(r"^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)", text, re.M)]
         parts = sections(text)
         for name in ("COMPONENTS", "PINS", "NETS"):
             if name not in parts:
@@ -143,10 +143,14 @@ def check_utilization(layout, config, sizes, classes, sites, verdict, args):
     target = args.utilization
     if target is None and "CORE_UTILIZATION" in config:
         target = float(config["CORE_UTILIZATION"])
-    unknown = sorted({site for site, _ in layout.rows if site not in sites})
+    unknown = sorted({row[0] for row in layout.rows if row[0] not in sites})
     if unknown or not layout.rows:
         return verdict.judge("utilization", False, f"no LEF size for the site {unknown[0]}" if unknown else "the DEF has no rows")
-    core = sum(count * sites[site][0] * sites[site][1] for site, count in layout.rows)
+
+    # the core is the rows' outline, since rows are cut under macros
+    ends = [(layout.um(x), layout.um(y), layout.um(x) + across * sites[site][0], layout.um(y) + up * sites[site][1])
+            for site, x, y, across, up in layout.rows]
+    core = (max(end[2] for end in ends) - min(end[0] for end in ends)) * (max(end[3] for end in ends) - min(end[1] for end in ends))
     used, missing = 0.0, set()
     for master, _ in layout.components.values():
         if classes.get(master, "").startswith("CORE SPACER") or re.match(r"(FILLER|DECAP)", master):
@@ -159,9 +163,9 @@ def check_utilization(layout, config, sizes, classes, sites, verdict, args):
         return verdict.judge("utilization", False, f"no LEF size for {', '.join(sorted(missing)[:5])}; give it with --lef")
     percent = 100 * used / core
     if target is None:
-        return print(f"note utilization: {percent:.1f}% of the rows; config.mk sets no CORE_UTILIZATION, so no target is judged")
+        return print(f"note utilization: {percent:.1f}% of the core; config.mk sets no CORE_UTILIZATION, so no target is judged")
     low, high = target - args.below, target + args.above
-    verdict.judge("utilization", low <= percent <= high, f"{percent:.1f}% of the rows, target {target:g}% (from {low:g} to {high:g})")
+    verdict.judge("utilization", low <= percent <= high, f"{percent:.1f}% of the core, target {target:g}% (from {low:g} to {high:g})")
 
 
 def check_layers(layout, config, verdict):
