@@ -78,7 +78,8 @@ $(BUILD)/$(1)/$(1).placed.def: $$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/report.tc
 	  STAGE=3_place REPORT_FILE=$(BUILD)/$(1)/place_report.txt > /dev/null
 	cp $$($(1)_RESULTS)/3_place.def $$@
 	QT_QPA_PLATFORM=offscreen $$($(1)_ORFS) run RUN_SCRIPT=$(SCRIPTS)/picture.tcl RUN_LOG_NAME_STEM=picture_place \
-	  OPENROAD_EXE=$(PICTURE_EXE) STAGE=3_place PICTURE=$(BUILD)/$(1)/$(1).placed.png > /dev/null
+	  OPENROAD_EXE=$(PICTURE_EXE) STAGE=3_place PICTURE=$(BUILD)/$(1)/picture.png > /dev/null
+	convert $(BUILD)/$(1)/picture.png -colors 32 PNG8:$(BUILD)/$(1)/$(1).placed.png
 	@head -12 $(BUILD)/$(1)/place_report.txt
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place
@@ -93,15 +94,15 @@ $(eval $(call level,thin_tile,$(TILE_RTL),$(call constraints,thin_tile),))
 
 # views of the tile for the top, one corner a session, from constraints without drivers at the ports
 TILE_VIEW_STAGE ?= 3_place
-TILE_VIEWS := $(addprefix $(BUILD)/thin_tile/views/thin_tile,.lef _slow.lib _fast.lib)
+TILE_VIEWS := $(addprefix $(BUILD)/thin_tile/thin_tile,.lef _slow.lib _fast.lib)
 
 $(TILE_VIEWS) &: $(thin_tile_RESULTS)/$(TILE_VIEW_STAGE).odb $(wildcard $(ROOT)/flow/constraints/thin_tile*.sdc) $(SCRIPTS)/abstract.tcl
-	mkdir -p $(BUILD)/thin_tile/views/sdc
+	mkdir -p $(BUILD)/thin_tile/view_sdc
 	for file in $(ROOT)/flow/constraints/thin_tile*.sdc; do \
-	  sed '/set_driving_cell/d' $$file > $(BUILD)/thin_tile/views/sdc/$$(basename $$file); done
+	  sed '/set_driving_cell/d' $$file > $(BUILD)/thin_tile/view_sdc/$$(basename $$file); done
 	for corner in slow fast; do \
 	  $(thin_tile_ORFS) run RUN_SCRIPT=$(SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
-	    STAGE=$(TILE_VIEW_STAGE) VIEW_SDC=$(BUILD)/thin_tile/views/sdc/thin_tile.sdc VIEW_DIR=$(BUILD)/thin_tile/views \
+	    STAGE=$(TILE_VIEW_STAGE) VIEW_SDC=$(BUILD)/thin_tile/view_sdc/thin_tile.sdc VIEW_DIR=$(BUILD)/thin_tile \
 	    > /dev/null || exit 1; done
 
 # the tile through global placement, failing on loose constraints and open supplies

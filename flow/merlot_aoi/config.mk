@@ -5,7 +5,7 @@ export PLATFORM = asap7
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/merlot_aoi/synth/merlot_aoi.v
 export SDC_FILE = $(FLOW_SDC)
 export FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
-export TILE_VIEWS = $(FLOW_BUILD)/thin_tile/views
+export TILE_VIEWS = $(FLOW_BUILD)/thin_tile
 
 # libraries, with the tile's views
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -17,8 +17,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/thin_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/thin_tile_fast.lib
 
 # floorplan
-export DIE_AREA = 0 0 385.02 215.01
-export CORE_AREA = 1.08 1.08 383.94 213.93
+# die from the tile: four tiles and three 5 um channels across, two rows and a 25 um spine up,
+# with 5 um edges, on the site grid across and the row grid up
+TILE_SIZE = $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(TILE_VIEWS)/thin_tile.lef 2>/dev/null)
+DIE_SIZE = $(shell echo $(TILE_SIZE) | awk '{ printf "%.3f %.3f", 0.432 * int((4 * $$1 + 25) / 0.432 + 1), 0.27 * int((2 * $$2 + 35) / 0.27 + 1) }')
+export DIE_AREA = 0 0 $(DIE_SIZE)
+export CORE_AREA = 1.08 1.08 $(shell echo $(DIE_SIZE) | awk '{ printf "%.3f %.3f", $$1 - 1.08, $$2 - 1.08 }')
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/merlot_aoi_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tap.tcl
@@ -31,10 +35,10 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/first_placement.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/root_clock_gate.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 
 # clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

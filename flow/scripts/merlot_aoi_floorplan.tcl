@@ -6,13 +6,23 @@ set core [$block getCoreArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 
-set tiles [lmap inst [$block getInsts] {
-  if { [[$inst getMaster] getType] != "BLOCK" } continue
-  list [$inst getName] $inst
-}]
-set tiles [lmap item [lsort -dictionary -index 0 $tiles] { lindex $item 1 }]
+# tiles by the index in their names, renamed u_tile0 to u_tile7 as the floorplan names them
+set tiles {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] == "BLOCK" && [regexp {(\d+)\D*$} [$inst getName] -> index] } {
+    lappend tiles [list $index $inst]
+  }
+}
+set tiles [lmap item [lsort -integer -index 0 $tiles] { lindex $item 1 }]
 if { [llength $tiles] != 8 } {
   utl::error FLW 931 "Expected eight tiles, found [llength $tiles]."
+}
+set k 0
+foreach tile $tiles {
+  if { [$tile getName] != "u_tile$k" } {
+    $tile rename u_tile$k
+  }
+  incr k
 }
 set master [[lindex $tiles 0] getMaster]
 set tile_width [ord::dbu_to_microns [$master getWidth]]
@@ -51,3 +61,13 @@ place_pin_column $west_ports M4 0.1 $y $pitch
 set east_ports [ordered_ports m_axis_tdata* m_axis_tvalid m_axis_tready m_axis_tlast scan_out*]
 set y [expr { ($spine_bottom + $spine_top) / 2 - $pitch * [llength $east_ports] / 2 }]
 place_pin_column $east_ports M4 [expr { $die_width - 0.1 }] $y $pitch
+
+# all top logic sits in the spine, so rows above, below and beside the tiles go
+set bottom [ord::microns_to_dbu $spine_bottom]
+set top [ord::microns_to_dbu $spine_top]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] < $bottom || [$box yMax] > $top } {
+    odb::dbRow_destroy $row
+  }
+}

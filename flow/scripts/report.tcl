@@ -32,6 +32,10 @@ dict for {vt count} $counts {
 }
 puts $out "wns [format %.1f [worst_slack -max -corner slow]] ps at slow"
 puts $out "tns [format %.1f [total_negative_slack -max -corner slow]] ps"
+set internal [lindex [find_timing_paths -from [all_registers] -to [all_registers] -sort_by_slack -group_path_count 1 -corner slow] 0]
+if { $internal != "" } {
+  puts $out "register to register wns [format %.1f [get_property $internal slack]] ps"
+}
 puts $out "hold wns [format %.1f [worst_slack -min -corner fast]] ps at fast"
 close $out
 
@@ -40,6 +44,8 @@ report_design_area
 sta::redirect_file_end
 report_checks -path_delay max -corner slow -group_path_count 10 -unique_paths_to_endpoint \
   -fields {fanout capacitance slew} -digits 1 >> $report
+report_checks -path_delay max -corner slow -from [all_registers] -to [all_registers] -group_path_count 5 \
+  -unique_paths_to_endpoint -fields {fanout capacitance slew} -digits 1 >> $report
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
