@@ -3,10 +3,10 @@ module defect_queue (
   input  logic             gated_clk,
   input  logic             rst_n,
   input  logic             advance,
-  input  logic [7:0]       cand_valid,
-  input  logic [7:0][24:0] cand_data,
-  input  logic [15:0]      cand_row,
-  input  logic             cand_parity,
+  input  logic [7:0]       candidate_valid,
+  input  logic [7:0][24:0] candidate_data,
+  input  logic [15:0]      candidate_row,
+  input  logic             candidate_parity,
   output logic             queue_room,
   output logic             rec_valid,
   input  logic             rec_ready,
@@ -34,14 +34,14 @@ module defect_queue (
   always_comb begin
     writes = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      writes = writes + 4'(cand_valid[i]);
+      writes = writes + 4'(candidate_valid[i]);
     end
 
     for (int i = 0; i < SLOTS; i++) begin
       logic [2:0] earlier;
       earlier = '0;
       for (int j = 0; j < i; j++) begin
-        earlier = earlier + 3'(cand_valid[j]);
+        earlier = earlier + 3'(candidate_valid[j]);
       end
       lane_of[i] = tail[2:0] + earlier;
     end
@@ -49,8 +49,8 @@ module defect_queue (
     for (int b = 0; b < SLOTS; b++) begin
       lane[b] = '0;
       for (int i = 0; i < SLOTS; i++) begin
-        if (cand_valid[i] && lane_of[i] == 3'(b)) begin
-          lane[b] = lane[b] | cand_data[i];
+        if (candidate_valid[i] && lane_of[i] == 3'(b)) begin
+          lane[b] = lane[b] | candidate_data[i];
         end
       end
     end
@@ -64,7 +64,7 @@ module defect_queue (
   always_ff @(posedge gated_clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (write_enable[e]) begin
-        entry[e] <= {cand_parity, lane[e % SLOTS], cand_row};
+        entry[e] <= {candidate_parity, lane[e % SLOTS], candidate_row};
       end
     end
   end

@@ -15,9 +15,9 @@ module skel_classify #(
   input  logic             record_first,
   input  logic             record_end,
   input  logic [4:0]       record_beat,
-  output logic [7:0]       cand_valid,
-  output logic [7:0][24:0] cand_data,
-  output logic [15:0]      cand_row
+  output logic [7:0]       candidate_valid,
+  output logic [7:0][24:0] candidate_data,
+  output logic [15:0]      candidate_row
 );
 
   // final codes are 0, 1 to STAGES or 15, stored with 15 as all ones
@@ -324,19 +324,19 @@ module skel_classify #(
   // records in slot order, bits 40 to 16
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      cand_valid[2 * p] = point_valid[p];
-      cand_valid[2 * p + 1] = run_valid[p];
-      cand_data[2 * p] = {1'b0, 7'd1, 1'b0, point_width[p], 1'b0, point_type[p], point_column + 9'(p)};
-      cand_data[2 * p + 1] = {1'b0, run_span[p],
+      candidate_valid[2 * p] = point_valid[p];
+      candidate_valid[2 * p + 1] = run_valid[p];
+      candidate_data[2 * p] = {1'b0, 7'd1, 1'b0, point_width[p], 1'b0, point_type[p], point_column + 9'(p)};
+      candidate_data[2 * p + 1] = {1'b0, run_span[p],
                               run_plane[p] ? 5'd31 : {1'b0, run_min[p]},
                               run_plane[p] ? 3'd5 : 3'd4,
                               run_from[p]};
     end
-    cand_row = row_index;
+    candidate_row = row_index;
     if (end_valid) begin
-      cand_valid[0] = 1'b1;
-      cand_data[0] = {end_trunc, 4'd0, end_long_rows, 3'd7, 1'b0, end_short_rows};
-      cand_row = row_after;
+      candidate_valid[0] = 1'b1;
+      candidate_data[0] = {end_trunc, 4'd0, end_long_rows, 3'd7, 1'b0, end_short_rows};
+      candidate_row = row_after;
     end
   end
 

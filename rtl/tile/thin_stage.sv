@@ -44,7 +44,7 @@ module thin_stage #(
     return total;
   endfunction
 
-  // crossing number equal to one, neighbours 1 to 8 from the east
+  // crossing number equal to one, neighbors 1 to 8 from the east
   function automatic logic crossing_one(input logic [8:1] around);
     logic [3:0] term;
     term[0] = ~around[1] & (around[2] | around[3]);
@@ -108,7 +108,7 @@ module thin_stage #(
     west_was = ((&result[3]) & ~left_edge) | west_removed;
   end
 
-  // decisions for both outcomes of the west neighbour
+  // decisions for both outcomes of the west neighbor
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       logic [8:1] was;

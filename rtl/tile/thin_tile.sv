@@ -48,9 +48,9 @@ module thin_tile #(
   logic [STAGES:0][3:0][3:0]   codes;
   logic [STAGES+1:1][5:0][3:0] taps;
 
-  logic [7:0]       cand_valid;
-  logic [7:0][24:0] cand_data;
-  logic [15:0]      cand_row;
+  logic [7:0]       candidate_valid;
+  logic [7:0][24:0] candidate_data;
+  logic [15:0]      candidate_row;
 
   // root clock gate
   clock_gate u_clock_gate (
@@ -121,38 +121,38 @@ module thin_tile #(
   skel_classify #(
     .STAGES (STAGES)
   ) u_classify (
-    .clk            (gated_clk),
-    .rst_n          (rst_n),
-    .in_codes       (codes[STAGES]),
-    .tap_codes      (taps[STAGES + 1]),
-    .min_width      (min_width),
-    .col_base       (col_base),
-    .end_trunc      (end_trunc),
-    .end_short_rows (end_short_rows),
-    .end_long_rows  (end_long_rows),
-    .window_first   (window_first),
-    .record_image   (record_image),
-    .record_first   (record_first),
-    .record_end     (record_end),
-    .record_beat    (record_beat),
-    .cand_valid     (cand_valid),
-    .cand_data      (cand_data),
-    .cand_row       (cand_row)
+    .clk             (gated_clk),
+    .rst_n           (rst_n),
+    .in_codes        (codes[STAGES]),
+    .tap_codes       (taps[STAGES + 1]),
+    .min_width       (min_width),
+    .col_base        (col_base),
+    .end_trunc       (end_trunc),
+    .end_short_rows  (end_short_rows),
+    .end_long_rows   (end_long_rows),
+    .window_first    (window_first),
+    .record_image    (record_image),
+    .record_first    (record_first),
+    .record_end      (record_end),
+    .record_beat     (record_beat),
+    .candidate_valid (candidate_valid),
+    .candidate_data  (candidate_data),
+    .candidate_row   (candidate_row)
   );
 
   defect_queue u_queue (
-    .clk         (clk),
-    .gated_clk   (gated_clk),
-    .rst_n       (rst_n),
-    .advance     (advance),
-    .cand_valid  (cand_valid),
-    .cand_data   (cand_data),
-    .cand_row    (cand_row),
-    .cand_parity (parity),
-    .queue_room  (queue_room),
-    .rec_valid   (rec_valid),
-    .rec_ready   (rec_ready),
-    .rec_data    (rec_data)
+    .clk              (clk),
+    .gated_clk        (gated_clk),
+    .rst_n            (rst_n),
+    .advance          (advance),
+    .candidate_valid  (candidate_valid),
+    .candidate_data   (candidate_data),
+    .candidate_row    (candidate_row),
+    .candidate_parity (parity),
+    .queue_room       (queue_room),
+    .rec_valid        (rec_valid),
+    .rec_ready        (rec_ready),
+    .rec_data         (rec_data)
   );
 
   assign scan_out = '0;
