@@ -130,15 +130,15 @@ module skel_classify #(
 
   always_comb begin
     for (int p = 0; p < 5; p++) begin
-      logic [8:1] ring;
-      logic [7:0] rises;
+      logic [8:1]      ring;
+      logic [7:0]      rises;
       logic [3:0][3:0] spans;
-      logic [3:0] widest;
-      logic       skeleton;
-      logic       plane;
-      logic       line_pixel;
-      logic       gap;
-      logic       thin;
+      logic [3:0]      widest;
+      logic            skeleton;
+      logic            plane;
+      logic            line_pixel;
+      logic            gap;
+      logic            thin;
 
       ring[1] = middle_skeleton[p + 2];
       ring[2] = upper_skeleton[p + 2];
@@ -211,16 +211,16 @@ module skel_classify #(
   end
 
   // runs, columns 8 to 71 of image rows
-  logic        beat_center;
-  logic        next_center;
-  logic [5:0][1:0] kind;
-  logic [8:0]  column_base;
-  logic [1:0]  run_class;
-  logic [8:0]  run_column;
-  logic [6:0]  run_length;
-  logic [3:0]  run_width;
-  logic [3:0]  run_start;
-  logic [3:0]  run_stop;
+  logic             beat_center;
+  logic             next_center;
+  logic [5:0][1:0]  kind;
+  logic [8:0]       column_base;
+  logic [1:0]       run_class;
+  logic [8:0]       run_column;
+  logic [6:0]       run_length;
+  logic [3:0]       run_width;
+  logic [3:0]       run_start;
+  logic [3:0]       run_stop;
   logic [3:0][8:0]  from_column;
   logic [3:0][6:0]  span_length;
   logic [3:0][14:0] floor_width;

@@ -114,7 +114,6 @@ module thin_stage #(
       logic [8:1] was;
       logic [8:1] north_cleared;
       logic [8:1] west_cleared;
-      logic [7:0] still_others;
       logic       border;
       logic       north_ok;
       logic       common;
@@ -134,8 +133,7 @@ module thin_stage #(
       west_cleared = was;
       west_cleared[5] = 1'b0;
 
-      still_others = {was[8:6], 1'b0, above_still[p], above_still[p + 1], above_still[p + 2], was[1]};
-      any_still = still_others != 8'd0;
+      any_still = was[1] | above_still[p + 2] | above_still[p + 1] | above_still[p] | (|was[8:6]);
 
       border = ~was[1] | ~was[3] | ~was[5] | ~was[7];
       north_ok = ~(was[3] & ~above_still[p + 1]) | crossing_one(north_cleared);
