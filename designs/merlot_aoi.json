@@ -23,7 +23,7 @@
     "files": ["tb/merlot_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=idle",

@@ -16,8 +16,8 @@
     "files": ["rtl/top/reset_sync.sv", "rtl/top/axis_ingest.sv", "rtl/top/cfg_regs.sv", "rtl/top/row_assembler.sv", "rtl/top/strip_feeder.sv", "rtl/top/record_merge.sv", "rtl/top/merlot_aoi.sv", "tb/merlot_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "instance": "dut.u_tile0",
+    "seconds": 30,
+    "instance": "dut.g_strip[0].u_tile",
     "plusargs": [
       "+test=workload",
       "+test=idle",

@@ -2,7 +2,7 @@ include = "signoff/merlot_aoi.limits.toml"
 design = "designs/merlot_aoi.json"
 
 [files]
-synth = "build/flow/merlot_aoi/synth.v"
+synth = "build/flow/merlot_aoi/synth/merlot_aoi.v"
 def = "build/flow/merlot_aoi/final.def"
 gds = "build/flow/merlot_aoi/final.gds"
 

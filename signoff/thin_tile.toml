@@ -2,7 +2,7 @@ include = "signoff/thin_tile.limits.toml"
 design = "designs/thin_tile.json"
 
 [files]
-synth = "build/flow/thin_tile/synth.v"
+synth = "build/flow/thin_tile/synth/thin_tile.v"
 def = "build/flow/thin_tile/final.def"
 gds = "build/flow/thin_tile/final.gds"
 
