@@ -40,6 +40,10 @@ module skel_classify #(
     return (&value) ? 4'd15 : 4'(value);
   endfunction
 
+  function automatic logic [WIDTH-1:0] held(input logic [WIDTH-1:0] stored, input int position);
+    return (position % 2 == 0) ? ~stored : stored;
+  endfunction
+
   function automatic logic [3:0] ones(input logic [7:0] bits);
     logic [3:0] total;
     total = '0;
@@ -70,9 +74,9 @@ module skel_classify #(
 
   logic [DEPTH:1][3:0][WIDTH-1:0] line;
 
-  // input line
+  // input line, every second position complemented as in the stages
   always_ff @(posedge clk) begin
-    line[DEPTH:2] <= line[DEPTH-1:1];
+    line[DEPTH:2] <= ~line[DEPTH-1:1];
     for (int p = 0; p < 4; p++) begin
       line[1][p] <= pack(in_codes[p]);
     end
@@ -80,11 +84,11 @@ module skel_classify #(
 
   // row above for the last stage
   always_comb begin
-    tap_codes[0] = unpack(line[20][3]);
+    tap_codes[0] = unpack(held(line[20][3], 20));
     for (int p = 0; p < 4; p++) begin
-      tap_codes[p + 1] = unpack(line[19][p]);
+      tap_codes[p + 1] = unpack(held(line[19][p], 19));
     end
-    tap_codes[5] = unpack(line[18][0]);
+    tap_codes[5] = unpack(held(line[18][0], 18));
   end
 
   // window, columns 4g-1 to 4g+5
@@ -99,17 +103,17 @@ module skel_classify #(
   logic [6:0][2:0] lower_depth;
 
   always_comb begin
-    upper[0] = unpack(line[42][3]);
-    middle[0] = unpack(line[22][3]);
-    lower[0] = unpack(line[2][3]);
+    upper[0] = unpack(held(line[42][3], 42));
+    middle[0] = unpack(held(line[22][3], 22));
+    lower[0] = unpack(held(line[2][3], 2));
     for (int p = 0; p < 4; p++) begin
-      upper[p + 1] = unpack(line[41][p]);
-      middle[p + 1] = unpack(line[21][p]);
-      lower[p + 1] = unpack(line[1][p]);
+      upper[p + 1] = unpack(held(line[41][p], 41));
+      middle[p + 1] = unpack(held(line[21][p], 21));
+      lower[p + 1] = unpack(held(line[1][p], 1));
     end
     for (int p = 0; p < 2; p++) begin
-      upper[p + 5] = unpack(line[40][p]);
-      middle[p + 5] = unpack(line[20][p]);
+      upper[p + 5] = unpack(held(line[40][p], 40));
+      middle[p + 5] = unpack(held(line[20][p], 20));
       lower[p + 5] = in_codes[p];
     end
 

@@ -35,6 +35,10 @@ module thin_stage #(
     return (&value) ? 4'd15 : 4'(value);
   endfunction
 
+  function automatic logic [WIDTH-1:0] held(input logic [WIDTH-1:0] stored, input int position);
+    return (position % 2 == 0) ? ~stored : stored;
+  endfunction
+
   function automatic logic [3:0] ones(input logic [7:0] bits);
     logic [3:0] total;
     total = '0;
@@ -69,21 +73,37 @@ module thin_stage #(
   logic [3:0] remove_if_removed;
   logic [3:0] removed;
 
-  // input line
+  // Each position of the line holds the complement of the one before, so
+  // the kit's flip-flops, which have only an inverted output, chain without
+  // inverters. Even positions are read through held().
+  logic [3:0][WIDTH-1:0] center;
+  logic [3:0][WIDTH-1:0] south;
+  logic [WIDTH-1:0]      east;
+  logic [WIDTH-1:0]      south_west;
+
   always_ff @(posedge clk) begin
-    line[DEPTH:2] <= line[DEPTH-1:1];
+    line[DEPTH:2] <= ~line[DEPTH-1:1];
     for (int p = 0; p < 4; p++) begin
       line[1][p] <= pack(in_codes[p]);
     end
   end
 
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      center[p] = held(line[DEPTH][p], DEPTH);
+      south[p] = held(line[1][p], 1);
+    end
+    east = held(line[DEPTH-1][0], DEPTH - 1);
+    south_west = held(line[2][3], 2);
+  end
+
   // row above for the stage before
   always_comb begin
-    tap_codes[0] = unpack(line[20][3]);
+    tap_codes[0] = unpack(held(line[20][3], 20));
     for (int p = 0; p < 4; p++) begin
-      tap_codes[p + 1] = unpack(line[19][p]);
+      tap_codes[p + 1] = unpack(held(line[19][p], 19));
     end
-    tap_codes[5] = unpack(line[18][0]);
+    tap_codes[5] = unpack(held(line[18][0], 18));
   end
 
   // window, columns 4g-1 to 4g+4
@@ -91,11 +111,11 @@ module thin_stage #(
     enable = REMOVED <= pass_count;
 
     for (int p = 0; p < 4; p++) begin
-      middle[p + 1] = &line[DEPTH][p];
-      below[p + 1] = &line[1][p];
+      middle[p + 1] = &center[p];
+      below[p + 1] = &south[p];
     end
-    middle[5] = (&line[DEPTH-1][0]) & ~right_edge;
-    below[0] = (&line[2][3]) & ~left_edge;
+    middle[5] = (&east) & ~right_edge;
+    below[0] = (&south_west) & ~left_edge;
     below[5] = (in_codes[0] == 4'd15) & ~right_edge;
 
     above_mask = first_row ? 6'd0 : {~right_edge, 4'b1111, ~left_edge};
@@ -156,7 +176,7 @@ module thin_stage #(
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      result[p] <= removed[p] ? REMOVED[OUT_WIDTH-1:0] : repack(line[DEPTH][p]);
+      result[p] <= removed[p] ? REMOVED[OUT_WIDTH-1:0] : repack(center[p]);
     end
   end
 
