@@ -82,10 +82,41 @@ $(BUILD)/$(1)/$(1).placed.def: $$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/report.tc
 	convert $(BUILD)/$(1)/picture.png -colors 32 PNG8:$(BUILD)/$(1)/$(1).placed.png
 	@head -12 $(BUILD)/$(1)/place_report.txt
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place
+$(BUILD)/$(1)/cts.stamp: $$($(1)_RESULTS)/3_place.odb $(BUILD)/$(1)/$(1).placed.def FORCE
+	$$(call stamp,$$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/pre_cts.tcl $(SCRIPTS)/post_cts.tcl,$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,cts)))
+
+$$($(1)_RESULTS)/4_cts.odb: $(BUILD)/$(1)/cts.stamp
+	$$($(1)_ORFS) do-cts
+
+$(BUILD)/$(1)/route.stamp: $$($(1)_RESULTS)/4_cts.odb FORCE
+	$$(call stamp,$$($(1)_RESULTS)/4_cts.odb,$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,grt) $$(call stage_vars,route)))
+
+$$($(1)_RESULTS)/5_route.odb: $(BUILD)/$(1)/route.stamp
+	$$($(1)_ORFS) do-route
+
+$(BUILD)/$(1)/final.stamp: $$($(1)_RESULTS)/5_route.odb FORCE
+	$$(call stamp,$$($(1)_RESULTS)/5_route.odb,$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,final)))
+
+$$($(1)_RESULTS)/6_final.gds: $(BUILD)/$(1)/final.stamp
+	$$($(1)_ORFS) do-finish do-gds
+
+$(BUILD)/$(1)/final.def: $$($(1)_RESULTS)/6_final.gds $(SCRIPTS)/report.tcl $(SCRIPTS)/picture.tcl
+	$$($(1)_ORFS) run RUN_SCRIPT=$(SCRIPTS)/report.tcl RUN_LOG_NAME_STEM=report_final \
+	  STAGE=6_final REPORT_FILE=$(BUILD)/$(1)/final_report.txt > /dev/null
+	cp $$($(1)_RESULTS)/6_final.def $$@
+	cp $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/final.gds
+	QT_QPA_PLATFORM=offscreen $$($(1)_ORFS) run RUN_SCRIPT=$(SCRIPTS)/picture.tcl RUN_LOG_NAME_STEM=picture_final \
+	  OPENROAD_EXE=$(PICTURE_EXE) STAGE=6_final PICTURE=$(BUILD)/$(1)/picture.png > /dev/null
+	convert $(BUILD)/$(1)/picture.png -colors 32 PNG8:$(BUILD)/$(1)/$(1).routed.png
+	@head -12 $(BUILD)/$(1)/final_report.txt
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-gds
 $(1)-synth: $(BUILD)/$(1)/synth/$(1).v
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/$(1).placed.def
+$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+$(1)-route: $$($(1)_RESULTS)/5_route.odb
+$(1)-gds: $(BUILD)/$(1)/final.def
 endef
 
 PICTURE_EXE := $(shell command -v openroad)
@@ -93,14 +124,14 @@ PICTURE_EXE := $(shell command -v openroad)
 $(eval $(call level,thin_tile,$(TILE_RTL),$(call constraints,thin_tile),))
 
 # views of the tile for the top, one corner a session, from constraints without drivers at the ports
-TILE_VIEW_STAGE ?= 3_place
-TILE_VIEWS := $(addprefix $(BUILD)/thin_tile/thin_tile,.lef _slow.lib _fast.lib)
+TILE_VIEW_STAGE ?= 6_final
+TILE_VIEWS := $(addprefix $(BUILD)/thin_tile/thin_tile,.lef _slow.lib _typical.lib _fast.lib)
 
 $(TILE_VIEWS) &: $(thin_tile_RESULTS)/$(TILE_VIEW_STAGE).odb $(wildcard $(ROOT)/flow/constraints/thin_tile*.sdc) $(SCRIPTS)/abstract.tcl
 	mkdir -p $(BUILD)/thin_tile/view_sdc
 	for file in $(ROOT)/flow/constraints/thin_tile*.sdc; do \
 	  sed '/set_driving_cell/d' $$file > $(BUILD)/thin_tile/view_sdc/$$(basename $$file); done
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(thin_tile_ORFS) run RUN_SCRIPT=$(SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
 	    STAGE=$(TILE_VIEW_STAGE) VIEW_SDC=$(BUILD)/thin_tile/view_sdc/thin_tile.sdc VIEW_DIR=$(BUILD)/thin_tile \
 	    > /dev/null || exit 1; done
@@ -122,13 +153,16 @@ thin_tile-eqcheck: $(thin_tile_RESULTS)/$(TILE_EQ_STAGE).odb $(SCRIPTS)/eq_netli
 $(eval $(call level,merlot_aoi,$(TOP_RTL),$(call constraints,merlot_aoi),$(TILE_VIEWS)))
 
 .PHONY: tile-synth tile-floorplan tile-place tile-views tile-gpl-ci tile-eqcheck top-synth top-floorplan top-place
-.PHONY: thin_tile-gpl-ci thin_tile-eqcheck
+.PHONY: thin_tile-gpl-ci thin_tile-eqcheck tile-cts tile-route tile-gds
 tile-synth: thin_tile-synth
 tile-floorplan: thin_tile-floorplan
 tile-place: thin_tile-place
 tile-views: $(TILE_VIEWS)
 tile-gpl-ci: thin_tile-gpl-ci
 tile-eqcheck: thin_tile-eqcheck
+tile-cts: thin_tile-cts
+tile-route: thin_tile-route
+tile-gds: thin_tile-gds
 top-synth: merlot_aoi-synth
 top-floorplan: merlot_aoi-floorplan
 top-place: merlot_aoi-place

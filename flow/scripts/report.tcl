@@ -1,6 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE).odb $::env(STAGE).sdc
-estimate_parasitics -placement
+if { [string match {[56]_*} $::env(STAGE)] } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 set report $::env(REPORT_FILE)
 set block [ord::get_db_block]
