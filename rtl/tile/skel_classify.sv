@@ -41,7 +41,7 @@ module skel_classify #(
   endfunction
 
   function automatic logic [WIDTH-1:0] held(input logic [WIDTH-1:0] stored, input int position);
-    return (position % 2 == 0) ? ~stored : stored;
+    return (position % 2 == 1) ? ~stored : stored;
   endfunction
 
   function automatic logic [3:0] ones(input logic [7:0] bits);
@@ -78,7 +78,7 @@ module skel_classify #(
   always_ff @(posedge clk) begin
     line[DEPTH:2] <= ~line[DEPTH-1:1];
     for (int p = 0; p < 4; p++) begin
-      line[1][p] <= pack(in_codes[p]);
+      line[1][p] <= ~pack(in_codes[p]);
     end
   end
 

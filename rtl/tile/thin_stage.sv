@@ -36,7 +36,7 @@ module thin_stage #(
   endfunction
 
   function automatic logic [WIDTH-1:0] held(input logic [WIDTH-1:0] stored, input int position);
-    return (position % 2 == 0) ? ~stored : stored;
+    return (position % 2 == 1) ? ~stored : stored;
   endfunction
 
   function automatic logic [3:0] ones(input logic [7:0] bits);
@@ -73,9 +73,10 @@ module thin_stage #(
   logic [3:0] remove_if_removed;
   logic [3:0] removed;
 
-  // Each position of the line holds the complement of the one before, so
-  // the kit's flip-flops, which have only an inverted output, chain without
-  // inverters. Even positions are read through held().
+  // Each position of the line holds the complement of the one before, the
+  // first that of the input, so the kit's flip-flops, which have only an
+  // inverted output, chain without inverters. Odd positions hold the
+  // complement and are read through held().
   logic [3:0][WIDTH-1:0] center;
   logic [3:0][WIDTH-1:0] south;
   logic [WIDTH-1:0]      east;
@@ -84,7 +85,7 @@ module thin_stage #(
   always_ff @(posedge clk) begin
     line[DEPTH:2] <= ~line[DEPTH-1:1];
     for (int p = 0; p < 4; p++) begin
-      line[1][p] <= pack(in_codes[p]);
+      line[1][p] <= ~pack(in_codes[p]);
     end
   end
 
