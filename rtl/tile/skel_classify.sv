@@ -137,6 +137,8 @@ module skel_classify #(
       logic [8:1]      ring;
       logic [7:0]      rises;
       logic [3:0][3:0] spans;
+      logic [3:0]      straight;
+      logic [3:0]      diagonal;
       logic [3:0]      widest;
       logic            skeleton;
       logic            plane;
@@ -168,12 +170,9 @@ module skel_classify #(
       spans[1] = 4'(upper_depth[p + 2]) + 4'(lower_depth[p]);
       spans[2] = 4'(upper_depth[p + 1]) + 4'(lower_depth[p + 1]);
       spans[3] = 4'(upper_depth[p]) + 4'(lower_depth[p + 2]);
-      widest = spans[0];
-      for (int i = 1; i < 4; i++) begin
-        if (spans[i] > widest) begin
-          widest = spans[i];
-        end
-      end
+      straight = (spans[0] > spans[2]) ? spans[0] : spans[2];
+      diagonal = (spans[1] > spans[3]) ? spans[1] : spans[3];
+      widest = (straight > diagonal) ? straight : diagonal;
       width_next[p] = widest + 4'd1;
 
       // each direction against the limit, off the path of the maximum
