@@ -37,7 +37,9 @@ module tile_ctrl #(
 
   // Every unit sees the beat that entered a fixed number of advances before
   // the one in the input register, so its row comes from a short history of
-  // row flags and its beat from the input beat minus that lag. The flags are
+  // row flags and its beat from the input beat minus that lag. A stage takes
+  // 22 advances from input to output register and centers on the beat 21
+  // behind its input, as does the classifier's window. The flags are
   // registered from the next state of the counters, to keep them off the
   // long paths of the units.
   localparam int BEATS = 20;
