@@ -95,7 +95,7 @@ $$($(1)_RESULTS)/5_route.odb: $(BUILD)/$(1)/route.stamp
 	$$($(1)_ORFS) do-route
 
 $(BUILD)/$(1)/final.stamp: $$($(1)_RESULTS)/5_route.odb FORCE
-	$$(call stamp,$$($(1)_RESULTS)/5_route.odb,$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,final)))
+	$$(call stamp,$$($(1)_RESULTS)/5_route.odb $(SCRIPTS)/pre_final_report.tcl,$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,final)))
 
 $$($(1)_RESULTS)/6_final.gds: $(BUILD)/$(1)/final.stamp
 	$$($(1)_ORFS) do-finish do-gds
@@ -144,7 +144,7 @@ thin_tile-gpl-ci: $(thin_tile_RESULTS)/3_3_place_gp.odb $(SCRIPTS)/checks.tcl
 	@echo "gpl-ci: constraints, endpoints and supplies are clean"
 
 # the tile's last netlist against the rtl, with scan shifting off
-TILE_EQ_STAGE ?= 3_place
+TILE_EQ_STAGE ?= 6_final
 thin_tile-eqcheck: $(thin_tile_RESULTS)/$(TILE_EQ_STAGE).odb $(SCRIPTS)/eq_netlist.tcl
 	$(thin_tile_ORFS) run RUN_SCRIPT=$(SCRIPTS)/eq_netlist.tcl RUN_LOG_NAME_STEM=eq_netlist STAGE=$(TILE_EQ_STAGE) \
 	  NETLIST=$(BUILD)/thin_tile/eq_netlist.v > /dev/null
