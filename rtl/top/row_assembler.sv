@@ -102,7 +102,8 @@ module row_assembler #(
 
   // pixels shift in a beat at a time
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic gated_clk;
+    logic         gated_clk;
+    logic [511:0] pixels;
 
     assign shift[s] = write & (fill == 1'(s));
 
@@ -114,8 +115,10 @@ module row_assembler #(
     );
 
     always_ff @(posedge gated_clk) begin
-      slot_pixels[s] <= {beat_data, slot_pixels[s][511:64]};
+      pixels <= {beat_data, pixels[511:64]};
     end
+
+    assign slot_pixels[s] = pixels;
   end
 
 endmodule
