@@ -2,21 +2,20 @@ module cfg_regs #(
   parameter int STAGES = 7,
   parameter int TILES = 8
 ) (
-  input  logic                       clk,
-  input  logic                       rst_n,
+  input  logic                  clk,
+  input  logic                  rst_n,
 
-  input  logic                       config_valid,
-  input  logic                       config_first,
-  input  logic                       config_last,
-  input  logic [63:0]                config_data,
+  input  logic                  config_valid,
+  input  logic                  config_first,
+  input  logic                  config_last,
+  input  logic [63:0]           config_data,
 
-  // a frame's first row enters a slot
-  input  logic                       frame_start,
-  output logic                       next_bank,
+  // a frame's first row enters the fill slot
+  input  logic                  frame_start,
 
-  output logic [1:0][4:0]            bank_min_width,
-  output logic [1:0][3:0]            bank_pass_count,
-  output logic [1:0][TILES-1:0][6:0] bank_offset
+  output logic [4:0]            frame_min_width,
+  output logic [3:0]            frame_pass_count,
+  output logic [TILES-1:0][6:0] frame_offset
 );
 
   localparam logic [63:0] HEADER = 64'h4D45_524C_0000_0003;
@@ -78,22 +77,12 @@ module cfg_regs #(
     end
   end
 
-  // banks, alternating per frame
+  // configuration of the frame that is being filled
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      next_bank <= 1'b0;
-    end else if (frame_start) begin
-      next_bank <= ~next_bank;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (frame_start && next_bank == 1'(b)) begin
-        bank_min_width[b] <= shadow_min_width;
-        bank_pass_count[b] <= shadow_pass_count;
-        bank_offset[b] <= shadow_offset;
-      end
+    if (frame_start) begin
+      frame_min_width <= shadow_min_width;
+      frame_pass_count <= shadow_pass_count;
+      frame_offset <= shadow_offset;
     end
   end
 

@@ -43,24 +43,24 @@ module merlot_aoi (
   logic [7:0]                 frame_short_rows;
   logic [7:0]                 frame_long_rows;
 
-  logic                       next_bank;
-  logic [1:0][4:0]            bank_min_width;
-  logic [1:0][3:0]            bank_pass_count;
-  logic [1:0][TILES-1:0][6:0] bank_offset;
+  logic [4:0]                 frame_min_width;
+  logic [3:0]                 frame_pass_count;
+  logic [TILES-1:0][6:0]      frame_offset;
 
   logic [TILES-1:0]           sent;
-  logic [TILES-1:0]           sent_slot;
-  logic [1:0][511:0]          slot_pixels;
-  logic [1:0]                 slot_full;
-  logic [1:0][TILES-1:0]      slot_sent;
-  logic [1:0]                 slot_sof;
-  logic [1:0]                 slot_bank;
-  logic [1:0]                 slot_pre_flush;
-  logic [1:0]                 slot_post_flush;
-  logic [1:0][7:0]            slot_pre_short_rows;
-  logic [1:0][7:0]            slot_pre_long_rows;
-  logic [1:0][7:0]            slot_post_short_rows;
-  logic [1:0][7:0]            slot_post_long_rows;
+  logic [511:0]               read_pixels;
+  logic                       read_full;
+  logic [TILES-1:0]           read_sent;
+  logic                       read_sof;
+  logic                       read_pre_flush;
+  logic                       read_post_flush;
+  logic [7:0]                 read_pre_short_rows;
+  logic [7:0]                 read_pre_long_rows;
+  logic [7:0]                 read_post_short_rows;
+  logic [7:0]                 read_post_long_rows;
+  logic [4:0]                 read_min_width;
+  logic [3:0]                 read_pass_count;
+  logic [TILES-1:0][6:0]      read_offset;
 
   logic [TILES-1:0]           rec_valid;
   logic [TILES-1:0]           rec_ready;
@@ -112,11 +112,10 @@ module merlot_aoi (
     .config_first    (config_first),
     .config_last     (config_last),
     .config_data     (config_data),
-    .frame_start     (frame_start),
-    .next_bank       (next_bank),
-    .bank_min_width  (bank_min_width),
-    .bank_pass_count (bank_pass_count),
-    .bank_offset     (bank_offset)
+    .frame_start      (frame_start),
+    .frame_min_width  (frame_min_width),
+    .frame_pass_count (frame_pass_count),
+    .frame_offset     (frame_offset)
   );
 
   row_assembler #(
@@ -133,24 +132,27 @@ module merlot_aoi (
     .row_sof              (row_sof),
     .row_eof              (row_eof),
     .row_truncates        (row_truncates),
-    .next_bank            (next_bank),
     .ended_short_rows     (ended_short_rows),
     .ended_long_rows      (ended_long_rows),
     .frame_short_rows     (frame_short_rows),
     .frame_long_rows      (frame_long_rows),
+    .frame_min_width      (frame_min_width),
+    .frame_pass_count     (frame_pass_count),
+    .frame_offset         (frame_offset),
     .sent                 (sent),
-    .sent_slot            (sent_slot),
-    .slot_pixels          (slot_pixels),
-    .slot_full            (slot_full),
-    .slot_sent            (slot_sent),
-    .slot_sof             (slot_sof),
-    .slot_bank            (slot_bank),
-    .slot_pre_flush       (slot_pre_flush),
-    .slot_post_flush      (slot_post_flush),
-    .slot_pre_short_rows  (slot_pre_short_rows),
-    .slot_pre_long_rows   (slot_pre_long_rows),
-    .slot_post_short_rows (slot_post_short_rows),
-    .slot_post_long_rows  (slot_post_long_rows)
+    .read_pixels          (read_pixels),
+    .read_full            (read_full),
+    .read_sent            (read_sent),
+    .read_sof             (read_sof),
+    .read_pre_flush       (read_pre_flush),
+    .read_post_flush      (read_post_flush),
+    .read_pre_short_rows  (read_pre_short_rows),
+    .read_pre_long_rows   (read_pre_long_rows),
+    .read_post_short_rows (read_post_short_rows),
+    .read_post_long_rows  (read_post_long_rows),
+    .read_min_width       (read_min_width),
+    .read_pass_count      (read_pass_count),
+    .read_offset          (read_offset)
   );
 
   for (genvar k = 0; k < TILES; k++) begin : g_strip
@@ -175,22 +177,20 @@ module merlot_aoi (
       .clk                  (clk),
       .rst_n                (domain_rst_n),
       .scan_en              (scan_en),
-      .slot_pixels          (slot_pixels),
-      .slot_full            (slot_full),
-      .slot_sent            ({slot_sent[1][k], slot_sent[0][k]}),
-      .slot_sof             (slot_sof),
-      .slot_bank            (slot_bank),
-      .slot_pre_flush       (slot_pre_flush),
-      .slot_post_flush      (slot_post_flush),
-      .slot_pre_short_rows  (slot_pre_short_rows),
-      .slot_pre_long_rows   (slot_pre_long_rows),
-      .slot_post_short_rows (slot_post_short_rows),
-      .slot_post_long_rows  (slot_post_long_rows),
-      .bank_min_width       (bank_min_width),
-      .bank_pass_count      (bank_pass_count),
-      .bank_offset          ({bank_offset[1][k], bank_offset[0][k]}),
+      .read_pixels          (read_pixels),
+      .read_full            (read_full),
+      .read_sent            (read_sent[k]),
+      .read_sof             (read_sof),
+        .read_pre_flush       (read_pre_flush),
+      .read_post_flush      (read_post_flush),
+      .read_pre_short_rows  (read_pre_short_rows),
+      .read_pre_long_rows   (read_pre_long_rows),
+      .read_post_short_rows (read_post_short_rows),
+      .read_post_long_rows  (read_post_long_rows),
+      .read_min_width       (read_min_width),
+      .read_pass_count      (read_pass_count),
+      .read_offset          (read_offset[k]),
       .sent                 (sent[k]),
-      .sent_slot            (sent_slot[k]),
       .strip_valid          (strip_valid),
       .strip_ready          (strip_ready),
       .strip_pixels         (strip_pixels),

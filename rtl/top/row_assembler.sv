@@ -1,124 +1,154 @@
 module row_assembler #(
   parameter int TILES = 8
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   scan_en,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // row beats
-  input  logic                   beat_valid,
-  output logic                   beat_ready,
-  input  logic [63:0]            beat_data,
-  input  logic                   beat_first,
-  input  logic                   beat_last,
-  input  logic                   row_sof,
-  input  logic                   row_eof,
-  input  logic                   row_truncates,
-  input  logic                   next_bank,
-  input  logic [7:0]             ended_short_rows,
-  input  logic [7:0]             ended_long_rows,
-  input  logic [7:0]             frame_short_rows,
-  input  logic [7:0]             frame_long_rows,
+  input  logic                  beat_valid,
+  output logic                  beat_ready,
+  input  logic [63:0]           beat_data,
+  input  logic                  beat_first,
+  input  logic                  beat_last,
+  input  logic                  row_sof,
+  input  logic                  row_eof,
+  input  logic                  row_truncates,
+  input  logic [7:0]            ended_short_rows,
+  input  logic [7:0]            ended_long_rows,
+  input  logic [7:0]            frame_short_rows,
+  input  logic [7:0]            frame_long_rows,
+
+  // configuration of the frame in the fill slot
+  input  logic [4:0]            frame_min_width,
+  input  logic [3:0]            frame_pass_count,
+  input  logic [TILES-1:0][6:0] frame_offset,
 
   // rows sent by the feeders
-  input  logic [TILES-1:0]       sent,
-  input  logic [TILES-1:0]       sent_slot,
+  input  logic [TILES-1:0]      sent,
 
-  output logic [1:0][511:0]      slot_pixels,
-  output logic [1:0]             slot_full,
-  output logic [1:0][TILES-1:0]  slot_sent,
-  output logic [1:0]             slot_sof,
-  output logic [1:0]             slot_bank,
-  output logic [1:0]             slot_pre_flush,
-  output logic [1:0]             slot_post_flush,
-  output logic [1:0][7:0]        slot_pre_short_rows,
-  output logic [1:0][7:0]        slot_pre_long_rows,
-  output logic [1:0][7:0]        slot_post_short_rows,
-  output logic [1:0][7:0]        slot_post_long_rows
+  // row slot read by the feeders
+  output logic [511:0]          read_pixels,
+  output logic                  read_full,
+  output logic [TILES-1:0]      read_sent,
+  output logic                  read_sof,
+  output logic                  read_pre_flush,
+  output logic                  read_post_flush,
+  output logic [7:0]            read_pre_short_rows,
+  output logic [7:0]            read_pre_long_rows,
+  output logic [7:0]            read_post_short_rows,
+  output logic [7:0]            read_post_long_rows,
+  output logic [4:0]            read_min_width,
+  output logic [3:0]            read_pass_count,
+  output logic [TILES-1:0][6:0] read_offset
 );
 
-  logic                  fill;
-  logic [1:0]            busy;
-  logic                  write;
-  logic [1:0]            shift;
-  logic [1:0][TILES-1:0] sent_now;
-  logic [1:0]            release_slot;
+  // words 0, 2, 4 and 6 of the read slot are stored inverted
+  localparam logic [511:0] INVERTED = {4{64'd0, {64{1'b1}}}};
 
-  assign beat_ready = ~beat_first | ~busy[fill];
+  logic         fill_busy;
+  logic         fill_full;
+  logic         fill_sof;
+  logic         fill_pre_flush;
+  logic         fill_post_flush;
+  logic [7:0]   fill_pre_short_rows;
+  logic [7:0]   fill_pre_long_rows;
+  logic [7:0]   fill_post_short_rows;
+  logic [7:0]   fill_post_long_rows;
+
+  logic         write;
+  logic         release_row;
+  logic         copy;
+  logic         fill_clk;
+  logic         read_clk;
+  logic [511:0] fill_pixels;
+  logic [511:0] stored_pixels;
+
+  assign beat_ready = ~beat_first | ~fill_busy;
   assign write = beat_valid & beat_ready;
 
-  // slot release once every feeder has sent the row
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      sent_now[s] = sent & (s == 0 ? ~sent_slot : sent_slot);
-      release_slot[s] = slot_full[s] & (&(slot_sent[s] | sent_now[s]));
-    end
-  end
+  // the read slot is released once every feeder has sent its row, and refilled in the same cycle
+  assign release_row = read_full & (&(read_sent | sent));
+  assign copy = fill_full & (~read_full | release_row);
 
-  // fill and release
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill <= 1'b0;
-      busy <= 2'b00;
-      slot_full <= 2'b00;
-      slot_sent <= '0;
+      fill_busy <= 1'b0;
+      fill_full <= 1'b0;
+      read_full <= 1'b0;
+      read_sent <= '0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (release_slot[s]) begin
-          busy[s] <= 1'b0;
-          slot_full[s] <= 1'b0;
-          slot_sent[s] <= '0;
-        end else begin
-          slot_sent[s] <= slot_sent[s] | sent_now[s];
-        end
-      end
       if (write && beat_first) begin
-        busy[fill] <= 1'b1;
+        fill_busy <= 1'b1;
       end
       if (write && beat_last) begin
-        slot_full[fill] <= 1'b1;
-        fill <= ~fill;
+        fill_full <= 1'b1;
+      end
+
+      if (copy) begin
+        fill_busy <= 1'b0;
+        fill_full <= 1'b0;
+        read_full <= 1'b1;
+        read_sent <= '0;
+      end else if (release_row) begin
+        read_full <= 1'b0;
+        read_sent <= '0;
+      end else begin
+        read_sent <= read_sent | sent;
       end
     end
   end
 
-  // tags
+  // fill slot tags
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (write && beat_first && fill == 1'(s)) begin
-        slot_sof[s] <= row_sof;
-        slot_bank[s] <= row_sof ? next_bank : ~next_bank;
-        slot_pre_flush[s] <= row_truncates;
-        slot_post_flush[s] <= row_eof;
-        slot_pre_short_rows[s] <= ended_short_rows;
-        slot_pre_long_rows[s] <= ended_long_rows;
-      end
-      if (write && beat_last && fill == 1'(s)) begin
-        slot_post_short_rows[s] <= frame_short_rows;
-        slot_post_long_rows[s] <= frame_long_rows;
-      end
+    if (write && beat_first) begin
+      fill_sof <= row_sof;
+      fill_pre_flush <= row_truncates;
+      fill_post_flush <= row_eof;
+      fill_pre_short_rows <= ended_short_rows;
+      fill_pre_long_rows <= ended_long_rows;
+    end
+    if (write && beat_last) begin
+      fill_post_short_rows <= frame_short_rows;
+      fill_post_long_rows <= frame_long_rows;
     end
   end
 
-  // pixels shift in a beat at a time
-  for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic         gated_clk;
-    logic [511:0] pixels;
+  // fill slot, a beat shifts in at the top
+  clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
 
-    assign shift[s] = write & (fill == 1'(s));
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (shift[s] | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      pixels <= {beat_data, pixels[511:64]};
-    end
-
-    assign slot_pixels[s] = pixels;
+  // every shift inverts, so the inverted-output flip-flops chain without inverters
+  always_ff @(posedge fill_clk) begin
+    fill_pixels <= ~{beat_data, fill_pixels[511:64]};
   end
+
+  // read slot, loaded whole from the fill slot with its tags and its frame's configuration
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (copy | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    stored_pixels <= ~fill_pixels;
+    read_sof <= fill_sof;
+    read_pre_flush <= fill_pre_flush;
+    read_post_flush <= fill_post_flush;
+    read_pre_short_rows <= fill_pre_short_rows;
+    read_pre_long_rows <= fill_pre_long_rows;
+    read_post_short_rows <= fill_post_short_rows;
+    read_post_long_rows <= fill_post_long_rows;
+    read_min_width <= frame_min_width;
+    read_pass_count <= frame_pass_count;
+    read_offset <= frame_offset;
+  end
+
+  assign read_pixels = stored_pixels ^ INVERTED;
 
 endmodule

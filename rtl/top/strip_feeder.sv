@@ -5,26 +5,23 @@ module strip_feeder #(
   input  logic              rst_n,
   input  logic              scan_en,
 
-  // row slots
-  input  logic [1:0][511:0] slot_pixels,
-  input  logic [1:0]        slot_full,
-  input  logic [1:0]        slot_sent,
-  input  logic [1:0]        slot_sof,
-  input  logic [1:0]        slot_bank,
-  input  logic [1:0]        slot_pre_flush,
-  input  logic [1:0]        slot_post_flush,
-  input  logic [1:0][7:0]   slot_pre_short_rows,
-  input  logic [1:0][7:0]   slot_pre_long_rows,
-  input  logic [1:0][7:0]   slot_post_short_rows,
-  input  logic [1:0][7:0]   slot_post_long_rows,
+  // row slot
+  input  logic [511:0]    read_pixels,
+  input  logic            read_full,
+  input  logic            read_sent,
+  input  logic            read_sof,
+  input  logic            read_pre_flush,
+  input  logic            read_post_flush,
+  input  logic [7:0]      read_pre_short_rows,
+  input  logic [7:0]      read_pre_long_rows,
+  input  logic [7:0]      read_post_short_rows,
+  input  logic [7:0]      read_post_long_rows,
 
-  // this strip's configuration in each bank
-  input  logic [1:0][4:0]   bank_min_width,
-  input  logic [1:0][3:0]   bank_pass_count,
-  input  logic [1:0][6:0]   bank_offset,
+  input  logic [4:0]      read_min_width,
+  input  logic [3:0]      read_pass_count,
+  input  logic [6:0]      read_offset,
 
   output logic              sent,
-  output logic              sent_slot,
 
   // tile
   output logic              strip_valid,
@@ -45,7 +42,6 @@ module strip_feeder #(
   localparam int FLUSH_ROWS = STAGES + 3;
 
   logic            gated_clk;
-  logic            read_slot;
   logic [4:0]      beat;
   logic            row_flush;
   logic [7:0]      position;
@@ -54,8 +50,6 @@ module strip_feeder #(
   logic            pre_done;
 
   logic            ready;
-  logic            bank;
-  logic [6:0]      offset;
   logic            boundary;
   logic            row_end;
   logic            flush_next;
@@ -67,17 +61,15 @@ module strip_feeder #(
   logic            load;
   logic            image_beat;
   logic [7:0]      select;
-  logic [1:0][3:0] group;
+  logic [1023:0]   padded;
   logic [3:0]      pixels;
 
   // row choice at a row boundary
-  assign ready = slot_full[read_slot] & ~slot_sent[read_slot];
-  assign bank = slot_bank[read_slot];
-  assign offset = bank_offset[bank];
+  assign ready = read_full & ~read_sent;
   assign boundary = beat == 5'd0;
   assign row_end = beat == 5'(BEATS - 1);
   assign flush_next = flush_left != 4'd0;
-  assign pre_needed = slot_pre_flush[read_slot] & ~pre_done;
+  assign pre_needed = read_pre_flush & ~pre_done;
   assign start_post = ~flush_next & post_pending;
   assign start_pre = ~flush_next & ~post_pending & ready & pre_needed;
   assign start_image = ~flush_next & ~post_pending & ready & ~pre_needed;
@@ -86,20 +78,13 @@ module strip_feeder #(
   assign image_beat = boundary ? start_image : ~row_flush;
 
   // slot done: after the last image beat, or with the first flush row when that needs the slot counts
-  assign sent = load & ((row_end & ~row_flush & ~slot_post_flush[read_slot]) | (boundary & start_post));
-  assign sent_slot = read_slot;
+  assign sent = load & ((row_end & ~row_flush & ~read_post_flush) | (boundary & start_post));
 
   // group multiplexer, position counts from offset so groups -2 and -1 read the zero pad
-  assign select = boundary ? {1'b0, offset} : position;
+  assign select = boundary ? {1'b0, read_offset} : position;
 
-  for (genvar s = 0; s < 2; s++) begin : g_read
-    logic [1023:0] padded;
-
-    assign padded = {504'd0, slot_pixels[s], 8'd0};
-    assign group[s] = padded[{select, 2'b00} +: 4];
-  end
-
-  assign pixels = image_beat ? group[read_slot] : 4'd0;
+  assign padded = {504'd0, read_pixels, 8'd0};
+  assign pixels = image_beat ? padded[{select, 2'b00} +: 4] : 4'd0;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -112,7 +97,6 @@ module strip_feeder #(
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       strip_valid <= 1'b0;
-      read_slot <= 1'b0;
       beat <= 5'd0;
       flush_left <= 4'd0;
       post_pending <= 1'b0;
@@ -140,11 +124,10 @@ module strip_feeder #(
           pre_done <= 1'b1;
         end
       end
-      if (load && row_end && !row_flush && slot_post_flush[read_slot]) begin
+      if (load && row_end && !row_flush && read_post_flush) begin
         post_pending <= 1'b1;
       end
       if (sent) begin
-        read_slot <= ~read_slot;
         pre_done <= 1'b0;
       end
     end
@@ -158,15 +141,15 @@ module strip_feeder #(
     end
     if (load && boundary) begin
       row_flush <= ~start_image;
-      strip_sof <= start_image & slot_sof[read_slot];
+      strip_sof <= start_image & read_sof;
       strip_eof <= start_pre | start_post;
       strip_flush <= ~start_image;
       strip_trunc <= start_pre;
-      strip_short_rows <= start_pre ? slot_pre_short_rows[read_slot] : slot_post_short_rows[read_slot];
-      strip_long_rows <= start_pre ? slot_pre_long_rows[read_slot] : slot_post_long_rows[read_slot];
-      cfg_min_width <= bank_min_width[bank];
-      cfg_pass_count <= bank_pass_count[bank];
-      cfg_col_base <= {offset, 2'b00};
+      strip_short_rows <= start_pre ? read_pre_short_rows : read_post_short_rows;
+      strip_long_rows <= start_pre ? read_pre_long_rows : read_post_long_rows;
+      cfg_min_width <= read_min_width;
+      cfg_pass_count <= read_pass_count;
+      cfg_col_base <= {read_offset, 2'b00};
     end
   end
 
