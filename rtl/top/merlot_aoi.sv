@@ -236,6 +236,7 @@ module merlot_aoi (
   record_merge u_record_merge (
     .clk           (clk),
     .rst_n         (domain_rst_n),
+    .scan_en       (scan_en),
     .rec_valid     (rec_valid),
     .rec_ready     (rec_ready),
     .rec_data      (rec_data),

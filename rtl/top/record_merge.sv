@@ -1,6 +1,7 @@
 module record_merge (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [7:0]       rec_valid,
   output logic [7:0]       rec_ready,
@@ -16,8 +17,6 @@ module record_merge (
 
   logic [TILES-1:0]       relay_valid;
   logic [TILES-1:0][47:0] relay_data;
-  logic [TILES-1:0]       spare_valid;
-  logic [TILES-1:0][47:0] spare_data;
   logic [TILES-1:0]       wait_valid;
   logic [TILES-1:0][47:0] wait_data;
   logic [TILES-1:0]       take;
@@ -28,46 +27,67 @@ module record_merge (
   logic [TILES-1:0]       pick;
   logic [TILES-1:0]       grant;
   logic                   load;
+  logic                   send;
   logic [47:0]            chosen;
   logic [2:0]             chosen_tile;
 
   logic                   out_valid;
-  logic [2:0]             out_tile;
-  logic [47:0]            out_record;
+  logic                   out_clk;
+  logic [2:0]             out_tile_n;
+  logic [47:0]            out_record_n;
+  logic                   out_last_n;
 
   for (genvar i = 0; i < TILES; i++) begin : g_tile
-    logic accept;
-    logic relay_free;
+    logic [1:0]       entry_valid;
+    logic [1:0][47:0] entry_data;
+    logic             write_entry;
+    logic             read_entry;
+    logic             accept;
+    logic             wait_clk;
+    logic [47:0]      waiting;
 
-    // relay beside the tile
-    assign rec_ready[i] = ~spare_valid[i];
+    // relay beside the tile, two entries
+    assign rec_ready[i] = ~&entry_valid;
     assign accept = rec_valid[i] & rec_ready[i];
-    assign relay_free = ~relay_valid[i] | take[i];
+    assign relay_valid[i] = |entry_valid;
+    assign relay_data[i] = entry_data[read_entry];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        relay_valid[i] <= 1'b0;
-        spare_valid[i] <= 1'b0;
+        entry_valid <= 2'b00;
+        write_entry <= 1'b0;
+        read_entry <= 1'b0;
       end else begin
-        if (relay_free) begin
-          relay_valid[i] <= spare_valid[i] | accept;
-          spare_valid[i] <= 1'b0;
-        end else if (accept) begin
-          spare_valid[i] <= 1'b1;
+        if (accept) begin
+          entry_valid[write_entry] <= 1'b1;
+          write_entry <= ~write_entry;
+        end
+        if (take[i]) begin
+          entry_valid[read_entry] <= 1'b0;
+          read_entry <= ~read_entry;
         end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (relay_free) begin
-        relay_data[i] <= spare_valid[i] ? spare_data[i] : rec_data[i];
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      logic        entry_clk;
+      logic [47:0] record;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((accept & (write_entry == 1'(e))) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        record <= rec_data[i];
       end
-      if (!relay_free && accept) begin
-        spare_data[i] <= rec_data[i];
-      end
+
+      assign entry_data[e] = record;
     end
 
-    // waiting slot beside the arbiter
+    // waiting slot beside the arbiter, refilled in the cycle it is granted
     assign take[i] = relay_valid[i] & (~wait_valid[i] | grant[i]);
 
     always_ff @(posedge clk) begin
@@ -80,15 +100,23 @@ module record_merge (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (take[i]) begin
-        wait_data[i] <= relay_data[i];
-      end
+    clock_gate u_wait_gate (
+      .clk         (clk),
+      .enable      (take[i] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (wait_clk)
+    );
+
+    always_ff @(posedge wait_clk) begin
+      waiting <= relay_data[i];
     end
+
+    assign wait_data[i] = waiting;
   end
 
   // round robin, the tile after the last grant comes first
   assign load = ~out_valid | m_axis_tready;
+  assign send = load & (|wait_valid);
   assign upper = wait_valid & priority_mask;
   assign candidates = (|upper) ? upper : wait_valid;
   assign pick = candidates & (~candidates + 8'd1);
@@ -97,7 +125,7 @@ module record_merge (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       priority_mask <= '1;
-    end else if (|grant) begin
+    end else if (send) begin
       priority_mask <= ~(pick | (pick - 8'd1));
     end
   end
@@ -111,7 +139,7 @@ module record_merge (
     end
   end
 
-  // output register
+  // output register, stored inverted so the flip-flops drive the ports directly
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -120,16 +148,22 @@ module record_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load && |wait_valid) begin
-      out_tile <= chosen_tile;
-      out_record <= chosen;
-      m_axis_tlast <= chosen[27:25] == 3'd7;
-    end
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (send | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_tile_n <= ~chosen_tile;
+    out_record_n <= ~chosen;
+    out_last_n <= chosen[27:25] != 3'd7;
   end
 
   assign m_axis_tvalid = out_valid & rst_n;
-  assign m_axis_tdata = {13'd0, out_tile, out_record};
+  assign m_axis_tdata = {13'd0, ~out_tile_n, ~out_record_n};
+  assign m_axis_tlast = ~out_last_n;
 
   // a waiting record sees at most seven grants of other tiles
   for (genvar i = 0; i < TILES; i++) begin : g_wait_check
@@ -138,7 +172,7 @@ module record_merge (
     always_ff @(posedge clk) begin
       if (!rst_n || !wait_valid[i] || grant[i]) begin
         passed <= 4'd0;
-      end else if (|grant && passed != 4'd15) begin
+      end else if (send && passed != 4'd15) begin
         passed <= passed + 4'd1;
       end
     end
