@@ -43,6 +43,8 @@ module strip_feeder #(
 
   logic            gated_clk;
   logic [4:0]      beat;
+  logic            boundary;
+  logic            row_end;
   logic            row_flush;
   logic [7:0]      position;
   logic [3:0]      flush_left;
@@ -50,8 +52,6 @@ module strip_feeder #(
   logic            pre_done;
 
   logic            ready;
-  logic            boundary;
-  logic            row_end;
   logic            flush_next;
   logic            pre_needed;
   logic            start_post;
@@ -59,6 +59,7 @@ module strip_feeder #(
   logic            start_image;
   logic            available;
   logic            load;
+  logic            finish;
   logic            image_beat;
   logic [7:0]      select;
   logic [1023:0]   padded;
@@ -66,8 +67,6 @@ module strip_feeder #(
 
   // row choice at a row boundary
   assign ready = read_full & ~read_sent;
-  assign boundary = beat == 5'd0;
-  assign row_end = beat == 5'(BEATS - 1);
   assign flush_next = flush_left != 4'd0;
   assign pre_needed = read_pre_flush & ~pre_done;
   assign start_post = ~flush_next & post_pending;
@@ -77,8 +76,9 @@ module strip_feeder #(
   assign load = (~strip_valid | strip_ready) & available;
   assign image_beat = boundary ? start_image : ~row_flush;
 
-  // slot done: after the last image beat, or with the first flush row when that needs the slot counts
-  assign sent = load & ((row_end & ~row_flush & ~read_post_flush) | (boundary & start_post));
+  // row sent: after the last image beat, or with the first flush row when that needs the slot counts
+  assign finish = (row_end & ~row_flush & ~read_post_flush) | (boundary & start_post);
+  assign sent = load & finish;
 
   // group multiplexer, position counts from offset so groups -2 and -1 read the zero pad
   assign select = boundary ? {1'b0, read_offset} : position;
@@ -86,32 +86,38 @@ module strip_feeder #(
   assign padded = {504'd0, read_pixels, 8'd0};
   assign pixels = image_beat ? padded[{select, 2'b00} +: 4] : 4'd0;
 
+  // the feeder's registers are clocked only when a beat is loaded
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (strip_valid | available | ~rst_n),
+    .enable      (load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strip_valid <= 1'b0;
+    end else if (load) begin
+      strip_valid <= 1'b1;
+    end else if (strip_ready) begin
+      strip_valid <= 1'b0;
+    end
+  end
+
   // sequencing
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      strip_valid <= 1'b0;
       beat <= 5'd0;
+      boundary <= 1'b1;
+      row_end <= 1'b0;
       flush_left <= 4'd0;
       post_pending <= 1'b0;
       pre_done <= 1'b0;
     end else begin
-      if (load) begin
-        strip_valid <= 1'b1;
-      end else if (strip_ready) begin
-        strip_valid <= 1'b0;
-      end
-
-      if (load) begin
-        beat <= row_end ? 5'd0 : beat + 5'd1;
-      end
-      if (load && boundary) begin
+      beat <= row_end ? 5'd0 : beat + 5'd1;
+      boundary <= row_end;
+      row_end <= beat == 5'(BEATS - 2);
+      if (boundary) begin
         if (start_pre || start_post) begin
           flush_left <= 4'(FLUSH_ROWS - 1);
         end else if (flush_next) begin
@@ -124,10 +130,10 @@ module strip_feeder #(
           pre_done <= 1'b1;
         end
       end
-      if (load && row_end && !row_flush && read_post_flush) begin
+      if (row_end && !row_flush && read_post_flush) begin
         post_pending <= 1'b1;
       end
-      if (sent) begin
+      if (finish) begin
         pre_done <= 1'b0;
       end
     end
@@ -135,11 +141,9 @@ module strip_feeder #(
 
   // beat register toward the tile, row fields held from beat 0
   always_ff @(posedge gated_clk) begin
-    if (load) begin
-      strip_pixels <= pixels;
-      position <= select + 8'd1;
-    end
-    if (load && boundary) begin
+    strip_pixels <= pixels;
+    position <= select + 8'd1;
+    if (boundary) begin
       row_flush <= ~start_image;
       strip_sof <= start_image & read_sof;
       strip_eof <= start_pre | start_post;
