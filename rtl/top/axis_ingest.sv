@@ -1,6 +1,7 @@
 module axis_ingest (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [63:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
@@ -30,15 +31,14 @@ module axis_ingest (
   output logic [7:0]  frame_long_rows
 );
 
+  logic [1:0]  entry_valid;
+  logic        write_entry;
+  logic        read_entry;
+  logic [1:0][67:0] entry;
   logic        head_valid;
   logic [63:0] head_data;
   logic        head_last;
   logic [2:0]  head_user;
-  logic        spare_valid;
-  logic [63:0] spare_data;
-  logic        spare_last;
-  logic [2:0]  spare_user;
-  logic        head_free;
   logic        head_pop;
   logic        accept;
 
@@ -59,36 +59,45 @@ module axis_ingest (
   logic        add_short;
   logic        add_long;
 
-  // skid register
-  assign s_axis_tready = rst_n & ~spare_valid;
+  // skid buffer, two entries written from the pins and read through a pointer
+  assign s_axis_tready = rst_n & ~&entry_valid;
   assign accept = s_axis_tvalid & s_axis_tready;
-  assign head_free = ~head_valid | head_pop;
+  assign head_valid = |entry_valid;
+  assign {head_user, head_last, head_data} = entry[read_entry];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      entry_valid <= 2'b00;
+      write_entry <= 1'b0;
+      read_entry <= 1'b0;
     end else begin
-      if (head_free) begin
-        head_valid <= spare_valid | accept;
-        spare_valid <= 1'b0;
-      end else if (accept) begin
-        spare_valid <= 1'b1;
+      if (accept) begin
+        entry_valid[write_entry] <= 1'b1;
+        write_entry <= ~write_entry;
+      end
+      if (head_pop) begin
+        entry_valid[read_entry] <= 1'b0;
+        read_entry <= ~read_entry;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free) begin
-      head_data <= spare_valid ? spare_data : s_axis_tdata;
-      head_last <= spare_valid ? spare_last : s_axis_tlast;
-      head_user <= spare_valid ? spare_user : s_axis_tuser;
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic        entry_clk;
+    logic [67:0] beat;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((accept & (write_entry == 1'(e))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      beat <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
     end
-    if (!head_free && accept) begin
-      spare_data <= s_axis_tdata;
-      spare_last <= s_axis_tlast;
-      spare_user <= s_axis_tuser;
-    end
+
+    assign entry[e] = beat;
   end
 
   // packet decode

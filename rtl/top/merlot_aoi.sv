@@ -78,6 +78,7 @@ module merlot_aoi (
   axis_ingest u_ingest (
     .clk              (clk),
     .rst_n            (domain_rst_n),
+    .scan_en          (scan_en),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tvalid    (s_axis_tvalid),
     .s_axis_tready    (s_axis_tready),

@@ -43,9 +43,6 @@ module row_assembler #(
   output logic [TILES-1:0][6:0] read_offset
 );
 
-  // words 0, 2, 4 and 6 of the read slot are stored inverted
-  localparam logic [511:0] INVERTED = {4{64'd0, {64{1'b1}}}};
-
   logic         fill_busy;
   logic         fill_full;
   logic         fill_sof;
@@ -57,12 +54,24 @@ module row_assembler #(
   logic [7:0]   fill_post_long_rows;
 
   logic         write;
+  logic         odd_beat;
   logic         release_row;
   logic         copy;
   logic         fill_clk;
   logic         read_clk;
   logic [511:0] fill_pixels;
-  logic [511:0] stored_pixels;
+
+  logic [511:0] pixels_n;
+  logic         sof_n;
+  logic         pre_flush_n;
+  logic         post_flush_n;
+  logic [7:0]   pre_short_rows_n;
+  logic [7:0]   pre_long_rows_n;
+  logic [7:0]   post_short_rows_n;
+  logic [7:0]   post_long_rows_n;
+  logic [4:0]   min_width_n;
+  logic [3:0]   pass_count_n;
+  logic [TILES-1:0][6:0] offset_n;
 
   assign beat_ready = ~beat_first | ~fill_busy;
   assign write = beat_valid & beat_ready;
@@ -73,11 +82,15 @@ module row_assembler #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      odd_beat <= 1'b0;
       fill_busy <= 1'b0;
       fill_full <= 1'b0;
       read_full <= 1'b0;
       read_sent <= '0;
     end else begin
+      if (write) begin
+        odd_beat <= ~odd_beat;
+      end
       if (write && beat_first) begin
         fill_busy <= 1'b1;
       end
@@ -122,12 +135,14 @@ module row_assembler #(
     .gated_clk   (fill_clk)
   );
 
-  // every shift inverts, so the inverted-output flip-flops chain without inverters
+  // every shift inverts, so the inverted-output flip-flops chain without inverters, and odd
+  // beats enter inverted so that after the eighth shift every word is stored true
   always_ff @(posedge fill_clk) begin
-    fill_pixels <= ~{beat_data, fill_pixels[511:64]};
+    fill_pixels <= ~{beat_data ^ {64{odd_beat}}, fill_pixels[511:64]};
   end
 
-  // read slot, loaded whole from the fill slot with its tags and its frame's configuration
+  // read slot, loaded whole from the fill slot with its tags and its frame's configuration,
+  // stored inverted so the copy and the readers need no inverters
   clock_gate u_read_gate (
     .clk         (clk),
     .enable      (copy | ~rst_n),
@@ -136,19 +151,29 @@ module row_assembler #(
   );
 
   always_ff @(posedge read_clk) begin
-    stored_pixels <= ~fill_pixels;
-    read_sof <= fill_sof;
-    read_pre_flush <= fill_pre_flush;
-    read_post_flush <= fill_post_flush;
-    read_pre_short_rows <= fill_pre_short_rows;
-    read_pre_long_rows <= fill_pre_long_rows;
-    read_post_short_rows <= fill_post_short_rows;
-    read_post_long_rows <= fill_post_long_rows;
-    read_min_width <= frame_min_width;
-    read_pass_count <= frame_pass_count;
-    read_offset <= frame_offset;
+    pixels_n <= ~fill_pixels;
+    sof_n <= ~fill_sof;
+    pre_flush_n <= ~fill_pre_flush;
+    post_flush_n <= ~fill_post_flush;
+    pre_short_rows_n <= ~fill_pre_short_rows;
+    pre_long_rows_n <= ~fill_pre_long_rows;
+    post_short_rows_n <= ~fill_post_short_rows;
+    post_long_rows_n <= ~fill_post_long_rows;
+    min_width_n <= ~frame_min_width;
+    pass_count_n <= ~frame_pass_count;
+    offset_n <= ~frame_offset;
   end
 
-  assign read_pixels = stored_pixels ^ INVERTED;
+  assign read_pixels = ~pixels_n;
+  assign read_sof = ~sof_n;
+  assign read_pre_flush = ~pre_flush_n;
+  assign read_post_flush = ~post_flush_n;
+  assign read_pre_short_rows = ~pre_short_rows_n;
+  assign read_pre_long_rows = ~pre_long_rows_n;
+  assign read_post_short_rows = ~post_short_rows_n;
+  assign read_post_long_rows = ~post_long_rows_n;
+  assign read_min_width = ~min_width_n;
+  assign read_pass_count = ~pass_count_n;
+  assign read_offset = ~offset_n;
 
 endmodule

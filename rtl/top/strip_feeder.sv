@@ -1,69 +1,79 @@
 module strip_feeder #(
   parameter int STAGES = 7
 ) (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
 
   // row slot
-  input  logic [511:0]    read_pixels,
-  input  logic            read_full,
-  input  logic            read_sent,
-  input  logic            read_sof,
-  input  logic            read_pre_flush,
-  input  logic            read_post_flush,
-  input  logic [7:0]      read_pre_short_rows,
-  input  logic [7:0]      read_pre_long_rows,
-  input  logic [7:0]      read_post_short_rows,
-  input  logic [7:0]      read_post_long_rows,
+  input  logic [511:0] read_pixels,
+  input  logic         read_full,
+  input  logic         read_sent,
+  input  logic         read_sof,
+  input  logic         read_pre_flush,
+  input  logic         read_post_flush,
+  input  logic [7:0]   read_pre_short_rows,
+  input  logic [7:0]   read_pre_long_rows,
+  input  logic [7:0]   read_post_short_rows,
+  input  logic [7:0]   read_post_long_rows,
+  input  logic [4:0]   read_min_width,
+  input  logic [3:0]   read_pass_count,
+  input  logic [6:0]   read_offset,
 
-  input  logic [4:0]      read_min_width,
-  input  logic [3:0]      read_pass_count,
-  input  logic [6:0]      read_offset,
-
-  output logic              sent,
+  output logic         sent,
 
   // tile
-  output logic              strip_valid,
-  input  logic              strip_ready,
-  output logic [3:0]        strip_pixels,
-  output logic              strip_sof,
-  output logic              strip_eof,
-  output logic              strip_flush,
-  output logic              strip_trunc,
-  output logic [7:0]        strip_short_rows,
-  output logic [7:0]        strip_long_rows,
-  output logic [4:0]        cfg_min_width,
-  output logic [3:0]        cfg_pass_count,
-  output logic [8:0]        cfg_col_base
+  output logic         strip_valid,
+  input  logic         strip_ready,
+  output logic [3:0]   strip_pixels,
+  output logic         strip_sof,
+  output logic         strip_eof,
+  output logic         strip_flush,
+  output logic         strip_trunc,
+  output logic [7:0]   strip_short_rows,
+  output logic [7:0]   strip_long_rows,
+  output logic [4:0]   cfg_min_width,
+  output logic [3:0]   cfg_pass_count,
+  output logic [8:0]   cfg_col_base
 );
 
   localparam int BEATS = 20;
   localparam int FLUSH_ROWS = STAGES + 3;
 
-  logic            gated_clk;
-  logic [4:0]      beat;
-  logic            boundary;
-  logic            row_end;
-  logic            row_flush;
-  logic [7:0]      position;
-  logic [3:0]      flush_left;
-  logic            post_pending;
-  logic            pre_done;
+  logic          gated_clk;
+  logic [4:0]    beat;
+  logic          boundary;
+  logic          row_end;
+  logic          row_flush;
+  logic [7:0]    position;
+  logic [3:0]    flush_left;
+  logic          post_pending;
+  logic          pre_done;
 
-  logic            ready;
-  logic            flush_next;
-  logic            pre_needed;
-  logic            start_post;
-  logic            start_pre;
-  logic            start_image;
-  logic            available;
-  logic            load;
-  logic            finish;
-  logic            image_beat;
-  logic [7:0]      select;
-  logic [1023:0]   padded;
-  logic [3:0]      pixels;
+  logic          ready;
+  logic          flush_next;
+  logic          pre_needed;
+  logic          start_post;
+  logic          start_pre;
+  logic          start_image;
+  logic          available;
+  logic          load;
+  logic          finish;
+  logic          image_beat;
+  logic [7:0]    select;
+  logic [1023:0] padded;
+  logic [3:0]    pixels;
+
+  logic [3:0]    pixels_n;
+  logic          sof_n;
+  logic          eof_n;
+  logic          flush_n;
+  logic          trunc_n;
+  logic [7:0]    short_rows_n;
+  logic [7:0]    long_rows_n;
+  logic [4:0]    min_width_n;
+  logic [3:0]    pass_count_n;
+  logic [6:0]    offset_n;
 
   // row choice at a row boundary
   assign ready = read_full & ~read_sent;
@@ -82,7 +92,6 @@ module strip_feeder #(
 
   // group multiplexer, position counts from offset so groups -2 and -1 read the zero pad
   assign select = boundary ? {1'b0, read_offset} : position;
-
   assign padded = {504'd0, read_pixels, 8'd0};
   assign pixels = image_beat ? padded[{select, 2'b00} +: 4] : 4'd0;
 
@@ -139,22 +148,34 @@ module strip_feeder #(
     end
   end
 
-  // beat register toward the tile, row fields held from beat 0
+  // beat register toward the tile, row fields held from beat 0, all stored inverted so the
+  // inverted-output flip-flops drive the tile pins directly
   always_ff @(posedge gated_clk) begin
-    strip_pixels <= pixels;
+    pixels_n <= ~pixels;
     position <= select + 8'd1;
     if (boundary) begin
       row_flush <= ~start_image;
-      strip_sof <= start_image & read_sof;
-      strip_eof <= start_pre | start_post;
-      strip_flush <= ~start_image;
-      strip_trunc <= start_pre;
-      strip_short_rows <= start_pre ? read_pre_short_rows : read_post_short_rows;
-      strip_long_rows <= start_pre ? read_pre_long_rows : read_post_long_rows;
-      cfg_min_width <= read_min_width;
-      cfg_pass_count <= read_pass_count;
-      cfg_col_base <= {read_offset, 2'b00};
+      sof_n <= ~(start_image & read_sof);
+      eof_n <= ~(start_pre | start_post);
+      flush_n <= start_image;
+      trunc_n <= ~start_pre;
+      short_rows_n <= ~(start_pre ? read_pre_short_rows : read_post_short_rows);
+      long_rows_n <= ~(start_pre ? read_pre_long_rows : read_post_long_rows);
+      min_width_n <= ~read_min_width;
+      pass_count_n <= ~read_pass_count;
+      offset_n <= ~read_offset;
     end
   end
+
+  assign strip_pixels = ~pixels_n;
+  assign strip_sof = ~sof_n;
+  assign strip_eof = ~eof_n;
+  assign strip_flush = ~flush_n;
+  assign strip_trunc = ~trunc_n;
+  assign strip_short_rows = ~short_rows_n;
+  assign strip_long_rows = ~long_rows_n;
+  assign cfg_min_width = ~min_width_n;
+  assign cfg_pass_count = ~pass_count_n;
+  assign cfg_col_base = {~offset_n, 2'b00};
 
 endmodule
