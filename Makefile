@@ -10,7 +10,6 @@ SCRIPTS := $(ROOT)/flow/scripts
 VTS := LVT RVT SLVT
 corner_libs = $(foreach vt,$(VTS),$(foreach kind,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_2*.lib*)))
 SLOW_LIBS := $(call corner_libs,SS)
-FAST_LIBS := $(call corner_libs,FF)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
@@ -21,8 +20,7 @@ RTL_DIR ?= $(ROOT)/rtl
 TILE_RTL = $(sort $(wildcard $(RTL_DIR)/lib/*.sv)) $(sort $(wildcard $(RTL_DIR)/tile/*.sv))
 TOP_RTL = $(sort $(wildcard $(RTL_DIR)/lib/*.sv)) $(sort $(wildcard $(RTL_DIR)/top/*.sv))
 
-# flow constraints, or a stand-in with the same clock until they exist
-constraints = $(firstword $(wildcard $(ROOT)/flow/constraints/$(1).sdc) $(BUILD)/sdc/$(1).sdc)
+constraints = $(ROOT)/flow/constraints/$(1).sdc
 
 FORCE:
 .PHONY: FORCE
@@ -45,10 +43,11 @@ $(1)_RESULTS := $(BUILD)/$(1)/results/asap7/$(1)/base
 $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1) FLOW_BUILD=$(BUILD) FLOW_ROOT=$(ROOT) FLOW_SDC=$(3) \
   DONT_USE_CELLS="$(FLOW_DONT_USE_CELLS)" $(PNR_ARGS)
+$(1)_SDCS := $(wildcard $(ROOT)/flow/constraints/$(1)*.sdc)
 $(1)_SCRIPTS = $(SCRIPTS)/$(1)_floorplan.tcl $(SCRIPTS)/pins.tcl $(SCRIPTS)/$(1)_pdn.tcl $(SCRIPTS)/tap.tcl $(SCRIPTS)/scan_swap.tcl
 
 $(BUILD)/$(1)/synth/inputs.stamp: $(4) FORCE
-	$$(call stamp,$(2) $(3) $(4) $(ROOT)/tools/synth.tcl $(ROOT)/tools/flow.mk,echo $(notdir $(SLOW_LIBS)))
+	$$(call stamp,$(2) $$($(1)_SDCS) $(4) $(ROOT)/tools/synth.tcl $(ROOT)/tools/flow.mk,echo $(notdir $(SLOW_LIBS)))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.stamp
 	rm -rf $(BUILD)/$(1)/synth/stages
@@ -56,7 +55,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.stamp
 	@head -20 $(BUILD)/$(1)/synth/synth_results.txt
 
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/$(1).v FORCE
-	$$(call stamp,$(BUILD)/$(1)/synth/$(1).v $(3) $(4) $$($(1)_SCRIPTS),$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,floorplan)))
+	$$(call stamp,$(BUILD)/$(1)/synth/$(1).v $$($(1)_SDCS) $(4) $$($(1)_SCRIPTS),$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,floorplan)))
 
 $$($(1)_RESULTS)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	mkdir -p $$($(1)_RESULTS)
