@@ -177,7 +177,7 @@ module record_merge (
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) passed <= 4'd7);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) passed <= 4'd7);
   end
 
 endmodule
