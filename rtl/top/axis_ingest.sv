@@ -31,16 +31,16 @@ module axis_ingest (
   output logic [7:0]  frame_long_rows
 );
 
-  logic [1:0]  entry_valid;
-  logic        write_entry;
-  logic        read_entry;
   logic [1:0][67:0] entry;
-  logic        head_valid;
-  logic [63:0] head_data;
-  logic        head_last;
-  logic [2:0]  head_user;
-  logic        head_pop;
-  logic        accept;
+  logic [1:0]       entry_valid;
+  logic             write_entry;
+  logic             read_entry;
+  logic             head_valid;
+  logic [63:0]      head_data;
+  logic             head_last;
+  logic [2:0]       head_user;
+  logic             head_pop;
+  logic             accept;
 
   logic        packet_start;
   logic        in_config;

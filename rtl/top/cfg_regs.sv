@@ -34,7 +34,9 @@ module cfg_regs #(
 
   // packet check
   assign index = config_first ? 2'd0 : beat;
-  assign fields_ok = (config_data[4:0] != 5'd0) & (config_data[11:8] != 4'd0) & (config_data[11:8] <= 4'(STAGES));
+  assign fields_ok = (config_data[4:0] != 5'd0)
+                   & (config_data[11:8] != 4'd0)
+                   & (config_data[11:8] <= 4'(STAGES));
   assign load = config_valid & (index == 2'd2) & intact & config_last;
 
   always_ff @(posedge clk) begin

@@ -21,50 +21,50 @@ module merlot_aoi (
   localparam int STAGES = 7;
   localparam int TILES = 8;
 
-  logic                       domain_rst_n;
-  logic [TILES-1:0]           tile_rst_n;
+  logic                   domain_rst_n;
+  logic [TILES-1:0]       tile_rst_n;
 
-  logic                       config_valid;
-  logic                       config_first;
-  logic                       config_last;
-  logic [63:0]                config_data;
+  logic                   config_valid;
+  logic                   config_first;
+  logic                   config_last;
+  logic [63:0]            config_data;
 
-  logic                       beat_valid;
-  logic                       beat_ready;
-  logic [63:0]                beat_data;
-  logic                       beat_first;
-  logic                       beat_last;
-  logic                       frame_start;
-  logic                       row_sof;
-  logic                       row_eof;
-  logic                       row_truncates;
-  logic [7:0]                 ended_short_rows;
-  logic [7:0]                 ended_long_rows;
-  logic [7:0]                 frame_short_rows;
-  logic [7:0]                 frame_long_rows;
+  logic                   beat_valid;
+  logic                   beat_ready;
+  logic [63:0]            beat_data;
+  logic                   beat_first;
+  logic                   beat_last;
+  logic                   frame_start;
+  logic                   row_sof;
+  logic                   row_eof;
+  logic                   row_truncates;
+  logic [7:0]             ended_short_rows;
+  logic [7:0]             ended_long_rows;
+  logic [7:0]             frame_short_rows;
+  logic [7:0]             frame_long_rows;
 
-  logic [4:0]                 frame_min_width;
-  logic [3:0]                 frame_pass_count;
-  logic [TILES-1:0][6:0]      frame_offset;
+  logic [4:0]             frame_min_width;
+  logic [3:0]             frame_pass_count;
+  logic [TILES-1:0][6:0]  frame_offset;
 
-  logic [TILES-1:0]           sent;
-  logic [511:0]               read_pixels;
-  logic                       read_full;
-  logic [TILES-1:0]           read_sent;
-  logic                       read_sof;
-  logic                       read_pre_flush;
-  logic                       read_post_flush;
-  logic [7:0]                 read_pre_short_rows;
-  logic [7:0]                 read_pre_long_rows;
-  logic [7:0]                 read_post_short_rows;
-  logic [7:0]                 read_post_long_rows;
-  logic [4:0]                 read_min_width;
-  logic [3:0]                 read_pass_count;
-  logic [TILES-1:0][6:0]      read_offset;
+  logic [TILES-1:0]       sent;
+  logic [511:0]           read_pixels;
+  logic                   read_full;
+  logic [TILES-1:0]       read_sent;
+  logic                   read_sof;
+  logic                   read_pre_flush;
+  logic                   read_post_flush;
+  logic [7:0]             read_pre_short_rows;
+  logic [7:0]             read_pre_long_rows;
+  logic [7:0]             read_post_short_rows;
+  logic [7:0]             read_post_long_rows;
+  logic [4:0]             read_min_width;
+  logic [3:0]             read_pass_count;
+  logic [TILES-1:0][6:0]  read_offset;
 
-  logic [TILES-1:0]           rec_valid;
-  logic [TILES-1:0]           rec_ready;
-  logic [TILES-1:0][47:0]     rec_data;
+  logic [TILES-1:0]       rec_valid;
+  logic [TILES-1:0]       rec_ready;
+  logic [TILES-1:0][47:0] rec_data;
 
   reset_sync #(
     .TILES (TILES)

@@ -43,34 +43,34 @@ module row_assembler #(
   output logic [TILES-1:0][6:0] read_offset
 );
 
-  logic         fill_busy;
-  logic         fill_full;
-  logic         fill_sof;
-  logic         fill_pre_flush;
-  logic         fill_post_flush;
-  logic [7:0]   fill_pre_short_rows;
-  logic [7:0]   fill_pre_long_rows;
-  logic [7:0]   fill_post_short_rows;
-  logic [7:0]   fill_post_long_rows;
+  logic                  fill_busy;
+  logic                  fill_full;
+  logic                  fill_sof;
+  logic                  fill_pre_flush;
+  logic                  fill_post_flush;
+  logic [7:0]            fill_pre_short_rows;
+  logic [7:0]            fill_pre_long_rows;
+  logic [7:0]            fill_post_short_rows;
+  logic [7:0]            fill_post_long_rows;
 
-  logic         write;
-  logic         odd_beat;
-  logic         release_row;
-  logic         copy;
-  logic         fill_clk;
-  logic         read_clk;
-  logic [511:0] fill_pixels;
+  logic                  write;
+  logic                  odd_beat;
+  logic                  release_row;
+  logic                  copy;
+  logic                  fill_clk;
+  logic                  read_clk;
+  logic [511:0]          fill_pixels;
 
-  logic [511:0] pixels_n;
-  logic         sof_n;
-  logic         pre_flush_n;
-  logic         post_flush_n;
-  logic [7:0]   pre_short_rows_n;
-  logic [7:0]   pre_long_rows_n;
-  logic [7:0]   post_short_rows_n;
-  logic [7:0]   post_long_rows_n;
-  logic [4:0]   min_width_n;
-  logic [3:0]   pass_count_n;
+  logic [511:0]          pixels_n;
+  logic                  sof_n;
+  logic                  pre_flush_n;
+  logic                  post_flush_n;
+  logic [7:0]            pre_short_rows_n;
+  logic [7:0]            pre_long_rows_n;
+  logic [7:0]            post_short_rows_n;
+  logic [7:0]            post_long_rows_n;
+  logic [4:0]            min_width_n;
+  logic [3:0]            pass_count_n;
   logic [TILES-1:0][6:0] offset_n;
 
   assign beat_ready = ~beat_first | ~fill_busy;

@@ -86,7 +86,8 @@ module strip_feeder #(
   assign load = (~strip_valid | strip_ready) & available;
   assign image_beat = boundary ? start_image : ~row_flush;
 
-  // row sent: after the last image beat, or with the first flush row when that needs the slot counts
+  // row sent: after its last image beat, or with the first flush row after it, which still
+  // reads the slot's counts
   assign finish = (row_end & ~row_flush & ~read_post_flush) | (boundary & start_post);
   assign sent = load & finish;
 
