@@ -17,8 +17,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/thin_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/thin_tile_fast.lib
 
 # floorplan
-# die from the tile: four tiles and three 5 um channels across, two rows and a 25 um spine up,
-# with 5 um edges, on the site grid across and the row grid up
+# the die holds four tiles and three 5 um channels across, and two rows with a 25 um spine
+# between them up, inside 5 um edges, snapped to the site grid across and the row grid up
 TILE_SIZE = $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(TILE_VIEWS)/thin_tile.lef 2>/dev/null)
 DIE_SIZE = $(shell echo $(TILE_SIZE) | awk '{ printf "%.3f %.3f", 0.432 * int((4 * $$1 + 25) / 0.432 + 1), 0.27 * int((2 * $$2 + 35) / 0.27 + 1) }')
 export DIE_AREA = 0 0 $(DIE_SIZE)
