@@ -3,7 +3,6 @@ THREADS ?= 8
 SYNTH_EXE := gatesyn
 PNR_EXE := /usr/local/bin/laypnr
 EQUIV_EXE := eqcheck
-SIM_EXE := poppy
 
 # synthesis: the script reads its inputs from SYNTH_* in the environment
 SYNTH_CMD = $(SYNTH_EXE) $(ROOT)/tools/synth.tcl
