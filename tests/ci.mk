@@ -1,0 +1,3 @@
+.PHONY: ci
+ci:
+	bash tests/ci.sh

@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# landing checks: function at both levels, the tile through global placement,
+# equivalence of that netlist, early constraint checks and the floorplan check
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=$root/build/ci
+cd "$root" || exit 1
+rm -rf "$out"
+mkdir -p "$out"
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    printf '%-24s PASS %5d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    printf '%-24s FAIL %5d s  (see build/ci/%s.log)\n' "$name" $((SECONDS - start)) "$name"
+    tail -n 25 "$out/$name.log" | sed 's/^/    /'
+  fi
+}
+
+function_run() {
+  signoff run "signoff/$1.toml" --only lock,design,bench,mutants,coverage -j 4 --out "$out/$1_function"
+}
+
+# function at both levels, beside the flow
+function_run thin_tile > "$out/thin_tile_function.log" 2>&1 &
+tile_function=$!
+function_run merlot_aoi > "$out/merlot_aoi_function.log" 2>&1 &
+top_function=$!
+
+step tile_gpl make thin_tile-gpl-ci
+step tile_eqcheck make thin_tile-eqcheck TILE_EQ_STAGE=3_3_place_gp
+step tile_placed make tile-place
+step floorplan_tile make check-floorplan-tile
+step floorplan_bad make check-floorplan-bad
+step tile_early signoff run signoff/thin_tile.toml --early build/flow/thin_tile/thin_tile.placed.def --out "$out/thin_tile_early"
+step top_synth make tile-gds tile-views top-synth
+step top_early signoff run signoff/merlot_aoi.toml --early build/flow/merlot_aoi/synth/merlot_aoi.v --out "$out/merlot_aoi_early"
+
+for level in thin_tile merlot_aoi; do
+  if [ "$level" = thin_tile ]; then
+    pid=$tile_function
+  else
+    pid=$top_function
+  fi
+  start=$SECONDS
+  if wait "$pid"; then
+    passed=$((passed + 1))
+    printf '%-24s PASS\n' "${level}_function"
+  else
+    failed=$((failed + 1))
+    failures="$failures ${level}_function"
+    printf '%-24s FAIL  (see build/ci/%s_function.log)\n' "${level}_function" "$level"
+    tail -n 25 "$out/${level}_function.log" | sed 's/^/    /'
+  fi
+  grep -E '^(PASS|FAIL|OPEN|ERROR)|note: survivor|^SIGNOFF' "$out/${level}_function.log" | sed 's/^/    /'
+done
+
+if [ -n "$failures" ]; then
+  echo "failed:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
