@@ -8,19 +8,22 @@ design. The table keeps the result.
 
 Rows DR-1 to DR-8 are the faults found in the first review and DR-9 to DR-14
 those found when the plan was reviewed again. Rows DR-15 to DR-19 are the
-changes of the architecture that followed, each with the case that required
-it. The bench runs named below are runs of the top-level testbench against the
-reference model.
+changes of the architecture that followed, and DR-20 to DR-22 those made while
+the design was built, each with the case that required it. The bench runs
+named below are runs of the top-level testbench against the reference model.
+The last column says whether the covering checks have been run. Every bench run
+passes at the time of writing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 9 30 15
+   :widths: 6 30 8 26 16 14
 
    * - Row
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Status
    * - DR-1
      - Tile 0's record slot sits beside its tile, 330 um from the arbiter.
        Two older records of tile 0 are in the relay registers between slot
@@ -31,6 +34,7 @@ reference model.
        their own tile's records, and the wait is measured from the slot.
      - assertion in ``record_merge`` (fails at 8), bench run backlog (largest
        wait must be exactly 7)
+     - backlog run, passes. The assertion is active in every bench run.
    * - DR-2
      - The packet before a frame moves strip 3's offset from 192 to 200. The
        next start of frame arrives while feeder 3 is at beat 4 of the
@@ -38,9 +42,11 @@ reference model.
        columns. A one-row frame likewise takes the next frame's pass count.
      - high
      - Two configuration banks. Each row slot carries its frame's bank, and a
-       feeder takes its offset and ``cfg_*`` from that bank.
+       feeder takes its offset and ``cfg_*`` from that bank. As built, each
+       row carries a copy of its frame's configuration instead (DR-20).
      - bench run cfgchange (back-to-back frames differing in every field, a
        one-row frame, a packet in mid-frame)
+     - run, passes
    * - DR-3
      - ``m_axis_tready`` is low for a long time, feeder 3 stops at beat 13 and
        its clock gate closes. A reset of minimum length never opens the gate,
@@ -51,6 +57,8 @@ reference model.
        levels.
      - bench run reset_stall, four-state simulation (no unknown control output
        after reset)
+     - reset_stall run, passes. Four-state simulation, script in
+       progress.
    * - DR-4
      - A frame's last row lacks the end-of-frame flag and the next frame's
        first row follows. The old frame's last rows finish with the new
@@ -61,6 +69,7 @@ reference model.
        an end-of-frame record flagged as truncated. Short rows are padded,
        long rows cut at 8 beats, and both are counted in the end record.
      - bench run malformed
+     - run, passes
    * - DR-5
      - ``rst_n`` falls after edge 0 and the synchronizer asserts at edge 2.
        ``s_axis_tready`` and ``m_axis_tvalid`` stay high through edge 3, so
@@ -72,6 +81,7 @@ reference model.
        ports.
      - bench runs reset_mid, reset_stall and reset_random (port checks at the
        stated latency, access in the first cycle after reset)
+     - run, passes
    * - DR-6
      - A vertical line 2 pixels wide loses 198 of its 200 pixels in pass 1,
        because updated north and west neighbors count as background. Every
@@ -80,6 +90,7 @@ reference model.
      - Hilditch's sequential conditions, with a neighbor removed in the same
        pass still counted as foreground.
      - bench run widths (lines 1 to 15 wide in every orientation)
+     - run, passes
    * - DR-7
      - A square plane of 200 pixels leaves a core of 184 x 184, and one record
        per plane pixel slows the block to 2.8 pixels per cycle for 184 rows.
@@ -87,6 +98,7 @@ reference model.
      - Narrow and plane pixels give one record per run in a strip row, with
        the run length in the record.
      - bench run plane
+     - run, passes
    * - DR-8
      - The spine-facing edge is horizontal, and pins on the horizontal layer
        M4 can only be placed on east and west edges. The plan also put the
@@ -97,6 +109,8 @@ reference model.
        record pins on the east part.
      - floorplan check script (fails on a tile pin off the spine-facing edge
        or off M5)
+     - run, passes at both levels, and seen to fail on a tile with a pin
+       moved to another edge
    * - DR-9
      - A horizontal conductor 16 pixels wide crosses a strip seam. After pass
        8 its skeleton ends at strip columns 8 and 71, which are center
@@ -105,6 +119,7 @@ reference model.
      - ``STAGES`` is 7 (DR-18).
      - bench run widths, seam case (a conductor 14 pixels wide across the
        image)
+     - run, passes
    * - DR-10
      - A beat with skeleton pixels 1, 1, 0, 1 and ``min_width`` 3 gives three
        endpoints and two narrow runs. The queue takes four records per beat
@@ -112,6 +127,7 @@ reference model.
      - high
      - Up to 8 writes per beat (DR-19).
      - bench run dense
+     - run, passes
    * - DR-11
      - Line and space of minimum pitch repeat the same beat, so the line
        buffers stay static. The peak power and the IR check then rest on too
@@ -119,7 +135,9 @@ reference model.
      - medium
      - The sustained workload is lines 4 pixels wide with 4-pixel spaces,
        aligned to beats, with ``min_width`` 4.
-     - bench run workload, toggle-rate check in the power script
+     - bench run workload, toggle-rate check in the power script, IR maps
+     - workload run, passes. Power script, script in progress. IR maps,
+       script in progress.
    * - DR-12
      - Isolated squares of 2 x 2 and 8 x 8 pixels are erased entirely by the
        removal conditions.
@@ -127,11 +145,13 @@ reference model.
      - A pixel with no unremoved foreground neighbor is kept (Hilditch's
        condition 3), and an island keeps one pixel.
      - bench run widths (2 x 2 and 8 x 8 islands)
+     - run, passes
    * - DR-13
      - A run across all 64 center columns does not fit a 6-bit run length.
      - high
      - The run length is 7 bits (1 to 64), and the record stays at 48 bits.
      - bench runs widths and plane (runs of 64)
+     - run, passes
    * - DR-14
      - After a reset in mid-packet, the rest of a configuration packet is
        parsed as a new packet. Rows that arrive after a reset without a start
@@ -141,6 +161,7 @@ reference model.
        is discarded whole when any check fails. Rows outside an open frame
        are discarded.
      - bench run reset_mid
+     - run, passes
    * - DR-15
      - A frame with short or long rows, or one truncated by a new start of
        frame, must report its counts and flag in each tile's end-of-frame
@@ -149,6 +170,7 @@ reference model.
      - Tile ports ``strip_trunc``, ``strip_short_rows`` and
        ``strip_long_rows`` are added and read with ``strip_eof``.
      - bench run malformed
+     - run, passes
    * - DR-16
      - A frame truncated by a new start of frame is known to have ended only
        when that start of frame arrives, after its last row has been sent.
@@ -158,6 +180,7 @@ reference model.
        ``STAGES + 3`` flush rows after every frame, and the tile sends its
        end-of-frame record during them.
      - bench run malformed
+     - run, passes
    * - DR-17
      - A hardened tile's LEF and Liberty carry the scan pins that the flow
        inserts, while the planned RTL has none. The top's RTL cannot connect
@@ -165,18 +188,67 @@ reference model.
      - medium
      - ``scan_in`` and ``scan_out`` are declared in the RTL at both levels,
        with ``scan_out`` at 0. The top's RTL connects tile ``k``'s four chains
-       in series behind ``scan_in[k]``.
+       in series behind ``scan_in[k]``, and the flow inserts the top's own
+       segment ``k`` ahead of them.
      - scan shift simulation through every chain, equivalence of RTL and
        netlist at both levels
+     - Scan shift simulation, script in progress. The routed tile is
+       recorded as equal to its RTL in the flow summary in runs/, and the
+       top's equivalence has not been run.
    * - DR-18
      - As DR-9.
      - high
-     - ``STAGES`` is 7 instead of 8. The first synthesis chooses between 6 and
-       7. Conductors up to 15 pixels wide are thinned.
+     - ``STAGES`` is 7 instead of 8. The first synthesis confirmed 7 (run
+       record Stage count from the first synthesis). Every value from 6 to 8
+       came far below the estimate of 28,000 cells, and 8 is excluded by the
+       halo. Conductors up to 15 pixels wide are thinned.
      - bench run widths, seam case
+     - run, passes
    * - DR-19
      - As DR-10.
      - high
      - The queue takes up to 8 writes per advance, and a tile advances only
-       with at least 8 of its 16 entries free.
+       with at least 8 of its 16 entries free. Under the classification rules
+       at most 6 records can come from one beat, as found both with the
+       reference model and from the RTL. The queue keeps 8 write slots.
      - bench run dense
+     - run, passes
+   * - DR-20
+     - As DR-2. With one fill slot and one read slot (DR-21), the row being
+       sent and the row being filled can belong to different frames, so the
+       configuration must follow each row.
+     - high
+     - A frame copy of the shadow configuration is loaded when a frame's
+       first row enters the fill slot, and a copy moves into the read slot
+       with every row. Feeders take their offset and ``cfg_*`` from the read
+       slot's copy. This replaces the two banks of DR-2.
+     - bench run cfgchange (back-to-back frames differing in every field, a
+       one-row frame, a packet in mid-frame)
+     - run, passes
+   * - DR-21
+     - Two row slots that every feeder reads need a group multiplexer on each
+       slot in every feeder, about 5,700 cells more than one slot that every
+       feeder reads.
+     - low
+     - A fill slot is written from the stream and copied whole into a read
+       slot in the cycle the last feeder finishes its row. Every feeder reads
+       the read slot through one 128-to-1 group multiplexer, and the feeders
+       advance row by row together.
+     - bench runs workload (at least 25.6 pixels per cycle), backlog and
+       random (stalled tiles)
+     - run, passes
+   * - DR-22
+     - Registers with a load enable but no clock gate are clocked in every
+       cycle. The ``s_axis`` buffer, the merge's relays and waiting slots and
+       the ``m_axis`` output register hold about 1,340 flip-flops that change
+       only when a beat or a record passes, and an idle block would still
+       clock them all.
+     - medium
+     - Clock gates on the two ``s_axis`` buffer entries, the 16 relay entries,
+       the 8 waiting slots and the ``m_axis`` output register, 37 gates at the
+       top in all. Every enable is ORed with the domain reset and every test
+       enable is ``scan_en``, as DR-3 requires.
+     - bench runs idle and reset_stall, power ratio (idle at most 15% of
+       sustained), four-state simulation
+     - idle and reset_stall run, pass. Power ratio, script in progress.
+       Four-state simulation, script in progress.

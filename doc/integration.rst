@@ -1,38 +1,51 @@
 Integration notes
 =================
 
-``merlot_aoi`` is delivered as a hardened block of about 385 x 215 um that
-contains eight placed instances of the hardened tile ``thin_tile``. It has one
-clock port, one reset port, an AXI4-Stream input on its west edge and an
-AXI4-Stream output on its east edge. Its ports and their behavior are defined
-in the interface specification, and its structure in the specification.
+``merlot_aoi`` is delivered as a hardened block with a die of 236.30 x 140.67
+um. It contains eight placed instances of the hardened tile ``thin_tile``,
+named ``g_strip[0].u_tile`` to ``g_strip[7].u_tile``, in two rows of four
+round a spine that holds the top's own logic. It has one clock port, one reset
+port, an AXI4-Stream input on its west edge and an AXI4-Stream output on its
+east edge. Its ports and their behavior are defined in the interface
+specification, and its structure in the specification.
 
 Hand-off views
 --------------
 
-Every view is built by ``make handoff`` from a clean checkout and is not
-committed. Each level has its own folder, ``build/flow/merlot_aoi/handoff/``
-for the block and ``build/flow/thin_tile/handoff/`` for the tile. In the table
-``LEVEL`` stands for ``merlot_aoi`` or ``thin_tile``.
+``make handoff`` builds every view of the block and of the tile from a clean
+checkout and writes them under ``build/handoff/``. No view is committed.
+``make signoff`` rebuilds both levels and signs them off.
 
-=======================  ==================================  ===================
-View                     File in the level's folder          Notes
-=======================  ==================================  ===================
-layout (GDS)             ``LEVEL.gds``                       the block's GDS
-                                                             contains the tiles
-abstract (LEF)           ``LEVEL.lef``
-timing model (Liberty)   ``LEVEL_ss.lib``, ``LEVEL_ff.lib``  SS 0.63 V 100 C,
-                                                             FF 0.77 V 0 C
-netlist                  ``LEVEL.v``                         the block's netlist
-                                                             instantiates the
-                                                             tile
-parasitics (SPEF)        ``LEVEL.spef``
-constraints (SDC)        ``LEVEL_func.sdc``,                 one file per mode
-                         ``LEVEL_shift.sdc``
-IR drop maps             ``ir/``                             VDD and VSS at peak
-power reports            ``power/``                          sustained and idle
-                                                             workloads
-=======================  ==================================  ===================
+=======================  ====================================================
+View                     Notes
+=======================  ====================================================
+layout (GDS)             the block's GDS contains the tiles
+abstract (LEF)           signal pins on M4 for the block and M5 for the tile,
+                         supply pins on M9 for the block and M6 for the tile
+timing model (Liberty)   slow corner (SS, 0.63 V, 100 C) and fast corner
+                         (FF, 0.77 V, 0 C)
+netlist (Verilog)        the block's netlist instantiates the tile
+parasitics (SPEF)        extracted from the routed layout
+constraints (SDC)        one file per mode, func and shift
+IR drop maps             VDD and VSS at peak power
+power reports            sustained and idle workloads
+=======================  ====================================================
+
+Pins
+----
+
+Every signal pin is on M4, 0.24 um apart, centered on the height of the spine
+(y from 57.87 to 82.80 um). The supply pins are on M9.
+
+======  ============================================================  =====
+Edge    Ports                                                         Pins
+======  ============================================================  =====
+west    ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tready``,       81
+        ``s_axis_tlast``, ``s_axis_tuser``, ``clk``, ``rst_n``,
+        ``scan_en``, ``scan_in``
+east    ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tready``,       75
+        ``m_axis_tlast``, ``scan_out``
+======  ============================================================  =====
 
 Clocking
 --------
@@ -69,22 +82,27 @@ the scan chains.
 Port timing
 -----------
 
-The streams are timed in mode func against the budgets below, with a minimum
-delay of 0 on every port. The pixel stream comes from the ingest block,
-which abuts the west edge. The defect stream goes to the report DMA across the
-die, and its external delay is the larger of the two.
+The ports are timed in both modes against the budgets below, measured from the
+mean clock arrival at the block's registers, with a minimum delay of 0 on every
+port. The pixel stream comes from the ingest block, which abuts the west edge.
+The defect stream goes to the report DMA across the die, and its external delay
+is the larger of the two. Every input is driven by ``BUFx2_ASAP7_75t_R``.
 
-==============  =====  ===========  ============  =======================  ======
-Ports           Edge   Input delay  Output delay  Driver of inputs         Load
-==============  =====  ===========  ============  =======================  ======
-``s_axis_*``    west   400 ps       400 ps        ``BUFx2_ASAP7_75t_R``    5 fF
-``m_axis_*``    east   445 ps       445 ps        ``BUFx2_ASAP7_75t_R``    10 fF
-==============  =====  ===========  ============  =======================  ======
+=========================  =====  ===========  ============  ======
+Ports                      Edge   Input delay  Output delay  Load
+=========================  =====  ===========  ============  ======
+``s_axis_*``               west   400 ps       400 ps        5 fF
+``m_axis_*``               east   445 ps       445 ps        10 fF
+``scan_en``, ``scan_in``   west   400 ps
+``scan_out``               east                445 ps        10 fF
+=========================  =====  ===========  ============  ======
 
-The input delay applies to the group's inputs (``s_axis_tdata``,
-``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser`` and ``m_axis_tready``)
-and the output delay to its outputs (``s_axis_tready``, ``m_axis_tdata``,
-``m_axis_tvalid`` and ``m_axis_tlast``).
+The input delay of a stream applies to its inputs (``s_axis_tdata``,
+``s_axis_tvalid``, ``s_axis_tlast`` and ``s_axis_tuser``, or
+``m_axis_tready``) and the output delay to its outputs (``s_axis_tready``, or
+``m_axis_tdata``, ``m_axis_tvalid`` and ``m_axis_tlast``). The wire from
+``rst_n`` to the synchronizer is limited to 400 ps and has no hold check,
+because the synchronizer may take the pin in either cycle.
 
 Supply
 ------
@@ -92,7 +110,7 @@ Supply
 The block has one supply pair, VDD and VSS. It expects a bump array over its
 whole area at 50 um pitch, with VDD and VSS alternating. Each bump feeds the
 nearest M9 strap of its net, and the M9 straps run in VDD and VSS pairs under
-each bump column. The block routes its signals on M1 to M7, and M8 and M9
+each bump column. The block routes its signals on M2 to M7, and M8 and M9
 carry only its power grid.
 
 The block's own static drop is budgeted at 2.4% per rail at peak power, 1.4%
@@ -107,13 +125,15 @@ The block has 8 scan chains, on ``scan_in[7:0]`` (west edge) and
 ``scan_out[7:0]`` (east edge). ``scan_en`` is high in mode shift and selects the
 scan input of every flip-flop. It is also the test enable of every clock gate,
 so every gate is open while the chains shift. ``scan_en`` must be held low in
-mode func. Chain ``k`` runs through the top's own segment ``k`` and then the
-four chains of ``u_tile`` ``k``. The chain lengths are given in the
-specification, section Scan and clock gating.
+mode func.
+
+Chain ``k`` runs through the top's own segment ``k`` and then the four chains
+of tile ``k``. It holds about 3,600 flip-flops, and a full load takes about
+18 us at 200 MHz. The chain lengths are derived in the specification, section
+Scan and clock gating.
 
 Status
 ------
 
 Sign-off results are recorded in runs/ and in the README. This document does
-not claim any of them. The tile port budget in the specification, section Tile
-port budgets, is a working budget until the top has been timed with it.
+not claim any of them.

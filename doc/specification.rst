@@ -22,23 +22,27 @@ Levels
 The tile is hardened once and placed eight times. The top is hardened with
 the eight tiles as macros.
 
-=========  ================  ========================  =====================
-Level      Module            Instances                 Cells (estimate)
-=========  ================  ========================  =====================
-tile       ``thin_tile``     ``u_tile0`` to            28,000 each
-                             ``u_tile7``
-top        ``merlot_aoi``    one                       11,000 own cells
-block      all               one top, eight tiles      about 235,000
-=========  ================  ========================  =====================
+=========  ================  ============================  ===========  ===========
+Level      Module            Instances                     Cells        Registers
+=========  ================  ============================  ===========  ===========
+tile       ``thin_tile``     ``g_strip[0].u_tile`` to      8,553 each   3,200 each
+                             ``g_strip[7].u_tile``
+top        ``merlot_aoi``    one                           8,582 own    3,244 own
+block      all               one top, eight tiles          77,006       28,844
+=========  ================  ============================  ===========  ===========
 
-The block figure is 8 x 28,000 tile cells plus the top's own 11,000. Most of
-the top's cells are in the two row slots (1,024 pixel flops), the eight group
-multiplexers of the strip feeders and the record registers of the merge.
+The counts are those of synthesis at the slow corner. The cell counts are
+recorded in the run record Stage count from the first synthesis, and the
+register counts come from the same synthesis. The plan estimated 28,000 cells a
+tile and 11,000 in the top. The tile comes to about 30% of its estimate because
+each thinning stage reads its updated row above from the next unit's input line
+instead of keeping its own output history, and each line stores a code in as
+few bits as its pass needs (1 to 3 instead of 4). No function was cut and
+nothing was padded.
 
-.. note::
-
-   The cell counts above are the plan's estimates. The synthesized counts are
-   recorded in runs/.
+After layout the tile has 10,344 cells and the top 15,594 cells of its own,
+with the scan flip-flops and the buffers that the flow adds (flow run on the
+RTL of commit 4429621, flow summary in runs/).
 
 Tile size
 ---------
@@ -46,112 +50,82 @@ Tile size
 The tile parameter ``STAGES`` sets the number of thinning stages and with it
 most of the tile's area. It is 7.
 
-A stage holds two strip rows of 4-bit codes (640 flops) and a few beats of
-look-ahead, about 700 flops in all. Seven stages hold about 4,900 flops and the
-record queue 768 (16 entries of 48 bits). With its control and classifier the
-tile has about 6,000 flops.
+======  =======  =========  ======================================
+STAGES  Cells    Registers  Outcome
+======  =======  =========  ======================================
+6       7,864    2,761
+7       8,553    3,200      chosen
+8       8,912    3,472      excluded by the halo
+======  =======  =========  ======================================
 
-The value is bounded by the halo of 8 columns on each side of a strip. Pixels
-outside the strip read as background, so a conductor that crosses a strip
-boundary has an artificial end at strip column 0 or 79. Each pass peels one
-column off such an end for as long as the conductor is still being thinned. A
-horizontal conductor 16 pixels wide is still thinned in pass 8, and after it
-the skeleton ends at strip columns 8 and 71. These are center columns, so
-eight stages give a false endpoint at every strip seam. With seven stages the
-end stops at column 7 at the latest, and one halo column remains for the
-classifier's 3 x 3 window.
+The figures are from the run record Stage count from the first synthesis. The
+plan asked for, within 6 to 8, the value whose tile comes nearest 28,000 cells.
+All three are far below that, and 8 would come nearest, but eight passes use up
+the halo of 8 columns on each side of a strip.
+
+Pixels outside the strip read as background, so a conductor that crosses a
+strip boundary has an artificial end at strip column 0 or 79. Each pass peels
+one column off such an end for as long as the conductor is still being
+thinned. A horizontal conductor 16 pixels wide is still thinned in pass 8, and
+after it the skeleton ends at strip columns 8 and 71. These are center columns,
+so eight stages give a false endpoint at every strip seam. With seven stages
+the end stops at column 7 at the latest, and one halo column remains for the
+classifier's 3 x 3 window. The reference model shows the failure with
+``STAGES`` at 8, and the seam case of the bench run widths covers the chosen
+value.
 
 With all seven passes enabled, conductors up to 15 pixels wide (2 x 7 + 1)
 thin to a line one pixel wide, and wider copper is reported as plane.
 
-The first synthesis of the tile confirms the value. If a tile of six stages
-comes nearer 28,000 cells than one of seven, ``STAGES`` becomes 6 and the
-interface specification changes with it. Values above 7 are excluded by the
-halo.
-
-Data flow at the top
---------------------
-
-=======================  ===================================================
-Unit                     Function
-=======================  ===================================================
-``axis_ingest``          two-entry skid register on ``s_axis``, packet start
-                         tracking, ``tuser`` decode, row length check, short
-                         and long row counts, frame open state, discard of
-                         rows outside a frame
-``cfg_regs``             configuration packet check, shadow registers, two
-                         configuration banks
-``row_assembler``        two row slots of 512 pixels, each tagged with image
-                         or flush, start of frame, bank and frame-end
-                         information
-``strip_feeder`` (x8)    strip of tile ``k`` at 4 pixels a cycle, 20 beats a
-                         row, with row flags and ``cfg_*`` held for the row
-``record_merge``         relay registers on every tile's record path, eight
-                         record slots at the arbiter, round-robin arbiter,
-                         ``m_axis`` output register
-``reset_sync``           two-flop synchronizer, one registered reset per tile
-``clock_gate``           wrapper of the kit's integrated clock gate
-                         (``ICGx2_ASAP7_75t_R``)
-=======================  ===================================================
-
-A row arrives in 8 beats and fills one row slot while the feeders read the
-other. The tiles need 20 cycles to take a row, so ``s_axis_tready`` is high for
-8 cycles in 20 in steady state. A slot is released when all eight feeders have
-sent its 20th beat.
-
-Beat ``g`` of feeder ``k`` holds image columns ``4 * offset[k] - 8 + 4g`` to
-``4 * offset[k] - 5 + 4g``, with background outside the image. The offsets are
-in units of 4 columns. A feeder therefore reads one 4-pixel group per cycle
-through a 128-to-1 group multiplexer whose select is the feeder's own
-counter.
-
-Configuration applies from the frame that follows its packet. The shadow
-registers are copied into one of two banks when a frame's first row enters a
-row slot, and the slot carries the number of its bank. A feeder takes its
-offset from that bank and sends ``cfg_*`` from it with ``strip_sof``. Rows of
-the earlier frame that are still in flight keep their configuration.
-
-After the last row of a frame the feeders send ``STAGES + 3`` flush rows, the
-first of them with ``strip_eof`` and the frame's truncated flag and row counts,
-before any row of the next frame. The last row is the end-of-frame row or, for
-a frame truncated by a new start of frame, the row before it. Flush rows hold
-no pixels and take no row slot. Each feeder sequences them from the slot's
-tag. They carry the frame's last row through every stage and the classifier,
-and two frames are never in a tile's pipeline together.
-
-The top's units are placed along the spine. A signal that crosses more than
-100 um of the spine has a register at each end, and a skid register where it
-is part of a handshake.
-
 Data flow in a tile
 -------------------
 
-=========================  =================================================
-Unit                       Function
-=========================  =================================================
-``tile_ctrl``              input register, beat and row counters, per-frame
-                           copy of ``cfg_*``, frame parity, end-of-frame
-                           information, the ``advance`` enable
-``thin_stage`` (x 7)       one thinning pass at 4 pixels a cycle, with a
-                           fixed latency of about one strip row
-``skel_classify``          3 x 3 window on the final codes, point records,
-                           run tracking, up to 8 record candidates a beat
-``defect_queue``           16 entries of 48 bits, up to 8 writes per advance,
-                           one read per cycle on ``rec_*``
-=========================  =================================================
+=========================  ===================  ===================================  ============
+Instance                   Module               Function                             Registers
+=========================  ===================  ===================================  ============
+``u_ctrl``                 ``tile_ctrl``        input register, beat and row         106
+                                                counters, row flag history, flags
+                                                of each unit's current row, frame
+                                                copy of ``cfg_*``, frame parity,
+                                                end-of-frame information,
+                                                ``advance``
+``g_stage[s].u_stage``     ``thin_stage``       thinning pass ``s`` (1 to 7) at 4    92, 176, 180,
+                                                pixels per beat, input line of 21    264, 264, 264,
+                                                beats                                268
+``u_classify``             ``skel_classify``    input line of 42 beats, 3 x 3        858
+                                                window, point classes, run
+                                                tracking, 8 candidate slots
+``u_queue``                ``defect_queue``     16 entries of 42 bits, up to 8       728
+                                                writes per advance, registered
+                                                output on ``rec_*``
+``u_clock_gate``           ``clock_gate``       root clock gate                      0
+=========================  ===================  ===================================  ============
+
+The register counts are those of the tile's synthesis at ``STAGES`` 7.
 
 A beat of four pixel codes moves through every stage and the classifier in
 lockstep in a cycle where ``advance`` is high. ``advance`` is high when the
 input register holds a beat and the queue has at least 8 of its 16 entries
 free. It is computed from registers only. A pixel produces at most one point
-record and one run record. A beat therefore produces at most eight, and a full
-queue stalls the strip rather than losing a record. ``strip_ready`` is also
-derived from registers and has no path from ``strip_valid``.
+record and one run record, so a beat produces at most eight, and a full queue
+stalls the strip rather than losing a record. ``strip_ready`` is high while the
+input register is free or is being emptied, and it has no path from
+``strip_valid``.
 
 Stage ``s`` applies one pass of Hilditch's sequential thinning. A stage above
-the configured pass count passes the codes through at the same latency. Each
-stage keeps its input beats for the pass-start values of the row below and
-its own output beats for the updated values of the row above.
+the configured pass count passes the codes through at the same latency. Its
+input line holds 21 beats, one strip row and one beat, so the pixel being
+decided and its row below are both in the line. A pass-start code entering
+stage ``s`` is 0, 15 or a pass number below ``s``, and the line stores it in as
+few bits as that takes: 1 bit in stage 1, 2 bits in stages 2 and 3 and 3 bits
+in stages 4 to 7, with 15 stored as all ones. Every second position of the line
+holds the complement of its code, because the kit's flip-flops have only an
+inverted output and the line then chains without inverters.
+
+A stage keeps no copy of its own output. It reads the updated row above, which
+is its own output of one row earlier, from the next unit's input line through a
+tap of 6 pixels (columns ``4g - 1`` to ``4g + 4``). The last stage reads it
+from the classifier's line.
 
 The four pixels of a beat depend on each other through the updated west
 neighbor. This chain must complete in one cycle and cannot be pipelined,
@@ -159,26 +133,164 @@ because pixel 0 of the next beat needs the result of pixel 3. Each pixel's
 decision is therefore computed both for a removed and for a kept west
 neighbor, and a chain of four 2-to-1 multiplexers selects the results in turn.
 
-The classifier works on the codes after the last stage. To close a run at
-pixel 3 of a beat it also classifies the next column, from a window of
-columns ``4g - 1`` to ``4g + 5`` over three rows. It produces candidates for
-the center columns of image rows only, in the order pixel 0 point, pixel 0 run,
-pixel 1 point and so on, and the queue writes the valid ones in that order.
-The end-of-frame record is produced when the classifier reaches the first
-flush row after the frame, and it is the only candidate of that beat.
+The classifier works on the codes after the last stage and holds two strip rows
+and two beats of 4-bit codes. To close a run at pixel 3 of a beat it also
+classifies the next column, from a window of columns ``4g - 1`` to ``4g + 5``
+over three rows. It classifies columns ``4g`` to ``4g + 4`` and fills 8
+candidate slots for the center columns of image rows, in the order pixel 0
+point, pixel 0 run, pixel 1 point and so on. The queue writes the valid ones in
+that order at the prefix count of the slots before them. The end-of-frame
+record is produced when the classifier reaches the first flush row after the
+frame, and it is the only candidate of that beat.
+
+A queue entry holds 42 bits, because the 6 reserved bits of a record are always
+zero and are not stored. The row number and the frame parity are shared by the
+records of a beat and are written beside each entry's 25 record bits. The
+output register loads from the entries only, so a record that enters an empty
+queue is shown on ``rec_*`` one cycle after it is written.
+
+``tile_ctrl`` keeps a short history of row flags. Each unit sees the beat that
+entered a fixed number of beats earlier (22 per stage, 21 to the classifier's
+center), and its first-row and strip-edge flags are taken from that history at
+its own lag and registered.
 
 Only control state is reset. Line buffers and queue entries are not reset and
 are qualified by their valid state before they reach a port.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Path
+     - Latency
+   * - ``thin_stage``, input to output register
+     - 22 beats (21 to the center, then the output register)
+   * - ``skel_classify``, input to candidate register
+     - 23 beats (21 to the center, then two registers)
+   * - tile input register to queue write
+     - 22 x ``STAGES`` + 23 = 177 beats
+   * - queue write to ``rec_valid``
+     - 1 cycle
+
+Beats count advances. A stalled tile holds every unit with its beat.
+
+Data flow at the top
+--------------------
+
+=========================  ===================  ===================================  ============
+Instance                   Module               Function                             Registers
+=========================  ===================  ===================================  ============
+``u_reset_sync``           ``reset_sync``       two-flop synchronizer, one           10
+                                                registered reset per tile
+``u_ingest``               ``axis_ingest``      two-entry skid buffer on             164
+                                                ``s_axis``, packet start tracking,
+                                                ``tuser`` decode, row length check,
+                                                short and long row counts, frame
+                                                open state, discard of rows
+                                                outside a frame
+``u_cfg_regs``             ``cfg_regs``         configuration packet check, shadow   142
+                                                configuration, copy for the frame
+                                                being filled
+``u_row_assembler``        ``row_assembler``    fill slot and read slot of 512       1,171
+                                                pixels, each with its row tags, the
+                                                read slot also with its frame's
+                                                configuration
+``g_strip[k].u_feeder``    ``strip_feeder``     strip of tile ``k`` (0 to 7) at 4    63 each
+                                                pixels a cycle, 20 beats a row,
+                                                flush rows, pin registers toward
+                                                the tile
+``u_record_merge``         ``record_merge``     per tile a two-entry relay and a     1,253
+                                                waiting slot, round-robin arbiter,
+                                                ``m_axis`` output register
+=========================  ===================  ===================================  ============
+
+The register counts are those of the top's synthesis. ``clock_gate`` wraps the
+kit's integrated clock gate (``ICGx2_ASAP7_75t_R``) and is used at both levels.
+
+Row slots
+~~~~~~~~~
+
+A row arrives in 8 beats and is written into the fill slot. A full fill slot
+is copied whole into the read slot with its tags, in the cycle the last feeder
+finishes the row in the read slot, or at once if the read slot is empty. Every
+feeder reads the read slot through its own 128-to-1 group multiplexer, and the
+slot is released when all eight feeders have sent its row. The feeders
+therefore advance row by row together, and a tile that stalls holds the other
+feeders at the next row boundary. One slot read by every feeder saves about
+5,700 cells against two slots that every feeder reads.
+
+The tiles need 20 cycles to take a row, so ``s_axis_tready`` is high for 8
+cycles in 20 in steady state.
+
+Beat ``g`` of feeder ``k`` holds image columns ``4 * offset[k] - 8 + 4g`` to
+``4 * offset[k] - 5 + 4g``, with background outside the image. The offsets are
+in units of 4 columns, so the multiplexer selects one 4-pixel group per cycle,
+with the feeder's own counter as its select.
+
+Configuration copies
+~~~~~~~~~~~~~~~~~~~~
+
+Configuration applies from the frame that follows its packet. Each row carries
+its own frame's configuration, through the copies below.
+
+==========  =====================  ============================  ===========================
+Copy        Instance               Loaded                        Read by
+==========  =====================  ============================  ===========================
+shadow      ``u_cfg_regs``         last beat of a valid packet   the frame copy
+frame       ``u_cfg_regs``         a frame's first row enters    the read slot, with every
+                                   the fill slot                 row of that frame
+row         ``u_row_assembler``    the row is copied into the    the feeders, for the
+                                   read slot                     offset and ``cfg_*``
+tile        ``u_ctrl`` of each     beat 0 of a row with          the tile's stages and
+            tile                   ``strip_sof``                 classifier
+==========  =====================  ============================  ===========================
+
+A feeder takes its offset from the read slot and sends ``cfg_*`` from it with
+every row. Rows of an earlier frame that are still in flight keep their
+configuration. This takes the place of the two configuration banks of the
+plan and covers the same case (design review, DR-2 and DR-20).
+
+Flush rows
+~~~~~~~~~~
+
+After the last row of a frame the feeders send ``STAGES + 3`` flush rows, the
+first of them with ``strip_eof`` and the frame's truncated flag and row counts,
+before any row of the next frame. The last row is the end-of-frame row or, for
+a frame truncated by a new start of frame, the row before it. Flush rows hold
+no pixels and take no row slot. Each feeder sequences them from the read slot's
+tags. They carry the frame's last row through every stage and the classifier,
+and two frames are never in a tile's pipeline together.
+
+Registers and latency
+~~~~~~~~~~~~~~~~~~~~~
+
+A signal that crosses more than 100 um of the spine has a register at each end,
+and a skid register where it is part of a handshake. Several registers at the
+top store complemented values (the fill and read slots, the feeders' pin
+registers and the ``m_axis`` output register), so that the inverted-output
+flip-flops of the kit drive their loads without inverters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Event
+     - Result
+   * - first beat of a row taken on ``s_axis`` at edge ``e``, with the row's
+       beats back to back and the read slot free
+     - strip beat 0 at the tile pins after edge ``e + 10``
+   * - record taken from a tile at edge ``r``
+     - ``m_axis_tvalid`` after edge ``r + 2`` at the earliest
+
 Record merge and the bounded wait
 ---------------------------------
 
-Each tile's records travel along the spine through relay registers that belong
-to that tile's path and hold only its records, in order. The eight record
-slots, one per tile, sit beside the arbiter at the east end of the spine. The
-arbiter grants one full slot per cycle while the ``m_axis`` output register can
-take a record. After it grants tile ``i`` the priority passes to tiles ``i +
-1``, ``i + 2`` and so on, modulo 8.
+Each tile's records travel through a relay of two entries that belongs to that
+tile's path and holds only its records, in order. The eight waiting slots, one
+per tile, sit beside the arbiter at the east end of the spine. The arbiter
+grants one full slot per cycle while the ``m_axis`` output register can take a
+record. After it grants tile ``i`` the priority passes to tiles ``i + 1``,
+``i + 2`` and so on, modulo 8.
 
 A tile's record waits from the cycle its slot is full until the cycle it is
 granted. In that window every other tile is granted at most once, so at most
@@ -189,9 +301,11 @@ of the same tile sit in relay stages ahead of it, and the bound would not
 hold.
 
 An assertion in ``record_merge`` counts the grants to other tiles while a slot
-is full and fails at 8. The testbench runs all eight tiles backlogged with
+is full and fails at 8. It is disabled until the domain reset has a known
+value, because in four-state simulation the synchronizer is unknown for its
+first cycles. The testbench runs all eight tiles backlogged with
 ``m_axis_tready`` toggling and reports the largest wait it observed, which must
-reach exactly 7.
+be exactly 7.
 
 Clocks, modes and reset
 -----------------------
@@ -222,100 +336,141 @@ SLVT cells at each level            at most 32%
 ==================================  =============================
 
 ``rst_n`` is the only asynchronous input. It passes through the two-flop
-synchronizer in ``reset_sync``, and the synchronizer's output is the reset of
-the clock domain. Every other flip-flop has a synchronous reset, because the
-kit has no scan flop with an asynchronous reset. Each tile receives the domain
-reset through its own register in the top, placed beside the tile. The clock
-runs during reset. The latencies at the ports and the minimum reset length are
-given in the interface specification, section Reset.
+synchronizer in ``u_reset_sync``, and the synchronizer's output is the reset of
+the clock domain. The flip-flops that are reset use a synchronous reset,
+because the kit has no scan flop with an asynchronous reset. Each tile receives
+the domain reset through its own register in the top, placed beside the tile.
+The clock runs during reset. The latencies at the ports and the minimum reset
+length are given in the interface specification, section Reset.
 
 Scan and clock gating
 ---------------------
 
 Every flip-flop is a scan flop. A tile has 4 chains and the top has 8. Top
 chain ``k`` runs through the top's own segment ``k`` and then through chains 0
-to 3 of ``u_tile`` ``k``. The RTL declares ``scan_in`` and ``scan_out`` at both
+to 3 of tile ``k``. The RTL declares ``scan_in`` and ``scan_out`` at both
 levels with ``scan_out`` at 0, and the top's RTL connects the four chains of
-each tile in series, because the RTL, the LEF and the Liberty of a hardened
-tile must have the same pins. The flow replaces the flops with scan flops by a
-script on the database after floorplanning, because the flow's own scan
-replacement fails on this kit. It inserts the top's own segments ahead of the
-tiles' chains and stitches every chain by location after the first global
-placement.
+each tile in series behind ``scan_in[k]``, because the RTL, the LEF and the
+Liberty of a hardened tile must have the same pins. The flow replaces the flops
+with scan flops by a script on the database after floorplanning, because the
+flow's own scan replacement fails on this kit. It inserts the top's own
+segments ahead of the tiles' chains and stitches every chain by location after
+the first global placement.
 
-The tile's 6,000 flops make four chains of about 1,500. A top chain holds four
-of them and its share of the top's own flops. A full load takes a little over
-30 us at 200 MHz.
+The chain lengths follow from the register counts.
 
-The clock gates sit near the root of the tree, so that an idle block toggles
-little more than its control registers and the trunk of the tree.
+=============  =====================================  ==============
+Chain          Contents                               Registers
+=============  =====================================  ==============
+tile, 0 to 3   a quarter of the tile's 3,200          about 800
+top, ``k``     own segment ``k`` (a share of the      about 3,600
+               top's 3,244), then tile ``k``'s four
+               chains
+=============  =====================================  ==============
 
-====================  ==================================  =======================
-Gate                  Clocks                              Enable
-====================  ==================================  =======================
-tile root, beside     every ``thin_stage``,               ``advance``
-the clock pin         ``skel_classify``, queue storage
-row slot (x2)         pixels of the slot                  slot being written
-feeder (x8)           feeder registers                    feeder moving rows
-====================  ==================================  =======================
+The own segments hold about 400 registers each. A full load of the longest
+chain takes about 18 us at 200 MHz.
 
-Every gate's enable is ORed with the domain reset, so that the registers behind
-a closed gate see the synchronous reset. Every gate takes ``scan_en`` as its
-test enable. ``tile_ctrl`` and the queue pointers stay on the ungated clock.
-The gates lengthen the insertion delay of the gated branches, and these must
-still meet the skew targets.
+The clock gates are listed below. Every gate takes ``scan_en`` as its test
+enable, and every gate's enable is ORed with the domain reset, so that the
+registers behind a closed gate see the synchronous reset.
+
+=========================  ======  =================================  ====================
+Gate                       Count   Clocks                             Enable
+=========================  ======  =================================  ====================
+tile root                  1       every ``thin_stage``,              ``advance``
+                                   ``skel_classify``, queue entries
+``s_axis`` buffer entry    2       the entry                          beat taken into it
+fill slot                  1       pixels of the fill slot            beat written
+read slot                  1       pixels, tags and configuration     row copied in
+                                   of the read slot
+feeder                     8       feeder registers                   beat loaded
+relay entry                16      the entry                          record taken into it
+waiting slot               8       the slot                           slot loaded
+``m_axis`` output          1       the output register                record sent
+=========================  ======  =================================  ====================
+
+The top has 37 gates. In the tile, ``tile_ctrl``, the queue pointers and the
+queue's output register stay on the ungated clock. The tile's gate sits beside
+its clock pin, near the root of the tree, so that an idle tile toggles little
+more than its control registers and the trunk of the tree. The gates lengthen
+the insertion delay of the gated branches, and these must still meet the skew
+targets.
 
 Floorplan
 ---------
 
-The tile is a rectangle of about 90 x 90 um. Its 6,000 scan flops take about
-2,200 um² at the size of ``SDFHx1_ASAP7_75t_R`` (0.36 um²). The estimate
-allows the other 22,000 cells an average of about 0.11 um², about 2,500 um² in
-all. The resulting 4,700 um² of cells at a starting utilization of 58% need
-8,100 um². The aspect ratio may go up to 1.25 where the placement needs it.
-The final size is derived from the first synthesis.
+The tile is square, with a die of 52.74 x 52.74 um and a core of 50.54 x 50.49
+um. The synthesized tile has 1,484 um² of cells, which at a starting
+utilization of 58% need about 2,560 um² of core. The core is that square
+snapped to the site and row grid, inside a margin of about 1.1 um. Scan
+replacement and timing repair bring the utilization to 70% (flow run on the
+RTL of commit 4429621, flow summary in runs/).
 
-The strip enters at the west end of the spine-facing edge, and the stages are
-placed as a serpentine so that each stage sits beside the next. The classifier
-and the queue end at the east end of the same edge, where ``rec_*`` leaves.
+The strip enters at the west end of the spine-facing edge. The stages form a
+serpentine without placement guidance, up the west side and across the north,
+and the classifier and the queue sit in the east, where ``rec_*`` leaves.
 
 All tile pins are on M5 on the spine-facing edge. That edge is horizontal, and
 M4, the horizontal layer below, can carry pins only on the east and west
-edges. M5 is the vertical layer below the tile's top strap layer. The strip and
-configuration pins (44) sit on the west part of the edge and the record pins
-(50) on the east part, each group facing the spine units that serve it. The
-tile has 105 pins in all, which need about 5 um of the 90 um edge at
-one pin per M5 track (48 nm pitch).
+edges. M5 is the vertical layer below the tile's top strap layer. Pins are
+0.432 um apart, which is nine M5 tracks and eight placement sites.
 
-The top is about 385 x 215 um. Its width is four tiles of 90 um and five
-channels of 5 um, the outer two along the block edge. Its height is two tiles,
-the 25 um spine and two 5 um channels along the block edge. The channels are
-within the 10 um limit for plain channels.
+.. list-table::
+   :header-rows: 1
+   :widths: 45 10 45
+
+   * - Ports
+     - Pins
+     - Position on the edge
+   * - ``clk``, ``rst_n``, ``scan_*``, ``strip_*``, ``cfg_*``
+     - 55
+     - from 3 um east of the west corner, over about 24 um
+   * - ``rec_valid``, ``rec_ready``, ``rec_data``
+     - 50
+     - over about 22 um, ending 3 um west of the east corner
+
+Each group faces the spine units that serve it. The tile has 105 pins.
+
+The top's die is 236.30 x 140.67 um with a core of 234.14 x 138.51 um. Its
+width is four tiles and 25 um, for three channels between the tiles and two
+along the block edge of about 5 um each. Its height is two tiles, the 25 um
+spine and two edges of 5 um. Both are snapped to the grid. As placed, the
+channels between tiles are 5.15 um wide and the spine 24.93 um. The channels
+are within the 10 um limit for plain channels.
 
 ===========================  =========  ===========  ======================
 Tiles                        Row        Orientation  Pin edge
 ===========================  =========  ===========  ======================
-``u_tile0`` to ``u_tile3``   north      R0           south
-``u_tile4`` to ``u_tile7``   south      MX           north
+tiles 0 to 3                 north      R0           south
+tiles 4 to 7                 south      MX           north
 ===========================  =========  ===========  ======================
 
-``u_tile0`` to ``u_tile3`` are placed from west to east. The MX orientation
-mirrors a tile north to south only, and the strip pins stay at the west part
-of its edge.
+Tiles 0 to 3 are placed from west to east, and tile ``k + 4`` sits below tile
+``k``. The MX orientation mirrors a tile north to south only, and the strip
+pins stay at the west part of its edge. Tiles are placed on the common grid of
+sites and M5 tracks (0.432 um), as are the pins within a tile. Tile ``k`` is
+the instance ``g_strip[k].u_tile`` in the RTL, the netlists and the layout.
 
-The spine holds all of the top's logic. Ingest, configuration, the row slots
-and the feeders sit at its middle, so that no strip travels more than about
-200 um. The record relays sit beside their tiles. The record slots, the arbiter
-and the output register sit at the east end, beside the ``m_axis`` pins. The
-pixel stream, the clock, the reset and the scan inputs enter on the top's west
-edge, and the defect stream and the scan outputs leave on its east edge.
+The spine holds all of the top's logic, and the rows beside the tiles are
+removed. Ingest sits at the west end, the row slots west of the middle and each
+feeder near its tile. The reset register of each tile sits beside it. The
+waiting slots, the arbiter and the output register sit at the east end, beside
+the ``m_axis`` pins. The pixel stream, the clock, the reset and the scan inputs
+enter on the top's west edge, and the defect stream and the scan outputs leave
+on its east edge.
 
-At the tile's average cell size (0.17 um²) the top's 11,000 cells fill about a
-fifth of the spine's 9,600 um². The spine's height is set by routing. The busiest
-section is next to the arbiter, where the record paths of the tiles (50 wires
-each) run side by side, about 400 wires at most. Across 25 um the horizontal
-layers M4 and M6 give about 520 and 390 tracks, less those taken by power
-straps.
+The relays are meant to sit beside their tiles, and the budget of the tiles'
+record ports assumes so. In the flow run named above the placement put every
+relay in the eastern half of the spine, about 100 um east of the record pins
+of tiles 0 and 4, and the routed top still met its timing with the tile's
+timing model.
+
+The spine's height is set by routing. The busiest section is next to the
+arbiter, where the record paths of the tiles (50 wires each) run side by side,
+about 400 wires at most. Across 25 um the horizontal layers M4 and M6 give
+about 520 and 390 tracks, less those taken by power straps. The top's cells
+fill 36% of the spine after layout.
 
 ======  ==================  ===========================================
 Layer   Direction           Use
@@ -323,24 +478,25 @@ Layer   Direction           Use
 M1      vertical            cell pins, rails at both levels
 M2      horizontal          rails and signals at both levels
 M3      vertical            signals at both levels
-M4      horizontal          signals at both levels
-M5      vertical            signals, tile pins, tile power straps
-M6      horizontal          signals, tile power straps and supply pins
+M4      horizontal          signals at both levels, top pins
+M5      vertical            signals, tile pins, power straps
+M6      horizontal          signals, power straps, tile supply pins
 M7      vertical            top signals and power straps
 M8      horizontal          top power only
 M9      vertical            top power only, bump feed points
 ======  ==================  ===========================================
 
-Tiles route on M1 to M6 and the top on M1 to M7.
+Tiles route on M2 to M6 and the top on M2 to M7.
 
 Power grid and IR budget
 ------------------------
 
-The tile grid has M1 and M2 rails under every row and straps on M5 and M6,
-with its supply pins on M6. Its line buffers shift on every advance, and its
-current is dense and even across the area. The strap pitch is set from that
-current, so that the straps take as few of the stage-to-stage tracks as the
-IR budget allows. The top adds M7, M8 and M9.
+The tile grid has M1 and M2 rails under every row, M5 straps every 8.1 um and
+M6 straps every 5.4 um, with its supply pins on M6. Its line buffers shift on
+every advance, and its current is dense and even across the area. The M5 strap
+pitch is set from that current, so that the straps take as few of the
+stage-to-stage tracks as the IR budget allows. The top repeats the rails and
+straps in the spine and adds M7, M8 and M9 over the whole block.
 
 The supply enters from a bump array over the whole block at 50 um pitch, with
 VDD and VSS alternating. M9 straps run in VDD and VSS pairs under each bump
@@ -362,12 +518,13 @@ together   2.4%           3.0%
 The tile takes the larger share because most of the drop is in its rails and
 lower straps, while the top sits directly under a dense bump array.
 
-Peak power is that of the sustained workload. It streams vertical copper lines
-4 pixels wide with 4-pixel spaces, aligned to the beats, through all eight
-tiles with ``min_width`` 4. Every line buffer flop then toggles on every beat.
-Finer pitches, such as lines and spaces of 1 or 2 pixels, repeat the same beat
-and leave the line buffers static, which would understate the peak. The power
-script checks the line buffers' toggle rate before it uses the activity.
+Peak power is that of the sustained workload. The requirements define peak as
+line and space at the minimum pitch. With ``min_width`` 4 the smallest pitch
+that passes the rule is lines 4 pixels wide with 4-pixel spaces, which is also
+the pitch at which every line-buffer flip-flop toggles on every beat. The
+sustained workload streams these lines vertically, aligned to the beats,
+through all eight tiles. The power script checks the line buffers' toggle rate
+before it uses the activity.
 
 Throughput and power
 --------------------
@@ -378,7 +535,8 @@ every 20 cycles. That is 25.6 pixels per cycle, or 28.8 Gpixel/s at 1,125 MHz.
 The rate holds while ``m_axis_tready`` is high and the eight tiles together
 produce at most one record per cycle, averaged over the queue depth. That is
 2.5 records per tile and strip row. With more records the tiles stall and no
-record is lost. Every frame adds ``STAGES + 3`` flush rows of 20 cycles, 200
+record is lost. Because the feeders advance together, a stall in one tile
+slows all eight. Every frame adds ``STAGES + 3`` flush rows of 20 cycles, 200
 cycles with seven stages.
 
 The sustained run of the testbench prints the figure ``pixels_per_cycle``. It
@@ -393,15 +551,41 @@ from the simulator.
 Tile port budgets
 -----------------
 
-This is the working budget for the tile's ports. Tile inputs are taken 0.45 ns
-after the clock edge, and tile outputs must arrive 0.45 ns before the next
-edge.
+Every tile port connects a register of the top with the tile's own input or
+output register. The tile is constrained with the top's share of the cycle as
+its external delay, measured from the mean clock arrival at the tile's
+registers. There are two budgets, set by how far the top's register is from
+the tile.
 
-The budget follows from the spine. Each strip, configuration and record port
-connects a register in the spine with the tile's own input or output register,
-over a wire of up to about 200 um. The top's part of a cycle (its register and
-the wire) is 0.45 ns. The tile keeps the rest of the 888.9 ps period, 0.44 ns,
-which is about 0.41 ns after the 27 ps setup uncertainty. The split assumes
-that the clock at the tile's pin is aligned with the spine registers within the
-skew target across the hierarchy. The budget is to be confirmed by the top's
-timing after its first placement.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Top's share
+     - Estimate
+     - Left to the tile
+   * - ``strip_*``, ``cfg_*``, ``strip_ready``, ``scan_*``
+     - 450 ps
+     - about 350 ps
+     - 412 ps
+   * - ``rst_n``, ``rec_valid``, ``rec_ready``, ``rec_data``
+     - 200 ps
+     - about 170 ps
+     - 662 ps
+
+The far ports connect with a feeder's register or a scan flip-flop in the
+spine, up to 200 um away. Their estimate is 65 ps of clock to output at the
+slow corner, about 230 ps for 200 um of M4 and M5 with three BUFx4 repeaters,
+the 5% derate and 50 ps of clock skew between the levels. It is rounded up to
+450 ps to allow for detours. The tile keeps the rest of the 888.9 ps period,
+412 ps after the 27 ps setup uncertainty.
+
+The near ports connect with the tile's own reset register and with its relay,
+both beside the tile. Their estimate is 65 ps of clock to output, under 50 um
+of wire with one buffer (about 50 ps) and 50 ps of skew. The tile keeps 662 ps,
+which its reset and its queue handshake need.
+
+Minimum delays are 0 at every port, and hold between the levels is closed in
+the top. Every tile input is driven by ``BUFx2_ASAP7_75t_R`` and every output
+is loaded with 5 fF.
