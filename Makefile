@@ -165,3 +165,6 @@ tile-gds: thin_tile-gds
 top-synth: merlot_aoi-synth
 top-floorplan: merlot_aoi-floorplan
 top-place: merlot_aoi-place
+
+# floorplan checks of both levels
+include $(ROOT)/flow/checks/checks.mk

@@ -11,7 +11,7 @@ TILE_PIN_LAYER = "M5"
 MOST_ASPECT = 1.25
 WIDEST_CHANNEL_UM = 10.0
 CHAINS = {TILE: 4, TOP: 8}
-NORTH_ROW, SOUTH_ROW = ["u_tile0", "u_tile1", "u_tile2", "u_tile3"], ["u_tile4", "u_tile5", "u_tile6", "u_tile7"]
+NORTH_ROW, SOUTH_ROW = [0, 1, 2, 3], [4, 5, 6, 7]
 SUPPLY_USES = {"POWER", "GROUND"}
 
 
@@ -153,7 +153,7 @@ def check_utilization(layout, config, sizes, classes, sites, verdict, args):
     core = (max(end[2] for end in ends) - min(end[0] for end in ends)) * (max(end[3] for end in ends) - min(end[1] for end in ends))
     used, missing = 0.0, set()
     for master, _ in layout.components.values():
-        if classes.get(master, "").startswith("CORE SPACER") or re.match(r"(FILLER|DECAP)", master):
+        if classes.get(master, "").startswith(("CORE SPACER", "BLOCK")) or re.match(r"(FILLER|DECAP)", master):
             continue
         if master not in sizes:
             missing.add(master)
@@ -214,31 +214,46 @@ def size_of(layout, sizes, master, orient):
     return (height, width) if orient in ("E", "W", "FE", "FW") else (width, height)
 
 
+def tile_index(name):
+    match = re.search(r"(\d+)\D*$", name)
+    return int(match[1]) if match else None
+
+
 def check_top(layout, sizes, verdict):
-    tiles = {name: place for name, (master, place) in layout.components.items() if master == TILE}
     if TILE not in sizes:
         return verdict.judge("tiles", False, f"no LEF size for {TILE}; give its LEF with --lef")
+
+    # tiles keep the rtl's names and are told apart by the index in them
+    found = {}
+    for name, (master, place) in layout.components.items():
+        if master == TILE:
+            found.setdefault(tile_index(name), []).append(name)
     expected = NORTH_ROW + SOUTH_ROW
-    missing = [name for name in expected if not tiles.get(name)]
-    verdict.judge("tiles", not missing and len(tiles) == len(expected),
-                  f"unplaced or missing: {', '.join(missing)}" if missing else f"{len(tiles)} tiles placed")
-    if missing:
+    problems = [f"no tile {index}" for index in expected if index not in found]
+    problems += [f"{' and '.join(names)} share index {index}" for index, names in found.items() if len(names) > 1]
+    problems += [f"{names[0]} has no index in 0 to 7" for index, names in found.items() if index not in expected]
+    problems += [f"{found[index][0]} is not placed" for index in expected if index in found and not layout.components[found[index][0]][1]]
+    verdict.judge("tiles", not problems, "; ".join(problems) if problems else f"{len(found)} tiles placed, "
+                  f"{found[0][0]} to {found[7][0]}")
+    if problems:
         return
-    wrong = [f"{name} {tiles[name][2]}" for name in NORTH_ROW if tiles[name][2] != "N"]
-    wrong += [f"{name} {tiles[name][2]}" for name in SOUTH_ROW if tiles[name][2] != "FS"]
+    name = {index: found[index][0] for index in expected}
+    tiles = {index: layout.components[name[index]][1] for index in expected}
+    wrong = [f"{name[index]} {tiles[index][2]}" for index in NORTH_ROW if tiles[index][2] != "N"]
+    wrong += [f"{name[index]} {tiles[index][2]}" for index in SOUTH_ROW if tiles[index][2] != "FS"]
     verdict.judge("orientation", not wrong, "north row R0 and south row MX" if not wrong else f"wrong orientation: {', '.join(wrong)} (R0 is N, MX is FS)")
-    north = min(tiles[name][1] for name in NORTH_ROW)
-    south_top = max(tiles[name][1] + size_of(layout, sizes, TILE, tiles[name][2])[1] * layout.dbu for name in SOUTH_ROW)
+    north = min(tiles[index][1] for index in NORTH_ROW)
+    south_top = max(tiles[index][1] + size_of(layout, sizes, TILE, tiles[index][2])[1] * layout.dbu for index in SOUTH_ROW)
     verdict.judge("rows", north >= south_top, f"the north row starts {layout.um(north - south_top):.2f} um above the south row's top")
     for label, row in (("north", NORTH_ROW), ("south", SOUTH_ROW)):
-        ys = {tiles[name][1] for name in row}
-        ordered = sorted(row, key=lambda name: tiles[name][0])
+        ys = {tiles[index][1] for index in row}
+        ordered = sorted(row, key=lambda index: tiles[index][0])
         gaps = []
         for west, east in zip(ordered, ordered[1:]):
             width = size_of(layout, sizes, TILE, tiles[west][2])[0]
             gaps.append(layout.um(tiles[east][0] - tiles[west][0]) - width)
         good = len(ys) == 1 and ordered == row and all(0 <= gap <= WIDEST_CHANNEL_UM for gap in gaps)
-        verdict.judge(f"channels/{label}", good, f"{', '.join(ordered)} west to east, channels "
+        verdict.judge(f"channels/{label}", good, f"{', '.join(name[index] for index in ordered)} west to east, channels "
                       f"{', '.join(f'{gap:.2f}' for gap in gaps)} um ({WIDEST_CHANNEL_UM:g} at most)" + ("" if len(ys) == 1 else ", not in one line"))
 
 

@@ -6,24 +6,18 @@ set core [$block getCoreArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 
-# tiles by the index in their names, renamed u_tile0 to u_tile7 as the floorplan names them
+# tiles keep their rtl names and are ordered by the index in them
 set tiles {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] == "BLOCK" && [regexp {(\d+)\D*$} [$inst getName] -> index] } {
     lappend tiles [list $index $inst]
   }
 }
-set tiles [lmap item [lsort -integer -index 0 $tiles] { lindex $item 1 }]
-if { [llength $tiles] != 8 } {
-  utl::error FLW 931 "Expected eight tiles, found [llength $tiles]."
+set tiles [lsort -integer -index 0 $tiles]
+if { [lmap item $tiles { lindex $item 0 }] != {0 1 2 3 4 5 6 7} } {
+  utl::error FLW 931 "Expected tiles 0 to 7, found [lmap item $tiles { [lindex $item 1] getName }]."
 }
-set k 0
-foreach tile $tiles {
-  if { [$tile getName] != "u_tile$k" } {
-    $tile rename u_tile$k
-  }
-  incr k
-}
+set tiles [lmap item $tiles { lindex $item 1 }]
 set master [[lindex $tiles 0] getMaster]
 set tile_width [ord::dbu_to_microns [$master getWidth]]
 set tile_height [ord::dbu_to_microns [$master getHeight]]
