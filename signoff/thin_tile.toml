@@ -35,6 +35,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched into chains after global placement"
 
+# record bits 47:42 are reserved and always zero
+[[allow]]
+what = "constant_output"
+names = ["rec_data[42]", "rec_data[43]", "rec_data[44]", "rec_data[45]", "rec_data[46]", "rec_data[47]"]
+reason = "the defect record's reserved bits 47:42 are zero by the interface"
+
+# clock skew within a tile
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.080
+
 # holds synthesis to 1.5 times the requirements' estimate of 28,000 cells, half the locked figure
 [limits]
 size_ratio = 0.75

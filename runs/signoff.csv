@@ -1,0 +1,18 @@
+name,figure,value
+thin_tile,bench_cycles,1905
+thin_tile,bench_idle_from_ns,11.335
+thin_tile,bench_idle_to_ns,3036.6
+thin_tile,bench_max_wait,7
+thin_tile,bench_pixels_per_cycle,25.6
+thin_tile,cell_area_um2,1886.11
+thin_tile,core_area_um2,2551.97
+thin_tile,die_area_um2,2781.3
+thin_tile,excepted_endpoints,0
+thin_tile,exceptions,2
+thin_tile,hold_slack_ns,0.017331
+thin_tile,period_ns,0.88889
+thin_tile,power_mw,7.07198
+thin_tile,setup_slack_ns,0.042463
+thin_tile,synth_cells,8553
+thin_tile,timed_endpoints,12898
+thin_tile,wire_length_um,36910.1
