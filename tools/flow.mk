@@ -54,3 +54,6 @@ space := $(subst ,, )
 
 # logs of the place and route steps: constraints that match nothing, unconstrained ends, open supplies
 PNR_LOG_FAULTS = STA-0363|STA-0366|STA-0471|STA-0473|not found|does nothing|^Warning: There (is|are) [0-9]+|PSM-0069|ERROR
+
+# a layout script in a bare session of the router, for timing across both levels
+PNR_SCRIPT = $(PNR_EXE) -exit -no_init -threads $(THREADS)
