@@ -21,14 +21,13 @@ own-checks-a-bad: own-slvt-bad
 OWN_SLVT = python3 $(OWN_DIR)/slvt_share.py $(addprefix --lef ,$(OWN_CELL_LEFS) $(OWN_TILE_LEF))
 
 own-slvt:
-	$(OWN_SLVT) $(OWN_TILE_DEF) --level thin_tile
-	$(OWN_SLVT) $(OWN_TOP_DEF) --level merlot_aoi
+	$(OWN_SLVT) thin_tile=$(OWN_TILE_DEF) merlot_aoi=$(OWN_TOP_DEF)
 
 # a tile with two fifths of its cells swapped to slvt must fail
 own-slvt-bad:
 	mkdir -p $(OWN_BUILD)
 	python3 $(OWN_TESTS)/slvt_swap.py $(OWN_TILE_DEF) $(OWN_BUILD)/slvt_swapped.def
-	$(OWN_SLVT) $(OWN_BUILD)/slvt_swapped.def --level thin_tile > $(OWN_BUILD)/slvt_swapped.log; \
+	$(OWN_SLVT) thin_tile=$(OWN_BUILD)/slvt_swapped.def > $(OWN_BUILD)/slvt_swapped.log; \
 	  status=$$?; cat $(OWN_BUILD)/slvt_swapped.log; test $$status -eq 1
 	grep -q '^FAIL slvt_share' $(OWN_BUILD)/slvt_swapped.log
 	@echo "the swapped tile failed the slvt share, as it must"

@@ -42,22 +42,8 @@ def read_components(path):
     return components
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("def_file")
-    parser.add_argument("--lef", action="append", default=[])
-    parser.add_argument("--level", default="")
-    parser.add_argument("--limit", type=float, default=32.0)
-    arguments = parser.parse_args()
-    level = arguments.level or arguments.def_file
-
-    try:
-        classes = read_classes(arguments.lef)
-        components = read_components(arguments.def_file)
-    except Unreadable as error:
-        print(f"FAIL slvt_share {level}: {error}")
-        return 1
-
+def share(def_file, classes, limit):
+    components = read_components(def_file)
     cells = 0
     slvt = 0
     blocks = 0
@@ -75,20 +61,39 @@ def main():
         cells += 1
         if master.endswith("_SL"):
             slvt += 1
-
     if unknown:
-        names = ", ".join(sorted(unknown)[:5])
-        print(f"FAIL slvt_share {level}: {len(unknown)} masters in no LEF ({names})")
-        return 1
+        raise Unreadable(f"{len(unknown)} masters in no LEF ({', '.join(sorted(unknown)[:5])})")
     if cells == 0:
-        print(f"FAIL slvt_share {level}: no cells in {arguments.def_file}")
-        return 1
+        raise Unreadable(f"no cells in {def_file}")
+    percent = 100.0 * slvt / cells
+    apart = f", {blocks} blocks apart" if blocks else ""
+    return percent <= limit, f"{percent:.1f}% ({slvt} of {cells} cells{apart})"
 
-    share = 100.0 * slvt / cells
-    verdict = "PASS" if share <= arguments.limit else "FAIL"
-    print(f"{verdict} slvt_share {level}: {share:.1f}% ({slvt} SLVT of {cells} cells, "
-          f"{blocks} blocks apart, limit {arguments.limit:g}%)")
-    return 0 if verdict == "PASS" else 1
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("levels", nargs="+", help="LEVEL=DEF")
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--limit", type=float, default=32.0)
+    arguments = parser.parse_args()
+
+    results = []
+    passed = True
+    try:
+        classes = read_classes(arguments.lef)
+    except Unreadable as error:
+        print(f"FAIL slvt_share: {error}")
+        return 1
+    for item in arguments.levels:
+        level, _, def_file = item.rpartition("=")
+        try:
+            ok, figure = share(def_file, classes, arguments.limit)
+        except Unreadable as error:
+            ok, figure = False, str(error)
+        passed = passed and ok
+        results.append(f"{level or def_file} {figure}")
+    print(f"{'PASS' if passed else 'FAIL'} slvt_share: {', '.join(results)}; limit {arguments.limit:g}%")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":
