@@ -9,13 +9,35 @@ OWN_FLOW := $(ROOT)/build/flow
 OWN_TILE_DEF ?= $(OWN_FLOW)/thin_tile/final.def
 OWN_TOP_DEF ?= $(OWN_FLOW)/merlot_aoi/final.def
 OWN_TILE_LEF ?= $(OWN_FLOW)/thin_tile/thin_tile.lef
+OWN_TILE_NETLIST ?= $(OWN_FLOW)/thin_tile/results/asap7/thin_tile/base/6_final.v
+OWN_TOP_NETLIST ?= $(OWN_FLOW)/merlot_aoi/results/asap7/merlot_aoi/base/6_final.v
 OWN_CELL_LEFS := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
-.PHONY: own-checks-a own-checks-a-bad own-slvt own-slvt-bad
+.PHONY: own-checks-a own-checks-a-bad own-scan own-scan-bad own-slvt own-slvt-bad
 
-own-checks-a: own-slvt
+own-checks-a: own-scan own-slvt
 
-own-checks-a-bad: own-slvt-bad
+own-checks-a-bad: own-scan-bad own-slvt-bad
+
+# scan shift through every chain of both levels' final netlists
+OWN_SCAN = python3 $(OWN_DIR)/scan_chains.py $(addprefix --lef ,$(OWN_CELL_LEFS)) \
+  --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --threads $(OWN_THREADS)
+
+own-scan:
+	$(OWN_SCAN) --tile $(OWN_TILE_NETLIST) --top $(OWN_TOP_NETLIST) --build $(OWN_BUILD)/scan
+
+# a tile chain that skips a flop, and a flop whose scan enable is tied low, must fail
+own-scan-bad:
+	mkdir -p $(OWN_BUILD)
+	python3 $(OWN_TESTS)/scan_break.py $(OWN_TILE_NETLIST) $(OWN_BUILD)/scan_skip.v --fault skip
+	$(OWN_SCAN) --tile $(OWN_BUILD)/scan_skip.v --build $(OWN_BUILD)/scan_skip > $(OWN_BUILD)/scan_skip.log; \
+	  status=$$?; cat $(OWN_BUILD)/scan_skip.log; test $$status -eq 1
+	grep -q '^FAIL scan_shift' $(OWN_BUILD)/scan_skip.log
+	python3 $(OWN_TESTS)/scan_break.py $(OWN_TILE_NETLIST) $(OWN_BUILD)/scan_enable.v --fault enable --name 'u_ctrl.beat[0]'
+	$(OWN_SCAN) --tile $(OWN_BUILD)/scan_enable.v --build $(OWN_BUILD)/scan_enable > $(OWN_BUILD)/scan_enable.log; \
+	  status=$$?; cat $(OWN_BUILD)/scan_enable.log; test $$status -eq 1
+	grep -q '^FAIL scan_shift' $(OWN_BUILD)/scan_enable.log
+	@echo "the broken chains failed the scan shift, as they must"
 
 # slvt share of each level's cells
 OWN_SLVT = python3 $(OWN_DIR)/slvt_share.py $(addprefix --lef ,$(OWN_CELL_LEFS) $(OWN_TILE_LEF))
