@@ -13,11 +13,11 @@ OWN_TILE_NETLIST ?= $(OWN_FLOW)/thin_tile/results/asap7/thin_tile/base/6_final.v
 OWN_TOP_NETLIST ?= $(OWN_FLOW)/merlot_aoi/results/asap7/merlot_aoi/base/6_final.v
 OWN_CELL_LEFS := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
-.PHONY: own-checks-a own-checks-a-bad own-scan own-scan-bad own-slvt own-slvt-bad
+.PHONY: own-checks-a own-checks-a-bad own-scan own-scan-bad own-xstate own-xstate-bad own-slvt own-slvt-bad
 
-own-checks-a: own-scan own-slvt
+own-checks-a: own-scan own-xstate own-slvt
 
-own-checks-a-bad: own-scan-bad own-slvt-bad
+own-checks-a-bad: own-scan-bad own-xstate-bad own-slvt-bad
 
 # scan shift through every chain of both levels' final netlists
 OWN_SCAN = python3 $(OWN_DIR)/scan_chains.py $(addprefix --lef ,$(OWN_CELL_LEFS)) \
@@ -38,6 +38,28 @@ own-scan-bad:
 	  status=$$?; cat $(OWN_BUILD)/scan_enable.log; test $$status -eq 1
 	grep -q '^FAIL scan_shift' $(OWN_BUILD)/scan_enable.log
 	@echo "the broken chains failed the scan shift, as they must"
+
+# control outputs known after reset, from an unknown start, on the rtl and the final netlists
+OWN_XSTATE = python3 $(OWN_DIR)/xstate.py --threads $(OWN_THREADS) --kit-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+own_tile_rtl = $(1)/lib/*.sv $(1)/tile/*.sv
+own_top_rtl = $(call own_tile_rtl,$(1)) $(1)/top/*.sv
+
+own-xstate:
+	$(OWN_XSTATE) --build $(OWN_BUILD)/xstate \
+	  --run "thin_tile rtl" xstate_tile_tb "$(call own_tile_rtl,$(ROOT)/rtl) $(OWN_DIR)/xstate_tile_tb.sv" \
+	  --run "merlot_aoi rtl" xstate_top_tb "$(call own_top_rtl,$(ROOT)/rtl) $(OWN_DIR)/xstate_top_tb.sv" \
+	  --run "thin_tile netlist" xstate_tile_tb "$(OWN_TILE_NETLIST) $(OWN_DIR)/xstate_tile_tb.sv" \
+	  --run "merlot_aoi netlist" xstate_top_tb "$(OWN_TOP_NETLIST) $(OWN_TILE_NETLIST) $(OWN_DIR)/xstate_top_tb.sv"
+
+# a copy of the rtl whose output valid register has lost its reset must fail
+own-xstate-bad:
+	mkdir -p $(OWN_BUILD)
+	python3 $(OWN_TESTS)/drop_reset.py $(ROOT)/rtl $(OWN_BUILD)/rtl_reset_dropped
+	$(OWN_XSTATE) --build $(OWN_BUILD)/xstate_bad \
+	  --run "merlot_aoi rtl" xstate_top_tb "$(call own_top_rtl,$(OWN_BUILD)/rtl_reset_dropped) $(OWN_DIR)/xstate_top_tb.sv" \
+	  > $(OWN_BUILD)/xstate_bad.log; status=$$?; cat $(OWN_BUILD)/xstate_bad.log; test $$status -eq 1
+	grep -q '^FAIL xstate' $(OWN_BUILD)/xstate_bad.log
+	@echo "the rtl without the reset failed the unknown-state check, as it must"
 
 # slvt share of each level's cells
 OWN_SLVT = python3 $(OWN_DIR)/slvt_share.py $(addprefix --lef ,$(OWN_CELL_LEFS) $(OWN_TILE_LEF))
