@@ -235,16 +235,17 @@ module merlot_aoi (
   end
 
   record_merge u_record_merge (
-    .clk           (clk),
-    .rst_n         (domain_rst_n),
-    .scan_en       (scan_en),
-    .rec_valid     (rec_valid),
-    .rec_ready     (rec_ready),
-    .rec_data      (rec_data),
-    .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tready (m_axis_tready),
-    .m_axis_tlast  (m_axis_tlast)
+    .clk             (clk),
+    .rst_n           (domain_rst_n),
+    .reset_request_n (rst_n),
+    .scan_en         (scan_en),
+    .rec_valid       (rec_valid),
+    .rec_ready       (rec_ready),
+    .rec_data        (rec_data),
+    .m_axis_tdata    (m_axis_tdata),
+    .m_axis_tvalid   (m_axis_tvalid),
+    .m_axis_tready   (m_axis_tready),
+    .m_axis_tlast    (m_axis_tlast)
   );
 
 endmodule

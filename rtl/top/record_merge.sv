@@ -1,6 +1,7 @@
 module record_merge (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             reset_request_n,
   input  logic             scan_en,
 
   input  logic [7:0]       rec_valid,
@@ -177,7 +178,9 @@ module record_merge (
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) passed <= 4'd7);
+    // The check rests until the reset pin and the domain reset are both released,
+    // because the counter holds its power-up value until the domain reset clears it.
+    assert property (@(posedge clk) disable iff (reset_request_n !== 1'b1 || rst_n !== 1'b1) passed <= 4'd7);
   end
 
 endmodule
