@@ -121,7 +121,7 @@ class Level:
                 if chain not in block.chains:
                     raise ChainFault(f"{start}: chain {chain} of {name} was not traced")
                 length, block_inverted = block.chains[chain]
-                elements.append(("block", f"{name}.{chain}", length))
+                elements.append(("block", (name, chain), length))
                 inverted ^= block_inverted
                 net = self.pins.get((name, f"scan_out[{chain}]"))
                 if net is None:
@@ -152,11 +152,10 @@ def check_level(level, top_chains):
         chains[index] = (elements, length, inverted)
         level.chains[index] = (length, inverted)
         if level.blocks:
-            instance = blocks[0].split(".")[0] if blocks else ""
-            expected = [f"{instance}.{chain}" for chain in range(4)]
-            if blocks != expected or re.sub(r"\D", "", instance) != str(index):
-                faults.append(f"chain {index} runs through {', '.join(blocks) or 'no block'}, "
-                              f"not chains 0 to 3 of tile {index}")
+            instance = blocks[0][0] if blocks else ""
+            if blocks != [(instance, chain) for chain in range(4)] or re.findall(r"\d+", instance) != [str(index)]:
+                path = ", ".join(f"{name} chain {chain}" for name, chain in blocks) or "no block"
+                faults.append(f"chain {index} runs through {path}, not chains 0 to 3 of tile {index}")
             if not flops or elements[0][0] != "flop" or any(kind == "flop" for kind, _, _ in elements[len(flops):]):
                 faults.append(f"chain {index} does not start with its own segment of the top")
     off = [flop for flop in level.flops() if on_chains[flop] != 1]
@@ -342,9 +341,12 @@ def main():
             continue
         for index in range(count):
             elements, length, inverted = chains[index]
-            parts = [f"{size}" if kind == "block" else "" for kind, _, size in elements]
             own = sum(1 for kind, _, _ in elements if kind == "flop")
-            detail = f" ({own} own + {' + '.join(part for part in parts if part)})" if level.blocks else ""
+            blocks = [(block, size) for kind, block, size in elements if kind == "block"]
+            detail = ""
+            if blocks:
+                sizes = " + ".join(str(size) for _, size in blocks)
+                detail = f" ({own} own, then {blocks[0][0][0]} chains 0 to 3: {sizes})"
             print(f"{name} chain {index}: {length} flops{detail}, {'inverting' if inverted else 'not inverting'}")
 
         work = os.path.join(arguments.build, name)
