@@ -7,8 +7,7 @@ import subprocess
 import sys
 import time
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import Unreadable, read_netlist, read_pin_directions  # noqa: E402
+from netlist import Unreadable, read_netlist, read_pin_directions
 
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
@@ -176,12 +175,15 @@ def write_models(path, masters, library_dir):
     liberty_models = path + ".liberty.v"
     command = ["yosys", "-q", "-p",
                f"read_liberty -ignore_miss_func {' '.join(libraries)}; write_verilog -noattr {liberty_models}"]
-    result = subprocess.run(command, capture_output=True, text=True)
+    try:
+        result = subprocess.run(command, capture_output=True, text=True)
+    except OSError as error:
+        raise Unreadable(f"cell models from Liberty failed: {error}") from None
     if result.returncode != 0:
         raise Unreadable(f"cell models from Liberty failed: {result.stderr.strip()[-300:]}")
     with open(liberty_models) as file:
         text = file.read()
-    # Liberty leaves the clock gates out, so they get a latch model here
+    # the clock gates have no function in liberty, so they get a latch model here
     gates = sorted(master for master in masters if CLOCK_GATE.match(master))
     for master in gates:
         text += (f"\nmodule {master} (input CLK, input ENA, input SE, output GCLK);\n"
@@ -296,8 +298,11 @@ endmodule
 
 def run(command, log, cwd=None):
     with open(log, "w") as file:
-        result = subprocess.run(command, stdout=file, stderr=subprocess.STDOUT, cwd=cwd)
-    return result.returncode
+        try:
+            return subprocess.run(command, stdout=file, stderr=subprocess.STDOUT, cwd=cwd, timeout=3600).returncode
+        except (OSError, subprocess.TimeoutExpired) as error:
+            file.write(f"{error}\n")
+            return -1
 
 
 def main():

@@ -13,7 +13,7 @@ PRIMITIVE = re.compile(r"^primitive\s+(\w+).*?^endprimitive\s*$", re.M | re.S)
 MODULE = re.compile(r"^module\s+(\w+)_ASAP7_75t_R\b.*?^endmodule\s*$", re.M | re.S)
 
 
-# the kit models only the regular threshold; the other two have the same logic under their own names
+# the kit models the regular threshold only, and the other two share its logic under their own names
 def write_kit_models(folder, path):
     sources = sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_*_RVT_*.v")))
     if not sources:
@@ -57,6 +57,8 @@ def simulate(name, bench, files, build, threads, kit_models):
                                     stderr=subprocess.STDOUT, cwd=build, timeout=1800).returncode
         except subprocess.TimeoutExpired:
             status = "time-out"
+        except OSError as error:
+            status = str(error)
     with open(log) as file:
         lines = file.read().splitlines()
 

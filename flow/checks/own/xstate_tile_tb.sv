@@ -73,7 +73,7 @@ module xstate_tile_tb;
     cfg_col_base = 'x;
   endtask
 
-  // a row of beats, its flags held for the whole row; inputs are unknown between beats
+  // a row of beats with its flags held, and unknown inputs between beats
   task automatic send_row(input logic sof, input logic eof, input logic flush);
     for (int beat = 0; beat < BEATS; beat++) begin
       strip_valid = 1'b1;
