@@ -15,6 +15,7 @@ FLUSH_ROWS = model.STAGES + 3
 FULL_ROW = (1 << model.IMAGE_WIDTH) - 1
 WORD = (1 << 64) - 1
 RESET_CYCLES = 8
+LONG_ROWS = 8200
 
 CONFIG = 1
 START = 2
@@ -350,6 +351,18 @@ def case_reset_random():
     image = Image(20)
     scatter(image, random.Random(70), 30)
     stimulus.frame(image)
+
+    # The classifier's line still holds solid copper after this reset, and the next frame starts at
+    # once with line ends and edges on its first row, where the row above must read as background.
+    for index in range(20):
+        stimulus.row(FULL_ROW, index == 0)
+    stimulus.reset()
+    image = Image(10)
+    for column in range(3, model.IMAGE_WIDTH, 9):
+        image.rect(0, column, 6 + column % 4, 1 + column % 3)
+    image.rect(0, 200, 1, 40)
+    image.rect(0, 430, 3, 60)
+    stimulus.frame(image)
     stimulus.end()
     return stimulus
 
@@ -388,6 +401,209 @@ def widths_bars():
     return image
 
 
+# narrow runs
+
+# Bar profiles, each a strip column followed by the rows above and below the center row in every
+# column, one hex digit each. They were chosen so that the run minimum, over the runs they give,
+# takes every value at every start, stop and beat position, rising and falling along the run.
+NARROW_BARS = (
+    "10:567756566767774543433365657777777777777777676767666655555566666666777745455555666677777745454"
+    "4445555232323445656",
+    "16:565655343423121244444444334543434333010101000000000000232323111111212144444467666666664343434"
+    "4",
+    "9:7777777777777777777676675665564554454545655656676776777777777777777777",
+    "23:323244676767677777777777676767666677775656565633454545656533333344443232321111000001013312121"
+    "21201222222225454",
+    "16:777777777777545477774545454522222233333333432233333333232323222222434343454545565656666666767"
+    "67766777777545454333333",
+    "19:77777777777777777777777777777777777777677667565665454545344334232323211212010110",
+    "29:00000101122123323434454556656776676565454534342323211201010000",
+    "16:000000000000000001012112232334435445566556545434433232211210010000000000000000",
+    "27:000010012121232334435445566556545434342323211201010000",
+    "20:343434554444232323230000323232444444676767777745454545565656444444443444444444676666666677776"
+    "76767777777454545",
+    "16:7777777777777777776767676556656556676767777777777777777777",
+    "14:776767676777777777666656565656545422222222101022222343222212121244444465655566666666777777776"
+    "6555523232222222201010101",
+    "10:45454544444456565633222201010100000000232344767656565656333333330101010100121212120000",
+    "33:10010101121221123223233234433434455454455656656567677667777777777777777777",
+    "8:676767677777777777454545777777776666777777777777777777776666",
+    "34:011012121223232343343445455456566556655445454334343223231212210101",
+    "38:00000000000000000001012112232334345445453443232312121001000000000000000000",
+    "22:43454545566556677667767656656554454534",
+    "34:1001122123323434455465565645453434232312210101",
+    "19:777777777777777777777667677667676777777777777777777777",
+    "6:7777777777777767675665454543344345545656677677777777777777",
+    "29:7777777777777777777777766756565676677777777777777777777777",
+    "30:0000000000000000000000011223434556765645342312010000000000000000000000",
+    "36:444444444545454555555544444444333333222222111111000000012121445656565644444444555544443434555"
+    "5",
+    "17:777777777767564543231232344556677777777777",
+    "14:00000001011212322343344545453434233221120110000000",
+    "22:00100112212332433445546556565445343423322112100100",
+    "37:34433434455445456565655676676767676767565656564545454534434334",
+    "26:77777777777767675656454534342323233434454556657667777777777777",
+    "10:1001011212212323323434434545455656567667767777777777777777777777777777",
+    "17:22221111011111212121101033333323232323434345333344444444332321212144656565657767677777777756",
+    "26:121200001232323244555555557777656544565656565555666666667777777777666666656565674444434343556"
+    "767656565656666665454",
+    "6:1111110000",
+    "32:2323231221322323343434",
+    "38:0000010101010100002200",
+    "28:54454534434354454565565676",
+    "17:2323323434434545546556657667767777777777777777",
+    "18:7777777777777777777777776776676767777777777777777777777777",
+    "34:45453434342222343455554444445656552323234433655454545444444444",
+    "19:444444444444440001101001101001004554454500000076670000333333000056",
+    "10:777777777777777777777777765645342334545676777777777777777777777777",
+    "17:77777777676776666666565656555555544554444444344334333333322323222222212112",
+    "25:77777777777777007777770000007700000000333333333300001212121212210000002300",
+    "28:444412121201010101111122221111110101013333335656565677542222225454542222222121",
+    "9:3212111100000000000000121212222222223333333356565656777777777777777766666666554533",
+    "18:333333332323222222545455554545454566666645454534343445454533333333323232555555557777",
+    "13:11111111000001100110010101000000455454454545540000000023232332322332000000232300000044444444",
+    "34:343443454545565665676767777777777777777777777777777777777777777777777777777777777777777777777"
+    "777",
+    "57:21121001011212",
+    "22:4343212177777777",
+    "21:1221223233344445",
+    "12:2222221111112222",
+    "11:3333010122224545",
+    "20:454323233234456576",
+    "12:45453434233243344554",
+    "36:00000110100101010000",
+    "33:2112212121222333344445",
+    "24:4444333333222222333333",
+    "7:0000005555550043434334",
+    "17:55554444333322222233334444",
+    "45:5555554444443333334444445555",
+    "38:444412000000001212000012124444",
+    "21:011112223233344445555666666666",
+    "47:443333222211111122223333444455",
+    "21:000010122334456545433212010000",
+    "35:45544334322312121223234334544556",
+    "38:77777777776666555566667777777777",
+    "23:5656565656565656565656565677777777",
+    "46:7777777777666655555566667777777777",
+    "32:7777777777777766666677777777777777",
+    "39:55554444333322221111112222333344445555",
+    "37:777777546666343455564545454311111100000000",
+    "31:010101121212233232344334455445565656766767",
+    "6:000056001001010110011000002222222200004545000033",
+    "9:12120000000121212121333333232323333333335454544343",
+    "7:5555554444334444767677777766666666777777777777777777",
+    "20:777777777777777777777777666666777777777777777777777777",
+    "23:777777777777777777776666555555666677777777777777777777",
+    "26:55777777777777775656333333544444444445454545555555555656",
+    "20:77777777777777777777777777776756543432345465767777777777777777777777777777",
+    "21:23232355556565657777777777777767676767565656776565654444445555554444322222333333",
+    "21:55554444445656444444441212124444444445444412444444443434342222222233011111111100001212",
+    "14:54545555343333443434666666663434111111112222223434343232444454222222221022223333333343433333",
+    "14:333333457777775656563333454566665555555523232323343232436666667777565656777777565656777777565"
+    "6",
+    "31:676767674444444433333354545465657777777777777767777777777777777777777777777756565656676767777"
+    "7",
+    "31:334444444455767677777777777777777777777777777777656565655555556767676766666677545454546666666"
+    "56565",
+    "19:666645456666665555556666555555767644444465333333343434344545454522333301010121212121333344444"
+    "44545777777",
+    "17:454545455677777777776565656666777767676767444444676777777676767677777777776667777777656565656"
+    "7777777777754",
+    "27:323255555555323232322222222333333345555555656555555554542222010122222222101010111111433333342"
+    "32323333232321212",
+    "8:2222221111112323232121232323234444444434343434444444442344444423443434343455565555434344444434"
+    "342222223434341111112323",
+)
+
+# thickness per column of conductors whose width has a strict minimum at one pixel, for minima 8 to 14,
+# and whether the odd row goes below the center row
+DIPS = {
+    8: ("ddddcaaa9988899aaabbbbb", True),
+    9: ("dddddddbbb999bbbdddeeee", False),
+    10: ("eeeeeeedddcaaaccceefffff", True),
+    11: ("fffffffeeedddbbbdeeefffffff", True),
+    12: ("fffffeeedddccceffffffffff", True),
+    13: ("fffffffffffffdddfffffffffff", False),
+    14: ("fffffffffffeeefffffffffff", True),
+}
+
+# min_width of a frame and the minima and shifts of its dips, so that runs end one to three pixels
+# after their minimum at every beat position
+DIP_FRAMES = (
+    (4, ((2, 0),)), (5, ((2, 3), (3, 0))), (6, ((4, 1), (4, 2))), (7, ((5, 1), (5, 2))),
+    (8, ((6, 0), (6, 1))), (9, ((5, 1), (7, 0), (7, 3))), (10, ((8, 1),)), (11, ((8, 1), (9, 1))),
+    (12, ((10, 0), (10, 1))), (13, ((10, 0), (10, 1), (11, 2), (11, 3))), (14, ((12, 0),)),
+    (15, ((12, 1), (13, 0), (13, 3))), (16, ((13, 2), (14, 0), (14, 1), (14, 2))),
+)
+
+
+def dip_profile(minimum, shift):
+    if minimum in DIPS:
+        text, lower = DIPS[minimum]
+        thickness = [int(digit, 16) for digit in text]
+    else:
+        # hourglass, two columns per step of two rows and a neck of three columns
+        side = []
+        for value in range(minimum + 2, 16, 2):
+            side += [value, value]
+        thickness = side[::-1] + [minimum] * 3 + side
+        lower = True
+    profile = []
+    for value in thickness:
+        above = value // 2 if lower else (value - 1) // 2
+        profile.append((above, value - 1 - above))
+    return 16 + shift, profile
+
+
+def parse_bars(texts):
+    bars = []
+    for text in texts:
+        start, digits = text.split(":")
+        profile = [(int(digits[i], 16), int(digits[i + 1], 16)) for i in range(0, len(digits), 2)]
+        bars.append((int(start), profile))
+    return bars
+
+
+def pack_bars(bars, left=12, right=68, gap=4):
+    # bands of bars side by side, each bar moved by whole beats to keep its beat positions
+    bands = []
+    for start, profile in sorted(bars, key=lambda bar: -len(bar[1])):
+        length = len(profile)
+        first = start + 4 * ((left - start + 3) // 4)
+        places = range(first, right - length + 1, 4)
+        for band in bands:
+            place = next((column for column in places
+                          if all(column + length + gap <= other or other + len(shape) + gap <= column
+                                 for other, shape in band)), None)
+            if place is not None:
+                band.append((place, profile))
+                break
+        else:
+            bands.append([(min(first, right - length), profile)])
+
+    rows = [0]
+    for band in bands:
+        above = max(up for column, profile in band for up, down in profile)
+        below = max(down for column, profile in band for up, down in profile)
+        center = len(rows) + above
+        rows += [0] * (above + below + 3)
+        for column, profile in band:
+            for index, (up, down) in enumerate(profile):
+                for row in range(center - up, center + down + 1):
+                    rows[row] |= 1 << (column + index)
+    return rows
+
+
+def tiled(strip_rows):
+    # strip columns 8 to 71 into every tile's center under the default offsets
+    image = Image(len(strip_rows))
+    for row, pixels in enumerate(strip_rows):
+        center = pixels >> model.HALO & ((1 << 64) - 1)
+        for tile in range(model.TILES):
+            image.rows[row] |= center << (64 * tile)
+    return image
+
+
 def case_widths():
     stimulus = Stimulus("widths", 8)
     stimulus.frame(widths_lines())
@@ -418,6 +634,15 @@ def case_widths():
         image.rect(2 + 2 * width, 300, width, 200)
         column += width + 8
     stimulus.frame(image)
+
+    # run minimum of every value at every position, every pixel narrow
+    stimulus.config(31, model.STAGES, offsets_from(0, 16))
+    stimulus.frame(tiled(pack_bars(parse_bars(NARROW_BARS))))
+
+    # runs cut by min_width shortly after a single narrowest pixel
+    for min_width, dips in DIP_FRAMES:
+        stimulus.config(min_width, model.STAGES, offsets_from(0, 16))
+        stimulus.frame(tiled(pack_bars([dip_profile(*dip) for dip in dips])))
     stimulus.end()
     return stimulus
 
@@ -431,8 +656,57 @@ def case_plane():
     image.rect(230, 30, 20, 8)
     # every row short, so the short row count saturates
     stimulus.frame(image, lengths=lambda index: 4)
+
+    # a frame longer than 8,192 rows, its empty rows one beat long
+    image = Image(LONG_ROWS)
+    for row in (5, LONG_ROWS - 6):
+        for tile in range(model.TILES):
+            image.pixel(row, 64 * tile + 20 + 3 * tile)
+            image.rect(row - 2, 64 * tile + 40, 5, 1 + tile)
+    stimulus.frame(image, lengths=lambda index: 8 if image.rows[index] else 1)
     stimulus.end()
     return stimulus
+
+
+# Blocks whose thinning at passes 1 and 2 depends on the NE, N or NW neighbor being counted in
+# condition 2, at every beat position: rows, then rectangles (row, column in the tile, height, width).
+COUNT_BLOCKS = (
+    (8, ((1, 4, 5, 6), (5, 12, 2, 5), (6, 4, 1, 1))),
+    (15, ((1, 11, 9, 13), (10, 15, 4, 6))),
+    (5, ((1, 17, 3, 1), (2, 18, 1, 6))),
+    (12, ((1, 10, 10, 2), (1, 14, 10, 4), (2, 13, 7, 11))),
+    (6, ((1, 13, 1, 5), (2, 15, 3, 2))),
+    (6, ((1, 19, 4, 3), (3, 18, 2, 5))),
+    (6, ((1, 5, 4, 3), (1, 9, 4, 1), (2, 8, 1, 2))),
+    (6, ((1, 6, 3, 1), (2, 7, 1, 1), (2, 16, 3, 3))),
+    (7, ((1, 5, 3, 6), (4, 6, 2, 2))),
+    (12, ((1, 10, 10, 5), (4, 15, 3, 8), (5, 8, 2, 15), (7, 8, 1, 7))),
+    (8, ((1, 6, 3, 6), (1, 18, 2, 3), (2, 5, 2, 7), (4, 5, 3, 4))),
+    (4, ((1, 8, 1, 5), (2, 9, 1, 5))),
+    (4, ((1, 12, 1, 5), (2, 11, 1, 4))),
+    (4, ((1, 9, 2, 2), (2, 11, 1, 1))),
+    (19, ((1, 9, 12, 6), (7, 15, 7, 5), (13, 11, 1, 9), (14, 11, 4, 7))),
+    (6, ((1, 19, 4, 2), (2, 21, 1, 2))),
+    (6, ((1, 17, 3, 3), (3, 20, 2, 1))),
+    (6, ((1, 10, 4, 1), (1, 12, 2, 2), (3, 8, 1, 3))),
+    (20, ((1, 9, 13, 15), (3, 24, 11, 6), (13, 8, 1, 22), (14, 8, 5, 15))),
+    (7, ((1, 9, 3, 5), (3, 14, 3, 2), (4, 10, 2, 6))),
+    (7, ((1, 13, 4, 1), (4, 7, 2, 1), (5, 8, 1, 4))),
+)
+
+
+def count_blocks():
+    # two blocks side by side, the second 32 columns to the right, in every tile
+    pairs = [COUNT_BLOCKS[index:index + 2] for index in range(0, len(COUNT_BLOCKS), 2)]
+    image = Image(sum(max(rows for rows, rects in pair) for pair in pairs))
+    top = 0
+    for pair in pairs:
+        for side, (rows, rects) in enumerate(pair):
+            for row, column, height, width in rects:
+                for tile in range(model.TILES):
+                    image.rect(top + row, 64 * tile + 32 * side + column, height, width)
+        top += max(rows for rows, rects in pair)
+    return image
 
 
 def case_dense():
@@ -448,6 +722,9 @@ def case_dense():
     for row in range(1, 20, 4):
         image.rows[row] = pattern
     stimulus.frame(image)
+
+    stimulus.config(4, model.STAGES, offsets_from(0, 16))
+    stimulus.frame(count_blocks())
     stimulus.end()
     return stimulus
 

@@ -463,6 +463,7 @@ module merlot_tb;
     int index;
     int resets;
     int beats;
+    int rows;
     int owner;
     int frames [TILES];
 
@@ -515,6 +516,7 @@ module merlot_tb;
     budget = 20000 + 16 * longint'(index);
     resets = 0;
     beats = 0;
+    rows = 0;
     index = 0;
     parse_reset(scan);
     scan.frames = 0;
@@ -523,6 +525,8 @@ module merlot_tb;
         ITEM_BEAT: begin
           parse_beat(scan, stimulus[index]);
           beats++;
+          if (scan.row_start)
+            rows++;
           if (scan.row_start && scan.row == 0)
             frame_rows.push_back(1);
           else if (scan.row_start)
@@ -556,7 +560,8 @@ module merlot_tb;
                      boundary_info.size()));
       conclude();
     end
-    budget += 16 * longint'(beats) + 400 * longint'(scan.frames);
+    // a row takes 20 cycles in the tiles however few beats it has
+    budget += 16 * longint'(beats) + 24 * longint'(rows) + 400 * longint'(scan.frames);
     if (!$value$plusargs("watchdog=%d", watchdog_limit))
       watchdog_limit = budget;
 
