@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/tb
+build=${BENCH_BUILD:-$root/build/tb}
 design=$root/designs/merlot_aoi.json
 threads=4
 period_ns=0.88889
