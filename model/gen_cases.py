@@ -748,6 +748,170 @@ CASES = (case_workload, case_idle, case_backlog, case_cfgchange, case_malformed,
          case_reset_stall, case_reset_random, case_widths, case_plane, case_dense, case_random)
 
 
+# tile cases
+
+HOLD_RESET = 0x100
+
+
+def strip_of(pixels, base):
+    strip = 0
+    for column in range(model.STRIP_WIDTH):
+        if 0 <= base + column < model.IMAGE_WIDTH and pixels >> (base + column) & 1:
+            strip |= 1 << column
+    return strip
+
+
+def stall_release(records):
+    # records of one beat are written together, and the pipeline stops once the queue holds 9 or more
+    held = 0
+    previous = None
+    for row, strip_column, packed in records:
+        key = (row, strip_column // 4) if packed >> 25 & 7 != model.END_OF_FRAME else None
+        if key is None or key != previous:
+            if held > 8:
+                break
+        held += 1
+        previous = key
+    assert held > 8, "a held frame gives too few records to stop the tile"
+    return held - 8
+
+
+class TileStimulus:
+    def __init__(self, name, tile=0):
+        self.name = name
+        self.tile = tile
+        self.items = []
+        self.expected = []
+        self.parity = 0
+        self.hold_index = None
+
+    def frame(self, image, config, truncated=0, short_rows=0, long_rows=0):
+        frame = model.Frame(config, self.parity)
+        frame.rows = list(image.rows)
+        offset = config.offsets[self.tile]
+        base = 4 * offset - model.HALO
+        fields = (config.min_width, config.pass_count, 4 * offset % model.IMAGE_WIDTH)
+        for index, pixels in enumerate(frame.rows):
+            self.items.append(("row", strip_of(pixels, base), index == 0, 0, 0, 0, 0, 0) + fields)
+        self.items.append(("row", 0, 0, 1, 1, truncated, short_rows, long_rows) + fields)
+        for _ in range(FLUSH_ROWS - 1):
+            self.items.append(("row", 0, 0, 0, 1, 0, 0, 0) + fields)
+
+        records = model.tile_records(frame, self.tile)
+        end = model.pack_end(len(frame.rows), short_rows, long_rows, truncated, frame.parity)
+        records.append((len(frame.rows), 0, end))
+        if self.hold_index is not None:
+            kind, flags = self.items[self.hold_index]
+            self.items[self.hold_index] = (kind, flags | stall_release(records))
+            self.hold_index = None
+        self.expected += [("record", packed) for row, column, packed in records]
+        self.parity ^= 1
+
+    def hold(self, reset=False):
+        # hold the records back until the tile stops, then release them one at a time or reset it
+        self.hold_index = len(self.items)
+        self.items.append(("hold", HOLD_RESET if reset else 0))
+
+    def reset(self, cycles=RESET_CYCLES):
+        self.items.append(("reset", cycles))
+        self.expected.append(("reset",))
+        self.parity = 0
+
+    def gap(self, cycles):
+        self.items.append(("gap", cycles))
+
+    def end(self):
+        self.items.append(("end",))
+        self.expected.append(("end",))
+
+
+def write_tile_case(folder, stimulus):
+    with open(os.path.join(folder, stimulus.name + ".stim.hex"), "w") as handle:
+        handle.write(BANNER + "\n")
+        for item in stimulus.items:
+            if item[0] == "row":
+                pixels, sof, eof, flush, trunc, short_rows, long_rows, min_width, pass_count, col_base = item[1:]
+                word = (pixels | sof << 80 | eof << 81 | flush << 82 | trunc << 83 | short_rows << 84
+                        | long_rows << 92 | min_width << 100 | pass_count << 105 | col_base << 109)
+            elif item[0] == "reset":
+                word = 1 << 124 | item[1]
+            elif item[0] == "gap":
+                word = 2 << 124 | item[1]
+            elif item[0] == "hold":
+                word = 3 << 124 | item[1]
+            else:
+                word = 15 << 124
+            handle.write("%032x\n" % word)
+    with open(os.path.join(folder, stimulus.name + ".exp.hex"), "w") as handle:
+        handle.write(BANNER + "\n")
+        for entry in stimulus.expected:
+            if entry[0] == "record":
+                word = entry[1]
+            elif entry[0] == "reset":
+                word = 1 << 48
+            else:
+                word = 15 << 48
+            handle.write("%013x\n" % word)
+
+
+def tile_config(min_width, pass_count, offset, tile=0):
+    offsets = [16 * index for index in range(model.TILES)]
+    offsets[tile] = offset
+    return model.Config(min_width, pass_count, offsets)
+
+
+def case_tile_main():
+    stimulus = TileStimulus("tile_main")
+    rng = random.Random(120)
+
+    image = Image(24)
+    scatter(image, rng, 40, 0, 120)
+    stimulus.frame(image, tile_config(4, model.STAGES, 5))
+
+    # left halo outside the image, truncated frame with row counts
+    image = Image(20)
+    scatter(image, rng, 30, 0, 80)
+    stimulus.frame(image, tile_config(9, 3, 0), truncated=1, short_rows=3, long_rows=250)
+
+    # queue full: the tile must stop with 9 to 16 records queued and resume at 8
+    stimulus.hold()
+    image = Image(12)
+    dot_field(image, 1, 11)
+    stimulus.frame(image, tile_config(3, model.STAGES, 20))
+    stimulus.hold()
+    image = Image(14)
+    for row in range(1, 14, 3):
+        image.rows[row] = sum(0b1011 << column for column in range(0, model.IMAGE_WIDTH, 8))
+    image.rect(3, 40, 6, 30)
+    stimulus.frame(image, tile_config(6, 5, 21))
+
+    # a reset with records waiting, inside a frame of solid copper
+    stimulus.hold(reset=True)
+    image = Image(30)
+    image.rows = [FULL_ROW] * 30
+    stimulus.frame(image, tile_config(4, model.STAGES, 40))
+    stimulus.reset()
+
+    # line ends on the first row at once after the reset, right halo outside the image
+    image = Image(12)
+    for column in range(492, model.IMAGE_WIDTH, 3):
+        image.rect(0, column, 5 + column % 5, 1)
+    image.rect(0, 500, 2, 8)
+    stimulus.frame(image, tile_config(5, model.STAGES, 124))
+    one = Image(1)
+    one.rect(0, 70, 1, 30)
+    stimulus.frame(one, tile_config(31, 2, 16))
+    stimulus.gap(50)
+    image = Image(20)
+    scatter(image, rng, 30, 40, 140)
+    stimulus.frame(image, tile_config(2, 1, 26))
+    stimulus.end()
+    return stimulus
+
+
+TILE_CASES = (case_tile_main,)
+
+
 # model run and files
 
 def evaluate(stimulus):
@@ -925,6 +1089,14 @@ def main():
                  " ".join("%d" % tiles[tile] for tile in range(model.TILES)),
                  max(per_beat.values(), default=0), max(per_row.values(), default=0)))
     print("total cycles ~%d" % total)
+
+    for build in TILE_CASES:
+        stimulus = build()
+        write_tile_case(arguments.output, stimulus)
+        records = sum(1 for entry in stimulus.expected if entry[0] == "record")
+        rows = sum(1 for item in stimulus.items if item[0] == "row")
+        print("%-13s rows %5d  records %5d  holds %s" % (stimulus.name, rows, records,
+              " ".join("%x" % item[1] for item in stimulus.items if item[0] == "hold")))
     return 0
 
 

@@ -49,3 +49,9 @@ max = 0.080
 # holds synthesis to 1.5 times the requirements' estimate of 28,000 cells, half the locked figure
 [limits]
 size_ratio = 0.75
+
+# the tile's own bench: its records in order, its reset and the stall on a full record queue
+[[extra_bench]]
+top = "thin_tile_tb"
+files = ["tb/thin_tile_tb.sv"]
+plusargs = ["+test=tile_main", "+test=tile_main +seed=2 +ready=always +no_idle", "+test=tile_main +seed=3"]
