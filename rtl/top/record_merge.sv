@@ -16,10 +16,13 @@ module record_merge (
 
   localparam int TILES = 8;
 
+  // record bits 47:42 are reserved and always 0, so they are not stored
+  localparam int STORED = 42;
+
   logic [TILES-1:0]       relay_valid;
-  logic [TILES-1:0][47:0] relay_data;
+  logic [TILES-1:0][STORED-1:0] relay_data;
   logic [TILES-1:0]       wait_valid;
-  logic [TILES-1:0][47:0] wait_data;
+  logic [TILES-1:0][STORED-1:0] wait_data;
   logic [TILES-1:0]       take;
 
   logic [TILES-1:0]       priority_mask;
@@ -29,23 +32,23 @@ module record_merge (
   logic [TILES-1:0]       grant;
   logic                   load;
   logic                   send;
-  logic [47:0]            chosen;
+  logic [STORED-1:0]      chosen;
   logic [2:0]             chosen_tile;
 
   logic                   out_valid;
   logic                   out_clk;
   logic [2:0]             out_tile_n;
-  logic [47:0]            out_record_n;
+  logic [STORED-1:0]      out_record_n;
   logic                   out_last_n;
 
   for (genvar i = 0; i < TILES; i++) begin : g_tile
-    logic [1:0]       entry_valid;
-    logic [1:0][47:0] entry_data;
-    logic             write_entry;
-    logic             read_entry;
-    logic             accept;
-    logic             wait_clk;
-    logic [47:0]      waiting;
+    logic [1:0]             entry_valid;
+    logic [1:0][STORED-1:0] entry_data;
+    logic                   write_entry;
+    logic                   read_entry;
+    logic                   accept;
+    logic                   wait_clk;
+    logic [STORED-1:0]      waiting;
 
     // relay beside the tile, two entries
     assign rec_ready[i] = ~&entry_valid;
@@ -72,7 +75,7 @@ module record_merge (
 
     for (genvar e = 0; e < 2; e++) begin : g_entry
       logic        entry_clk;
-      logic [47:0] record;
+      logic [STORED-1:0] record;
 
       clock_gate u_gate (
         .clk         (clk),
@@ -82,7 +85,7 @@ module record_merge (
       );
 
       always_ff @(posedge entry_clk) begin
-        record <= rec_data[i];
+        record <= rec_data[i][STORED-1:0];
       end
 
       assign entry_data[e] = record;
@@ -135,7 +138,7 @@ module record_merge (
     chosen = '0;
     chosen_tile = '0;
     for (int i = 0; i < TILES; i++) begin
-      chosen = chosen | (wait_data[i] & {48{pick[i]}});
+      chosen = chosen | (wait_data[i] & {STORED{pick[i]}});
       chosen_tile = chosen_tile | (3'(i) & {3{pick[i]}});
     end
   end
@@ -163,7 +166,7 @@ module record_merge (
   end
 
   assign m_axis_tvalid = out_valid & rst_n;
-  assign m_axis_tdata = {13'd0, ~out_tile_n, ~out_record_n};
+  assign m_axis_tdata = {13'd0, ~out_tile_n, 6'd0, ~out_record_n};
   assign m_axis_tlast = ~out_last_n;
 
   // a waiting record sees at most seven grants of other tiles
