@@ -15,6 +15,7 @@ export ADDITIONAL_LEFS = $(TILE_VIEWS)/thin_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/thin_tile_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/thin_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/thin_tile_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/thin_tile_typical.lib
 
 # floorplan
 # the die holds four tiles and three 5 um channels across, and two rows with a 25 um spine
@@ -40,7 +41,7 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/merlot_aoi_post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # final report
