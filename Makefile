@@ -64,7 +64,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$$($(1)_ORFS) do-1_synth do-floorplan
 
 $(BUILD)/$(1)/place.stamp: $$($(1)_RESULTS)/2_floorplan.odb FORCE
-	$$(call stamp,$$($(1)_RESULTS)/2_floorplan.odb $(SCRIPTS)/first_placement.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/root_clock_gate.tcl $(SCRIPTS)/pre_resize.tcl,$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,place)))
+	$$(call stamp,$$($(1)_RESULTS)/2_floorplan.odb $$($(1)_SDCS) $(SCRIPTS)/first_placement.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/root_clock_gate.tcl $(SCRIPTS)/pre_resize.tcl,$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,place)))
 
 $$($(1)_RESULTS)/3_3_place_gp.odb: $(BUILD)/$(1)/place.stamp
 	$$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -82,19 +82,19 @@ $(BUILD)/$(1)/$(1).placed.def: $$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/report.tc
 	@head -12 $(BUILD)/$(1)/place_report.txt
 
 $(BUILD)/$(1)/cts.stamp: $$($(1)_RESULTS)/3_place.odb $(BUILD)/$(1)/$(1).placed.def FORCE
-	$$(call stamp,$$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/pre_cts.tcl $(SCRIPTS)/post_cts.tcl,$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,cts)))
+	$$(call stamp,$$($(1)_RESULTS)/3_place.odb $$($(1)_SDCS) $(SCRIPTS)/pre_cts.tcl $(SCRIPTS)/post_cts.tcl $(wildcard $(SCRIPTS)/$(1)_post_cts.tcl),$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,cts)))
 
 $$($(1)_RESULTS)/4_cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$($(1)_ORFS) do-cts
 
 $(BUILD)/$(1)/route.stamp: $$($(1)_RESULTS)/4_cts.odb FORCE
-	$$(call stamp,$$($(1)_RESULTS)/4_cts.odb,$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,grt) $$(call stage_vars,route)))
+	$$(call stamp,$$($(1)_RESULTS)/4_cts.odb $$($(1)_SDCS),$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,grt) $$(call stage_vars,route)))
 
 $$($(1)_RESULTS)/5_route.odb: $(BUILD)/$(1)/route.stamp
 	$$($(1)_ORFS) do-route
 
 $(BUILD)/$(1)/final.stamp: $$($(1)_RESULTS)/5_route.odb FORCE
-	$$(call stamp,$$($(1)_RESULTS)/5_route.odb $(SCRIPTS)/pre_final_report.tcl,$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,final)))
+	$$(call stamp,$$($(1)_RESULTS)/5_route.odb $$($(1)_SDCS) $(SCRIPTS)/pre_final_report.tcl,$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,final)))
 
 $$($(1)_RESULTS)/6_final.gds: $(BUILD)/$(1)/final.stamp
 	$$($(1)_ORFS) do-finish do-gds
@@ -122,18 +122,21 @@ PICTURE_EXE := $(shell command -v openroad)
 
 $(eval $(call level,thin_tile,$(TILE_RTL),$(call constraints,thin_tile),))
 
-# views of the tile for the top, one corner a session, from constraints without drivers at the ports
-TILE_VIEW_STAGE ?= 6_final
-TILE_VIEWS := $(addprefix $(BUILD)/thin_tile/thin_tile,.lef _slow.lib _typical.lib _fast.lib)
+# views of a level, one corner a session, from constraints without drivers at the ports
+define views
+$(1)_VIEWS := $(addprefix $(BUILD)/$(1)/$(1),.lef _slow.lib _typical.lib _fast.lib)
 
-$(TILE_VIEWS) &: $(thin_tile_RESULTS)/$(TILE_VIEW_STAGE).odb $(wildcard $(ROOT)/flow/constraints/thin_tile*.sdc) $(SCRIPTS)/abstract.tcl
-	mkdir -p $(BUILD)/thin_tile/view_sdc
-	for file in $(ROOT)/flow/constraints/thin_tile*.sdc; do \
-	  sed '/set_driving_cell/d' $$file > $(BUILD)/thin_tile/view_sdc/$$(basename $$file); done
+$$($(1)_VIEWS) &: $$($(1)_RESULTS)/$(2).odb $$($(1)_SDCS) $(SCRIPTS)/abstract.tcl
+	mkdir -p $(BUILD)/$(1)/view_sdc
+	for file in $$($(1)_SDCS); do sed '/set_driving_cell/d' $$$$file > $(BUILD)/$(1)/view_sdc/$$$$(basename $$$$file); done
 	for corner in slow typical fast; do \
-	  $(thin_tile_ORFS) run RUN_SCRIPT=$(SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
-	    STAGE=$(TILE_VIEW_STAGE) VIEW_SDC=$(BUILD)/thin_tile/view_sdc/thin_tile.sdc VIEW_DIR=$(BUILD)/thin_tile \
-	    > /dev/null || exit 1; done
+	  $$($(1)_ORFS) run RUN_SCRIPT=$(SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=views_$$$$corner CORNERS=$$$$corner \
+	    STAGE=$(2) VIEW_SDC=$(BUILD)/$(1)/view_sdc/$(1).sdc VIEW_DIR=$(BUILD)/$(1) > /dev/null || exit 1; done
+endef
+
+TILE_VIEW_STAGE ?= 6_final
+$(eval $(call views,thin_tile,$(TILE_VIEW_STAGE)))
+TILE_VIEWS := $(thin_tile_VIEWS)
 
 # the tile through global placement, failing on loose constraints and open supplies
 thin_tile-gpl-ci: $(thin_tile_RESULTS)/3_3_place_gp.odb $(SCRIPTS)/checks.tcl
@@ -150,6 +153,7 @@ thin_tile-eqcheck: $(thin_tile_RESULTS)/$(TILE_EQ_STAGE).odb $(SCRIPTS)/eq_netli
 	$(call EQUIV_RUN,thin_tile,$(TILE_RTL),$(BUILD)/thin_tile/eq_netlist.v,$(BUILD)/thin_tile/synth/stages,$(realpath $(BUILD))/thin_tile/eqcheck)
 
 $(eval $(call level,merlot_aoi,$(TOP_RTL),$(call constraints,merlot_aoi),$(TILE_VIEWS)))
+$(eval $(call views,merlot_aoi,6_final))
 
 .PHONY: tile-synth tile-floorplan tile-place tile-views tile-gpl-ci tile-eqcheck top-synth top-floorplan top-place
 .PHONY: thin_tile-gpl-ci thin_tile-eqcheck tile-cts tile-route tile-gds
@@ -165,6 +169,77 @@ tile-gds: thin_tile-gds
 top-synth: merlot_aoi-synth
 top-floorplan: merlot_aoi-floorplan
 top-place: merlot_aoi-place
+
+# the bump array's feed points, from the routed top's M9 straps
+BUMPS := $(ROOT)/signoff/merlot_aoi_bumps.toml
+BUMP_SCRIPT = python3 $(SCRIPTS)/bumps.py $(BUILD)/merlot_aoi/final.def
+
+.PHONY: top-bumps check-bumps
+top-bumps: $(BUILD)/merlot_aoi/final.def
+	$(BUMP_SCRIPT) > $(BUMPS)
+
+check-bumps: $(BUILD)/merlot_aoi/final.def
+	$(BUMP_SCRIPT) > $(BUILD)/merlot_aoi/bumps.toml
+	@cmp -s $(BUILD)/merlot_aoi/bumps.toml $(BUMPS) || { echo "$(BUMPS) does not match the grid: run make top-bumps"; exit 1; }
+
+# sign-off of both levels, the tile first, since the top's run reads the tile's
+SIGNOFF_OUT := $(ROOT)/build/signoff
+signoff_run = signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(THREADS) $(SIGNOFF_ARGS)
+HIERARCHY_SKEW_PS ?= 100
+
+.PHONY: signoff clock-skew own-checks-present handoff
+signoff:
+	$(MAKE) tile-gds tile-views
+	status=0; \
+	$(call signoff_run,thin_tile) || status=1; \
+	$(MAKE) merlot_aoi-gds check-bumps || exit 1; \
+	$(call signoff_run,merlot_aoi) || status=1; \
+	$(MAKE) clock-skew || status=1; \
+	$(MAKE) own-checks-present own-checks || status=1; \
+	exit $$status
+
+# clock arrival at every register of both levels, flat, on the sign-off runs' netlists and parasitics
+$(BUILD)/flat/clock_%.txt: FORCE
+	mkdir -p $(BUILD)/flat
+	cd $(ROOT) && env FLAT_LIBS="$(call corner_libs,$*)" TOP=merlot_aoi TILE=thin_tile \
+	  TOP_NETLIST=$(SIGNOFF_OUT)/merlot_aoi/layout/final.v TILE_NETLIST=$(SIGNOFF_OUT)/thin_tile/layout/final.v \
+	  TOP_SPEF=$(SIGNOFF_OUT)/merlot_aoi/parasitics/$*.spef TILE_SPEF=$(SIGNOFF_OUT)/thin_tile/parasitics/$*.spef \
+	  FLAT_SDC=flow/constraints/merlot_aoi_func.sdc CORNER_NAME=$* REPORT=$@ \
+	  $(PNR_SCRIPT) $(SCRIPTS)/flat_clock.tcl > $(BUILD)/flat/clock_$*.log 2>&1 || { tail -20 $(BUILD)/flat/clock_$*.log; exit 1; }
+
+clock-skew: $(BUILD)/flat/clock_SS.txt $(BUILD)/flat/clock_FF.txt
+	@cat $^
+	@awk '$$1 == "all" { found++; if ($$7 > $(HIERARCHY_SKEW_PS)) { print FILENAME ": skew " $$7 " ps over $(HIERARCHY_SKEW_PS)"; bad = 1 } } \
+	  END { if (found != 2) { print "clock-skew: a report lacks its summary"; bad = 1 } exit bad }' $^
+
+# the other checks of the project, from their own include
+OWN_CHECKS := $(wildcard $(ROOT)/flow/checks/own/own.mk)
+ifneq ($(OWN_CHECKS),)
+include $(OWN_CHECKS)
+endif
+
+own-checks-present:
+	@test -n "$(OWN_CHECKS)" || { echo "flow/checks/own/own.mk is missing, so the own checks can't run"; exit 1; }
+
+# hand-off views of both levels, from the layouts and the sign-off runs
+HANDOFF := $(ROOT)/build/handoff
+handoff: $(TILE_VIEWS) $(merlot_aoi_VIEWS) $(BUILD)/thin_tile/final.def $(BUILD)/merlot_aoi/final.def
+	rm -rf $(HANDOFF)
+	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc)
+	for level in thin_tile merlot_aoi; do \
+	  run=$(SIGNOFF_OUT)/$$level; \
+	  test -f $$run/report.json || { echo "$$level has no sign-off run: make signoff first"; exit 1; }; \
+	  python3 -c 'import hashlib, json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
+	    sys.exit(0 if hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() in json.dumps(inputs) else 1)' \
+	    $$run/report.json $(BUILD)/$$level/final.gds || { echo "$$level: the sign-off run read another GDS"; exit 1; }; \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/gds/$$level.gds; \
+	  cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/lef/; \
+	  cp $(BUILD)/$$level/$${level}_slow.lib $(BUILD)/$$level/$${level}_typical.lib $(BUILD)/$$level/$${level}_fast.lib $(HANDOFF)/lib/; \
+	  cp $$run/layout/final.v $(HANDOFF)/netlist/$$level.v; \
+	  for corner in SS TT FF; do cp $$run/parasitics/$$corner.spef $(HANDOFF)/spef/$${level}_$$corner.spef || exit 1; done; \
+	  cp $(ROOT)/flow/constraints/$${level}_*.sdc $(HANDOFF)/sdc/; \
+	done
+	@ls -R $(HANDOFF)
 
 # floorplan checks of both levels
 include $(ROOT)/flow/checks/checks.mk
