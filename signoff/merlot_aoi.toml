@@ -1,4 +1,4 @@
-include = "signoff/merlot_aoi.limits.toml"
+include = ["signoff/merlot_aoi.limits.toml", "signoff/merlot_aoi_bumps.toml"]
 design = "designs/merlot_aoi.json"
 
 [files]
@@ -39,11 +39,14 @@ output_ns = [0.0, 0.445]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# each top chain runs through its own segment ahead of the tile's chains, so a tile's first scan input
+# comes from a top flip-flop and not from the scan_in port as in the RTL; with scan_en low the tile ignores
+# it, which the tile's own run proves
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_strip[*].u_tile/scan_in[0]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched into chains after global placement"
+reason = "scan flip-flops are swapped in after the floorplan and stitched into chains after global placement, with the top's segment ahead of each tile's chains"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -51,11 +54,11 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "an outside pin, taken in by the two flip-flops of the reset synchroniser"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift every flip-flop takes its scan input, so the pin reaches no register"
+# stream bits 63:51 are zero by the interface
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[51]", "m_axis_tdata[52]", "m_axis_tdata[53]", "m_axis_tdata[54]", "m_axis_tdata[55]", "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "the output stream's bits 63:51 are zero by the interface"
 
 [[macro]]
 name = "thin_tile"
