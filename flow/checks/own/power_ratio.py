@@ -1,0 +1,38 @@
+import argparse
+import pathlib
+import sys
+
+CELL_GROUPS = ("Sequential", "Combinational", "Clock")
+
+
+def cell_power(path):
+    """Standard-cell power in watts from a power report, or None."""
+    if not path.is_file():
+        return None
+    groups = {}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if len(words) >= 5 and words[0] in CELL_GROUPS:
+            groups[words[0]] = float(words[4])
+    if set(groups) != set(CELL_GROUPS):
+        return None
+    return sum(groups.values())
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("idle", type=pathlib.Path)
+parser.add_argument("workload", type=pathlib.Path)
+parser.add_argument("--limit-pct", type=float, default=15.0)
+arguments = parser.parse_args()
+
+idle = cell_power(arguments.idle)
+workload = cell_power(arguments.workload)
+if idle is None or workload is None or workload <= 0:
+    missing = arguments.idle if idle is None else arguments.workload
+    print(f"FAIL power_ratio: no standard-cell power in {missing}")
+    sys.exit(1)
+ratio = 100 * idle / workload
+verdict = "PASS" if ratio <= arguments.limit_pct else "FAIL"
+print(f"{verdict} power_ratio: idle {idle * 1e3:.3f} mW / workload {workload * 1e3:.3f} mW = {ratio:.1f}% "
+      f"(at most {arguments.limit_pct:g}%)")
+sys.exit(0 if verdict == "PASS" else 1)
