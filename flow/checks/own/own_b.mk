@@ -1,0 +1,210 @@
+ROOT ?= $(abspath .)
+FLOW_HOME ?= /opt/orfs/flow
+OWN_B_BUILD ?= $(ROOT)/build/own_b
+OWN_B_DIR := $(ROOT)/flow/checks/own
+OWN_B_TESTS := $(ROOT)/tests/own
+OWN_B_SIGNOFF ?= $(ROOT)/build/signoff
+OWN_B_FLOW ?= $(ROOT)/build/flow
+
+include $(ROOT)/tools/gate_sim.mk
+
+OWN_B_PLATFORM := $(FLOW_HOME)/platforms/asap7
+own_b_libs = $(sort $(wildcard $(foreach kind,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,\
+  $(OWN_B_PLATFORM)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_2*.lib*))))
+OWN_B_TECH_LEF := $(OWN_B_PLATFORM)/lef/asap7_tech_1x_201209.lef
+OWN_B_CELL_LEFS := $(foreach tag,L R SL,$(OWN_B_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+OWN_B_CORNERS := SS FF TT
+
+.PHONY: own-checks-b own-checks-b-bad own-views-b
+
+own-checks-b:
+	@status=0; for check in own-flat-slack own-flat-skew own-power-ratio own-ir-maps; do \
+	  $(MAKE) --no-print-directory -f $(OWN_B_DIR)/own_b.mk ROOT=$(ROOT) $$check || status=1; done; \
+	  exit $$status
+
+# views: a copy of each level's netlist and parasitics from its last whole sign-off run (one that wrote its
+# report), so that a run in progress can't change them under a check; without one, the same extracted
+# from the flow's layout
+TILE_VIEW := $(OWN_B_BUILD)/views/thin_tile
+TOP_VIEW := $(OWN_B_BUILD)/views/merlot_aoi
+
+own-views-b:
+	@for level in thin_tile merlot_aoi; do \
+	  view=$(OWN_B_BUILD)/views/$$level; source=$(OWN_B_SIGNOFF)/$$level; mkdir -p $$view/layout $$view/parasitics; \
+	  if [ -f $$source/report.json ] && [ -f $$source/layout/final.v ] && [ -f $$source/parasitics/SS.spef ] \
+	    && [ -f $$source/parasitics/FF.spef ] && [ -f $$source/parasitics/TT.spef ]; then \
+	    if [ -f $$view/from_flow ]; then rm $$view/from_flow; newer=; else newer=-u; fi; \
+	    cp $$newer $$source/layout/final.v $$view/layout/final.v; \
+	    for corner in $(OWN_B_CORNERS); do cp $$newer $$source/parasitics/$$corner.spef $$view/parasitics/$$corner.spef; done; \
+	    echo "$$level: netlist and parasitics of the sign-off run"; \
+	  elif [ -f $$view/layout/final.v ] && [ ! -f $$view/from_flow ]; then \
+	    echo "$$level: a sign-off run is in progress, netlist and parasitics of the one before"; \
+	  elif [ -f $$view/from_flow ] && [ $$view/from_flow -nt $(OWN_B_FLOW)/$$level/final.def ]; then \
+	    echo "$$level: no sign-off run, netlist and parasitics extracted earlier from the flow's layout"; \
+	  else \
+	    if [ $$level = merlot_aoi ]; then blocks=$(OWN_B_FLOW)/thin_tile/thin_tile.lef; else blocks=; fi; \
+	    env TECH_LEF=$(OWN_B_TECH_LEF) CELL_LEFS="$(OWN_B_CELL_LEFS)" BLOCK_LEFS="$$blocks" \
+	      DEF=$(OWN_B_FLOW)/$$level/final.def RCX_RULES=$(OWN_B_PLATFORM)/rcx_patterns.rules VIEW_DIR=$$view \
+	      openroad -no_init -exit $(OWN_B_DIR)/flat_views.tcl > $$view/extract.log 2>&1 \
+	      || { tail -20 $$view/extract.log; exit 1; }; \
+	    for corner in $(OWN_B_CORNERS); do cp $$view/parasitics/extracted.spef $$view/parasitics/$$corner.spef; done; \
+	    touch $$view/from_flow; \
+	    echo "$$level: no sign-off run, netlist and parasitics extracted from the flow's layout"; \
+	  fi; done
+
+# flat timing: both modes, setup at SS and hold at FF, one corner a session
+FLAT_SDC_DIR ?= $(ROOT)/flow/constraints
+FLAT_TILE_NETLIST ?= $(TILE_VIEW)/layout/final.v
+FLAT_OUT ?= $(OWN_B_BUILD)/flat
+
+# $(1) report folder, $(2) sdc folder, $(3) tile netlist
+define own_b_flat
+	@rm -rf $(1) && mkdir -p $(1)
+	@for session in func:SS func:FF shift:SS shift:FF; do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  case $$corner in SS) libraries="$(call own_b_libs,SS)";; FF) libraries="$(call own_b_libs,FF)";; esac; \
+	  env LIBERTY_FILES="$$libraries" MODE=$$mode TOP=merlot_aoi TILE=thin_tile TILE_NETLIST=$(3) \
+	    TOP_NETLIST=$(TOP_VIEW)/layout/final.v TOP_SPEF=$(TOP_VIEW)/parasitics/$$corner.spef \
+	    TILE_SPEF=$(TILE_VIEW)/parasitics/$$corner.spef SDC=$(2)/merlot_aoi_$$mode.sdc \
+	    REPORT=$(1)/$${mode}_$$corner.txt PATHS=$(1)/$${mode}_$$corner.paths \
+	    sta -no_init -exit $(OWN_B_DIR)/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 & \
+	  sessions="$$sessions $$!"; \
+	done; \
+	for session in $$sessions; do wait $$session || true; done
+endef
+
+.PHONY: own-flat-b own-flat-slack own-flat-skew
+own-flat-b: own-views-b
+	$(call own_b_flat,$(FLAT_OUT),$(FLAT_SDC_DIR),$(FLAT_TILE_NETLIST))
+
+own-flat-slack: own-flat-b
+	@python3 $(OWN_B_DIR)/flat_judge.py slack $(FLAT_OUT)
+
+own-flat-skew: own-flat-b
+	@python3 $(OWN_B_DIR)/flat_judge.py skew $(FLAT_OUT)
+
+# power: gate-level runs of the bench on the final netlists, activity of the workload and of the idle window
+POWER_OUT ?= $(OWN_B_BUILD)/power
+POWER_SIM := $(POWER_OUT)/sim
+POWER_PERIOD_NS := 0.88889
+POWER_SCOPE := TOP/merlot_tb/dut
+POWER_LINE_REGISTERS := g_stage\[[0-9]+\]\.u_stage\.line\[
+POWER_SIM_EXE := $(call GATE_SIM_RUN,$(POWER_SIM)/obj,merlot_tb)
+
+$(POWER_SIM)/cells.v:
+	mkdir -p $(POWER_SIM)
+	@$(call GATE_SIM_CELLS,$(call own_b_libs,TT),$@)
+
+$(POWER_SIM)/clock_gates.sv: $(TILE_VIEW)/layout/final.v $(TOP_VIEW)/layout/final.v $(OWN_B_DIR)/power_clock_gates.py
+	python3 $(OWN_B_DIR)/power_clock_gates.py $@ $(TILE_VIEW)/layout/final.v $(TOP_VIEW)/layout/final.v
+
+$(POWER_SIM_EXE): $(POWER_SIM)/cells.v $(POWER_SIM)/clock_gates.sv $(TILE_VIEW)/layout/final.v $(TOP_VIEW)/layout/final.v \
+  $(ROOT)/tb/merlot_tb.sv $(ROOT)/tools/gate_sim_main.cpp
+	rm -rf $(POWER_SIM)/obj
+	@cd $(ROOT) && $(call GATE_SIM_BUILD,merlot_tb,$(POWER_SIM)/obj,$(POWER_SIM)/cells.v $(POWER_SIM)/clock_gates.sv \
+	  $(TILE_VIEW)/layout/final.v $(TOP_VIEW)/layout/final.v tb/merlot_tb.sv) > $(POWER_SIM)/build.log 2>&1 \
+	  || { grep -m 10 -i 'error' $(POWER_SIM)/build.log; exit 1; }
+
+# a run counts only when the bench passes on the netlists
+define own_b_bench_run
+	@cd $(ROOT) && $(POWER_SIM_EXE) +test=$(1) +period_ns=$(POWER_PERIOD_NS) $(2) > $(3) 2>&1; \
+	  if ! grep -q '^BENCH PASS' $(3); then echo "FAIL power_ratio: the $(1) run did not pass on the netlists, see $(3)"; exit 1; fi
+endef
+
+$(POWER_OUT)/workload.saif: $(POWER_SIM_EXE)
+	$(call own_b_bench_run,workload,$(call GATE_SIM_SAIF,$@.part),$(POWER_OUT)/workload.log)
+	mv $@.part $@
+
+# the idle window is the difference of a record of the whole run and one that stops at the window's start
+$(POWER_OUT)/idle.saif: $(POWER_SIM_EXE) $(OWN_B_DIR)/power_activity.py
+	$(call own_b_bench_run,idle,$(call GATE_SIM_SAIF,$(POWER_OUT)/idle_whole.saif),$(POWER_OUT)/idle_whole.log)
+	from=$$(awk '$$1 == "FIGURE" && $$2 == "idle_from_ns" {printf "%d", $$3 * 1000}' $(POWER_OUT)/idle_whole.log); \
+	  test -n "$$from" || { echo "FAIL power_ratio: the idle run printed no idle_from_ns"; exit 1; }; \
+	  $(call own_b_bench_run,idle,$(call GATE_SIM_SAIF,$(POWER_OUT)/idle_head.saif) $(call GATE_SIM_SAIF_TO,$$from),$(POWER_OUT)/idle_head.log)
+	grep FIGURE $(POWER_OUT)/idle_whole.log > $(POWER_OUT)/idle_whole.figures
+	grep FIGURE $(POWER_OUT)/idle_head.log | cmp -s - $(POWER_OUT)/idle_whole.figures \
+	  || { echo "FAIL power_ratio: the two idle runs differ"; exit 1; }
+	python3 $(OWN_B_DIR)/power_activity.py window $(POWER_OUT)/idle_whole.saif $(POWER_OUT)/idle_head.saif $@
+
+# $(1) activity, $(2) report
+define own_b_power
+	@env LIBERTY_FILES="$(call own_b_libs,TT)" TOP=merlot_aoi TILE=thin_tile \
+	  TILE_NETLIST=$(TILE_VIEW)/layout/final.v TOP_NETLIST=$(TOP_VIEW)/layout/final.v \
+	  TOP_SPEF=$(TOP_VIEW)/parasitics/TT.spef TILE_SPEF=$(TILE_VIEW)/parasitics/TT.spef \
+	  SDC=$(ROOT)/flow/constraints/merlot_aoi_func.sdc SAIF_SCOPE=$(POWER_SCOPE) SAIF=$(1) REPORT=$(2) \
+	  sta -no_init -exit $(OWN_B_DIR)/power_session.tcl > $(2).log 2>&1
+endef
+
+.PHONY: own-power-ratio own-line-toggles
+own-line-toggles: own-views-b $(POWER_OUT)/workload.saif
+	@python3 $(OWN_B_DIR)/power_activity.py toggles $(POWER_OUT)/workload.saif \
+	  --registers '$(POWER_LINE_REGISTERS)' --period $$(echo "$(POWER_PERIOD_NS) * 1000" | bc)
+
+POWER_VIEWS := $(TILE_VIEW)/layout/final.v $(TOP_VIEW)/layout/final.v $(TILE_VIEW)/parasitics/TT.spef \
+  $(TOP_VIEW)/parasitics/TT.spef
+
+$(POWER_OUT)/workload.power $(POWER_OUT)/idle.power &: $(POWER_OUT)/workload.saif $(POWER_OUT)/idle.saif $(POWER_VIEWS) \
+  $(OWN_B_DIR)/power_session.tcl
+	rm -f $(POWER_OUT)/workload.power $(POWER_OUT)/idle.power
+	@$(call own_b_power,$(POWER_OUT)/workload.saif,$(POWER_OUT)/workload.power) & workload=$$!; \
+	  $(call own_b_power,$(POWER_OUT)/idle.saif,$(POWER_OUT)/idle.power); wait $$workload
+
+own-power-ratio: own-line-toggles $(POWER_OUT)/workload.power $(POWER_OUT)/idle.power
+	@python3 $(OWN_B_DIR)/power_ratio.py $(POWER_OUT)/idle.power $(POWER_OUT)/workload.power
+
+# ir: maps and worst drops of the sign-off runs, the two levels added per rail
+IR_OUT ?= $(OWN_B_BUILD)/ir
+IR_TILE ?= $(OWN_B_SIGNOFF)/thin_tile/ir
+IR_TOP ?= $(OWN_B_SIGNOFF)/merlot_aoi/ir
+
+.PHONY: own-ir-maps
+own-ir-maps:
+	@python3 $(OWN_B_DIR)/ir_maps.py --tile $(IR_TILE) --top $(IR_TOP) --out $(IR_OUT)
+
+# each check seen to fail once on a bad input made from a good one
+OWN_B_BAD := $(OWN_B_BUILD)/bad
+
+# $(1) command, $(2) check name
+define own_b_must_fail
+	@mkdir -p $(OWN_B_BAD)
+	@$(1) > $(OWN_B_BAD)/$(2).log; status=$$?; cat $(OWN_B_BAD)/$(2).log; \
+	  test $$status -ne 0 && grep -q '^FAIL $(2):' $(OWN_B_BAD)/$(2).log
+	@echo "$(2) failed on the bad input, as it must"
+endef
+
+.PHONY: own-flat-slack-bad own-flat-skew-bad own-line-toggles-bad own-power-ratio-bad own-ir-maps-bad
+
+own-checks-b-bad:
+	@status=0; for check in own-flat-slack-bad own-flat-skew-bad own-line-toggles-bad own-power-ratio-bad own-ir-maps-bad; do \
+	  $(MAKE) --no-print-directory -f $(OWN_B_DIR)/own_b.mk ROOT=$(ROOT) $$check || status=1; done; \
+	  exit $$status
+
+# the functional clock 20% faster
+own-flat-slack-bad: own-views-b
+	python3 $(OWN_B_TESTS)/flat_tighter_period.py $(FLAT_SDC_DIR) $(OWN_B_BAD)/flat_slack/constraints 711.11
+	$(call own_b_flat,$(OWN_B_BAD)/flat_slack/reports,$(OWN_B_BAD)/flat_slack/constraints,$(FLAT_TILE_NETLIST))
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/flat_judge.py slack $(OWN_B_BAD)/flat_slack/reports,flat_slack)
+
+# four delay cells ahead of one register's clock pin in the tile
+own-flat-skew-bad: own-views-b
+	mkdir -p $(OWN_B_BAD)/flat_skew
+	python3 $(OWN_B_TESTS)/flat_clock_delay.py $(FLAT_TILE_NETLIST) $(OWN_B_BAD)/flat_skew/thin_tile.v 4
+	$(call own_b_flat,$(OWN_B_BAD)/flat_skew/reports,$(FLAT_SDC_DIR),$(OWN_B_BAD)/flat_skew/thin_tile.v)
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/flat_judge.py skew $(OWN_B_BAD)/flat_skew/reports,flat_skew)
+
+# the idle window's activity taken for the workload's
+own-line-toggles-bad: own-views-b $(POWER_OUT)/idle.saif
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_activity.py toggles $(POWER_OUT)/idle.saif \
+	  --registers '$(POWER_LINE_REGISTERS)' --period $$(echo "$(POWER_PERIOD_NS) * 1000" | bc),line_toggles)
+
+# the workload's activity copied for the idle window
+own-power-ratio-bad: own-views-b $(POWER_OUT)/workload.power
+	mkdir -p $(OWN_B_BAD)/power
+	cp $(POWER_OUT)/workload.saif $(OWN_B_BAD)/power/idle.saif
+	$(call own_b_power,$(OWN_B_BAD)/power/idle.saif,$(OWN_B_BAD)/power/idle.power)
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_ratio.py $(OWN_B_BAD)/power/idle.power $(POWER_OUT)/workload.power,power_ratio)
+
+# every VDD point of the tile 10 mV lower
+own-ir-maps-bad:
+	python3 $(OWN_B_TESTS)/ir_deeper_drop.py $(IR_TILE) $(IR_TOP) $(OWN_B_BAD)/ir 10
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/ir_maps.py --tile $(OWN_B_BAD)/ir/thin_tile --top $(OWN_B_BAD)/ir/merlot_aoi --out $(OWN_B_BAD)/ir/maps,ir_maps)
