@@ -7,8 +7,8 @@
 #include "verilated_saif_c.h"
 #include "Vmerlot_tb.h"
 
-// Plusargs: +saif=FILE records activity from time 0, and +saif_to_ps=TIME closes the
-// record after the last event at or before TIME. A window is the difference of two records.
+// +saif=FILE records activity from time 0, and +saif_to_ps=TIME closes the record after the
+// last event at or before TIME, so a window is the difference of two records
 static std::string plusarg(VerilatedContext& context, const char* name) {
     const std::string prefix = std::string("+") + name + "=";
     const char* match = context.commandArgsPlusMatch(name);
