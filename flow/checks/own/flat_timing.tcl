@@ -28,8 +28,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# The timer passes no rising edge through a clock gate whose test enable is held at 1. In shift the
-# constant is therefore moved from the scan_en port to the flip-flops' scan enables, and the gates stay open.
+# the timer passes no rising edge through a clock gate whose test enable is held at 1, so in shift the
+# constant goes on the flip-flops' scan enables instead of the scan_en port, and the gates stay open
 if {$::env(MODE) eq "shift"} {
     unset_case_analysis [get_ports scan_en]
     set enables {}

@@ -12,8 +12,8 @@ BAR = 8
 EMPTY = (40, 40, 40)
 
 
+# [(x, y, drop in V)] of every point in a voltage file
 def read_rail(path, rail, supply):
-    """[(x, y, drop in V)] of every point in a voltage file."""
     points = []
     with open(path, newline="") as file:
         for row in csv.DictReader(file):
@@ -25,8 +25,8 @@ def read_rail(path, rail, supply):
     return points
 
 
+# blue through green and yellow to red
 def colour(fraction):
-    """Blue through green and yellow to red."""
     fraction = min(max(fraction, 0.0), 1.0)
     stops = [(0.0, (30, 60, 200)), (0.33, (40, 180, 80)), (0.66, (240, 220, 40)), (1.0, (220, 30, 30))]
     for (low, low_colour), (high, high_colour) in zip(stops, stops[1:]):
@@ -47,8 +47,8 @@ def write_png(path, width, height, pixels):
                      + chunk(b"IEND", b""))
 
 
+# worst drop in each bin, north up, scaled to the map's worst drop, with a scale bar below
 def draw(path, points):
-    """Worst drop in each bin, north up, scaled to the map's worst drop, with a scale bar below."""
     left = min(x for x, _, _ in points)
     right = max(x for x, _, _ in points)
     bottom = min(y for _, y, _ in points)

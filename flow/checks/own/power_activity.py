@@ -5,8 +5,8 @@ import sys
 NET = re.compile(r"^(\s*)\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ 0\) \(TX 0\) \(TB 0\) \(TC (\d+)\)\)$")
 
 
+# duration and {(scope, net): (high time, toggles)} of a record
 def read(path):
-    """Duration and {(scope, net): (high time, toggles)} of a record."""
     duration = None
     nets = {}
     scopes = []
@@ -33,8 +33,8 @@ def read(path):
     return duration, nets
 
 
+# the record of the whole run less the record up to the window's start
 def window(arguments):
-    """The record of the whole run less the record up to the window's start."""
     full_duration, full = read(arguments.full)
     head_duration, head = read(arguments.head)
     duration = full_duration - head_duration
@@ -67,8 +67,8 @@ def window(arguments):
     print(f"window of {duration} time units, {len(full)} nets")
 
 
+# mean toggles a cycle at the outputs of the registers whose names match
 def toggles(arguments):
-    """Mean toggles a cycle at the outputs of the registers whose names match."""
     duration, nets = read(arguments.record)
     cycles = duration / arguments.period
     pattern = re.compile(arguments.registers)

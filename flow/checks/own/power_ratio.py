@@ -5,8 +5,8 @@ import sys
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
 
 
+# standard-cell power in watts from a power report, or None
 def cell_power(path):
-    """Standard-cell power in watts from a power report, or None."""
     if not path.is_file():
         return None
     groups = {}
