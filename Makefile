@@ -64,7 +64,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$$($(1)_ORFS) do-1_synth do-floorplan
 
 $(BUILD)/$(1)/place.stamp: $$($(1)_RESULTS)/2_floorplan.odb FORCE
-	$$(call stamp,$$($(1)_RESULTS)/2_floorplan.odb $$($(1)_SDCS) $(SCRIPTS)/first_placement.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/root_clock_gate.tcl $(SCRIPTS)/pre_resize.tcl,$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,place)))
+	$$(call stamp,$$($(1)_RESULTS)/2_floorplan.odb $$($(1)_SDCS) $(SCRIPTS)/first_placement.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/root_clock_gate.tcl $(SCRIPTS)/pre_resize.tcl $(wildcard $(SCRIPTS)/$(1)_post_place.tcl),$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,place)))
 
 $$($(1)_RESULTS)/3_3_place_gp.odb: $(BUILD)/$(1)/place.stamp
 	$$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -36,6 +36,7 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/first_placement.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/merlot_aoi_post_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 
 # clock tree
