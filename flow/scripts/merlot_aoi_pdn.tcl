@@ -13,8 +13,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # the deck allows M7 no wider than 0.64 um, so its straps are narrow and twice as dense
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 2.0
-# one VDD and one VSS strap under each column of bumps, 50 um apart
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 10.0
+# a VSS and VDD pair every 12.5 um, every fourth pair centred under a bump column; the columns stand
+# 50 um apart and centred on the die, the first 18.15 um from its west edge
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 15.57
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
