@@ -54,11 +54,11 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "an outside pin, taken in by the two flip-flops of the reset synchroniser"
 
-# stream bits 63:51 are zero by the interface
+# zero bits of the output stream
 [[allow]]
 what = "constant_output"
-names = ["m_axis_tdata[51]", "m_axis_tdata[52]", "m_axis_tdata[53]", "m_axis_tdata[54]", "m_axis_tdata[55]", "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
-reason = "the output stream's bits 63:51 are zero by the interface"
+names = ["m_axis_tdata[42]", "m_axis_tdata[43]", "m_axis_tdata[44]", "m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[47]", "m_axis_tdata[51]", "m_axis_tdata[52]", "m_axis_tdata[53]", "m_axis_tdata[54]", "m_axis_tdata[55]", "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "bits 63:51 of the output stream are zero by the interface, and bits 47:42 carry the record's reserved field, which every tile ties low"
 
 [[macro]]
 name = "thin_tile"
