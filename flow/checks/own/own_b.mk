@@ -22,9 +22,9 @@ own-checks-b:
 	  $(MAKE) --no-print-directory -f $(OWN_B_DIR)/own_b.mk ROOT=$(ROOT) $$check || status=1; done; \
 	  exit $$status
 
-# views: a copy of each level's netlist and parasitics from its last whole sign-off run (one that wrote its
-# report), so that a run in progress can't change them under a check; without one, the same extracted
-# from the flow's layout
+# views: a copy of each level's netlist, parasitics and supply voltages from its last whole sign-off run
+# (one that wrote its report), so that a run in progress can't change them under a check; without one,
+# netlist and parasitics extracted from the flow's layout, and no voltages
 TILE_VIEW := $(OWN_B_BUILD)/views/thin_tile
 TOP_VIEW := $(OWN_B_BUILD)/views/merlot_aoi
 
@@ -36,7 +36,8 @@ own-views-b:
 	    if [ -f $$view/from_flow ]; then rm $$view/from_flow; newer=; else newer=-u; fi; \
 	    cp $$newer $$source/layout/final.v $$view/layout/final.v; \
 	    for corner in $(OWN_B_CORNERS); do cp $$newer $$source/parasitics/$$corner.spef $$view/parasitics/$$corner.spef; done; \
-	    echo "$$level: netlist and parasitics of the sign-off run"; \
+	    mkdir -p $$view/ir; rm -f $$view/ir/*; cp -p $$source/ir/*.voltage.csv $$view/ir/ 2>/dev/null; \
+	    echo "$$level: netlist, parasitics and supply voltages of the sign-off run"; \
 	  elif [ -f $$view/layout/final.v ] && [ ! -f $$view/from_flow ]; then \
 	    echo "$$level: a sign-off run is in progress, netlist and parasitics of the one before"; \
 	  elif [ -f $$view/from_flow ] && [ $$view/from_flow -nt $(OWN_B_FLOW)/$$level/final.def ]; then \
@@ -48,7 +49,7 @@ own-views-b:
 	      openroad -no_init -exit $(OWN_B_DIR)/flat_views.tcl > $$view/extract.log 2>&1 \
 	      || { tail -20 $$view/extract.log; exit 1; }; \
 	    for corner in $(OWN_B_CORNERS); do cp $$view/parasitics/extracted.spef $$view/parasitics/$$corner.spef; done; \
-	    touch $$view/from_flow; \
+	    rm -rf $$view/ir; touch $$view/from_flow; \
 	    echo "$$level: no sign-off run, netlist and parasitics extracted from the flow's layout"; \
 	  fi; done
 
@@ -107,18 +108,20 @@ $(POWER_SIM_EXE): $(POWER_SIM)/cells.v $(POWER_SIM)/clock_gates.sv $(TILE_VIEW)/
 
 # a run counts only when the bench passes on the netlists
 define own_b_bench_run
-	@cd $(ROOT) && $(POWER_SIM_EXE) +test=$(1) +period_ns=$(POWER_PERIOD_NS) $(2) > $(3) 2>&1; \
+	rm -f $(3) && cd $(ROOT) && $(POWER_SIM_EXE) +test=$(1) +period_ns=$(POWER_PERIOD_NS) $(2) > $(3) 2>&1; \
 	  if ! grep -q '^BENCH PASS' $(3); then echo "FAIL power_ratio: the $(1) run did not pass on the netlists, see $(3)"; exit 1; fi
 endef
 
 $(POWER_OUT)/workload.saif: $(POWER_SIM_EXE)
-	$(call own_b_bench_run,workload,$(call GATE_SIM_SAIF,$@.part),$(POWER_OUT)/workload.log)
+	rm -f $@ $@.part
+	@$(call own_b_bench_run,workload,$(call GATE_SIM_SAIF,$@.part),$(POWER_OUT)/workload.log)
 	mv $@.part $@
 
 # the idle window is the difference of a record of the whole run and one that stops at the window's start
 $(POWER_OUT)/idle.saif: $(POWER_SIM_EXE) $(OWN_B_DIR)/power_activity.py
-	$(call own_b_bench_run,idle,$(call GATE_SIM_SAIF,$(POWER_OUT)/idle_whole.saif),$(POWER_OUT)/idle_whole.log)
-	from=$$(awk '$$1 == "FIGURE" && $$2 == "idle_from_ns" {printf "%d", $$3 * 1000}' $(POWER_OUT)/idle_whole.log); \
+	rm -f $@ $(POWER_OUT)/idle_whole.saif $(POWER_OUT)/idle_head.saif
+	@$(call own_b_bench_run,idle,$(call GATE_SIM_SAIF,$(POWER_OUT)/idle_whole.saif),$(POWER_OUT)/idle_whole.log)
+	@from=$$(awk '$$1 == "FIGURE" && $$2 == "idle_from_ns" {printf "%d", $$3 * 1000}' $(POWER_OUT)/idle_whole.log); \
 	  test -n "$$from" || { echo "FAIL power_ratio: the idle run printed no idle_from_ns"; exit 1; }; \
 	  $(call own_b_bench_run,idle,$(call GATE_SIM_SAIF,$(POWER_OUT)/idle_head.saif) $(call GATE_SIM_SAIF_TO,$$from),$(POWER_OUT)/idle_head.log)
 	grep FIGURE $(POWER_OUT)/idle_whole.log > $(POWER_OUT)/idle_whole.figures
@@ -128,7 +131,7 @@ $(POWER_OUT)/idle.saif: $(POWER_SIM_EXE) $(OWN_B_DIR)/power_activity.py
 
 # $(1) activity, $(2) report
 define own_b_power
-	@env LIBERTY_FILES="$(call own_b_libs,TT)" TOP=merlot_aoi TILE=thin_tile \
+	env LIBERTY_FILES="$(call own_b_libs,TT)" TOP=merlot_aoi TILE=thin_tile \
 	  TILE_NETLIST=$(TILE_VIEW)/layout/final.v TOP_NETLIST=$(TOP_VIEW)/layout/final.v \
 	  TOP_SPEF=$(TOP_VIEW)/parasitics/TT.spef TILE_SPEF=$(TILE_VIEW)/parasitics/TT.spef \
 	  SDC=$(ROOT)/flow/constraints/merlot_aoi_func.sdc SAIF_SCOPE=$(POWER_SCOPE) SAIF=$(1) REPORT=$(2) \
@@ -154,11 +157,11 @@ own-power-ratio: own-line-toggles $(POWER_OUT)/workload.power $(POWER_OUT)/idle.
 
 # ir: maps and worst drops of the sign-off runs, the two levels added per rail
 IR_OUT ?= $(OWN_B_BUILD)/ir
-IR_TILE ?= $(OWN_B_SIGNOFF)/thin_tile/ir
-IR_TOP ?= $(OWN_B_SIGNOFF)/merlot_aoi/ir
+IR_TILE ?= $(TILE_VIEW)/ir
+IR_TOP ?= $(TOP_VIEW)/ir
 
 .PHONY: own-ir-maps
-own-ir-maps:
+own-ir-maps: own-views-b
 	@python3 $(OWN_B_DIR)/ir_maps.py --tile $(IR_TILE) --top $(IR_TOP) --out $(IR_OUT)
 
 # each check seen to fail once on a bad input made from a good one
@@ -201,10 +204,10 @@ own-line-toggles-bad: own-views-b $(POWER_OUT)/idle.saif
 own-power-ratio-bad: own-views-b $(POWER_OUT)/workload.power
 	mkdir -p $(OWN_B_BAD)/power
 	cp $(POWER_OUT)/workload.saif $(OWN_B_BAD)/power/idle.saif
-	$(call own_b_power,$(OWN_B_BAD)/power/idle.saif,$(OWN_B_BAD)/power/idle.power)
+	@$(call own_b_power,$(OWN_B_BAD)/power/idle.saif,$(OWN_B_BAD)/power/idle.power)
 	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_ratio.py $(OWN_B_BAD)/power/idle.power $(POWER_OUT)/workload.power,power_ratio)
 
 # every VDD point of the tile 10 mV lower
-own-ir-maps-bad:
+own-ir-maps-bad: own-views-b
 	python3 $(OWN_B_TESTS)/ir_deeper_drop.py $(IR_TILE) $(IR_TOP) $(OWN_B_BAD)/ir 10
 	$(call own_b_must_fail,python3 $(OWN_B_DIR)/ir_maps.py --tile $(OWN_B_BAD)/ir/thin_tile --top $(OWN_B_BAD)/ir/merlot_aoi --out $(OWN_B_BAD)/ir/maps,ir_maps)
