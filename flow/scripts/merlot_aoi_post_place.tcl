@@ -1,19 +1,44 @@
-# port buffers stay as placed
-# Repair after global routing once folded the buffer of m_axis_tready into a rebuilt gate and left the port
-# driving logic directly, so the buffers that port buffering placed are kept from repair.
+# a kept buffer at every port that switches
+# Timing-driven placement removed the buffer that port buffering had put on m_axis_tready, and left the port
+# driving a gate, which sign-off does not accept. Ports found without a buffer get one again, and every port
+# buffer is kept from later repair.
 set block [ord::get_db_block]
+
+proc is_buffer { inst } {
+  string match BUF* [[$inst getMaster] getName]
+}
+
+set added 0
 set kept 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if { $net == "NULL" || [$bterm getName] == "clk" || [$net getSigType] in {POWER GROUND} } {
     continue
   }
+  set others {}
+  set tied 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [string match BUF* [[$inst getMaster] getName]] } {
-      $inst setDoNotTouch 1
+    if { [string match TIE* [[$inst getMaster] getName]] } {
+      set tied 1
+    } elseif { ![is_buffer $inst] } {
+      lappend others $inst
+    }
+  }
+  if { $tied } {
+    continue
+  }
+  if { [llength $others] > 0 } {
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -buffer_name port_buffer -net_name port_net
+    incr added
+    set net [$bterm getNet]
+  }
+  foreach iterm [$net getITerms] {
+    if { [is_buffer [$iterm getInst]] } {
+      [$iterm getInst] setDoNotTouch 1
       incr kept
     }
   }
 }
-utl::info FLW 951 "$kept port buffers kept from repair."
+utl::info FLW 951 "$added port buffers added again, $kept kept from repair."
