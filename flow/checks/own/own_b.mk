@@ -74,14 +74,19 @@ define own_b_flat
 	for session in $$sessions; do wait $$session || true; done
 endef
 
-.PHONY: own-flat-b own-flat-slack own-flat-skew
-own-flat-b: own-views-b
-	$(call own_b_flat,$(FLAT_OUT),$(FLAT_SDC_DIR),$(FLAT_TILE_NETLIST))
+FLAT_INPUTS := $(FLAT_TILE_NETLIST) $(TOP_VIEW)/layout/final.v $(OWN_B_DIR)/flat_timing.tcl \
+  $(foreach corner,SS FF,$(TILE_VIEW)/parasitics/$(corner).spef $(TOP_VIEW)/parasitics/$(corner).spef) \
+  $(wildcard $(FLAT_SDC_DIR)/merlot_aoi*.sdc)
 
-own-flat-slack: own-flat-b
+$(FLAT_OUT)/sessions.done: $(FLAT_INPUTS) | own-views-b
+	$(call own_b_flat,$(FLAT_OUT),$(FLAT_SDC_DIR),$(FLAT_TILE_NETLIST))
+	@touch $@
+
+.PHONY: own-flat-slack own-flat-skew
+own-flat-slack: $(FLAT_OUT)/sessions.done
 	@python3 $(OWN_B_DIR)/flat_judge.py slack $(FLAT_OUT)
 
-own-flat-skew: own-flat-b
+own-flat-skew: $(FLAT_OUT)/sessions.done
 	@python3 $(OWN_B_DIR)/flat_judge.py skew $(FLAT_OUT)
 
 # power: gate-level runs of the bench on the final netlists, activity of the workload and of the idle window
