@@ -33,9 +33,9 @@ own-views-b:
 	  view=$(OWN_B_BUILD)/views/$$level; source=$(OWN_B_SIGNOFF)/$$level; mkdir -p $$view/layout $$view/parasitics; \
 	  if [ -f $$source/report.json ] && [ -f $$source/layout/final.v ] && [ -f $$source/parasitics/SS.spef ] \
 	    && [ -f $$source/parasitics/FF.spef ] && [ -f $$source/parasitics/TT.spef ]; then \
-	    if [ -f $$view/from_flow ]; then rm $$view/from_flow; newer=; else newer=-u; fi; \
-	    cp $$newer $$source/layout/final.v $$view/layout/final.v; \
-	    for corner in $(OWN_B_CORNERS); do cp $$newer $$source/parasitics/$$corner.spef $$view/parasitics/$$corner.spef; done; \
+	    rm -f $$view/from_flow; \
+	    for file in layout/final.v $(foreach corner,$(OWN_B_CORNERS),parasitics/$(corner).spef); do \
+	      cmp -s $$source/$$file $$view/$$file || cp $$source/$$file $$view/$$file; done; \
 	    mkdir -p $$view/ir; rm -f $$view/ir/*; cp -p $$source/ir/*.voltage.csv $$view/ir/ 2>/dev/null; \
 	    echo "$$level: netlist, parasitics and supply voltages of the sign-off run"; \
 	  elif [ -f $$view/layout/final.v ] && [ ! -f $$view/from_flow ]; then \
