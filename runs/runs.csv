@@ -1,0 +1,20 @@
+run,commit,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
+flow-0,4429621,thin_tile,placed,-29.8,-176.3,0.4,,,2781.3
+flow-0,4429621,thin_tile,routed,63.6,0.0,4.7,0,0,2781.3
+flow-0,4429621,merlot_aoi,placed,-66.8,-307.7,13.5,,,33240.9
+flow-0,4429621,merlot_aoi,routed,57.4,0.0,1.3,,0,33240.9
+flow-1,20a8569,merlot_aoi,routed,57.4,0.0,1.3,,0,33240.9
+signoff-1,20a8569,thin_tile,signed off: FAIL,42.5,0.0,17.3,0,0,2781.3
+signoff-2,a1d75ca,thin_tile,signed off: OPEN,42.5,0.0,17.3,0,0,2781.3
+signoff-3,20a8569,merlot_aoi,signed off: FAIL,,,,,,33240.9
+flow-2,dc35a39,merlot_aoi,routed,107.2,0.0,-2.5,68,0,33240.9
+signoff-4,dc35a39,merlot_aoi,signed off: FAIL,58.1,0.0,9.5,68,81,33240.9
+flow-3,152ff21 trial,merlot_aoi,routed,21.1,0.0,-12.6,,0,33240.9
+flow-4,152ff21 trial,merlot_aoi,routed,25.0,0.0,-4.7,,0,33240.9
+flow-5,152ff21,merlot_aoi,routed,60.6,0.0,2.3,,0,33240.9
+signoff-5,4216edd,thin_tile,signed off: PASS,42.5,0.0,17.3,0,0,2781.3
+signoff-6,4216edd,merlot_aoi,signed off: FAIL,30.4,0.0,10.0,,0,33240.9
+flow-6,943c710,merlot_aoi,placed,-89.1,-991.2,13.8,,,33240.9
+flow-6,943c710,merlot_aoi,routed,71.8,0.0,2.1,107,0,33240.9
+signoff-7,943c710,thin_tile,signed off: PASS,42.5,0.0,17.3,0,0,2781.3
+signoff-8,943c710,merlot_aoi,signed off: PASS,33.1,0.0,8.8,107,0,33240.9
