@@ -19,7 +19,7 @@ OWN_B_CORNERS := SS FF TT
 
 own-checks-b:
 	@status=0; for check in own-flat-slack own-flat-skew own-power-ratio own-ir-maps; do \
-	  $(MAKE) --no-print-directory -f $(OWN_B_DIR)/own_b.mk ROOT=$(ROOT) $$check || status=1; done; \
+	  $(OWN_B_MAKE) $$check || status=1; done; \
 	  exit $$status
 
 # views: a copy of each level's netlist, parasitics and supply voltages from its last whole sign-off run
@@ -78,15 +78,20 @@ FLAT_INPUTS := $(FLAT_TILE_NETLIST) $(TOP_VIEW)/layout/final.v $(OWN_B_DIR)/flat
   $(foreach corner,SS FF,$(TILE_VIEW)/parasitics/$(corner).spef $(TOP_VIEW)/parasitics/$(corner).spef) \
   $(wildcard $(FLAT_SDC_DIR)/merlot_aoi*.sdc)
 
-$(FLAT_OUT)/sessions.done: $(FLAT_INPUTS) | own-views-b
+$(FLAT_OUT)/sessions.done: $(FLAT_INPUTS)
 	$(call own_b_flat,$(FLAT_OUT),$(FLAT_SDC_DIR),$(FLAT_TILE_NETLIST))
 	@touch $@
 
+# the views are taken first, and the sessions judged by their dates in a make of their own
+OWN_B_MAKE = $(MAKE) --no-print-directory -f $(OWN_B_DIR)/own_b.mk ROOT=$(ROOT)
+
 .PHONY: own-flat-slack own-flat-skew
-own-flat-slack: $(FLAT_OUT)/sessions.done
+own-flat-slack: own-views-b
+	@$(OWN_B_MAKE) $(FLAT_OUT)/sessions.done
 	@python3 $(OWN_B_DIR)/flat_judge.py slack $(FLAT_OUT)
 
-own-flat-skew: $(FLAT_OUT)/sessions.done
+own-flat-skew: own-views-b
+	@$(OWN_B_MAKE) $(FLAT_OUT)/sessions.done
 	@python3 $(OWN_B_DIR)/flat_judge.py skew $(FLAT_OUT)
 
 # power: gate-level runs of the bench on the final netlists, activity of the workload and of the idle window
@@ -144,7 +149,8 @@ define own_b_power
 endef
 
 .PHONY: own-power-ratio own-line-toggles
-own-line-toggles: own-views-b $(POWER_OUT)/workload.saif
+own-line-toggles: own-views-b
+	@$(OWN_B_MAKE) $(POWER_OUT)/workload.saif
 	@python3 $(OWN_B_DIR)/power_activity.py toggles $(POWER_OUT)/workload.saif \
 	  --registers '$(POWER_LINE_REGISTERS)' --period $$(echo "$(POWER_PERIOD_NS) * 1000" | bc)
 
@@ -157,7 +163,8 @@ $(POWER_OUT)/workload.power $(POWER_OUT)/idle.power &: $(POWER_OUT)/workload.sai
 	@$(call own_b_power,$(POWER_OUT)/workload.saif,$(POWER_OUT)/workload.power) & workload=$$!; \
 	  $(call own_b_power,$(POWER_OUT)/idle.saif,$(POWER_OUT)/idle.power); wait $$workload
 
-own-power-ratio: own-line-toggles $(POWER_OUT)/workload.power $(POWER_OUT)/idle.power
+own-power-ratio: own-line-toggles
+	@$(OWN_B_MAKE) $(POWER_OUT)/workload.power $(POWER_OUT)/idle.power
 	@python3 $(OWN_B_DIR)/power_ratio.py $(POWER_OUT)/idle.power $(POWER_OUT)/workload.power
 
 # ir: maps and worst drops of the sign-off runs, the two levels added per rail
@@ -184,7 +191,7 @@ endef
 
 own-checks-b-bad:
 	@status=0; for check in own-flat-slack-bad own-flat-skew-bad own-line-toggles-bad own-power-ratio-bad own-ir-maps-bad; do \
-	  $(MAKE) --no-print-directory -f $(OWN_B_DIR)/own_b.mk ROOT=$(ROOT) $$check || status=1; done; \
+	  $(OWN_B_MAKE) $$check || status=1; done; \
 	  exit $$status
 
 # the functional clock 20% faster
@@ -201,12 +208,14 @@ own-flat-skew-bad: own-views-b
 	$(call own_b_must_fail,python3 $(OWN_B_DIR)/flat_judge.py skew $(OWN_B_BAD)/flat_skew/reports,flat_skew)
 
 # the idle window's activity taken for the workload's
-own-line-toggles-bad: own-views-b $(POWER_OUT)/idle.saif
+own-line-toggles-bad: own-views-b
+	@$(OWN_B_MAKE) $(POWER_OUT)/idle.saif
 	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_activity.py toggles $(POWER_OUT)/idle.saif \
 	  --registers '$(POWER_LINE_REGISTERS)' --period $$(echo "$(POWER_PERIOD_NS) * 1000" | bc),line_toggles)
 
 # the workload's activity copied for the idle window
-own-power-ratio-bad: own-views-b $(POWER_OUT)/workload.power
+own-power-ratio-bad: own-views-b
+	@$(OWN_B_MAKE) $(POWER_OUT)/workload.power
 	mkdir -p $(OWN_B_BAD)/power
 	cp $(POWER_OUT)/workload.saif $(OWN_B_BAD)/power/idle.saif
 	@$(call own_b_power,$(OWN_B_BAD)/power/idle.saif,$(OWN_B_BAD)/power/idle.power)
