@@ -122,6 +122,21 @@ M7 0.544 at 2.7, M9 pair centred under each bump     0.71%       0.81%
 column (one strap under each pad)
 ===================================================  ==========  ==========
 
+The pad size matters, because M9 is thin (0.4 ohm a square in sign-off). On
+the last grid the same layout was run with other feed models, power and ir
+only:
+
+=============================================  ==========  ==========
+Feed model                                     VDD         VSS
+=============================================  ==========  ==========
+one point a bump, on the nearest strap         1.06%       1.16%
+pad 10 um, five points on one strap            0.87%       0.88%
+pad 20 um, ten points on one strap (signed)    0.71%       0.81%
+=============================================  ==========  ==========
+
+A single point a bump misses the budget by up to 0.16 points, so the margin
+rests on the pad being at least about 10 um wide.
+
 The worst drop stands at the tiles' supply nodes (5.66 mV on VSS in the last
 run), where sign-off draws each tile's current. The tile's own drop, 0.46%,
 comes on top of these.
