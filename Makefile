@@ -244,3 +244,4 @@ handoff: $(TILE_VIEWS) $(merlot_aoi_VIEWS) $(BUILD)/thin_tile/final.def $(BUILD)
 # floorplan checks of both levels
 include $(ROOT)/flow/checks/checks.mk
 include flow/checks/own/own_b.mk
+include tests/ci.mk
