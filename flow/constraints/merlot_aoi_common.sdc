@@ -22,15 +22,6 @@ set_input_delay {*}$outside -min 0 $pixel_inputs
 set_output_delay {*}$outside -max 400 [get_ports s_axis_tready]
 set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
 
-# reserved record bits
-# the tiles tie rec_data[47:42] low and their views carry no arcs for these pins, so the bits are held at 0 here
-# to keep the merge's slot registers for them from counting as unconstrained or as fed from outside
-set reserved_bits {}
-foreach bit {42 43 44 45 46 47} {
-    lappend reserved_bits {*}[get_pins -quiet "g_strip*/rec_data\[$bit\]"]
-}
-set_case_analysis 0 $reserved_bits
-
 # defect stream to the report DMA across the die, east edge
 set defect_outputs [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 set_output_delay {*}$outside -max 445 $defect_outputs
