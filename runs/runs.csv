@@ -18,3 +18,5 @@ flow-6,943c710,merlot_aoi,placed,-89.1,-991.2,13.8,,,33240.9
 flow-6,943c710,merlot_aoi,routed,71.8,0.0,2.1,107,0,33240.9
 signoff-7,943c710,thin_tile,signed off: PASS,42.5,0.0,17.3,0,0,2781.3
 signoff-8,943c710,merlot_aoi,signed off: PASS,33.1,0.0,8.8,107,0,33240.9
+flow-7,c583221,merlot_aoi,routed,71.8,0.0,2.1,107,0,33240.9
+signoff-9,c583221,merlot_aoi,signed off: PASS,33.1,0.0,8.8,107,0,33240.9

@@ -8,7 +8,7 @@ merlot_aoi,cell_area_um2,2414.39
 merlot_aoi,core_area_um2,5752.92
 merlot_aoi,die_area_um2,33240.9
 merlot_aoi,excepted_endpoints,4
-merlot_aoi,exceptions,5
+merlot_aoi,exceptions,4
 merlot_aoi,hold_slack_ns,0.008791
 merlot_aoi,max_delays_ns,0.4
 merlot_aoi,period_ns,0.88889

@@ -51,7 +51,8 @@ verdict                        FAIL        OPEN
 Final run
 ---------
 
-``make signoff`` on commit 943c710, with the RTL frozen at daea58e, rebuilt
+``make signoff`` on commit 943c710, with the top's RTL of commit 3063a2a
+around it, rebuilt
 the tile's layout with the same figures and signed it off::
 
     PASS  gatesim      24 of 24 items passed, 297 s

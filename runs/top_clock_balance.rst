@@ -16,7 +16,7 @@ tile's timing view (``max_clock_tree_path``). At the slow corner the view gives
 about 163 ps at the slew seen at the pin, while the tile's routed tree takes
 about 182 ps from the pin to its registers. The tiles' registers were
 therefore clocked late against the top's, on the layout of commit dc35a39
-(RTL before the merge assertion fix):
+(RTL of commit 4429621):
 
 =====================  ==========  ==========
 Group (SS, ps)         Min         Max
@@ -37,7 +37,7 @@ branches (``merlot_aoi_post_cts.tcl``), before timing repair. Moving each tile
 pin one level up the tree was tried first and dropped: the tree of that run
 showed that all eight tiles would end on one net across the die, and the
 script stopped on a buffer it had removed. Three trials were judged on the
-routed layout, on the frozen RTL (daea58e) with the narrowed M7 straps; each
+routed layout, on the RTL of commit 3063a2a with the narrowed M7 straps; each
 row is a run from the tree onwards. The first row reads sign-off's
 parasitics, the trials the flow's.
 

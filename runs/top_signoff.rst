@@ -20,10 +20,12 @@ design::
 
 The tile ties its reserved record bits 47:42 low, and its timing view gives
 those pins no arcs, so the merge's slot registers for them had no clock at
-their inputs. The top's constraints now hold the 48 pins at 0 by case
-analysis (dc35a39), which also removes them from the crossings. Bits 63:51 of
-the stream are zero by the interface and are listed under ``[[allow]]``. Each
-top chain runs through the top's own segment ahead of the tile's chains, so a
+their inputs. The top's constraints held the 48 pins at 0 by case analysis
+(dc35a39), which also removed them from the crossings, until the merge
+stopped storing those bits (3063a2a); the case analysis was then dropped
+(c583221), and the last run below signed off the same without it.
+Bits 63:51 of the stream are zero by the interface and are listed under
+``[[allow]]``. Each top chain runs through the top's own segment ahead of the tile's chains, so a
 tile's first scan input comes from a top flip-flop in the layout and from the
 ``scan_in`` port in the RTL; the comparison holds that pin at 0 in functional
 mode, where the tile ignores it, as the tile's own run proves. The shift-mode
@@ -53,9 +55,9 @@ Third run: after the RTL fix
     FAIL  electrical   fail port_buffers: 1 ports meet logic with no buffer or pad between: m_axis_tready
     SIGNOFF FAIL merlot_aoi (not signed off): 27 passed; failed: structure, electrical
 
-Synthesis now carries the tied-low reserved field through the merge (150
-registers fewer), so bits 47:42 of the stream are constant too and are listed
-with the others. Timing-driven placement had removed the buffer that port
+The RTL change after the freeze (3063a2a) stores only the 42 defined record
+bits in the merge and sends the reserved bits as 0, 150 registers fewer, so
+bits 47:42 of the stream are constant too and are listed with the others. Timing-driven placement had removed the buffer that port
 buffering put on ``m_axis_tready``. A placement hook puts a buffer back on any
 port left without one and keeps every port buffer from later repair (60c8c1d,
 943c710). The M9 pairs were also centred under the bump columns (6bf8857).
@@ -96,7 +98,9 @@ The same call then stopped at the project's own checks, whose make target
 build folder, gave the same verdicts and figures through ``make signoff``
 (record check 19 of 19 and 20 of 20 items, flat skew 21.3 and 21.1 ps); its
 lock check had nothing to compare, since the clone stands apart from the
-shared lock. Setup slack at the top is 33 ps at SS and
+shared lock. A last run of the top on commit c583221, without the case analysis,
+passed with every figure unchanged and one exception fewer, and its figures
+were recorded. Setup slack at the top is 33 ps at SS and
 hold slack 8.8 ps at FF, both in functional mode.
 
 Drop
