@@ -245,3 +245,7 @@ handoff: $(TILE_VIEWS) $(merlot_aoi_VIEWS) $(BUILD)/thin_tile/final.def $(BUILD)
 include $(ROOT)/flow/checks/checks.mk
 include flow/checks/own/own_b.mk
 include tests/ci.mk
+
+# every own check of the project
+.PHONY: own-checks
+own-checks: own-checks-a own-checks-b
