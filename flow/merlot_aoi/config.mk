@@ -43,7 +43,12 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/merlot_aoi_post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# the tiles' views understate their clock-to-output and insertion delay by 20 to 30 ps
+# against flat timing (own check flat_slack), so the top repairs with that much to spare
+export SETUP_SLACK_MARGIN = 40
+# flat timing takes the port budgets from the mean clock arrival over both levels' registers,
+# about 30 ps ahead of the top's own port registers, so input hold gets that much more
+export HOLD_SLACK_MARGIN = 35
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
