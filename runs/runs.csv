@@ -20,3 +20,5 @@ signoff-7,943c710,thin_tile,signed off: PASS,42.5,0.0,17.3,0,0,2781.3
 signoff-8,943c710,merlot_aoi,signed off: PASS,33.1,0.0,8.8,107,0,33240.9
 flow-7,c583221,merlot_aoi,routed,71.8,0.0,2.1,107,0,33240.9
 signoff-9,c583221,merlot_aoi,signed off: PASS,33.1,0.0,8.8,107,0,33240.9
+signoff-9,0e6eaa7 (margins 40/15),merlot_aoi,signed off: FAIL (record only),35.8,0.0,9.0,,0,33240.9
+signoff-10,9aa562f (margins 40/35),merlot_aoi,signed off: PASS,46.3,0.0,13.2,,0,33240.9
