@@ -147,22 +147,22 @@ thin_tile-gpl-ci: $(thin_tile_RESULTS)/3_3_place_gp.odb $(SCRIPTS)/checks.tcl
 
 # the tile's last netlist against the rtl, with scan shifting off
 TILE_EQ_STAGE ?= 6_final
-thin_tile-eqcheck: $(thin_tile_RESULTS)/$(TILE_EQ_STAGE).odb $(SCRIPTS)/eq_netlist.tcl
+thin_tile-equiv: $(thin_tile_RESULTS)/$(TILE_EQ_STAGE).odb $(SCRIPTS)/eq_netlist.tcl
 	$(thin_tile_ORFS) run RUN_SCRIPT=$(SCRIPTS)/eq_netlist.tcl RUN_LOG_NAME_STEM=eq_netlist STAGE=$(TILE_EQ_STAGE) \
 	  NETLIST=$(BUILD)/thin_tile/eq_netlist.v > /dev/null
-	$(call EQUIV_RUN,thin_tile,$(TILE_RTL),$(BUILD)/thin_tile/eq_netlist.v,$(BUILD)/thin_tile/synth/stages,$(realpath $(BUILD))/thin_tile/eqcheck)
+	$(call EQUIV_RUN,thin_tile,$(TILE_RTL),$(BUILD)/thin_tile/eq_netlist.v,$(BUILD)/thin_tile/synth/stages,$(realpath $(BUILD))/thin_tile/equiv)
 
 $(eval $(call level,merlot_aoi,$(TOP_RTL),$(call constraints,merlot_aoi),$(TILE_VIEWS)))
 $(eval $(call views,merlot_aoi,6_final))
 
-.PHONY: tile-synth tile-floorplan tile-place tile-views tile-gpl-ci tile-eqcheck top-synth top-floorplan top-place
-.PHONY: thin_tile-gpl-ci thin_tile-eqcheck tile-cts tile-route tile-gds
+.PHONY: tile-synth tile-floorplan tile-place tile-views tile-gpl-ci tile-equiv top-synth top-floorplan top-place
+.PHONY: thin_tile-gpl-ci thin_tile-equiv tile-cts tile-route tile-gds
 tile-synth: thin_tile-synth
 tile-floorplan: thin_tile-floorplan
 tile-place: thin_tile-place
 tile-views: $(TILE_VIEWS)
 tile-gpl-ci: thin_tile-gpl-ci
-tile-eqcheck: thin_tile-eqcheck
+tile-equiv: thin_tile-equiv
 tile-cts: thin_tile-cts
 tile-route: thin_tile-route
 tile-gds: thin_tile-gds

@@ -39,7 +39,7 @@ function_run merlot_aoi > "$out/merlot_aoi_function.log" 2>&1 &
 top_function=$!
 
 step tile_gpl make thin_tile-gpl-ci
-step tile_eqcheck make thin_tile-eqcheck TILE_EQ_STAGE=3_3_place_gp
+step tile_equiv make thin_tile-equiv TILE_EQ_STAGE=3_3_place_gp
 step tile_placed make tile-place
 step floorplan_tile make check-floorplan-tile
 step floorplan_bad make check-floorplan-bad
