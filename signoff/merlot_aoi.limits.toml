@@ -43,3 +43,8 @@ ir_drop_pct = 1.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 25.6
+
+# outline at RTL freeze: two rows of four tiles, 5 um channels, 25 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 33241

@@ -21,3 +21,8 @@ top_supply_layer = "M6"
 
 [limits]
 ir_drop_pct = 1.4
+
+# outline at RTL freeze: 52.74 x 52.74 um, from 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2782

@@ -9,8 +9,9 @@ TILE_LEF ?= $(ROOT)/build/flow/thin_tile/thin_tile.lef
 
 check-floorplan: check-floorplan-tile check-floorplan-top
 
+# the tile's outline is fixed, and was sized for 58% at the floorplan
 check-floorplan-tile:
-	$(FLOORPLAN_CHECK) $(TILE_PLACED_DEF) $(ROOT)/flow/thin_tile/config.mk
+	$(FLOORPLAN_CHECK) $(TILE_PLACED_DEF) $(ROOT)/flow/thin_tile/config.mk --utilization 58
 
 check-floorplan-top:
 	$(FLOORPLAN_CHECK) $(TOP_PLACED_DEF) $(ROOT)/flow/merlot_aoi/config.mk --lef $(TILE_LEF)
@@ -19,7 +20,7 @@ check-floorplan-top:
 check-floorplan-bad:
 	mkdir -p $(CHECK_BUILD)
 	python3 $(ROOT)/tests/cases/move_tile_pin.py $(TILE_PLACED_DEF) rec_valid $(CHECK_BUILD)/pin_moved.def
-	$(FLOORPLAN_CHECK) $(CHECK_BUILD)/pin_moved.def $(ROOT)/flow/thin_tile/config.mk > $(CHECK_BUILD)/pin_moved.log; \
+	$(FLOORPLAN_CHECK) $(CHECK_BUILD)/pin_moved.def $(ROOT)/flow/thin_tile/config.mk --utilization 58 > $(CHECK_BUILD)/pin_moved.log; \
 	  status=$$?; cat $(CHECK_BUILD)/pin_moved.log; test $$status -eq 1
 	grep -q '^FAIL pins_edge: .*rec_valid' $(CHECK_BUILD)/pin_moved.log
 	@echo "the moved pin failed the floorplan check, as it must"

@@ -18,12 +18,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/thin_tile_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/thin_tile_typical.lib
 
 # floorplan
-# the die holds four tiles and three 5 um channels across, and two rows with a 25 um spine
-# between them up, inside 5 um edges, snapped to the site grid across and the row grid up
-TILE_SIZE = $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(TILE_VIEWS)/thin_tile.lef 2>/dev/null)
-DIE_SIZE = $(shell echo $(TILE_SIZE) | awk '{ printf "%.3f %.3f", 0.432 * int((4 * $$1 + 25) / 0.432 + 1), 0.27 * int((2 * $$2 + 35) / 0.27 + 1) }')
-export DIE_AREA = 0 0 $(DIE_SIZE)
-export CORE_AREA = 1.08 1.08 $(shell echo $(DIE_SIZE) | awk '{ printf "%.3f %.3f", $$1 - 1.08, $$2 - 1.08 }')
+# outline fixed at RTL freeze: four tiles and three 5 um channels across, two rows with a 25 um spine
+# between them up, inside 5 um edges, on the site grid across and the row grid up
+export DIE_AREA = 0 0 236.304 140.670
+export CORE_AREA = 1.08 1.08 235.224 139.590
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/merlot_aoi_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tap.tcl

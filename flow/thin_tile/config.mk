@@ -15,9 +15,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # floorplan
-export CORE_UTILIZATION = 58
-export CORE_ASPECT_RATIO = 1
-export CORE_MARGIN = 1.08
+# outline fixed at RTL freeze (58% starting utilization then), so that a netlist change can't move it
+export DIE_AREA = 0 0 52.738 52.738
+export CORE_AREA = 1.08 1.08 51.658 51.658
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/thin_tile_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tap.tcl
