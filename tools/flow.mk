@@ -20,7 +20,7 @@ EQUIV_BUDGET_S ?= 3600
 SYNTH_RUN = env SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_MACRO_LIBS="$(4)" SYNTH_NETLIST=$(5) \
   SYNTH_STAGES=$(dir $(5))stages SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS)" \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" SYNTH_TIEHI="TIEHIx1_ASAP7_75t_L H" SYNTH_TIELO="TIELOx1_ASAP7_75t_L L" \
-  SYNTH_THREADS=$(THREADS) SYNTH_SDC_DIR=/opt/signoff $(SYNTH_CMD)
+  SYNTH_THREADS=$(THREADS) SYNTH_SDC_DIR=$(ROOT)/flow/constraints $(SYNTH_CMD)
 
 # $(1) top, $(2) rtl, $(3) netlist without scan outputs, $(4) synthesis stages, $(5) work folder
 # The checker refuses inputs in its own folder and paths through links.
