@@ -12,8 +12,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if { [info exists ::clock_tree_built] } {
   set_propagated_clock [all_clocks]
 }
+# the timer reads no wires from extract_parasitics here, only from a parasitics file
 if { $routed } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set parasitics $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$::env(CORNERS).spef
+  write_spef $parasitics
+  read_spef $parasitics
 } else {
   estimate_parasitics -placement
 }

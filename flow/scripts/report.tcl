@@ -1,7 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE).odb $::env(STAGE).sdc
+# the timer reads no wires from extract_parasitics here, only from a parasitics file
 if { [string match {[56]_*} $::env(STAGE)] } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set parasitics [file rootname $::env(REPORT_FILE)].spef
+  write_spef $parasitics
+  read_spef $parasitics
 } else {
   estimate_parasitics -placement
 }
