@@ -11,8 +11,8 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # budgets against the mean clock arrival at the tile's registers
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival $clock_name]
+source [file join [file dirname [info script]] port_reference.tcl]
+set outside [port_reference $clock_name]
 set far_budget 450
 set near_budget 200
 
