@@ -39,14 +39,13 @@ output_ns = [0.0, 0.445]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# each top chain runs through its own segment ahead of the tile's chains, so a tile's first scan input
-# comes from a top flip-flop and not from the scan_in port as in the RTL; with scan_en low the tile ignores
-# it, which the tile's own run proves
+# each top chain runs through the tile's chains and then its own segment of the top, so scan_out
+# comes from a top flip-flop and not from the tile's last chain as in the RTL
 [[inserted]]
-hold = { scan_en = 0, "g_strip[*].u_tile/scan_in[0]" = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched into chains after global placement, with the top's segment ahead of each tile's chains"
+reason = "scan flip-flops are swapped in after the floorplan and stitched into chains after global placement, with the top's segment behind each tile's chains"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -163,7 +163,8 @@ if { [llength $blocks] == 0 } {
     utl::info FLW 911 "Chain $k: [llength $order] flops."
   }
 } else {
-  # the top: segment k ahead of the chains of the block that scan_in[k] reaches
+  # the top: segment k behind the chains of the block that scan_in[k] reaches, so that scan_out[k]
+  # is launched by a flop of the top's own tree and not from deep in a tile's tree
   set by_x [lsort -integer -index 0 [lmap flop $flops { list [lindex [center $flop] 0] $flop }]]
   set columns [expr { $chains / 2 }]
   set size [expr { ([llength $by_x] + $columns - 1) / $columns }]
@@ -179,18 +180,13 @@ if { [llength $blocks] == 0 } {
   }
   set free $segments
   for { set k 0 } { $k < $chains } { incr k } {
-    set in_net [port_net [lindex $scan_ins $k]]
-    set entry NULL
-    foreach load [net_loads $in_net] {
-      if { [[[$load getInst] getMaster] getType] == "BLOCK" } {
-        set entry $load
-      }
+    lassign [port_entry [$block findBTerm "scan_out\[$k\]"]] out_load out_net exit
+    if { $exit == "NULL" || [[[$exit getInst] getMaster] getType] != "BLOCK" } {
+      utl::error FLW 913 "scan_out\[$k\] is not driven by a block."
     }
-    if { $entry == "NULL" } {
-      utl::error FLW 913 "scan_in\[$k\] reaches no block."
-    }
-    # the free segment nearest to the block's scan input
-    lassign [$entry getAvgXY] found pin_x pin_y
+
+    # the free segment nearest to the block's scan output
+    lassign [$exit getAvgXY] found pin_x pin_y
     set best -1
     set best_distance 0
     for { set i 0 } { $i < [llength $free] } { incr i } {
@@ -211,7 +207,8 @@ if { [llength $blocks] == 0 } {
     }
     set segment [lindex $free $best]
     set free [lreplace $free $best $best {}]
-    # a serpentine over columns of the segment, ending next to the block's pin
+
+    # a serpentine over columns of the segment, starting next to the block's pin
     set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lmap flop $segment {
       lassign [center $flop] x y
       set column [expr { $x / $band }]
@@ -219,17 +216,11 @@ if { [llength $blocks] == 0 } {
     }]]] { lindex $item 2 }]
     lassign [center [lindex $order 0]] first_x first_y
     lassign [center [lindex $order end]] last_x last_y
-    if { abs($first_x - $pin_x) + abs($first_y - $pin_y) < abs($last_x - $pin_x) + abs($last_y - $pin_y) } {
+    if { abs($first_x - $pin_x) + abs($first_y - $pin_y) > abs($last_x - $pin_x) + abs($last_y - $pin_y) } {
       set order [lreverse $order]
     }
-    $entry disconnect
-    set net $in_net
-    foreach flop $order {
-      [$flop findITerm SI] connect $net
-      set net [qn_net $flop]
-    }
-    $entry connect $net
-    utl::info FLW 912 "Chain $k: [llength $order] flops ahead of [[$entry getInst] getName]."
+    stitch $order $out_net $out_load $synchronizer
+    utl::info FLW 912 "Chain $k: [llength $order] flops behind [[$exit getInst] getName]."
   }
 }
 

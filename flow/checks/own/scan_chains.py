@@ -155,8 +155,8 @@ def check_level(level, top_chains):
             if blocks != [(instance, chain) for chain in range(4)] or re.findall(r"\d+", instance) != [str(index)]:
                 path = ", ".join(f"{name} chain {chain}" for name, chain in blocks) or "no block"
                 faults.append(f"chain {index} runs through {path}, not chains 0 to 3 of tile {index}")
-            if not flops or elements[0][0] != "flop" or any(kind == "flop" for kind, _, _ in elements[len(flops):]):
-                faults.append(f"chain {index} does not start with its own segment of the top")
+            if not flops or elements[-1][0] != "flop" or any(kind == "flop" for kind, _, _ in elements[:-len(flops)]):
+                faults.append(f"chain {index} does not end with its own segment of the top")
     off = [flop for flop in level.flops() if on_chains[flop] != 1]
     if off:
         faults.append(f"{len(off)} scan flops on no chain or on several ({', '.join(sorted(off)[:3])})")
