@@ -57,3 +57,6 @@ PNR_LOG_FAULTS = STA-0363|STA-0366|STA-0471|STA-0473|not found|does nothing|^War
 
 # a layout script in a bare session of the router, for timing across both levels
 PNR_SCRIPT = $(PNR_EXE) -exit -no_init -threads $(THREADS)
+
+# the router's repair on a routed database: no cell moves and no second placement of a crowded die
+ECO_ARGS = ECO_REPAIR_ARGS="-skip_cell_moves -skip_placing_again"
