@@ -93,11 +93,33 @@ $(BUILD)/$(1)/route.stamp: $$($(1)_RESULTS)/4_cts.odb FORCE
 $$($(1)_RESULTS)/5_route.odb: $(BUILD)/$(1)/route.stamp
 	$$($(1)_ORFS) do-route
 
-$(BUILD)/$(1)/final.stamp: $$($(1)_RESULTS)/5_route.odb FORCE
-	$$(call stamp,$$($(1)_RESULTS)/5_route.odb $$($(1)_SDCS) $(SCRIPTS)/pre_final_report.tcl,$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,final)))
+# timing repair on extracted parasitics and incremental routing, on the routed database
+$(BUILD)/$(1)/eco.stamp: $$($(1)_RESULTS)/5_route.odb FORCE
+	$$(call stamp,$$($(1)_RESULTS)/5_route.odb $$($(1)_SDCS) $(SCRIPTS)/eco.tcl,$$($(1)_ORFS) $(ECO_ARGS) -s $$(addprefix print-,$(COMMON_VARS) ECO_REPAIR_ARGS $$(call stage_vars,grt) $$(call stage_vars,route)))
 
+$$($(1)_RESULTS)/5_4_eco.odb: $(BUILD)/$(1)/eco.stamp
+	$$($(1)_ORFS) $(ECO_ARGS) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SUMMARY=$(BUILD)/$(1)/eco_summary.txt ECO_CELLS=$(BUILD)/$(1)/eco_cells.txt > /dev/null
+
+# setup and hold before and after, in each mode, one corner a session
+$(BUILD)/$(1)/eco_report.txt: $$($(1)_RESULTS)/5_4_eco.odb $(SCRIPTS)/mode_timing.tcl
+	rm -f $$@.table
+	for mode in func shift; do for corner in slow fast; do for stage in 5_route 5_4_eco; do \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$(SCRIPTS)/mode_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_$$$${mode}_$$$${corner}_$$$$stage \
+	    CORNERS=$$$$corner STAGE=$$$$stage MODE_SDC=$(ROOT)/flow/constraints/$(1)_$$$$mode.sdc \
+	    TIMING_TABLE=$$@.table TIMING_ROW="$$$$mode $$$$corner $$$$stage" > /dev/null || exit 1; done; done; done
+	{ cat $(BUILD)/$(1)/eco_summary.txt; echo; echo "each mode, one corner a session, ps (5_route before, 5_4_eco after)"; \
+	  printf "%-24s %9s %9s %9s %9s\n" "mode corner stage" "setup" "tns" "hold" "tns"; cat $$@.table; } > $$@
+	@cat $$@
+
+$(BUILD)/$(1)/final.stamp: $$($(1)_RESULTS)/5_4_eco.odb $(BUILD)/$(1)/eco_report.txt FORCE
+	$$(call stamp,$$($(1)_RESULTS)/5_4_eco.odb $$($(1)_SDCS) $(SCRIPTS)/pre_final_report.tcl,$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,final)))
+
+# the finish starts from the ECO's database, in place of the stock fill step, which only copies 5_route.odb without USE_FILL
 $$($(1)_RESULTS)/6_final.gds: $(BUILD)/$(1)/final.stamp
-	$$($(1)_ORFS) do-finish do-gds
+	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/6_1_fill.odb
+	cp $$($(1)_RESULTS)/5_4_eco.sdc $$($(1)_RESULTS)/6_1_fill.sdc
+	$$($(1)_ORFS) do-6_final.sdc do-6_report do-gds
 
 $(BUILD)/$(1)/final.def: $$($(1)_RESULTS)/6_final.gds $(SCRIPTS)/report.tcl $(SCRIPTS)/picture.tcl
 	$$($(1)_ORFS) run RUN_SCRIPT=$(SCRIPTS)/report.tcl RUN_LOG_NAME_STEM=report_final \
@@ -109,12 +131,13 @@ $(BUILD)/$(1)/final.def: $$($(1)_RESULTS)/6_final.gds $(SCRIPTS)/report.tcl $(SC
 	convert $(BUILD)/$(1)/picture.png -colors 32 PNG8:$(BUILD)/$(1)/$(1).routed.png
 	@head -12 $(BUILD)/$(1)/final_report.txt
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-gds
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-gds
 $(1)-synth: $(BUILD)/$(1)/synth/$(1).v
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/$(1).placed.def
 $(1)-cts: $$($(1)_RESULTS)/4_cts.odb
 $(1)-route: $$($(1)_RESULTS)/5_route.odb
+$(1)-eco: $(BUILD)/$(1)/eco_report.txt
 $(1)-gds: $(BUILD)/$(1)/final.def
 endef
 
@@ -156,7 +179,7 @@ $(eval $(call level,merlot_aoi,$(TOP_RTL),$(call constraints,merlot_aoi),$(TILE_
 $(eval $(call views,merlot_aoi,6_final))
 
 .PHONY: tile-synth tile-floorplan tile-place tile-views tile-gpl-ci tile-equiv top-synth top-floorplan top-place
-.PHONY: thin_tile-gpl-ci thin_tile-equiv tile-cts tile-route tile-gds
+.PHONY: thin_tile-gpl-ci thin_tile-equiv tile-cts tile-route tile-eco tile-gds
 tile-synth: thin_tile-synth
 tile-floorplan: thin_tile-floorplan
 tile-place: thin_tile-place
@@ -165,6 +188,7 @@ tile-gpl-ci: thin_tile-gpl-ci
 tile-equiv: thin_tile-equiv
 tile-cts: thin_tile-cts
 tile-route: thin_tile-route
+tile-eco: thin_tile-eco
 tile-gds: thin_tile-gds
 top-synth: merlot_aoi-synth
 top-floorplan: merlot_aoi-floorplan
