@@ -95,7 +95,7 @@ $$($(1)_RESULTS)/5_route.odb: $(BUILD)/$(1)/route.stamp
 
 # timing repair on extracted parasitics and incremental routing, on the routed database
 $(BUILD)/$(1)/eco.stamp: $$($(1)_RESULTS)/5_route.odb FORCE
-	$$(call stamp,$$($(1)_RESULTS)/5_route.odb $$($(1)_SDCS) $(SCRIPTS)/eco.tcl,$$($(1)_ORFS) $(ECO_ARGS) -s $$(addprefix print-,$(COMMON_VARS) ECO_REPAIR_ARGS $$(call stage_vars,grt) $$(call stage_vars,route)))
+	$$(call stamp,$$($(1)_RESULTS)/5_route.odb $$($(1)_SDCS) $(SCRIPTS)/eco.tcl,$$($(1)_ORFS) $(ECO_ARGS) -s $$(addprefix print-,$(COMMON_VARS) ECO_REPAIR_ARGS ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN $$(call stage_vars,grt) $$(call stage_vars,route)))
 
 $$($(1)_RESULTS)/5_4_eco.odb: $(BUILD)/$(1)/eco.stamp
 	$$($(1)_ORFS) $(ECO_ARGS) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \

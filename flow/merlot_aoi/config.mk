@@ -40,14 +40,17 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/merlot_aoi_post_cts.tcl
-# the tiles' views understate their clock-to-output and insertion delay by 20 to 30 ps
-# against flat timing (own check flat_slack), so the top repairs with that much to spare
-export SETUP_SLACK_MARGIN = 40
-# flat timing takes the port budgets from the mean clock arrival over both levels' registers,
-# about 30 ps ahead of the top's own port registers, so input hold gets that much more
-export HOLD_SLACK_MARGIN = 35
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# first settings with the tile views written from extracted wires (view against flat within 5 ps)
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
 export ADDITIONAL_GDS = $(TILE_VIEWS)/final.gds
+
+# ECO on the routed database
+# its timing reads extracted wires, within about 1 ps of sign-off's, so it keeps only the 5 ps by which
+# flat timing reads worse than the tile's views or the tile alone (runs/view_correlation.rst)
+export ECO_SETUP_SLACK_MARGIN = 5
+export ECO_HOLD_SLACK_MARGIN = 5

@@ -85,7 +85,12 @@ set antennas_before [check_antennas]
 set cells_before [cell_states]
 set pins_before [net_pins]
 
-# repair at every corner on the flow's constraints, which time both modes
+# repair at every corner on the flow's constraints, which time both modes, to the ECO's own margins
+foreach name {SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN} {
+  if { [env_var_exists_and_non_empty ECO_$name] } {
+    set ::env($name) $::env(ECO_$name)
+  }
+}
 remove_fillers
 global_route -start_incremental
 set repair_args {}

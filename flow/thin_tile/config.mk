@@ -36,3 +36,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
+
+# ECO on the routed database
+# its timing reads extracted wires, within about 1 ps of sign-off's, so it keeps only the 5 ps by which
+# flat timing reads worse than the tile's views or the tile alone (runs/view_correlation.rst)
+export ECO_SETUP_SLACK_MARGIN = 5
+export ECO_HOLD_SLACK_MARGIN = 5
