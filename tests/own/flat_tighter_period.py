@@ -12,4 +12,5 @@ for path in sorted(source.glob("merlot_aoi*.sdc")):
         if count != 1:
             sys.exit(f"{path}: no functional clock found")
     (output / path.name).write_text(text)
+(output / "port_reference.tcl").write_text((source / "port_reference.tcl").read_text())
 print(f"{output}: functional clock period {period} ps")

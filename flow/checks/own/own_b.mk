@@ -18,7 +18,7 @@ OWN_B_CORNERS := SS FF TT
 .PHONY: own-checks-b own-checks-b-bad own-views-b
 
 own-checks-b:
-	@status=0; for check in own-flat-slack own-flat-skew own-power-ratio own-ir-maps; do \
+	@status=0; for check in own-flat-slack own-flat-skew own-view-correlation own-power-ratio own-ir-maps; do \
 	  $(OWN_B_MAKE) $$check || status=1; done; \
 	  exit $$status
 
@@ -76,7 +76,7 @@ endef
 
 FLAT_INPUTS := $(FLAT_TILE_NETLIST) $(TOP_VIEW)/layout/final.v $(OWN_B_DIR)/flat_timing.tcl \
   $(foreach corner,SS FF,$(TILE_VIEW)/parasitics/$(corner).spef $(TOP_VIEW)/parasitics/$(corner).spef) \
-  $(wildcard $(FLAT_SDC_DIR)/merlot_aoi*.sdc)
+  $(wildcard $(FLAT_SDC_DIR)/merlot_aoi*.sdc) $(FLAT_SDC_DIR)/port_reference.tcl
 
 $(FLAT_OUT)/sessions.done: $(FLAT_INPUTS)
 	$(call own_b_flat,$(FLAT_OUT),$(FLAT_SDC_DIR),$(FLAT_TILE_NETLIST))
@@ -93,6 +93,38 @@ own-flat-slack: own-views-b
 own-flat-skew: own-views-b
 	@$(OWN_B_MAKE) $(FLAT_OUT)/sessions.done
 	@python3 $(OWN_B_DIR)/flat_judge.py skew $(FLAT_OUT)
+
+# the tile's timing views against flat timing at every tile port, both modes, SS and FF
+CORRELATION_OUT ?= $(OWN_B_BUILD)/correlation
+TILE_LIBERTY ?= $(OWN_B_FLOW)/thin_tile
+
+# $(1) report folder, $(2) folder of the tile's Liberty views
+define own_b_correlation
+	@rm -rf $(1) && mkdir -p $(1)
+	@for session in view:func:SS view:func:FF view:shift:SS view:shift:FF flat:func:SS flat:func:FF flat:shift:SS flat:shift:FF; do \
+	  kind=$${session%%:*}; rest=$${session#*:}; mode=$${rest%:*}; corner=$${rest#*:}; \
+	  case $$corner in SS) libraries="$(call own_b_libs,SS)"; view=slow;; FF) libraries="$(call own_b_libs,FF)"; view=fast;; esac; \
+	  if [ $$kind = view ]; then libraries="$$libraries $(2)/thin_tile_$$view.lib"; fi; \
+	  env LIBERTY_FILES="$$libraries" KIND=$$kind MODE=$$mode TOP=merlot_aoi TILE=thin_tile TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	    TOP_NETLIST=$(TOP_VIEW)/layout/final.v TOP_SPEF=$(TOP_VIEW)/parasitics/$$corner.spef \
+	    TILE_SPEF=$(TILE_VIEW)/parasitics/$$corner.spef SDC=$(FLAT_SDC_DIR)/merlot_aoi_$$mode.sdc \
+	    REPORT=$(1)/$${kind}_$${mode}_$$corner.txt \
+	    sta -no_init -exit $(OWN_B_DIR)/view_correlation.tcl > $(1)/$${kind}_$${mode}_$$corner.log 2>&1 & \
+	  sessions="$$sessions $$!"; \
+	done; \
+	for session in $$sessions; do wait $$session || true; done
+endef
+
+CORRELATION_INPUTS := $(FLAT_INPUTS) $(OWN_B_DIR)/view_correlation.tcl $(TILE_LIBERTY)/thin_tile_slow.lib $(TILE_LIBERTY)/thin_tile_fast.lib
+
+$(CORRELATION_OUT)/sessions.done: $(CORRELATION_INPUTS)
+	$(call own_b_correlation,$(CORRELATION_OUT),$(TILE_LIBERTY))
+	@touch $@
+
+.PHONY: own-view-correlation own-view-correlation-bad
+own-view-correlation: own-views-b
+	@$(OWN_B_MAKE) $(CORRELATION_OUT)/sessions.done
+	@python3 $(OWN_B_DIR)/view_correlation.py $(CORRELATION_OUT) --liberty $(TILE_LIBERTY) --table $(CORRELATION_OUT)/table.txt
 
 # power: gate-level runs of the bench on the final netlists, activity of the workload and of the idle window
 POWER_OUT ?= $(OWN_B_BUILD)/power
@@ -187,10 +219,10 @@ define own_b_must_fail
 	@echo "$(2) failed on the bad input, as it must"
 endef
 
-.PHONY: own-flat-slack-bad own-flat-skew-bad own-line-toggles-bad own-power-ratio-bad own-ir-maps-bad
+.PHONY: own-flat-slack-bad own-flat-reference-bad own-flat-skew-bad own-line-toggles-bad own-power-ratio-bad own-ir-maps-bad
 
 own-checks-b-bad:
-	@status=0; for check in own-flat-slack-bad own-flat-skew-bad own-line-toggles-bad own-power-ratio-bad own-ir-maps-bad; do \
+	@status=0; for check in own-flat-slack-bad own-flat-reference-bad own-flat-skew-bad own-view-correlation-bad own-line-toggles-bad own-power-ratio-bad own-ir-maps-bad; do \
 	  $(OWN_B_MAKE) $$check || status=1; done; \
 	  exit $$status
 
@@ -199,6 +231,12 @@ own-flat-slack-bad: own-views-b
 	python3 $(OWN_B_TESTS)/flat_tighter_period.py $(FLAT_SDC_DIR) $(OWN_B_BAD)/flat_slack/constraints 711.11
 	$(call own_b_flat,$(OWN_B_BAD)/flat_slack/reports,$(OWN_B_BAD)/flat_slack/constraints,$(FLAT_TILE_NETLIST))
 	$(call own_b_must_fail,python3 $(OWN_B_DIR)/flat_judge.py slack $(OWN_B_BAD)/flat_slack/reports,flat_slack)
+
+# port budgets counted from the earliest register of the top instead of the mean
+own-flat-reference-bad: own-views-b
+	python3 $(OWN_B_TESTS)/flat_early_reference.py $(FLAT_SDC_DIR) $(OWN_B_BAD)/flat_reference/constraints
+	$(call own_b_flat,$(OWN_B_BAD)/flat_reference/reports,$(OWN_B_BAD)/flat_reference/constraints,$(FLAT_TILE_NETLIST))
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/flat_judge.py slack $(OWN_B_BAD)/flat_reference/reports,flat_slack)
 
 # four delay cells ahead of one register's clock pin in the tile
 own-flat-skew-bad: own-views-b
@@ -225,3 +263,11 @@ own-power-ratio-bad: own-views-b
 own-ir-maps-bad: own-views-b
 	python3 $(OWN_B_TESTS)/ir_deeper_drop.py $(IR_TILE) $(IR_TOP) $(OWN_B_BAD)/ir 10
 	$(call own_b_must_fail,python3 $(OWN_B_DIR)/ir_maps.py --tile $(OWN_B_BAD)/ir/thin_tile --top $(OWN_B_BAD)/ir/merlot_aoi --out $(OWN_B_BAD)/ir/maps,ir_maps)
+
+# the tile's views with every delay arc 10% faster
+own-view-correlation-bad: own-views-b
+	mkdir -p $(OWN_B_BAD)/correlation/views
+	for corner in slow fast; do python3 $(OWN_B_TESTS)/liberty_faster.py $(TILE_LIBERTY)/thin_tile_$$corner.lib \
+	  $(OWN_B_BAD)/correlation/views/thin_tile_$$corner.lib 0.9 || exit 1; done
+	$(call own_b_correlation,$(OWN_B_BAD)/correlation/reports,$(OWN_B_BAD)/correlation/views)
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/view_correlation.py $(OWN_B_BAD)/correlation/reports --liberty $(OWN_B_BAD)/correlation/views,view_correlation)
