@@ -548,6 +548,20 @@ and no image streaming. Its standard-cell power must be at most 15% of the
 sustained run's. Both figures are taken on the final netlists with activity
 from the simulator.
 
+Port budget reference
+---------------------
+
+Every external delay of either level, input or output, counts from one
+reference: the mean clock arrival at that level's own registers, taken midway
+between early and late arrival, at each corner. Registers inside an instance of
+a hardened block are not the level's own, so at the top the tiles' registers
+are left out, whether the tiles are timed by their views or flat. The
+constraints compute the reference themselves (``port_reference``): every port
+delay gets the register clock pin nearest that mean as its reference pin,
+chosen over all corners loaded. The top's repair, its sign-off and the flat
+check read the same constraints, so they share the reference. Before the clock
+tree is built, delays count from the clock's ideal edge.
+
 Tile port budgets
 -----------------
 
