@@ -225,3 +225,93 @@ own-power-ratio-bad: own-views-b
 own-ir-maps-bad: own-views-b
 	python3 $(OWN_B_TESTS)/ir_deeper_drop.py $(IR_TILE) $(IR_TOP) $(OWN_B_BAD)/ir 10
 	$(call own_b_must_fail,python3 $(OWN_B_DIR)/ir_maps.py --tile $(OWN_B_BAD)/ir/thin_tile --top $(OWN_B_BAD)/ir/merlot_aoi --out $(OWN_B_BAD)/ir/maps,ir_maps)
+
+# hand-off: power reports and maps of the static drop at 1.25 x peak of both levels, from the last whole
+# sign-off runs; the Makefile's handoff target empties HANDOFF_DIR, so these run after it
+HANDOFF_DIR ?= $(ROOT)/build/handoff
+HANDOFF_POWER := $(HANDOFF_DIR)/power
+HANDOFF_SESSIONS := $(POWER_OUT)/handoff
+HANDOFF_IR_SCALE := 1.25
+
+# the tile's sign-off run takes the activity of tile 0 in the block's run, as does its report here
+HANDOFF_TILE := g_strip[0].u_tile
+HANDOFF_SCOPE.merlot_aoi := $(POWER_SCOPE)
+HANDOFF_SCOPE.thin_tile := $(POWER_SCOPE)/$(HANDOFF_TILE)
+HANDOFF_SAIF.full := $(POWER_OUT)/workload.saif
+HANDOFF_SAIF.idle := $(POWER_OUT)/idle.saif
+HANDOFF_LOG.full := $(POWER_OUT)/workload.log
+HANDOFF_LOG.idle := $(POWER_OUT)/idle_whole.log
+HANDOFF_TEXT.merlot_aoi := the whole block, the top's cells and all eight thin_tile instances
+HANDOFF_TEXT.thin_tile := the tile alone with its own parasitics and constraints, with the activity of $(HANDOFF_TILE) in the block's run
+HANDOFF_REPORTS := $(foreach level,merlot_aoi thin_tile,$(foreach load,full idle,$(HANDOFF_SESSIONS)/$(level)_$(load).power))
+
+# $(1) level, $(2) saif scope, $(3) activity, $(4) report
+define own_b_handoff_session
+	@mkdir -p $(HANDOFF_SESSIONS)
+	@env LIBERTY_FILES="$(call own_b_libs,TT)" LEVEL=$(1) TILE=thin_tile \
+	  TILE_NETLIST=$(TILE_VIEW)/layout/final.v TOP_NETLIST=$(TOP_VIEW)/layout/final.v \
+	  TOP_SPEF=$(TOP_VIEW)/parasitics/TT.spef TILE_SPEF=$(TILE_VIEW)/parasitics/TT.spef \
+	  SDC=$(ROOT)/flow/constraints/$(1)_func.sdc SAIF_SCOPE='$(2)' SAIF=$(3) REPORT=$(4) \
+	  sta -no_init -exit $(OWN_B_DIR)/power_handoff.tcl > $(4).log 2>&1 || { tail -5 $(4).log; exit 1; }
+endef
+
+$(HANDOFF_SESSIONS)/merlot_aoi_full.power $(HANDOFF_SESSIONS)/thin_tile_full.power: $(HANDOFF_SESSIONS)/%_full.power: \
+  $(HANDOFF_SAIF.full) $(POWER_VIEWS) $(OWN_B_DIR)/power_handoff.tcl
+	$(call own_b_handoff_session,$*,$(HANDOFF_SCOPE.$*),$(HANDOFF_SAIF.full),$@)
+
+$(HANDOFF_SESSIONS)/merlot_aoi_idle.power $(HANDOFF_SESSIONS)/thin_tile_idle.power: $(HANDOFF_SESSIONS)/%_idle.power: \
+  $(HANDOFF_SAIF.idle) $(POWER_VIEWS) $(OWN_B_DIR)/power_handoff.tcl
+	$(call own_b_handoff_session,$*,$(HANDOFF_SCOPE.$*),$(HANDOFF_SAIF.idle),$@)
+
+# the views and activity of whole sign-off runs only
+.PHONY: handoff-inputs handoff-power handoff-ir
+handoff-inputs: own-views-b
+	@for level in thin_tile merlot_aoi; do test ! -f $(OWN_B_BUILD)/views/$$level/from_flow \
+	  || { echo "FAIL handoff: no whole sign-off run of $$level in $(OWN_B_SIGNOFF)"; exit 1; }; done
+	@$(OWN_B_MAKE) $(POWER_OUT)/workload.saif $(POWER_OUT)/idle.saif
+	@$(OWN_B_MAKE) -j 2 $(HANDOFF_REPORTS)
+
+handoff-power: handoff-inputs
+	@rm -rf $(HANDOFF_POWER) && mkdir -p $(HANDOFF_POWER)
+	@for report in $(HANDOFF_REPORTS); do name=$$(basename $$report .power); level=$${name%_*}; load=$${name##*_}; \
+	  case $$name in merlot_aoi_*) scope="$(HANDOFF_TEXT.merlot_aoi)";; *) scope="$(HANDOFF_TEXT.thin_tile)";; esac; \
+	  case $$load in full) saif=$(HANDOFF_SAIF.full) log=$(HANDOFF_LOG.full);; *) saif=$(HANDOFF_SAIF.idle) log=$(HANDOFF_LOG.idle);; esac; \
+	  python3 $(OWN_B_DIR)/power_handoff.py --level $$level --load $$load --report $$report --saif $$saif \
+	    --bench-log $$log --liberty $(firstword $(call own_b_libs,TT)) --sdc flow/constraints/$${level}_func.sdc \
+	    --runs $(OWN_B_SIGNOFF) --period-ns $(POWER_PERIOD_NS) --scope "$$scope" --output $(HANDOFF_POWER)/$$name.txt \
+	    || exit 1; done
+	@for level in merlot_aoi thin_tile; do \
+	  python3 $(OWN_B_DIR)/power_ratio.py $(HANDOFF_SESSIONS)/$${level}_idle.power $(HANDOFF_SESSIONS)/$${level}_full.power \
+	    | sed "s/^/$$level: /"; done | tee $(HANDOFF_POWER)/ratio.txt
+	@! grep -q FAIL $(HANDOFF_POWER)/ratio.txt
+
+# peak with all eight tiles: sign-off counts each tile at tile 0's power, and the block's run gives the rest
+handoff-ir: handoff-inputs
+	@rm -rf $(HANDOFF_DIR)/ir
+	@python3 $(OWN_B_DIR)/ir_handoff.py --tile $(OWN_B_SIGNOFF)/thin_tile --top $(OWN_B_SIGNOFF)/merlot_aoi \
+	  --sources $(ROOT)/signoff/merlot_aoi_bumps.toml --block-power $(HANDOFF_SESSIONS)/merlot_aoi_full.power \
+	  --reference '$(HANDOFF_TILE)' --scale $(HANDOFF_IR_SCALE) --out $(HANDOFF_DIR)/ir
+
+# every VDD point of the tile 10 mV lower, and a power report without its clock row
+.PHONY: handoff-ir-bad handoff-power-bad
+handoff-ir-bad: handoff-inputs
+	rm -rf $(OWN_B_BAD)/handoff_ir && mkdir -p $(OWN_B_BAD)/handoff_ir
+	python3 $(OWN_B_TESTS)/ir_deeper_drop.py $(OWN_B_SIGNOFF)/thin_tile/ir $(OWN_B_SIGNOFF)/merlot_aoi/ir $(OWN_B_BAD)/handoff_ir/voltages 10
+	for level in thin_tile merlot_aoi; do run=$(OWN_B_BAD)/handoff_ir/$$level; mkdir -p $$run/layout && \
+	  ln -s $(OWN_B_SIGNOFF)/$$level/report.json $$run/report.json && \
+	  ln -s $(OWN_B_SIGNOFF)/$$level/layout/final.def $$run/layout/final.def && \
+	  mv $(OWN_B_BAD)/handoff_ir/voltages/$$level $$run/ir || exit 1; done
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/ir_handoff.py --tile $(OWN_B_BAD)/handoff_ir/thin_tile \
+	  --top $(OWN_B_BAD)/handoff_ir/merlot_aoi --sources $(ROOT)/signoff/merlot_aoi_bumps.toml \
+	  --block-power $(HANDOFF_SESSIONS)/merlot_aoi_full.power --reference '$(HANDOFF_TILE)' \
+	  --scale $(HANDOFF_IR_SCALE) --out $(OWN_B_BAD)/handoff_ir/maps,ir_handoff)
+
+handoff-power-bad: handoff-inputs
+	rm -rf $(OWN_B_BAD)/handoff_power && mkdir -p $(OWN_B_BAD)/handoff_power
+	grep -v '^Clock ' $(HANDOFF_SESSIONS)/thin_tile_full.power > $(OWN_B_BAD)/handoff_power/thin_tile_full.power
+	cp $(HANDOFF_SESSIONS)/thin_tile_full.power.annotation $(OWN_B_BAD)/handoff_power/
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_handoff.py --level thin_tile --load full \
+	  --report $(OWN_B_BAD)/handoff_power/thin_tile_full.power --saif $(HANDOFF_SAIF.full) \
+	  --bench-log $(HANDOFF_LOG.full) --liberty $(firstword $(call own_b_libs,TT)) \
+	  --sdc flow/constraints/thin_tile_func.sdc --runs $(OWN_B_SIGNOFF) --period-ns $(POWER_PERIOD_NS) \
+	  --scope "the tile alone" --output $(OWN_B_BAD)/handoff_power/thin_tile_full.txt,power_handoff)
