@@ -27,8 +27,8 @@ timing model (Liberty)   slow corner (SS, 0.63 V, 100 C) and fast corner
 netlist (Verilog)        the block's netlist instantiates the tile
 parasitics (SPEF)        extracted from the routed layout
 constraints (SDC)        one file per mode, func and shift
-IR drop maps             VDD and VSS at peak power
-power reports            sustained and idle workloads
+IR drop maps             VDD and VSS of both levels at 1.25 times peak
+power reports            full load and idle, both levels
 =======================  ====================================================
 
 Pins
@@ -107,16 +107,39 @@ because the synchronizer may take the pin in either cycle.
 Supply
 ------
 
-The block has one supply pair, VDD and VSS. It expects a bump array over its
-whole area at 50 um pitch, with VDD and VSS alternating. Each bump feeds the
-nearest M9 strap of its net, and the M9 straps run in VDD and VSS pairs under
-each bump column. The block routes its signals on M2 to M7, and M8 and M9
-carry only its power grid.
+The block has one supply pair, VDD and VSS, and is fed from bumps over its
+whole area. The bump sites form a grid of five columns and three rows at
+50 um pitch, centred on the die, so the first column stands 18.15 um from the
+west edge and the first row 20.335 um from the south edge. VDD and VSS
+alternate along rows and columns, with VDD at the corners, which gives 8 VDD
+and 7 VSS bumps. Under each column runs a pair of M9 straps 2 um wide, VSS
+centred 1.5 um west of the column and VDD 1.5 um east of it. The block routes
+its signals on M2 to M7, and M8 and M9 carry only its power grid.
 
 The block's own static drop is budgeted at 2.4% per rail at peak power, 1.4%
-in the tiles and 1.0% in the top, which is 3% at 1.25 times peak. The bumps are
-modelled as ideal feed points, so the drop in the bumps and the package is not
-part of this budget.
+in the tiles and 1.0% in the top, which is 3% at 1.25 times peak. The drop in
+the top depends on how a bump's current enters M9. The M8 and M9 straps are
+already at the rule deck's largest width of 2 um, and a bump whose current
+entered M9 at a single point would take the top over its budget in the first
+few microns of strap around that point. The package must therefore meet the
+following requirements.
+
+==========================  ================================================
+Requirement                 Value
+==========================  ================================================
+pad over the strap          each pad covers the M9 strap of its net over
+                            the strap's whole width and at least 10 um of
+                            its length, and joins it over all that area
+pad position                centred on its bump site. A square pad of 10 um
+                            may stand up to 2.5 um off across the columns,
+                            one of 20 um up to 7.5 um
+==========================  ================================================
+
+Sign-off models each bump as ideal feed points every 2 um along the strap of
+its net under a pad 20 um across. A 10 um pad keeps the top within its budget,
+and a single feed point a bump does not (run record *Static drop at 1.25 times
+peak*, section Bump model). The drop in the bumps and the package is not part
+of the block's budget.
 
 Scan
 ----
