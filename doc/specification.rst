@@ -500,8 +500,11 @@ straps in the spine and adds M7, M8 and M9 over the whole block.
 
 The supply enters from a bump array over the whole block at 50 um pitch, with
 VDD and VSS alternating. M9 straps run in VDD and VSS pairs under each bump
-column, and each bump is modelled as a feed point on the nearest M9 strap of
-its net.
+column. Each bump is modelled as a pad that covers its net's M9 strap over the
+strap's width and 20 um of its length, fed at points along that length. The
+package must give each bump a pad over at least 10 um of its strap (the
+integration notes, Supply); one feed point a bump would put the top's drop at
+1.17%, over its share below.
 
 The limit is a static drop of 3% per rail at 1.25 times peak power. Static drop
 scales with current, which makes the limit 2.4% at peak. The drops of the two
