@@ -74,12 +74,12 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
 
 $(BUILD)/$(1)/$(1).placed.def: $$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/report.tcl $(SCRIPTS)/picture.tcl
 	$$($(1)_ORFS) run RUN_SCRIPT=$(SCRIPTS)/report.tcl RUN_LOG_NAME_STEM=report_place \
-	  STAGE=3_place REPORT_FILE=$(BUILD)/$(1)/place_report.txt > /dev/null
+	  STAGE=3_place REPORT_FILE=$(BUILD)/$(1)/place_report.txt FUNC_SDC=$(ROOT)/flow/constraints/$(1)_func.sdc > /dev/null
 	cp $$($(1)_RESULTS)/3_place.def $$@
 	QT_QPA_PLATFORM=offscreen $$($(1)_ORFS) run RUN_SCRIPT=$(SCRIPTS)/picture.tcl RUN_LOG_NAME_STEM=picture_place \
 	  OPENROAD_EXE=$(PICTURE_EXE) STAGE=3_place PICTURE=$(BUILD)/$(1)/picture.png > /dev/null
 	convert $(BUILD)/$(1)/picture.png -colors 32 PNG8:$(BUILD)/$(1)/$(1).placed.png
-	@head -12 $(BUILD)/$(1)/place_report.txt
+	@head -13 $(BUILD)/$(1)/place_report.txt
 
 $(BUILD)/$(1)/cts.stamp: $$($(1)_RESULTS)/3_place.odb $(BUILD)/$(1)/$(1).placed.def FORCE
 	$$(call stamp,$$($(1)_RESULTS)/3_place.odb $$($(1)_SDCS) $(SCRIPTS)/pre_cts.tcl $(SCRIPTS)/post_cts.tcl $(wildcard $(SCRIPTS)/$(1)_post_cts.tcl),$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,cts)))
@@ -123,13 +123,13 @@ $$($(1)_RESULTS)/6_final.gds: $(BUILD)/$(1)/final.stamp
 
 $(BUILD)/$(1)/final.def: $$($(1)_RESULTS)/6_final.gds $(SCRIPTS)/report.tcl $(SCRIPTS)/picture.tcl
 	$$($(1)_ORFS) run RUN_SCRIPT=$(SCRIPTS)/report.tcl RUN_LOG_NAME_STEM=report_final \
-	  STAGE=6_final REPORT_FILE=$(BUILD)/$(1)/final_report.txt > /dev/null
+	  STAGE=6_final REPORT_FILE=$(BUILD)/$(1)/final_report.txt FUNC_SDC=$(ROOT)/flow/constraints/$(1)_func.sdc > /dev/null
 	cp $$($(1)_RESULTS)/6_final.def $$@
 	cp $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/final.gds
 	QT_QPA_PLATFORM=offscreen $$($(1)_ORFS) run RUN_SCRIPT=$(SCRIPTS)/picture.tcl RUN_LOG_NAME_STEM=picture_final \
 	  OPENROAD_EXE=$(PICTURE_EXE) STAGE=6_final PICTURE=$(BUILD)/$(1)/picture.png > /dev/null
 	convert $(BUILD)/$(1)/picture.png -colors 32 PNG8:$(BUILD)/$(1)/$(1).routed.png
-	@head -12 $(BUILD)/$(1)/final_report.txt
+	@head -13 $(BUILD)/$(1)/final_report.txt
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-gds
 $(1)-synth: $(BUILD)/$(1)/synth/$(1).v

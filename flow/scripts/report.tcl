@@ -57,4 +57,23 @@ report_checks -path_delay max -corner slow -from [all_registers] -to [all_regist
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
+# the flow's constraints leave scan_en free and time it at the core period, as neither mode does,
+# so the functional mode's worst slack follows the summary
+if { [string match {[456]_*} $::env(STAGE)] } {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(FUNC_SDC)
+if { [info exists ::clock_tree_built] } {
+  set_propagated_clock [all_clocks]
+}
+set file [open $report]
+set text [read $file]
+close $file
+set line [format "func wns %.1f ps at slow, hold wns %.1f ps at fast" \
+  [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+set at [string first "\nDesign area" $text]
+set file [open $report w]
+puts -nonewline $file "[string range $text 0 $at]$line[string range $text $at end]"
+close $file
+
 write_def $::env(RESULTS_DIR)/$::env(STAGE).def
