@@ -88,7 +88,7 @@ $$($(1)_RESULTS)/4_cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$($(1)_ORFS) do-cts
 
 $(BUILD)/$(1)/route.stamp: $$($(1)_RESULTS)/4_cts.odb FORCE
-	$$(call stamp,$$($(1)_RESULTS)/4_cts.odb $$($(1)_SDCS),$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,grt) $$(call stage_vars,route)))
+	$$(call stamp,$$($(1)_RESULTS)/4_cts.odb $$($(1)_SDCS) $(wildcard $(SCRIPTS)/$(1)_pre_global_route.tcl),$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,grt) $$(call stage_vars,route)))
 
 $$($(1)_RESULTS)/5_route.odb: $(BUILD)/$(1)/route.stamp
 	$$($(1)_ORFS) do-route

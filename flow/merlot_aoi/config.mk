@@ -33,7 +33,6 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/first_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/merlot_aoi_post_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 
@@ -47,6 +46,9 @@ export SETUP_SLACK_MARGIN = 40
 # flat timing takes the port budgets from the mean clock arrival over both levels' registers,
 # about 30 ps ahead of the top's own port registers, so input hold gets that much more
 export HOLD_SLACK_MARGIN = 35
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/merlot_aoi_pre_global_route.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
