@@ -82,7 +82,7 @@ $(BUILD)/$(1)/$(1).placed.def: $$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/report.tc
 	@head -12 $(BUILD)/$(1)/place_report.txt
 
 $(BUILD)/$(1)/cts.stamp: $$($(1)_RESULTS)/3_place.odb $(BUILD)/$(1)/$(1).placed.def FORCE
-	$$(call stamp,$$($(1)_RESULTS)/3_place.odb $$($(1)_SDCS) $(SCRIPTS)/pre_cts.tcl $(SCRIPTS)/post_cts.tcl $(wildcard $(SCRIPTS)/$(1)_post_cts.tcl),$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,cts)))
+	$$(call stamp,$$($(1)_RESULTS)/3_place.odb $$($(1)_SDCS) $(SCRIPTS)/pre_cts.tcl $(SCRIPTS)/post_cts.tcl $(wildcard $(SCRIPTS)/$(1)_pre_cts.tcl $(SCRIPTS)/$(1)_post_cts.tcl),$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,cts)))
 
 $$($(1)_RESULTS)/4_cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$($(1)_ORFS) do-cts

@@ -33,11 +33,12 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/first_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/merlot_aoi_post_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 
 # clock tree
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/merlot_aoi_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/merlot_aoi_post_cts.tcl
 # the tiles' views understate their clock-to-output and insertion delay by 20 to 30 ps

@@ -1,8 +1,3 @@
-# chains on the final global placement
-# Stitched on the quick placement before it, the chains kept their order while the timing-driven
-# placement moved the flops, and they crossed the row slots 30 to 50 times at each M5 strap column.
-source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
-
 # a kept buffer at every port that switches
 # Timing-driven placement removed the buffer that port buffering had put on m_axis_tready, and left the port
 # driving a gate, which sign-off does not accept. Ports found without a buffer get one again, and every port
