@@ -22,3 +22,11 @@ flow-7,c583221,merlot_aoi,routed,71.8,0.0,2.1,107,0,33240.9
 signoff-9,c583221,merlot_aoi,signed off: PASS,33.1,0.0,8.8,107,0,33240.9
 signoff-9,0e6eaa7 (margins 40/15),merlot_aoi,signed off: FAIL (record only),35.8,0.0,9.0,,0,33240.9
 signoff-10,9aa562f (margins 40/35),merlot_aoi,signed off: PASS,46.3,0.0,13.2,,0,33240.9
+grt-1,001a2cd,merlot_aoi,routed,57.6,0.0,-12.3,51,0,33240.9
+grt-2,e149cc0,merlot_aoi,routed,63.6,0.0,-1.9,4,0,33240.9
+grt-3,e149cc0 trial,merlot_aoi,routed,43.2,0.0,-16.9,10,0,33240.9
+grt-4,e149cc0 trial,merlot_aoi,routed,56.3,0.0,7.1,12,0,33240.9
+grt-5,e149cc0 trial,merlot_aoi,routed,57.6,0.0,0.1,18,0,33240.9
+grt-6,e149cc0 trial,merlot_aoi,routed,57.6,0.0,-10.7,11,0,33240.9
+grt-7,e149cc0 trial,merlot_aoi,routed,57.6,0.0,-3.1,34,0,33240.9
+grt-8,308f998,merlot_aoi,routed,57.6,0.0,-3.1,34,0,33240.9

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import os
 import re
 import subprocess
 import sys
@@ -10,6 +11,7 @@ import sys
 HORIZONTAL = ("M2", "M4", "M6")
 SCALE = 5
 TOP_COUNT = 26
+BAND = 20
 
 
 def read_guides(path):
@@ -137,8 +139,9 @@ def main():
         x0, x1 = round(float(x0) * dbu), round(float(x1) * dbu)
         bar = spine_top + 2 * dbu
         fill(x0, bar, x1, bar + dbu // 3, (255, 255, 255))
+        # the text stands above its bar, below the title band
         left, top = to_pixel(x0, bar + dbu)
-        texts += ["-gravity", "northwest", "-annotate", f"+{left}+{top - 16 + 20}", text]
+        texts += ["-gravity", "northwest", "-annotate", f"+{left}+{top + BAND - 16}", text]
 
     ppm = args.out + ".ppm"
     with open(ppm, "wb") as image:
@@ -148,10 +151,10 @@ def main():
     legend = (f"horizontal wires per gcell edge (M2, M4, M6), dark blue 0 to red {TOP_COUNT} and over; "
               f"white: {len(over)} gcells over capacity")
     subprocess.run(["convert", ppm, "-background", "black", "-fill", "white", "-font", "DejaVu-Sans",
-                    "-pointsize", "13", "-gravity", "north", "-splice", "0x20", "-annotate", "+0+3", args.title,
-                    "-gravity", "south", "-splice", "0x20", "-annotate", "+0+3", legend, *texts,
-                    "-colors", "64", "PNG8:" + args.out], check=True)
-    subprocess.run(["rm", "-f", ppm], check=True)
+                    "-pointsize", "13", "-gravity", "north", "-splice", f"0x{BAND}", "-annotate", "+0+3", args.title,
+                    "-gravity", "south", "-splice", f"0x{BAND}", "-annotate", "+0+3", legend, *texts,
+                    "-colors", "64", "-strip", "PNG8:" + args.out], check=True)
+    os.remove(ppm)
 
 
 if __name__ == "__main__":
