@@ -38,12 +38,15 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/merlot_aoi_post_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 
 # clock tree
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/merlot_aoi_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # first settings with the tile views written from extracted wires (view against flat within 5 ps)
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/merlot_aoi_pre_global_route.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
