@@ -7,10 +7,11 @@ source $::env(FLOW_SCRIPTS)/pre_cts.tcl
 # sees the new links.
 set block [ord::get_db_block]
 
+# clock pins count too, so that no buffer of a gated clock is taken for unused
 proc input_loads { net } {
   set loads {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { [$iterm getIoType] == "INPUT" } {
       lappend loads $iterm
     }
   }
@@ -38,12 +39,17 @@ foreach bterm [$block getBTerms] {
   set out_load $bterm
   set net [$bterm getNet]
   set driver [output_driver $net]
-  while { $driver != "NULL" && [is_plain_buffer [$driver getInst]] } {
+  while { $driver != "NULL" && [is_plain_buffer [$driver getInst]]
+          && [llength [input_loads $net]] + [llength [$net getBTerms]] == 1 } {
     set out_load [[$driver getInst] findITerm A]
     set net [$out_load getNet]
     set driver [output_driver $net]
   }
   set links {}
+  while { $driver != "NULL" && [is_plain_buffer [$driver getInst]] } {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [output_driver $net]
+  }
   while { $driver != "NULL" && [[[$driver getInst] getMaster] getType] != "BLOCK" } {
     if { [[$driver getMTerm] getName] != "QN" } {
       utl::error FLW 952 "The chain to [$bterm getName] breaks at net [$net getName]."

@@ -39,12 +39,14 @@ proc port_net { bterm } {
   return $net
 }
 
-# the pin that an output port's value enters, before port buffers
+# the pin that an output port's value enters, before port buffers; a buffer that also drives other
+# logic ends the walk, since moving its input would move that logic too
 proc port_entry { bterm } {
   set load $bterm
   set net [$bterm getNet]
   set driver [net_driver $net]
-  while { $driver != "NULL" && [is_buffer [$driver getInst]] } {
+  while { $driver != "NULL" && [is_buffer [$driver getInst]]
+          && [llength [net_loads $net]] + [llength [$net getBTerms]] == 1 } {
     set load [[$driver getInst] findITerm A]
     set net [$load getNet]
     set driver [net_driver $net]
@@ -219,7 +221,12 @@ if { [llength $blocks] == 0 } {
     if { abs($first_x - $pin_x) + abs($first_y - $pin_y) > abs($last_x - $pin_x) + abs($last_y - $pin_y) } {
       set order [lreverse $order]
     }
-    stitch $order $out_net $out_load $synchronizer
+    set old [stitch $order $out_net $out_load $synchronizer]
+
+    # the port's own net keeps its name in a netlist, so the tile's end of the chain gets another
+    if { [llength [$old getBTerms]] == 0 && [$block findBTerm [$old getName]] != "NULL" } {
+      $old rename "[$old getName]_chain"
+    }
     utl::info FLW 912 "Chain $k: [llength $order] flops behind [[$exit getInst] getName]."
   }
 }
