@@ -121,11 +121,13 @@ $$($(1)_RESULTS)/6_final.gds: $(BUILD)/$(1)/final.stamp
 	cp $$($(1)_RESULTS)/5_4_eco.sdc $$($(1)_RESULTS)/6_1_fill.sdc
 	$$($(1)_ORFS) do-6_final.sdc do-6_report do-gds
 
-$(BUILD)/$(1)/final.def: $$($(1)_RESULTS)/6_final.gds $(SCRIPTS)/report.tcl $(SCRIPTS)/picture.tcl
+# final.source records the database that the DEF and GDS were written from
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.source &: $$($(1)_RESULTS)/6_final.gds $(SCRIPTS)/report.tcl $(SCRIPTS)/picture.tcl
 	$$($(1)_ORFS) run RUN_SCRIPT=$(SCRIPTS)/report.tcl RUN_LOG_NAME_STEM=report_final \
 	  STAGE=6_final REPORT_FILE=$(BUILD)/$(1)/final_report.txt > /dev/null
-	cp $$($(1)_RESULTS)/6_final.def $$@
+	cp $$($(1)_RESULTS)/6_final.def $(BUILD)/$(1)/final.def
 	cp $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/final.gds
+	sha256sum $$($(1)_RESULTS)/6_final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds | sed 's| .*/| |' > $(BUILD)/$(1)/final.source
 	QT_QPA_PLATFORM=offscreen $$($(1)_ORFS) run RUN_SCRIPT=$(SCRIPTS)/picture.tcl RUN_LOG_NAME_STEM=picture_final \
 	  OPENROAD_EXE=$(PICTURE_EXE) STAGE=6_final PICTURE=$(BUILD)/$(1)/picture.png > /dev/null
 	convert $(BUILD)/$(1)/picture.png -colors 32 PNG8:$(BUILD)/$(1)/$(1).routed.png
@@ -145,16 +147,18 @@ PICTURE_EXE := $(shell command -v openroad)
 
 $(eval $(call level,thin_tile,$(TILE_RTL),$(call constraints,thin_tile),))
 
-# views of a level, one corner a session, from constraints without drivers at the ports
+# views of a level, one corner a session, from constraints without drivers at the ports;
+# views.source records the database that they were written from
 define views
 $(1)_VIEWS := $(addprefix $(BUILD)/$(1)/$(1),.lef _slow.lib _typical.lib _fast.lib)
 
-$$($(1)_VIEWS) &: $$($(1)_RESULTS)/$(2).odb $$($(1)_SDCS) $(SCRIPTS)/abstract.tcl
+$$($(1)_VIEWS) $(BUILD)/$(1)/views.source &: $$($(1)_RESULTS)/$(2).odb $$($(1)_SDCS) $(SCRIPTS)/abstract.tcl
 	mkdir -p $(BUILD)/$(1)/view_sdc
 	for file in $$($(1)_SDCS); do sed '/set_driving_cell/d' $$$$file > $(BUILD)/$(1)/view_sdc/$$$$(basename $$$$file); done
 	for corner in slow typical fast; do \
 	  $$($(1)_ORFS) run RUN_SCRIPT=$(SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=views_$$$$corner CORNERS=$$$$corner \
 	    STAGE=$(2) VIEW_SDC=$(BUILD)/$(1)/view_sdc/$(1).sdc VIEW_DIR=$(BUILD)/$(1) > /dev/null || exit 1; done
+	sha256sum $$($(1)_RESULTS)/$(2).odb $$($(1)_VIEWS) | sed 's| .*/| |' > $(BUILD)/$(1)/views.source
 endef
 
 TILE_VIEW_STAGE ?= 6_final
@@ -245,25 +249,47 @@ endif
 own-checks-present:
 	@test -n "$(OWN_CHECKS)" || { echo "flow/checks/own/own.mk is missing, so the own checks can't run"; exit 1; }
 
-# hand-off views of both levels, from the layouts and the sign-off runs
-HANDOFF := $(ROOT)/build/handoff
-handoff: $(TILE_VIEWS) $(merlot_aoi_VIEWS) $(BUILD)/thin_tile/final.def $(BUILD)/merlot_aoi/final.def
-	rm -rf $(HANDOFF)
-	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc)
-	for level in thin_tile merlot_aoi; do \
-	  run=$(SIGNOFF_OUT)/$$level; \
-	  test -f $$run/report.json || { echo "$$level has no sign-off run: make signoff first"; exit 1; }; \
-	  python3 -c 'import hashlib, json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
-	    sys.exit(0 if hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() in json.dumps(inputs) else 1)' \
-	    $$run/report.json $(BUILD)/$$level/final.gds || { echo "$$level: the sign-off run read another GDS"; exit 1; }; \
-	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/gds/$$level.gds; \
-	  cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/lef/; \
-	  cp $(BUILD)/$$level/$${level}_slow.lib $(BUILD)/$$level/$${level}_typical.lib $(BUILD)/$$level/$${level}_fast.lib $(HANDOFF)/lib/; \
-	  cp $$run/layout/final.v $(HANDOFF)/netlist/$$level.v; \
-	  for corner in SS TT FF; do cp $$run/parasitics/$$corner.spef $(HANDOFF)/spef/$${level}_$$corner.spef || exit 1; done; \
-	  cp $(ROOT)/flow/constraints/$${level}_*.sdc $(HANDOFF)/sdc/; \
-	done
-	@ls -R $(HANDOFF)
+# hand-off views of both levels from the last whole sign-off runs; a view is copied only when a run
+# read it, or, for one that no run reads, when it was made from the layout or commit that a run read
+HANDOFF_DIR ?= $(ROOT)/build/handoff
+HANDOFF_SCRIPTS := $(ROOT)/flow/handoff
+HANDOFF_EXTRAS := handoff-ir:ir handoff-power:power
+
+handoff: $(TILE_VIEWS) $(merlot_aoi_VIEWS) $(BUILD)/thin_tile/views.source $(BUILD)/merlot_aoi/views.source \
+  $(BUILD)/thin_tile/final.def $(BUILD)/merlot_aoi/final.def
+	rm -rf $(HANDOFF_DIR)
+	status=0; \
+	python3 $(HANDOFF_SCRIPTS)/collect.py --root $(ROOT) --flow $(BUILD) --signoff $(SIGNOFF_OUT) --out $(HANDOFF_DIR) || status=1; \
+	for extra in $(HANDOFF_EXTRAS); do \
+	  target=$${extra%:*}; folder=$${extra#*:}; \
+	  if ! $(MAKE) --no-print-directory -n $$target > /dev/null 2>&1; then \
+	    echo "FAIL handoff: make $$target can't be made here (its rule belongs in flow/checks/own/own_b.mk), so $(HANDOFF_DIR)/$$folder is missing"; \
+	    status=1; continue; fi; \
+	  $(MAKE) --no-print-directory $$target HANDOFF_DIR=$(HANDOFF_DIR) \
+	    && python3 $(HANDOFF_SCRIPTS)/collect.py --out $(HANDOFF_DIR) --made-by $$target $$folder || status=1; \
+	done; \
+	exit $$status
+
+# each level, mode, and corner SS and FF in a bare timer with the hand-off views and sdc alone, against the sign-off's slack
+HANDOFF_CHECK_DIR ?= $(ROOT)/build/handoff_check
+HANDOFF_SDC_CHECK = python3 $(HANDOFF_SCRIPTS)/sdc_check.py --handoff $(HANDOFF_DIR) --signoff $(SIGNOFF_OUT) \
+  --session $(HANDOFF_SCRIPTS)/sdc_session.tcl --liberty SS "$(call corner_libs,SS)" --liberty FF "$(call corner_libs,FF)" \
+  --threads $(THREADS)
+
+.PHONY: handoff-sdc-check handoff-sdc-check-bad
+handoff-sdc-check:
+	$(HANDOFF_SDC_CHECK) --sdc $(HANDOFF_DIR)/sdc --work $(HANDOFF_CHECK_DIR)/good
+
+# the tile's far budget 5 ps larger in a copy of its func sdc must fail
+handoff-sdc-check-bad:
+	rm -rf $(HANDOFF_CHECK_DIR)/bad && mkdir -p $(HANDOFF_CHECK_DIR)/bad
+	cp -r $(HANDOFF_DIR)/sdc $(HANDOFF_CHECK_DIR)/bad/sdc
+	sed -i 's/^set far_budget 450$$/set far_budget 455/' $(HANDOFF_CHECK_DIR)/bad/sdc/thin_tile_func.sdc
+	! cmp -s $(HANDOFF_DIR)/sdc/thin_tile_func.sdc $(HANDOFF_CHECK_DIR)/bad/sdc/thin_tile_func.sdc
+	$(HANDOFF_SDC_CHECK) --sdc $(HANDOFF_CHECK_DIR)/bad/sdc --work $(HANDOFF_CHECK_DIR)/bad > $(HANDOFF_CHECK_DIR)/bad.log; \
+	  status=$$?; cat $(HANDOFF_CHECK_DIR)/bad.log; test $$status -eq 1
+	grep -q '^FAIL handoff_sdc: thin_tile func' $(HANDOFF_CHECK_DIR)/bad.log
+	@echo "the copy with the changed budget failed the hand-off sdc check, as it must"
 
 # floorplan checks of both levels
 include $(ROOT)/flow/checks/checks.mk
