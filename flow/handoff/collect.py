@@ -265,9 +265,9 @@ class Handoff:
             state = problems[level] or f"verdict {run.verdict}"
             lines.append(f"  {level:<11} {state}  ({run.report})")
         lines.append("")
-        lines.append(f"{'file':<26} {'sha256':<16} {'status':<8} check")
+        lines.append(f"{'file':<26} {'sha256':<64} {'status':<8} check")
         for target, digest, status, check in self.rows:
-            lines.append(f"{target:<26} {digest[:16]:<16} {status:<8} {check}")
+            lines.append(f"{target:<26} {digest:<64} {status:<8} {check}")
         os.makedirs(self.out, exist_ok=True)
         with open(os.path.join(self.out, "record.txt"), "w") as stream:
             stream.write("\n".join(lines) + "\n")
@@ -286,7 +286,7 @@ def append(out, made):
             print(f"FAIL handoff: make {target} wrote nothing into {folder}/")
             return False
         for path in sorted(files):
-            lines.append(f"{os.path.relpath(path, out):<26} {sha256(path)[:16]:<16} {'ok':<8} made by make {target}")
+            lines.append(f"{os.path.relpath(path, out):<26} {sha256(path):<64} {'ok':<8} made by make {target}")
     with open(os.path.join(out, "record.txt"), "a") as stream:
         stream.write("\n".join(lines) + "\n")
     print("\n".join(lines))
