@@ -1,111 +1,286 @@
 Integration notes
 =================
 
-``merlot_aoi`` is delivered as a hardened block with a die of 236.30 x 140.67
-um. It contains eight placed instances of the hardened tile ``thin_tile``,
-named ``g_strip[0].u_tile`` to ``g_strip[7].u_tile``, in two rows of four
-round a spine that holds the top's own logic. It has one clock port, one reset
-port, an AXI4-Stream input on its west edge and an AXI4-Stream output on its
-east edge. Its ports and their behavior are defined in the interface
-specification, and its structure in the specification.
+``merlot_aoi`` is delivered as a hardened block of 236.304 x 140.670 um. It
+contains eight instances of the hardened tile ``thin_tile`` (52.738 x 52.738
+um), named ``g_strip[0].u_tile`` to ``g_strip[7].u_tile``, in two rows of four
+round a spine that holds the top's own logic. The block has one clock port,
+one reset port, an AXI4-Stream input on its west edge, an AXI4-Stream output on
+its east edge and eight scan chains. The behavior at the ports is defined in
+the interface specification, and the structure of both levels in the
+specification.
+
+Outline and pins
+----------------
+
+Every signal pin of the block is on M4 at the die edge, 0.192 x 0.024 um, at a
+pitch of 0.24 um. The pins sit beside the spine, and within a group the bits
+run from bit 0 upward. The positions below are pin centers, measured from the
+die's lower left corner, as the hand-off LEF gives them.
+
+=====  ==============================  ====  ===================
+Edge   Ports                           Pins  y (um)
+=====  ==============================  ====  ===================
+west   ``s_axis_tdata[63:0]``          64    60.636 to 75.756
+west   ``s_axis_tvalid``               1     75.996
+west   ``s_axis_tready``               1     76.236
+west   ``s_axis_tlast``                1     76.476
+west   ``s_axis_tuser[2:0]``           3     76.716 to 77.196
+west   ``clk``                         1     77.436
+west   ``rst_n``                       1     77.676
+west   ``scan_en``                     1     77.916
+west   ``scan_in[7:0]``                8     78.156 to 79.836
+east   ``m_axis_tdata[63:0]``          64    61.356 to 76.476
+east   ``m_axis_tvalid``               1     76.716
+east   ``m_axis_tready``               1     76.956
+east   ``m_axis_tlast``                1     77.196
+east   ``scan_out[7:0]``               8     77.436 to 79.116
+=====  ==============================  ====  ===================
+
+The block's supply pins are its M9 straps.
+
+The tile's pins are all on M5 on the edge that faces the spine, 0.192 x 0.024
+um at a pitch of 0.432 um. In the tile's own orientation (R0) this is the south
+edge, and the positions below are x of the pin centers. Tiles 0 to 3 are placed
+R0 in the north row and tiles 4 to 7 MX in the south row, so every tile's pins
+face the spine. The tile's supply pins are its M6 straps, and it routes on M2
+to M6.
+
+==============================  ====  ===================
+Ports                           Pins  x (um)
+==============================  ====  ===================
+``scan_en``                     1     2.988
+``scan_in[3:0]``                4     3.420 to 4.716
+``scan_out[3:0]``               4     5.148 to 6.444
+``rst_n``                       1     6.876
+``clk``                         1     7.308
+``strip_eof``                   1     7.740
+``strip_flush``                 1     8.172
+``strip_long_rows[7:0]``        8     8.604 to 11.628
+``strip_pixels[3:0]``           4     12.060 to 13.356
+``strip_ready``                 1     13.788
+``strip_short_rows[7:0]``       8     14.220 to 17.244
+``strip_sof``                   1     17.676
+``strip_trunc``                 1     18.108
+``strip_valid``                 1     18.540
+``cfg_col_base[8:0]``           9     18.972 to 22.428
+``cfg_min_width[4:0]``          5     22.860 to 24.588
+``cfg_pass_count[3:0]``         4     25.020 to 26.316
+``rec_valid``                   1     28.140
+``rec_ready``                   1     28.572
+``rec_data[47:0]``              48    29.004 to 49.308
+==============================  ====  ===================
+
+Clock and reset
+---------------
+
+``clk`` is the block's only clock port. The chip's clock controller selects
+the clock of the mode ahead of the block, so the block has no clock
+multiplexer, and the two clocks must never be active together.
+
+======  ============  =========  ===========
+Mode    Clock         Period     ``scan_en``
+======  ============  =========  ===========
+func    ``clk``       888.89 ps  0
+shift   ``scan_clk``  5 ns       1
+======  ============  =========  ===========
+
+``rst_n`` is asynchronous and active low. It is taken in by a two-flop
+synchronizer, whose output is the one reset of the block. The clock must run
+during reset, and ``rst_n`` must be held low for at least 8 rising edges of
+``clk``. The latencies at the ports are given below, with ``k`` the rising edge
+at which ``rst_n`` is first sampled low and ``m`` the edge at which it is first
+sampled high.
+
+====================  ======================================================
+Edge                  Ports
+====================  ======================================================
+``k`` and ``k+1``     transfers on both streams may still complete
+after ``k+1``         ``s_axis_tready`` and ``m_axis_tvalid`` are low, and no
+                      transfer completes from edge ``k+2`` on
+after ``m+1``         the internal reset ends, and ``s_axis_tready`` is high
+``m+2``               the first beat after reset can be accepted
+====================  ======================================================
+
+A reset discards every row, record and open frame, and it returns the
+configuration to its reset values, so a configuration must be sent again after
+every reset. In mode shift the reset has no effect on the scan chains.
+
+Modes
+-----
+
+In mode func ``scan_en`` is 0 and the block processes images. In mode shift
+``scan_en`` is 1: every flip-flop takes its scan input, and ``scan_en`` is also
+the test enable of every clock gate, so every gate is open. Both modes hold
+``scan_en`` constant, and its changes are timed in neither, so it must change
+only while the clock is stopped. Mode shift is entered by stopping the
+functional clock, raising ``scan_en`` and starting the scan clock, and left in
+the reverse order.
+
+Scan chains
+-----------
+
+Chain ``k`` of the block runs from ``scan_in[k]`` through chains 0 to 3 of tile
+``k`` (``g_strip[k].u_tile``) and then through the top's own segment ``k`` to
+``scan_out[k]``, so ``scan_out`` is launched from a flip-flop of the top. The
+kit's scan flip-flops have only an inverted output, and a chain with an odd
+number of inversions delivers the complement of what was shifted in.
+
+=========  ============  ===========  =============  ===================
+Chain      Tile chains   Own segment  Length         Output
+=========  ============  ===========  =============  ===================
+0, 1, 2    4 x 800       387          3,587          inverted
+3          4 x 800       386          3,586          not inverted
+4, 5, 6    4 x 800       387          3,587          inverted
+7          4 x 800       386          3,586          not inverted
+=========  ============  ===========  =============  ===================
+
+Each tile chain holds 800 flip-flops and does not invert. A full load of the
+block takes 3,587 cycles, 17.9 us at 200 MHz. The lengths, the order and the
+polarity are those found by the project's scan shift check (``make
+own-scan``), which traces and simulates every chain of both levels' final
+netlists.
+
+Port budgets
+------------
+
+Every port is constrained in both modes with the budgets below, as external
+delays. The minimum delay is 0 at every port, every input is driven by
+``BUFx2_ASAP7_75t_R``, and the constraints hold the clock uncertainty (27 ps
+setup, 8 ps hold) and 5% on-chip variation.
+
+=======================================================================  =========  ======  ======
+Ports of ``merlot_aoi``                                                  Direction  Budget  Load
+=======================================================================  =========  ======  ======
+``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``  input      400 ps
+``s_axis_tready``                                                        output     400 ps  5 fF
+``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``                    output     445 ps  10 fF
+``m_axis_tready``                                                        input      445 ps
+``scan_en``, ``scan_in``                                                 input      400 ps
+``scan_out``                                                             output     445 ps  10 fF
+=======================================================================  =========  ======  ======
+
+The pixel stream comes from the ingest block, which abuts the west edge, and the
+defect stream goes to the report DMA across the die. ``rst_n`` has no budget
+against the clock. Its wire to the synchronizer is limited to 400 ps and has no
+hold check, because the synchronizer may take the pin in either cycle.
+
+================================================  =========  ======  ======
+Ports of ``thin_tile``                            Direction  Budget  Load
+================================================  =========  ======  ======
+``strip_*``, ``cfg_*``, ``scan_en``, ``scan_in``  input      450 ps
+``strip_ready``, ``scan_out``                     output     450 ps  5 fF
+``rst_n``, ``rec_ready``                          input      200 ps
+``rec_valid``, ``rec_data``                       output     200 ps  5 fF
+================================================  =========  ======  ======
+
+The budgets count from the clock arrival at a reference pin, not from the edge
+at ``clk``. The reference is the clock pin of the level's own register that is
+nearest the mean clock arrival at the level's own registers, each arrival taken
+midway between its early and late value. Registers inside a tile instance are
+not the top's own. The SDC chooses the pin itself at each corner loaded, so at
+each corner the budgets follow the built tree. The pins chosen at SS and FF,
+with their clock arrivals, are given in the run record Hand-off SDC check.
+
+The SDC finds the reference only when the Tcl variable ``clock_tree_built`` is
+1 as it is read. This must be set on the routed netlist, as the sign-off sets
+it. Otherwise the budgets count from the ideal clock edge. The SDC computes the
+reference with OpenSTA's own commands, so it is read by OpenSTA or OpenROAD.
+
+With the kit's Liberty, OpenSTA passes no clock edge through the clock gates'
+conditional clock arc once ``scan_en`` is held at 1, and in mode shift every
+register behind a gate loses its clock (3,038 of a tile's 3,200 registers). The sign-off reads a copy
+of the kit's sequential Liberty in which the condition of that arc, which every
+open test enable meets, is removed. Mode shift must be timed with such a copy,
+and ``make handoff-sdc-check`` makes one.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of the block and of the tile from a clean
-checkout and writes them under ``build/handoff/``. No view is committed.
-``make signoff`` rebuilds both levels and signs them off.
+``make handoff`` writes the views of both levels into ``build/handoff/`` from
+the flow's final layouts and from the last whole sign-off run of each level.
+No view is committed. ``make signoff`` rebuilds both levels and signs them off,
+and must come first.
 
-=======================  ====================================================
-View                     Notes
-=======================  ====================================================
-layout (GDS)             the block's GDS contains the tiles
-abstract (LEF)           signal pins on M4 for the block and M5 for the tile,
-                         supply pins on M9 for the block and M6 for the tile
-timing model (Liberty)   slow corner (SS, 0.63 V, 100 C) and fast corner
-                         (FF, 0.77 V, 0 C)
-netlist (Verilog)        the block's netlist instantiates the tile
-parasitics (SPEF)        extracted from the routed layout
-constraints (SDC)        one file per mode, func and shift
-IR drop maps             VDD and VSS at peak power
-power reports            sustained and idle workloads
-=======================  ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
 
-Pins
-----
+   * - Folder
+     - Files
+     - Content
+   * - ``gds/``
+     - ``thin_tile.gds``, ``merlot_aoi.gds``
+     - final layout; the block's GDS contains the tiles
+   * - ``lef/``
+     - ``thin_tile.lef``, ``merlot_aoi.lef``
+     - abstract of the final layout
+   * - ``lib/``
+     - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - timing model of the final layout, one per corner
+   * - ``netlist/``
+     - ``thin_tile.v``, ``merlot_aoi.v``
+     - the sign-off run's netlist without physical cells; the block's
+       instantiates ``thin_tile``
+   * - ``spef/``
+     - ``<level>_SS.spef``, ``<level>_TT.spef``, ``<level>_FF.spef``
+     - the sign-off run's extraction
+   * - ``sdc/``
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - constraints of each mode, one file each
+   * - ``ir/``
+     -
+     - IR drop maps, VDD and VSS at peak power
+   * - ``power/``
+     -
+     - power reports, sustained and idle workloads
+   * - ``record.txt``
+     -
+     - sha256 of every file and the check it passed
 
-Every signal pin is on M4, 0.24 um apart, centered on the height of the spine
-(y from 57.87 to 82.80 um). The supply pins are on M9.
+==========  ======  ===========  ======================
+Corner      Supply  Temperature  Use
+==========  ======  ===========  ======================
+SS          0.63 V  100 C        setup, both modes
+TT          0.70 V  25 C         power
+FF          0.77 V  0 C          hold, both modes
+==========  ======  ===========  ======================
 
-======  ============================================================  =====
-Edge    Ports                                                         Pins
-======  ============================================================  =====
-west    ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tready``,       81
-        ``s_axis_tlast``, ``s_axis_tuser``, ``clk``, ``rst_n``,
-        ``scan_en``, ``scan_in``
-east    ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tready``,       75
-        ``m_axis_tlast``, ``scan_out``
-======  ============================================================  =====
+The Liberty views are written in one session per corner from the layout's
+extracted parasitics, with the constraints of the layout flow: ``clk`` at
+888.89 ps, ``scan_en`` free and no driving cell at the ports. The kit's
+extraction rules have one corner, so the three SPEF files of a level hold the
+same extraction, and the corners differ in the Liberty alone.
 
-Clocking
---------
+Each SDC file stands alone. Its mode file, the level's shared constraints and
+the port reference procedure are written into it in that order, and it names
+the commit that they come from.
 
-The block has one clock port, ``clk``, which enters on the west edge. The chip's
-clock controller selects the clock of the mode ahead of the block, and the
-block contains no clock multiplexer.
+``make handoff`` copies a view only when the last whole sign-off run (verdict
+PASS or OPEN) read it, that is, when its sha256 is among the inputs that the
+run's ``report.json`` records. A view that no run reads is checked against its
+origin instead. The block's own LEF and Liberty must have been written from the
+database whose DEF the run read. The shared constraints and the port reference
+procedure, which the runs source without recording, must be committed and
+equal to those that the layout was finished with. The netlist and the SPEF are
+the run's own outputs. ``record.txt`` names the check behind every file, and a
+view that fails its check is left out and fails the target.
 
-======  ============  ========  ===========
-Mode    Clock         Period    ``scan_en``
-======  ============  ========  ===========
-func    ``clk``       888.9 ps  0
-shift   ``scan_clk``  5 ns      1
-======  ============  ========  ===========
+``make handoff-sdc-check`` times each level in both modes at SS and FF in a
+bare OpenSTA session that reads only the hand-off netlist, SPEF and SDC, the
+kit's standard-cell Liberty and, at the top, the tile's hand-off Liberty. It
+fails unless the worst setup and hold slack are within 1 ps of the sign-off
+run's.
 
-The two clocks must never be active together. The clock must run during
-reset.
+Timing views
+------------
 
-Reset
+The top's sign-off times each tile by the tile's Liberty view. The view agrees
+with flat timing across both levels within 5 ps on the boundary arrivals at SS
+and FF, as recorded in the run record View correlation.
+
+Power
 -----
-
-``rst_n`` is asynchronous and active low. It is synchronized inside the block
-by two flip-flops, and it must be held low for at least 8 rising edges of
-``clk``. Both streams stop transferring two edges after ``rst_n`` is first
-sampled low. After ``rst_n`` is first sampled high, the internal reset ends one
-edge later, and ``s_axis_tready`` is high in the first cycle that follows. The
-exact edges are defined in the interface specification, section Reset.
-
-A reset discards every row, record and open frame, and it returns the
-configuration to its reset values. A configuration other than the reset values
-must be sent again after every reset. In mode shift the reset has no effect on
-the scan chains.
-
-Port timing
------------
-
-The ports are timed in both modes against the budgets below, measured from the
-mean clock arrival at the block's registers, with a minimum delay of 0 on every
-port. The pixel stream comes from the ingest block, which abuts the west edge.
-The defect stream goes to the report DMA across the die, and its external delay
-is the larger of the two. Every input is driven by ``BUFx2_ASAP7_75t_R``.
-
-=========================  =====  ===========  ============  ======
-Ports                      Edge   Input delay  Output delay  Load
-=========================  =====  ===========  ============  ======
-``s_axis_*``               west   400 ps       400 ps        5 fF
-``m_axis_*``               east   445 ps       445 ps        10 fF
-``scan_en``, ``scan_in``   west   400 ps
-``scan_out``               east                445 ps        10 fF
-=========================  =====  ===========  ============  ======
-
-The input delay of a stream applies to its inputs (``s_axis_tdata``,
-``s_axis_tvalid``, ``s_axis_tlast`` and ``s_axis_tuser``, or
-``m_axis_tready``) and the output delay to its outputs (``s_axis_tready``, or
-``m_axis_tdata``, ``m_axis_tvalid`` and ``m_axis_tlast``). The wire from
-``rst_n`` to the synchronizer is limited to 400 ps and has no hold check,
-because the synchronizer may take the pin in either cycle.
-
-Supply
-------
 
 The block has one supply pair, VDD and VSS. It expects a bump array over its
 whole area at 50 um pitch, with VDD and VSS alternating. Each bump feeds the
@@ -118,22 +293,7 @@ in the tiles and 1.0% in the top, which is 3% at 1.25 times peak. The bumps are
 modelled as ideal feed points, so the drop in the bumps and the package is not
 part of this budget.
 
-Scan
-----
+Not signed off
+--------------
 
-The block has 8 scan chains, on ``scan_in[7:0]`` (west edge) and
-``scan_out[7:0]`` (east edge). ``scan_en`` is high in mode shift and selects the
-scan input of every flip-flop. It is also the test enable of every clock gate,
-so every gate is open while the chains shift. ``scan_en`` must be held low in
-mode func.
-
-Chain ``k`` runs through the top's own segment ``k`` and then the four chains
-of tile ``k``. It holds about 3,600 flip-flops, and a full load takes about
-18 us at 200 MHz. The chain lengths are derived in the specification, section
-Scan and clock gating.
-
-Status
-------
-
-Sign-off results are recorded in runs/ and in the README. This document does
-not claim any of them.
+Open items are listed in the README, section Open items and known weaknesses.
