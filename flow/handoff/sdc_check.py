@@ -259,6 +259,10 @@ def main():
             continue
         differences = {side: round(measured[side] - reference[side], 3) + 0.0 for side in ("setup", "hold")}
         rows.append((level, mode, corner, reference, measured, differences))
+        # a sign-off that passes has a clock at every register, so one without is a difference too
+        if measured["unclocked"]:
+            fail(f"{label}: {measured['unclocked']} of {measured['registers']} registers have no clock edge")
+            failed = True
         for side, difference in differences.items():
             if abs(difference) > BOUND_PS:
                 fail(f"{label}: {side} slack {measured[side]:.3f} ps against the sign-off's {reference[side]:.3f} ps "
