@@ -1,3 +1,5 @@
 .PHONY: ci
 ci:
 	bash tests/ci.sh
+
+include tests/formal/formal.mk
