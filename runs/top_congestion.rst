@@ -170,3 +170,13 @@ multiplexers or of the read slot in the RTL, or more height than the locked
 outline gives the spine. Neither was in reach of this change. Only the slack
 and electrical checks of sign-off were run, and neither the equivalence of the
 final netlist nor the power grid was checked again. The grid did not change.
+
+Later runs
+----------
+
+With the tile's views written from extracted wires and the top's chains
+ending in the top's own segment (commit 88c04cb, flow run of the top with
+THREADS=8), the first global route leaves 31 tracks of overflow: 25 on M4, 4
+on M6 and 2 on M2, still in the strap columns beside the row slots. The
+detailed router ends with 0 violations. The item stands in ``signoff/pending``
+under ``grt_overflow``.
