@@ -347,15 +347,17 @@ Scan and clock gating
 ---------------------
 
 Every flip-flop is a scan flop. A tile has 4 chains and the top has 8. Top
-chain ``k`` runs through the top's own segment ``k`` and then through chains 0
-to 3 of tile ``k``. The RTL declares ``scan_in`` and ``scan_out`` at both
+chain ``k`` runs from ``scan_in[k]`` through chains 0 to 3 of tile ``k`` and
+then through the top's own segment ``k`` to ``scan_out[k]``, so every
+``scan_out`` is driven from the top's own part of the clock tree. The RTL declares ``scan_in`` and ``scan_out`` at both
 levels with ``scan_out`` at 0, and the top's RTL connects the four chains of
 each tile in series behind ``scan_in[k]``, because the RTL, the LEF and the
 Liberty of a hardened tile must have the same pins. The flow replaces the flops
 with scan flops by a script on the database after floorplanning, because the
 flow's own scan replacement fails on this kit. It inserts the top's own
-segments ahead of the tiles' chains and stitches every chain by location after
-the first global placement.
+segments behind the tiles' chains and stitches every chain by location after
+the first global placement, and the top's chains again on the legal placement
+ahead of the clock tree.
 
 The chain lengths follow from the register counts.
 
@@ -363,9 +365,9 @@ The chain lengths follow from the register counts.
 Chain          Contents                               Registers
 =============  =====================================  ==============
 tile, 0 to 3   a quarter of the tile's 3,200          about 800
-top, ``k``     own segment ``k`` (a share of the      about 3,600
-               top's 3,244), then tile ``k``'s four
-               chains
+top, ``k``     tile ``k``'s four chains, then own     about 3,600
+               segment ``k`` (a share of the top's
+               3,244)
 =============  =====================================  ==============
 
 The own segments hold about 400 registers each. A full load of the longest

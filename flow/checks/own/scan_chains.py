@@ -351,7 +351,7 @@ def main():
             detail = ""
             if blocks:
                 sizes = " + ".join(str(size) for _, size in blocks)
-                detail = f" ({own} own, then {blocks[0][0][0]} chains 0 to 3: {sizes})"
+                detail = f" ({blocks[0][0][0]} chains 0 to 3: {sizes}, then {own} own)"
             print(f"{name} chain {index}: {length} flops{detail}, {'inverting' if inverted else 'not inverting'}")
 
         work = os.path.join(arguments.build, name)
