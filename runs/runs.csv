@@ -30,3 +30,7 @@ grt-5,e149cc0 trial,merlot_aoi,routed,57.6,0.0,0.1,18,0,33240.9
 grt-6,e149cc0 trial,merlot_aoi,routed,57.6,0.0,-10.7,11,0,33240.9
 grt-7,e149cc0 trial,merlot_aoi,routed,57.6,0.0,-3.1,34,0,33240.9
 grt-8,308f998,merlot_aoi,routed,57.6,0.0,-3.1,34,0,33240.9
+flow-8,d56914d,merlot_aoi,routed,44.6,0.0,14.1,,0,33240.9
+signoff-11,d56914d,thin_tile,signed off: PASS,42.5,0.0,17.4,0,0,2781.3
+flow-9,88c04cb,merlot_aoi,routed,39.5,0.0,13.9,31,0,33240.9
+signoff-12,88c04cb,merlot_aoi,signed off: FAIL (record only),50.0,0.0,13.1,31,0,33240.9
