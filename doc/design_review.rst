@@ -9,7 +9,8 @@ design. The table keeps the result.
 Rows DR-1 to DR-8 are the faults found in the first review and DR-9 to DR-14
 those found when the plan was reviewed again. Rows DR-15 to DR-19 are the
 changes of the architecture that followed, and DR-20 to DR-22 those made while
-the design was built, each with the case that required it. The bench runs
+the design was built, each with the case that required it. DR-23 to DR-30 are
+the faults found by reading the first signed-off layouts. The bench runs
 named below are runs of the top-level testbench against the reference model.
 The last column says whether the covering checks have been run. Every bench run
 passes at the time of writing.
@@ -252,3 +253,77 @@ passes at the time of writing.
        sustained), four-state simulation
      - idle and reset_stall run, pass. Power ratio, run, passes (6.4%).
        Four-state simulation, run, passes.
+   * - DR-23
+     - The top's sign-off passes while flat timing of both levels misses setup
+       by 12.2 ps at ``scan_out[4]``. The tile's Liberty views were written in
+       a session whose timer had no wires, and read the tile's outputs up to
+       116 ps early at SS.
+     - high
+     - The views are written after the extraction is written to a file and
+       read back. The top's repair margins fall from 40/35 ps to 20/15 ps.
+     - own check view_correlation (every tile port, both modes, SS and FF;
+       fails over 5 ps on the optimistic side), own check flat_slack
+     - run, passes (run record View correlation)
+   * - DR-24
+     - Flat timing counted the port budgets from the mean clock arrival over
+       both levels' registers, about 30 ps from the top's own, so it judged
+       the top's inputs against another reference than the top's sign-off.
+     - medium
+     - One reference, stated in the specification (Port budget reference) and
+       computed by the constraints themselves (``port_reference``): the
+       clock pin nearest the mean arrival at the level's own registers.
+     - own check flat_slack, with its case that counts the budgets from the
+       earliest register and must fail; sign-off sdc check
+     - run, passes
+   * - DR-25
+     - ``scan_out[4]`` is launched by a tile's last scan flip-flop, late in
+       the tile's tree and across the die from the port.
+     - medium
+     - Each top chain runs through its tile's chains first and ends in the
+       top's own segment, stitched again on the legal placement ahead of the
+       tree, so the port is driven from the top's tree.
+     - own check scan_chains (order and shift through every chain), sign-off
+       equiv, own check flat_slack
+     - run, passes
+   * - DR-26
+     - The top's global route overflowed on 107 gcell edges (flow-6), mostly
+       on M4 in the spine, and left them to the detailed router.
+     - medium
+     - Chains stitched again on the legal placement and the clock kept to M4
+       to M6 cut it to 31 tracks. The rest lies beside the row slots, where
+       the feeders' group multiplexers over the read slot fill the spine.
+     - flow's global route report (run record Top congestion)
+     - open: 31 tracks at the first global route, 0 after detailed routing
+   * - DR-27
+     - The flow had no stage to repair the routed database on extracted wires.
+     - medium
+     - ECO stage ``5_4_eco`` at both levels: repair at SS and FF on extracted
+       parasitics, incremental routing, and a record of what it changed.
+     - ``eco_report.txt`` of each level, sign-off slack
+     - run (run record ECO stage)
+   * - DR-28
+     - The top's placed WNS was -89 ps at commit 943c710.
+     - low
+     - With the views and the reference fixed, the functional mode's placed
+       WNS is +5.2 ps; the flow's own constraints still show -47.7 ps on
+       ``scan_en``, which they time at the core period as no mode does.
+       Sign-off setup keeps more than 25 ps at both levels, so no path was
+       restructured.
+     - flow's place report, sign-off slack
+     - run
+   * - DR-29
+     - Three mutants survived the landing check's draw and were argued
+       equivalent, one on a search of 12,000 strips.
+     - medium
+     - See the run record Mutants.
+     - sign-off mutants, tests and proofs of the run record Mutants
+     - see the run record Mutants
+   * - DR-30
+     - The top's drop meets its 1.0% share only with the 20 um pad model; one
+       feed point a bump gives 1.17%.
+     - medium
+     - The pad size and position over the strap pair are a requirement on the
+       package in the integration notes (Power). The M8 and M9 straps are at
+       the deck's largest width, and a 10 um pad keeps the top at 0.88%.
+     - sign-off ir, own check ir_maps, run record Static drop
+     - run, passes
