@@ -315,9 +315,15 @@ passes at the time of writing.
      - Three mutants survived the landing check's draw and were argued
        equivalent, one on a search of 12,000 strips.
      - medium
-     - See the run record Mutants.
-     - sign-off mutants, tests and proofs of the run record Mutants
-     - see the run record Mutants
+     - The strip feeder's two, ``pre_done`` set on every row boundary and
+       ``row_end`` without reset, are proved equivalent under the interface's
+       rules (resets of at least 8 edges, mode func). The west edge mask of
+       thinning stage 3 changes codes at strip column 0 alone in every case
+       run, which no record reads. No test kills it, and no proof was reached.
+     - ``make formal`` (both proofs, and three bad inputs that must fail),
+       sign-off mutants (run record Mutants)
+     - run, both proofs decided and the bad inputs fail. The stage 3 mutant
+       is open.
    * - DR-30
      - The top's drop meets its 1.0% share only with the 20 um pad model; one
        feed point a bump gives 1.17%.

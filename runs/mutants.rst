@@ -1,0 +1,158 @@
+Mutants
+=======
+
+Sign-off's mutants check, run by the landing check at both levels, draws 30
+mutants over all modules and 20 in control logic at each level, and passes
+both bars. At commit 001a2cd it left three survivors, each argued to be
+invisible under the interface's input rules. Two of them, in the strip feeder,
+are now proved equivalent under those rules by ``make formal``. The third, in
+thinning stage 3, has no test that kills it and no proof, and stays open.
+
+=====  =======  =======  ====================================================  ==========
+Level  Draw     Number   Mutant                                                Result
+=====  =======  =======  ====================================================  ==========
+top    control  105      ``strip_feeder.sv:140``, ``g_strip[4]``:              proved
+                         ``start_pre`` stuck at 1 where it sets ``pre_done``
+top    control  108      ``strip_feeder.sv:119``, ``g_strip[0]``: ``row_end``  proved
+                         without reset (``rst_n`` stuck at 1)
+tile   all      10       ``thin_stage.sv:129``, ``g_stage[3]``: ``left_edge``  open
+                         stuck at 0 in ``west_was``
+=====  =======  =======  ====================================================  ==========
+
+Strip feeder proofs
+-------------------
+
+Each proof is a miter of the feeder and a copy with the mutation applied, which
+``tests/formal/mutate.py`` writes from the RTL at build time, so the RTL itself
+is not touched. Both copies sit behind the real reset synchronizer, stream
+ingest and row assembler, and read the same slot. The stream input, the other
+seven feeders' ``sent`` and the tile's ``strip_ready`` are free inputs, so any
+packet sequence, malformed ones included, is covered. The slot's pixels, start
+of frame flag, counts and configuration reach both feeders as free inputs,
+since a feeder only passes them on. The input rules are those of the interface
+specification (Reset) and of mode func in the specification (Clocks, modes and
+reset): ``rst_n`` is low for
+the first 8 edges, every later reset lasts at least 8 edges, and ``scan_en`` is
+0. The two feeders start from independent states, and all 44 output bits of
+both are compared in every cycle after the first reset, later resets included.
+The kit's clock gates become ideal enables (``tests/formal/ungate.py``), since
+the gate's latch holds its enable through the high phase of the clock. The
+solver is ABC's PDR, which either finds a counterexample or converges on an
+inductive invariant, and each task has a 900 s limit.
+
+With ``pre_done`` set on every boundary, the mutant differs from the original
+only from a row boundary to the end of that row, and from the flush rows after
+an end-of-frame row to the end of the next image row. ``pre_done`` is read at
+a row boundary alone, and at the boundary after those flush rows the slot holds
+the row after an end-of-frame row. The stream ingest flags a start of frame as
+truncating only while a frame is open, so that row never asks for a pre-flush,
+and both feeders make the same choice.
+
+``row_end`` without reset still takes ``beat == 18`` in reset, because every
+clock gate is forced open then. ``beat`` is 0 after the first reset edge, so
+from the second edge on ``row_end`` is 0 as in the original. A reset of one
+cycle leaves it set, and in the counterexample the mutant then raises ``sent``
+where the original does not.
+
+``make formal -j 3`` at commit 71b617d, with its work folder outside the
+checkout, took 2 min 10 s. A bad input must fail with a counterexample.
+
+=================  =============================================  =========================  =======
+Task               Input                                          Result                     Time
+=================  =============================================  =========================  =======
+``pre_done``       mutant 105, the rules above                    PASS, proved               74 s
+``row_end``        mutant 108, the rules above                    PASS, proved               54 s
+``pre_done_free``  mutant 105, the slot's pre-flush flag free     FAIL at step 242, as       104 s
+                                                                  required
+``row_end_short``  mutant 108, resets of any length               FAIL at step 50, as        9 s
+                                                                  required
+``pre_done_lost``  a mutant that never sets ``pre_done``          FAIL at step 247, as       82 s
+                                                                  required
+=================  =============================================  =========================  =======
+
+::
+
+    pre_done: summary: engine_0 (abc pdr) returned PASS
+    pre_done: DONE (PASS, rc=0)
+    row_end: summary: engine_0 (abc pdr) returned PASS
+    row_end: DONE (PASS, rc=0)
+    row_end_short: summary: engine_0 (abc pdr) returned FAIL
+    row_end_short: summary:   failed assertion ... feeder_miter.sv:241.7-241.34 step 50
+    row_end_short: DONE (FAIL, rc=0)
+
+The proof times vary from run to run: ``pre_done`` took 233 s in the run before
+this one, and the whole target 3 min 56 s. ``make formal`` is
+therefore not part of ``make ci``.
+
+West edge mask of stage 3
+-------------------------
+
+With the mutation, the west neighbor of strip column 0 in pass 3 reads as
+copper that is still foreground whenever strip column 79 of the row above is
+still foreground after pass 3. The pass then decides strip column 0 on a
+neighbor that lies outside the strip.
+
+The change is expected to stay in column 0. At column 0 the three western
+neighbors are outside the strip, so a pixel there whose east neighbor is
+copper is removed in pass 1 unless that neighbor is its only one, and no pixel
+becomes copper again. Working through the removal conditions of pass 3 with
+this, a decision at column 0 changes only where no pixel of column 1 in the
+rows above, beside and below is still foreground, so no pixel of column 1 is
+decided on a changed neighbor. Records come from center columns 8 to 71, whose
+windows read column 7 at the least. That a change passed on to the column 0
+pixels above and below keeps the same property was not worked through in full,
+and the whole is an argument on the thinning rules, not a proof on the RTL.
+
+What was run, outside the repository:
+
+- The tile's bench on a copy of the RTL with the mutation, and on the original
+  RTL, with a case of 40 frames of 6 to 29 rows (offset 20, pass counts 3, 5
+  and 7) holding random copper and vertical lines in strip columns 0 to 12,
+  horizontal lines from column 0, a vertical line at strip column 79, and four
+  resets in frames of solid copper. The mutated term was on with copper at
+  strip column 0 in 200 groups, and stage 3 changed the code of strip column 0
+  in 45. The same 45 codes, and no others, differed at the outputs of stages 4
+  to 7. The bench passed on both, with every record
+  equal to the model's.
+- The reference model with the mutation added, on 300,000 random patches of 3
+  to 16 rows in strip columns 0 to 15, pass counts 3 to 7, with the condition
+  on column 79 set at random for each row. 59,962 patches changed 101,264
+  codes, all in strip column 0.
+
+A proof on the RTL would have to carry this pattern through the line buffers
+of stages 3 to 7 and the classifier, and none was attempted. The mutant stays
+open, and no test kills it.
+
+Sign-off
+--------
+
+``signoff run signoff/NAME.toml --only lock,design,bench,mutants -j 3``, at
+commit 001a2cd before and at commit 71b617d after. The proofs change neither
+the benches nor the draw, so the verdicts are the same.
+
+==========  =======  ================================================================
+Level       Commit   Mutants check
+==========  =======  ================================================================
+merlot_aoi  001a2cd  PASS, all 30 of 30 caught (2 others proved equivalent), control
+                     18 of 20 caught, survivors 105 and 108
+merlot_aoi  71b617d  the same
+thin_tile   001a2cd  PASS, all 29 of 30 caught (2 others proved equivalent), control
+                     20 of 20 caught, survivor 10
+thin_tile   71b617d  the same
+==========  =======  ================================================================
+
+::
+
+    PASS  mutants      2 of 2 items passed, 570 s
+            note: survivor 105 (control): rtl/top/strip_feeder.sv:140: g_strip[4].u_feeder.start_pre
+                  stuck at 1 in 'pre_done <= 1'b1;', in the logic of g_strip[4].u_feeder.pre_done
+            note: survivor 108 (control): rtl/top/strip_feeder.sv:119: g_strip[0].u_feeder.rst_n
+                  stuck at 1 in 'if (!rst_n) begin', in the logic of g_strip[0].u_feeder.row_end
+    SIGNOFF PARTIAL merlot_aoi (not signed off): 4 passed; ...
+    PASS  mutants      2 of 2 items passed, 123 s
+            note: survivor 10 (all): rtl/tile/thin_stage.sv:129: g_stage[3].u_stage.left_edge stuck
+                  at 0 in '~left_edge', in the logic of g_stage[3].u_stage.west_was
+    SIGNOFF PARTIAL thin_tile (not signed off): 4 passed; ...
+
+Not run: ``make ci``, and gate-level simulation of any mutant. The feeder
+proofs rest on the cycle model of the clock gates described above.
