@@ -32,3 +32,32 @@ stands in ``signoff/pending``. A tighter output budget for that path in the
 top's own constraints, or a buffer ahead of ``scan_out[4]``, is the next fix.
 The top signs off (``SIGNOFF PASS``) on the last layout, whose figures are in
 ``runs/signoff.csv``.
+
+After the closure
+-----------------
+
+The run record View correlation gives the cause: the tile's views carried no
+wires. With views written from the extraction, the port budgets counted from
+the top's own registers in flat timing as in the top's sign-off, and each top
+chain ending in the top's own segment, flat timing on the clean run of commit
+5e7a653 reads:
+
+========================  ==============  ==============
+Figure (ps)               margins 40/35   clean run of
+                          (9aa562f)       5e7a653
+========================  ==============  ==============
+setup func SS             -12.2           +43.6
+hold func FF              +13.2           +13.1
+hold shift FF             +11.7           +13.1
+setup shift SS            +211.9          +326.3
+skew across levels, SS    41.9            42.8
+top sign-off verdict      PASS            PASS
+========================  ==============  ==============
+
+The top's repair margins are now 20 ps for setup and 15 ps for hold. The top's
+flow repairs on estimated wires, and with these margins sign-off came out at
++50.0 ps setup and +13.1 ps hold; the hold figure keeps more than the 5 ps by
+which flat timing may read worse than the views, and the ECO stage repairs
+on extracted wires to that 5 ps. The flat check also fails as it must when
+the budgets are counted from the earliest register (``make
+own-flat-reference-bad``).

@@ -63,3 +63,13 @@ clock-skew``, all 28,694 registers arrive within 21.3 ps at SS (326.2 to
 347.5 ps) and 21.1 ps at FF (176.1 to 197.2 ps). Sign-off's own figures for
 the top's registers are 20.5 ps of skew and 11.1 ps of port skew, within its
 clocks check.
+
+With views written from extracted wires
+---------------------------------------
+
+The short insertion of the tile's views came from views written without wires
+(run record View correlation). With the views fixed, the tree builder balances
+the tiles by their true insertion, and the buffer ahead of the top's branches
+was dropped (commit d56914d). In the clean run of commit 5e7a653 ``make
+clock-skew`` reads all 28,694 registers within 27.5 ps at SS (313.1 to
+340.6 ps) and 29.1 ps at FF (169.8 to 199.0 ps).

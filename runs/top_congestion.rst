@@ -177,6 +177,7 @@ Later runs
 With the tile's views written from extracted wires and the top's chains
 ending in the top's own segment (commit 88c04cb, flow run of the top with
 THREADS=8), the first global route leaves 31 tracks of overflow: 25 on M4, 4
-on M6 and 2 on M2, still in the strap columns beside the row slots. The
+on M6 and 2 on M2, still in the strap columns beside the row slots. In the
+clean run of commit 5e7a653 it is 30 tracks (25 on M4, 4 on M2, 1 on M6). The
 detailed router ends with 0 violations. The item stands in ``signoff/pending``
 under ``grt_overflow``.
