@@ -272,8 +272,8 @@ passes at the time of writing.
      - One reference, stated in the specification (Port budget reference) and
        computed by the constraints themselves (``port_reference``): the
        clock pin nearest the mean arrival at the level's own registers.
-     - own check flat_slack, with its case that counts the budgets from the
-       earliest register and must fail; sign-off sdc check
+     - own check flat_slack, with its case of a 20% faster clock that must
+       fail; sign-off sdc check
      - run, passes
    * - DR-25
      - ``scan_out[4]`` is launched by a tile's last scan flip-flop, late in

@@ -58,6 +58,8 @@ The top's repair margins are now 20 ps for setup and 15 ps for hold. The top's
 flow repairs on estimated wires, and with these margins sign-off came out at
 +50.0 ps setup and +13.1 ps hold; the hold figure keeps more than the 5 ps by
 which flat timing may read worse than the views, and the ECO stage repairs
-on extracted wires to that 5 ps. The flat check also fails as it must when
-the budgets are counted from the earliest register (``make
-own-flat-reference-bad``).
+on extracted wires to that 5 ps. A bad input that counts the budgets from the
+top's earliest register instead of the mean was tried and did not fail (hold
++11.8 ps at FF), because the top's registers arrive within 23 ps of each other
+at FF; it was dropped as a bad input. The corrected check fails as it must
+with the functional clock 20% faster (``make own-flat-slack-bad``).

@@ -47,9 +47,9 @@ the tile's SPEF on each copy), and compares every tile port: arrival at the
 top's loads for outputs, slack at the tile's pin for inputs, and the clock
 insertion. It fails when any class reads more than 5 ps better through the
 view than flat. It failed as it must on views with every delay arc made 10%
-faster (the same sessions run by hand on the layouts below, 11 classes over
-the bound); ``make own-view-correlation-bad`` runs that case on the sign-off
-layouts.
+faster: by hand on the layouts below (11 classes over the bound), and by
+``make own-view-correlation-bad`` on the sign-off layouts of commit 88c04cb
+(up to 20.7 ps over, on the scan outputs at FF in shift).
 
 Figures below are from the flow's layouts of commit d56914d (both levels,
 parasitics from the router's extraction), as mean and worst over each class's
@@ -92,3 +92,6 @@ ps (setup/hold), and the ECO stage repairs on extracted wires to 5 ps, the
 bound above. On the layout of commit d56914d the top's sign-off (slack,
 clocks and sdc only) gave setup +47.9 ps and hold +13.2 ps, and flat timing
 +33.4 ps setup at SS and +12.8 ps hold at FF.
+
+On the clean run of commit 5e7a653 the check passes on the sign-off runs'
+netlists and parasitics (``make signoff``, own check view_correlation).

@@ -219,10 +219,10 @@ define own_b_must_fail
 	@echo "$(2) failed on the bad input, as it must"
 endef
 
-.PHONY: own-flat-slack-bad own-flat-reference-bad own-flat-skew-bad own-line-toggles-bad own-power-ratio-bad own-ir-maps-bad
+.PHONY: own-flat-slack-bad own-flat-skew-bad own-line-toggles-bad own-power-ratio-bad own-ir-maps-bad
 
 own-checks-b-bad:
-	@status=0; for check in own-flat-slack-bad own-flat-reference-bad own-flat-skew-bad own-view-correlation-bad own-line-toggles-bad own-power-ratio-bad own-ir-maps-bad; do \
+	@status=0; for check in own-flat-slack-bad own-flat-skew-bad own-view-correlation-bad own-line-toggles-bad own-power-ratio-bad own-ir-maps-bad; do \
 	  $(OWN_B_MAKE) $$check || status=1; done; \
 	  exit $$status
 
@@ -231,12 +231,6 @@ own-flat-slack-bad: own-views-b
 	python3 $(OWN_B_TESTS)/flat_tighter_period.py $(FLAT_SDC_DIR) $(OWN_B_BAD)/flat_slack/constraints 711.11
 	$(call own_b_flat,$(OWN_B_BAD)/flat_slack/reports,$(OWN_B_BAD)/flat_slack/constraints,$(FLAT_TILE_NETLIST))
 	$(call own_b_must_fail,python3 $(OWN_B_DIR)/flat_judge.py slack $(OWN_B_BAD)/flat_slack/reports,flat_slack)
-
-# port budgets counted from the earliest register of the top instead of the mean
-own-flat-reference-bad: own-views-b
-	python3 $(OWN_B_TESTS)/flat_early_reference.py $(FLAT_SDC_DIR) $(OWN_B_BAD)/flat_reference/constraints
-	$(call own_b_flat,$(OWN_B_BAD)/flat_reference/reports,$(OWN_B_BAD)/flat_reference/constraints,$(FLAT_TILE_NETLIST))
-	$(call own_b_must_fail,python3 $(OWN_B_DIR)/flat_judge.py slack $(OWN_B_BAD)/flat_reference/reports,flat_slack)
 
 # four delay cells ahead of one register's clock pin in the tile
 own-flat-skew-bad: own-views-b
