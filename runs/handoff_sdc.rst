@@ -129,3 +129,27 @@ Not checked
 - At FF the Makefile's list of kit libraries holds two versions of
   ``SIMPLE_RVT`` (211120 and 250407), and the sign-off reads the first alone.
   The figures agree to 0.001 ps all the same.
+
+Release run
+-----------
+
+On the clean run of release 1.0 (commit 9b993ac, whole sign-off runs
+signoff-15 and signoff-16, ``make handoff`` and ``make handoff-sdc-check``
+with ``THREADS=8``), every session again equals the sign-off's figures, with
+no register left unclocked::
+
+    level       mode   corner setup sign-off  hand-off    diff hold sign-off  hand-off    diff unclocked
+    thin_tile   func   SS             42.463    42.463  +0.000        35.438    35.438  +0.000         0
+    thin_tile   func   FF            136.186   136.186  +0.000        17.376    17.376  +0.000         0
+    thin_tile   shift  SS           4153.573  4153.573  +0.000        35.438    35.438  +0.000         0
+    thin_tile   shift  FF           4247.296  4247.296  +0.000        17.376    17.376  +0.000         0
+    merlot_aoi  func   SS             49.953    49.953  +0.000        37.269    37.269  +0.000         0
+    merlot_aoi  func   FF            219.223   219.223  +0.000        13.141    13.141  +0.000         0
+    merlot_aoi  shift  SS            326.291   326.291  +0.000        37.269    37.269  +0.000         0
+    merlot_aoi  shift  FF            362.768   362.768  +0.000        13.141    13.141  +0.000         0
+    PASS handoff_sdc: 8 sessions within 1.0 ps of the sign-off
+
+The top's reference pins at that layout are
+``u_row_assembler.offset_n[1]$_DFF_P_/CLK`` at SS (349.1 ps) and
+``u_row_assembler.pass_count_n[2]$_DFF_P_/CLK`` at FF (199.8 ps); the tile's
+are those in the table above. The TT corner is not checked.

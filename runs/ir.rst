@@ -6,16 +6,15 @@ tile and the top together. Peak power is that of the sustained workload (bench
 run ``workload``, vertical lines and spaces of 4 pixels through all eight
 tiles).
 
-The maps come from the sign-off runs that signed the two levels off: the tile
-on the layout of commit 943c710 (run signoff-7) and the top on the layout of
-commit 9aa562f (run signoff-10). Sign-off solved the grid at TT (0.7 V) with
-7.072 mW for the tile and 60.10 mW for the block, in which it counts every
+The maps come from the sign-off runs of release 1.0, commit 9b993ac (runs
+signoff-15 for the tile and signoff-16 for the top). Sign-off solved the grid at
+TT (0.7 V) with 7.072 mW for the tile and 59.89 mW for the block, in which it counts every
 tile at the tile run's power. That run takes the activity of tile 0, which in
 the block's full-load run draws 7.053 mW against 7.266 mW of the hottest tile,
 tile 3 (run record *Idle and full-load power*). ``make handoff-ir`` therefore
 multiplies every drop of both levels by 1.0302 x 1.25 = 1.2877. That is exact
 for the tile's own map and slightly pessimistic for the top's, since the top's
-cells are scaled with the tiles. A sign-off run of the top with every tile at
+cells are scaled with the tiles. On the layout of commit 9aa562f, a sign-off run of the top with every tile at
 7.285 mW gave 5.13 and 5.83 mV at peak, against 5.14 and 5.83 mV scaled.
 Percentages are of 0.7 V, the supply at which sign-off solves the grid.
 
@@ -24,16 +23,16 @@ Level                   Rail     Sign-off (mV)   Scaled (mV)     Scaled (%)
 ======================  =======  ==============  ==============  =============
 thin_tile               VDD      3.08            3.96            0.57
 thin_tile               VSS      3.23            4.16            0.59
-merlot_aoi              VDD      4.99            6.42            0.92
-merlot_aoi              VSS      5.66            7.29            1.04
-both levels             VDD      8.07            10.39           1.48
-both levels             VSS      8.89            11.45           1.64
+merlot_aoi              VDD      5.21            6.71            0.96
+merlot_aoi              VSS      5.64            7.26            1.04
+both levels             VDD      8.29            10.67           1.52
+both levels             VSS      8.87            11.42           1.63
 ======================  =======  ==============  ==============  =============
 
 Both rails are within the 3% limit, and each level within its share (1.75%
 for the tile, 1.25% for the top). The sums add each level's worst point,
 although the tile's worst cell and the top's worst tile node do not coincide.
-Against the slow corner's 0.63 V the sums are 1.65% and 1.82%.
+Against the slow corner's 0.63 V the sums are 1.69% and 1.81%.
 
 The own check ``ir_maps`` judges the same runs in another form. It adds the
 drops at sign-off's power and compares them with 2.4% of 0.63 V (15.12 mV),
@@ -62,7 +61,7 @@ Bump model
 The worst drop of the top is at a tile's supply node: on VSS at tile 4, whose
 centre lies about 40 um from the two nearest VSS bumps (the bump over it is
 a VDD bump), and on VDD at tile 5, between two VDD columns. The
-sign-off figures of the signed layout under other feed models were measured
+sign-off figures of the layout of commit 9aa562f under other feed models were measured
 again, with ``signoff run --only ir`` on configurations that differ only in
 their ``power.sources``:
 

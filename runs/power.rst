@@ -3,7 +3,7 @@ Idle and full-load power
 
 ``make handoff-power`` reports the standard-cell power of both levels at idle
 and at full load, on the final netlists and typical parasitics of the sign-off
-runs (tile signoff-7 at commit 943c710, top signoff-10 at commit 9aa562f). The
+runs of release 1.0, commit 9b993ac (tile signoff-15, top signoff-16). The
 activity comes from the simulator running the bench on those netlists. Every
 report states its corner, scope, activity and window, and splits the total
 into the report groups of sta (Clock, Sequential, Combinational).
@@ -24,20 +24,20 @@ constraints. The top's report covers the whole block, that is the top's cells
 and the eight tile instances. The tile's report covers the tile alone, with its
 own parasitics and constraints and the activity of tile 0
 (``g_strip[0].u_tile``) in the block's run, as the tile's sign-off run takes it.
-All pins were annotated from the simulation (410,294 in the block, 43,432 in
+All pins were annotated from the simulation (403,967 in the block, 43,432 in
 the tile).
 
 =============  ====================  ===========  ===========  ===========
 Level          Group                 Full load    Idle         Idle share
 =============  ====================  ===========  ===========  ===========
-merlot_aoi     clock tree            12.202 mW    1.687 mW
-merlot_aoi     registers             42.037 mW    2.216 mW
-merlot_aoi     logic                 7.026 mW     0.044 mW
-merlot_aoi     standard cells        61.264 mW    3.947 mW     6.4%
+merlot_aoi     clock tree            12.158 mW    1.655 mW
+merlot_aoi     registers             42.099 mW    2.222 mW
+merlot_aoi     logic                 6.774 mW     0.048 mW
+merlot_aoi     standard cells        61.031 mW    3.925 mW     6.4%
 thin_tile      clock tree            1.411 mW     0.149 mW
 thin_tile      registers             4.939 mW     0.228 mW
-thin_tile      logic                 0.749 mW     0.002 mW
-thin_tile      standard cells        7.098 mW     0.379 mW     5.3%
+thin_tile      logic                 0.735 mW     0.002 mW
+thin_tile      standard cells        7.084 mW     0.379 mW     5.3%
 =============  ====================  ===========  ===========  ===========
 
 The idle power is 6.4% of the full load for the block, within the
@@ -49,10 +49,9 @@ From the block's full-load report::
     Group                    Internal    Switching      Leakage        Total
                                 Power        Power        Power        Power (Watts)
     ------------------------------------------------------------------------
-    Sequential           3.892469e-02 3.103544e-03 8.769653e-06 4.203700e-02  68.6%
-    Combinational        3.825439e-03 3.164656e-03 3.549458e-05 7.025589e-03  11.5%
-    Clock                4.356580e-03 7.842951e-03 2.021084e-06 1.220155e-02  19.9%
-    Total                4.709906e-02 1.410881e-02 4.628572e-05 6.125416e-02 100.0%
+    Sequential           3.893635e-02 3.153486e-03 9.302727e-06 4.209914e-02  69.0%
+    Combinational        3.640740e-03 3.095511e-03 3.806510e-05 6.774316e-03  11.1%
+    Clock                4.320296e-03 7.835723e-03 1.593543e-06 1.215761e-02  19.9%
 
 Tiles at full load
 ------------------
@@ -65,9 +64,9 @@ the static drop at 1.25 times peak are therefore scaled by 1.030 as well (run
 record *Static drop at 1.25 times peak*). At idle all eight tiles draw
 0.379 mW.
 
-The tile alone draws 7.098 mW against 7.053 mW as an instance in the block,
+The tile alone draws 7.084 mW against 7.053 mW as an instance in the block,
 because the ports see the constraints' drivers and loads instead of the top's
-cells. Sign-off gives 7.072 mW for the tile and 60.10 mW for the block; its
+cells. Sign-off gives 7.072 mW for the tile and 59.89 mW for the block; its
 split of the tile (clock 1.413 mW, sequential 4.965 mW, combinational
 0.693 mW) is close to the one here.
 

@@ -34,3 +34,7 @@ flow-8,d56914d,merlot_aoi,routed,44.6,0.0,14.1,,0,33240.9
 signoff-11,d56914d,thin_tile,signed off: PASS,42.5,0.0,17.4,0,0,2781.3
 flow-9,88c04cb,merlot_aoi,routed,39.5,0.0,13.9,31,0,33240.9
 signoff-12,88c04cb,merlot_aoi,signed off: FAIL (record only),50.0,0.0,13.1,31,0,33240.9
+signoff-13,5e7a653 clean,thin_tile,signed off: PASS,42.5,0.0,17.4,0,0,2781.3
+signoff-14,5e7a653 clean,merlot_aoi,signed off: PASS,50.0,0.0,13.1,30,0,33240.9
+signoff-15,9b993ac clean (release 1.0),thin_tile,signed off: PASS,42.5,0.0,17.4,0,0,2781.3
+signoff-16,9b993ac clean (release 1.0),merlot_aoi,signed off: PASS,50.0,0.0,13.1,30,0,33240.9
