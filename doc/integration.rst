@@ -316,7 +316,20 @@ and a single feed point a bump does not (run record *Static drop at 1.25 times
 peak*, section Bump model). The drop in the bumps and the package is not part
 of the block's budget.
 
+At the typical corner (0.7 V, 25 C), with activity from the simulator on the
+final netlists, the block draws 61.0 mW of standard-cell power on the sustained
+workload (clock tree 12.2 mW, registers 42.1 mW, logic 6.8 mW) and 3.9 mW idle
+with its clock running, 6.4% of the full load. A tile alone draws 7.1 mW and
+0.38 mW. The static drop at 1.25 times peak, both levels added, is 1.52% on VDD
+and 1.63% on VSS of 0.7 V. The hand-off's ``power/`` and ``ir/`` folders hold
+the reports and maps (run records Idle and full-load power, Static drop at 1.25
+times peak).
+
 Not signed off
 --------------
 
-Open items are listed in the README, section Open items and known weaknesses.
+Both levels give ``SIGNOFF PASS`` at release 1.0, and the project's own
+checks pass. One item is open: the top reaches detailed routing with 30
+tracks of global-route overflow, which the detailed router clears. Open items
+and known weaknesses are listed in the README, section Open items and known
+weaknesses.

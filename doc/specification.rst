@@ -27,22 +27,25 @@ Level      Module            Instances                     Cells        Register
 =========  ================  ============================  ===========  ===========
 tile       ``thin_tile``     ``g_strip[0].u_tile`` to      8,553 each   3,200 each
                              ``g_strip[7].u_tile``
-top        ``merlot_aoi``    one                           8,582 own    3,244 own
-block      all               one top, eight tiles          77,006       28,844
+top        ``merlot_aoi``    one                           8,353 own    3,094 own
+block      all               one top, eight tiles          76,777       28,694
 =========  ================  ============================  ===========  ===========
 
-The counts are those of synthesis at the slow corner. The cell counts are
-recorded in the run record Stage count from the first synthesis, and the
-register counts come from the same synthesis. The plan estimated 28,000 cells a
+The counts are those of synthesis at the slow corner, at release 1.0. The
+run record Stage count gives the first synthesis, in which the top had 8,582
+cells and 3,244 registers. The top's synthesis came out smaller after the
+constraints changed to count the port budgets themselves (commit bd2c132);
+sign-off's equivalence and RTL checks pass on it, and the cause of the smaller
+count was not traced. The plan estimated 28,000 cells a
 tile and 11,000 in the top. The tile comes to about 30% of its estimate because
 each thinning stage reads its updated row above from the next unit's input line
 instead of keeping its own output history, and each line stores a code in as
 few bits as its pass needs (1 to 3 instead of 4). No function was cut and
 nothing was padded.
 
-After layout the tile has 10,344 cells and the top 15,594 cells of its own,
-with the scan flip-flops and the buffers that the flow adds (flow run on the
-RTL of commit 4429621, flow summary in runs/).
+After layout the tile has 10,344 cells and the top 15,075 cells of its own,
+with the scan flip-flops and the buffers that the flow adds (release 1.0, flow
+summary in runs/).
 
 Tile size
 ---------
