@@ -296,6 +296,9 @@ include $(ROOT)/flow/checks/checks.mk
 include flow/checks/own/own_b.mk
 include tests/ci.mk
 
+# release 1.1: the end-of-frame record's pass count, as a functional ECO on release 1.0's tile
+include $(ROOT)/eco/eco.mk
+
 # every own check of the project
 .PHONY: own-checks
 own-checks: own-checks-a own-checks-b
