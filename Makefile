@@ -210,13 +210,19 @@ check-bumps: $(BUILD)/merlot_aoi/final.def
 	$(BUMP_SCRIPT) > $(BUILD)/merlot_aoi/bumps.toml
 	@cmp -s $(BUILD)/merlot_aoi/bumps.toml $(BUMPS) || { echo "$(BUMPS) does not match the grid: run make top-bumps"; exit 1; }
 
-# sign-off of both levels, the tile first, since the top's run reads the tile's
-SIGNOFF_OUT := $(ROOT)/build/signoff
+# sign-off of release 1.0 and then of its ECO (release 1.1), each the tile first, since the top's run reads the tile's
+SIGNOFF_OUT ?= $(ROOT)/build/signoff
 signoff_run = signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(THREADS) $(SIGNOFF_ARGS)
 HIERARCHY_SKEW_PS ?= 100
 
-.PHONY: signoff clock-skew own-checks-present handoff
+.PHONY: signoff signoff-release-1-0 clock-skew own-checks-present handoff
 signoff:
+	status=0; \
+	$(MAKE) signoff-release-1-0 || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-release-1-0:
 	$(MAKE) tile-gds tile-views
 	status=0; \
 	$(call signoff_run,thin_tile) || status=1; \
@@ -227,15 +233,17 @@ signoff:
 	exit $$status
 
 # clock arrival at every register of both levels, flat, on the sign-off runs' netlists and parasitics
-$(BUILD)/flat/clock_%.txt: FORCE
-	mkdir -p $(BUILD)/flat
+FLAT_CLOCK_DIR ?= $(BUILD)/flat
+
+$(FLAT_CLOCK_DIR)/clock_%.txt: FORCE
+	mkdir -p $(FLAT_CLOCK_DIR)
 	cd $(ROOT) && env FLAT_LIBS="$(call corner_libs,$*)" TOP=merlot_aoi TILE=thin_tile \
 	  TOP_NETLIST=$(SIGNOFF_OUT)/merlot_aoi/layout/final.v TILE_NETLIST=$(SIGNOFF_OUT)/thin_tile/layout/final.v \
 	  TOP_SPEF=$(SIGNOFF_OUT)/merlot_aoi/parasitics/$*.spef TILE_SPEF=$(SIGNOFF_OUT)/thin_tile/parasitics/$*.spef \
 	  FLAT_SDC=flow/constraints/merlot_aoi_func.sdc CORNER_NAME=$* REPORT=$@ \
-	  $(PNR_SCRIPT) $(SCRIPTS)/flat_clock.tcl > $(BUILD)/flat/clock_$*.log 2>&1 || { tail -20 $(BUILD)/flat/clock_$*.log; exit 1; }
+	  $(PNR_SCRIPT) $(SCRIPTS)/flat_clock.tcl > $(FLAT_CLOCK_DIR)/clock_$*.log 2>&1 || { tail -20 $(FLAT_CLOCK_DIR)/clock_$*.log; exit 1; }
 
-clock-skew: $(BUILD)/flat/clock_SS.txt $(BUILD)/flat/clock_FF.txt
+clock-skew: $(FLAT_CLOCK_DIR)/clock_SS.txt $(FLAT_CLOCK_DIR)/clock_FF.txt
 	@cat $^
 	@awk '$$1 == "all" { found++; if ($$7 > $(HIERARCHY_SKEW_PS)) { print FILENAME ": skew " $$7 " ps over $(HIERARCHY_SKEW_PS)"; bad = 1 } } \
 	  END { if (found != 2) { print "clock-skew: a report lacks its summary"; bad = 1 } exit bad }' $^

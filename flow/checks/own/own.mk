@@ -11,6 +11,7 @@ OWN_TOP_DEF ?= $(OWN_FLOW)/merlot_aoi/final.def
 OWN_TILE_LEF ?= $(OWN_FLOW)/thin_tile/thin_tile.lef
 OWN_TILE_NETLIST ?= $(OWN_FLOW)/thin_tile/results/asap7/thin_tile/base/6_final.v
 OWN_TOP_NETLIST ?= $(OWN_FLOW)/merlot_aoi/results/asap7/merlot_aoi/base/6_final.v
+OWN_RTL ?= $(ROOT)/rtl
 OWN_CELL_LEFS := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
 .PHONY: own-checks-a own-checks-a-bad own-scan own-scan-bad own-xstate own-xstate-bad own-slvt own-slvt-bad
@@ -46,15 +47,15 @@ own_top_rtl = $(call own_tile_rtl,$(1)) $(1)/top/*.sv
 
 own-xstate:
 	$(OWN_XSTATE) --build $(OWN_BUILD)/xstate \
-	  --run "thin_tile rtl" xstate_tile_tb "$(call own_tile_rtl,$(ROOT)/rtl) $(OWN_DIR)/xstate_tile_tb.sv" \
-	  --run "merlot_aoi rtl" xstate_top_tb "$(call own_top_rtl,$(ROOT)/rtl) $(OWN_DIR)/xstate_top_tb.sv" \
+	  --run "thin_tile rtl" xstate_tile_tb "$(call own_tile_rtl,$(OWN_RTL)) $(OWN_DIR)/xstate_tile_tb.sv" \
+	  --run "merlot_aoi rtl" xstate_top_tb "$(call own_top_rtl,$(OWN_RTL)) $(OWN_DIR)/xstate_top_tb.sv" \
 	  --run "thin_tile netlist" xstate_tile_tb "$(OWN_TILE_NETLIST) $(OWN_DIR)/xstate_tile_tb.sv" \
 	  --run "merlot_aoi netlist" xstate_top_tb "$(OWN_TOP_NETLIST) $(OWN_TILE_NETLIST) $(OWN_DIR)/xstate_top_tb.sv"
 
 # a copy of the rtl whose output valid register has lost its reset must fail
 own-xstate-bad:
 	mkdir -p $(OWN_BUILD)
-	python3 $(OWN_TESTS)/drop_reset.py $(ROOT)/rtl $(OWN_BUILD)/rtl_reset_dropped
+	python3 $(OWN_TESTS)/drop_reset.py $(OWN_RTL) $(OWN_BUILD)/rtl_reset_dropped
 	$(OWN_XSTATE) --build $(OWN_BUILD)/xstate_bad \
 	  --run "merlot_aoi rtl" xstate_top_tb "$(call own_top_rtl,$(OWN_BUILD)/rtl_reset_dropped) $(OWN_DIR)/xstate_top_tb.sv" \
 	  > $(OWN_BUILD)/xstate_bad.log; status=$$?; cat $(OWN_BUILD)/xstate_bad.log; test $$status -eq 1

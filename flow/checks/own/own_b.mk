@@ -133,6 +133,8 @@ POWER_PERIOD_NS := 0.88889
 POWER_SCOPE := TOP/merlot_tb/dut
 POWER_LINE_REGISTERS := g_stage\[[0-9]+\]\.u_stage\.line\[
 POWER_SIM_EXE := $(call GATE_SIM_RUN,$(POWER_SIM)/obj,merlot_tb)
+POWER_TB ?= $(ROOT)/tb/merlot_tb.sv
+POWER_BENCH_ARGS ?=
 
 $(POWER_SIM)/cells.v:
 	mkdir -p $(POWER_SIM)
@@ -142,15 +144,15 @@ $(POWER_SIM)/clock_gates.sv: $(TILE_VIEW)/layout/final.v $(TOP_VIEW)/layout/fina
 	python3 $(OWN_B_DIR)/power_clock_gates.py $@ $(TILE_VIEW)/layout/final.v $(TOP_VIEW)/layout/final.v
 
 $(POWER_SIM_EXE): $(POWER_SIM)/cells.v $(POWER_SIM)/clock_gates.sv $(TILE_VIEW)/layout/final.v $(TOP_VIEW)/layout/final.v \
-  $(ROOT)/tb/merlot_tb.sv $(ROOT)/tools/gate_sim_main.cpp
+  $(POWER_TB) $(ROOT)/tools/gate_sim_main.cpp
 	rm -rf $(POWER_SIM)/obj
 	@cd $(ROOT) && $(call GATE_SIM_BUILD,merlot_tb,$(POWER_SIM)/obj,$(POWER_SIM)/cells.v $(POWER_SIM)/clock_gates.sv \
-	  $(TILE_VIEW)/layout/final.v $(TOP_VIEW)/layout/final.v tb/merlot_tb.sv) > $(POWER_SIM)/build.log 2>&1 \
+	  $(TILE_VIEW)/layout/final.v $(TOP_VIEW)/layout/final.v $(POWER_TB)) > $(POWER_SIM)/build.log 2>&1 \
 	  || { grep -m 10 -i 'error' $(POWER_SIM)/build.log; exit 1; }
 
 # a run counts only when the bench passes on the netlists
 define own_b_bench_run
-	rm -f $(3) && cd $(ROOT) && $(POWER_SIM_EXE) +test=$(1) +period_ns=$(POWER_PERIOD_NS) $(2) > $(3) 2>&1; \
+	rm -f $(3) && cd $(ROOT) && $(POWER_SIM_EXE) +test=$(1) $(POWER_BENCH_ARGS) +period_ns=$(POWER_PERIOD_NS) $(2) > $(3) 2>&1; \
 	  if ! grep -q '^BENCH PASS' $(3); then echo "FAIL power_ratio: the $(1) run did not pass on the netlists, see $(3)"; exit 1; fi
 endef
 
