@@ -33,10 +33,10 @@ block      all               one top, eight tiles          76,777       28,694
 
 The counts are those of synthesis at the slow corner, at release 1.0. The
 run record Stage count gives the first synthesis, in which the top had 8,582
-cells and 3,244 registers. The top's synthesis came out smaller after the
-constraints changed to count the port budgets themselves (commit bd2c132);
-sign-off's equivalence and RTL checks pass on it, and the cause of the smaller
-count was not traced. The plan estimated 28,000 cells a
+cells and 3,244 registers. The 150 registers that went are bits 47:42 of the
+merge's relay entries, waiting slots and output record, which the merge no
+longer stores since the tiles tie that reserved field low (commit 3063a2a, run
+record The top's register count at synthesis). The plan estimated 28,000 cells a
 tile and 11,000 in the top. The tile comes to about 30% of its estimate because
 each thinning stage reads its updated row above from the next unit's input line
 instead of keeping its own output history, and each line stores a code in as

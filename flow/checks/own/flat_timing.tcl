@@ -41,8 +41,13 @@ if {$::env(MODE) eq "shift"} {
     set_case_analysis 1 $enables
 }
 
-# the port loads of the sdc count only once the top's parasitics are read after them
+# the port loads of the sdc count only once the top's parasitics are read after them; that read drops
+# the tile side of every net across a tile's edge, the tile's clock input among them, so the tiles'
+# parasitics are read again after it
 read_spef $::env(TOP_SPEF)
+foreach tile $tiles {
+    read_spef -path $tile $::env(TILE_SPEF)
+}
 
 set report [open $::env(REPORT).part w]
 puts $report "tiles [llength $tiles]"

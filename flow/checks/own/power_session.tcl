@@ -26,7 +26,13 @@ foreach tile $tiles {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# the second read counts the loads of the sdc, and the tiles' parasitics are read again since it drops
+# the tile side of every net across a tile's edge
 read_spef $::env(TOP_SPEF)
+foreach tile $tiles {
+    read_spef -path $tile $::env(TILE_SPEF)
+}
 
 # activity of the simulated window
 read_saif -scope $::env(SAIF_SCOPE) $::env(SAIF)
