@@ -215,7 +215,7 @@ SIGNOFF_OUT ?= $(ROOT)/build/signoff
 signoff_run = signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(THREADS) $(SIGNOFF_ARGS)
 HIERARCHY_SKEW_PS ?= 100
 
-.PHONY: signoff signoff-release-1-0 clock-skew own-checks-present handoff
+.PHONY: signoff signoff-release-1-0 clock-skew own-checks-present
 signoff:
 	status=0; \
 	$(MAKE) signoff-release-1-0 || status=1; \
@@ -258,16 +258,22 @@ own-checks-present:
 	@test -n "$(OWN_CHECKS)" || { echo "flow/checks/own/own.mk is missing, so the own checks can't run"; exit 1; }
 
 # hand-off views of both levels from the last whole sign-off runs; a view is copied only when a run
-# read it, or, for one that no run reads, when it was made from the layout or commit that a run read
+# read it, or, for one that no run reads, when it was made from the layout or commit that a run read;
+# make handoff gives the current release's (eco/checks.mk), make handoff-release-1-0 release 1.0's
 HANDOFF_DIR ?= $(ROOT)/build/handoff
 HANDOFF_SCRIPTS := $(ROOT)/flow/handoff
 HANDOFF_EXTRAS := handoff-ir:ir handoff-power:power
-
-handoff: $(TILE_VIEWS) $(merlot_aoi_VIEWS) $(BUILD)/thin_tile/views.source $(BUILD)/merlot_aoi/views.source \
+HANDOFF_FLOW ?= $(BUILD)
+HANDOFF_LAYOUTS ?= $(TILE_VIEWS) $(merlot_aoi_VIEWS) $(BUILD)/thin_tile/views.source $(BUILD)/merlot_aoi/views.source \
   $(BUILD)/thin_tile/final.def $(BUILD)/merlot_aoi/final.def
+
+.PHONY: handoff-views handoff-release-1-0
+handoff-release-1-0: handoff-views
+
+handoff-views: $(HANDOFF_LAYOUTS)
 	rm -rf $(HANDOFF_DIR)
 	status=0; \
-	python3 $(HANDOFF_SCRIPTS)/collect.py --root $(ROOT) --flow $(BUILD) --signoff $(SIGNOFF_OUT) --out $(HANDOFF_DIR) || status=1; \
+	python3 $(HANDOFF_SCRIPTS)/collect.py --root $(ROOT) --flow $(HANDOFF_FLOW) --signoff $(SIGNOFF_OUT) --out $(HANDOFF_DIR) || status=1; \
 	for extra in $(HANDOFF_EXTRAS); do \
 	  target=$${extra%:*}; folder=$${extra#*:}; \
 	  if ! $(MAKE) --no-print-directory -n $$target > /dev/null 2>&1; then \
@@ -278,18 +284,19 @@ handoff: $(TILE_VIEWS) $(merlot_aoi_VIEWS) $(BUILD)/thin_tile/views.source $(BUI
 	done; \
 	exit $$status
 
-# each level, mode, and corner SS and FF in a bare timer with the hand-off views and sdc alone, against the sign-off's slack
+# each level, mode, and corner SS and FF in a bare timer with the hand-off views and sdc alone, against the sign-off's
+# slack; HANDOFF_RUNS, the current release's sign-off runs, is set in eco/checks.mk
 HANDOFF_CHECK_DIR ?= $(ROOT)/build/handoff_check
-HANDOFF_SDC_CHECK = python3 $(HANDOFF_SCRIPTS)/sdc_check.py --handoff $(HANDOFF_DIR) --signoff $(SIGNOFF_OUT) \
+HANDOFF_SDC_CHECK = python3 $(HANDOFF_SCRIPTS)/sdc_check.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_RUNS) \
   --session $(HANDOFF_SCRIPTS)/sdc_session.tcl --liberty SS "$(call corner_libs,SS)" --liberty FF "$(call corner_libs,FF)" \
   --threads $(THREADS)
 
 .PHONY: handoff-sdc-check handoff-sdc-check-bad
-handoff-sdc-check:
+handoff-sdc-check: eco-runs
 	$(HANDOFF_SDC_CHECK) --sdc $(HANDOFF_DIR)/sdc --work $(HANDOFF_CHECK_DIR)/good
 
 # the tile's far budget 5 ps larger in a copy of its func sdc must fail
-handoff-sdc-check-bad:
+handoff-sdc-check-bad: eco-runs
 	rm -rf $(HANDOFF_CHECK_DIR)/bad && mkdir -p $(HANDOFF_CHECK_DIR)/bad
 	cp -r $(HANDOFF_DIR)/sdc $(HANDOFF_CHECK_DIR)/bad/sdc
 	sed -i 's/^set far_budget 450$$/set far_budget 455/' $(HANDOFF_CHECK_DIR)/bad/sdc/thin_tile_func.sdc

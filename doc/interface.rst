@@ -180,11 +180,20 @@ Bits     Field                Meaning
 24       reserved             0
 27:25    ``type``             7
 35:28    ``long_rows``        long rows in the frame, saturating at 255
-39:36    reserved             0
+39:36    ``pass_count``       pass count with which the frame was thinned, 1
+                              to ``STAGES`` (release 1.1; 0 in release 1.0)
 40       ``truncated``        1 when the frame ended by a start of frame
 41       ``parity``           frame parity
 47:42    reserved             0
 =======  ===================  ================================================
+
+A configuration packet that arrives during a frame applies from the next frame,
+so the records alone do not show which pass count, and so which plane
+threshold (copper wider than ``2 * pass_count + 1`` pixels), judged a frame.
+From release 1.1 the end-of-frame record carries the ``pass_count`` that the
+tile took with the frame's first row. Each tile's record carries that value
+even when a configuration packet between two frames changes it, and in a frame
+truncated by the next start of frame.
 
 Strips
 ------

@@ -37,3 +37,14 @@ signoff-eco:
 	$(MAKE) eco-clock-skew || status=1; \
 	$(MAKE) own-checks-present eco-own-checks || status=1; \
 	exit $$status
+
+# hand-off of release 1.1: the ECO's tile and the top with it; release 1.0's stays as make handoff-release-1-0
+# with HANDOFF_RUNS=$(SIGNOFF_OUT)
+HANDOFF_RUNS ?= $(ECO_RUNS)
+ECO_HANDOFF_LAYOUTS = $(foreach level,thin_tile merlot_aoi,$(addprefix $(ECO_BUILD)/$(level)/,$(level).lef $(level)_slow.lib \
+  $(level)_typical.lib $(level)_fast.lib views.source final.def))
+
+.PHONY: handoff
+handoff: eco-runs eco-sources
+	$(MAKE) --no-print-directory handoff-views HANDOFF_FLOW=$(ECO_BUILD) HANDOFF_LAYOUTS="$(ECO_HANDOFF_LAYOUTS)" \
+	  SIGNOFF_OUT=$(ECO_RUNS) $(ECO_OWN_VARS)
