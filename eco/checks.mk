@@ -2,8 +2,6 @@
 # layouts, sign-off runs, patched rtl and bench; the sign-off runs are reached through links that
 # carry the level names the rules expect
 ECO_RUNS := $(ECO_BUILD)/signoff_runs
-ECO_TILE_RESULTS := $(ECO_BUILD)/thin_tile/results/asap7/thin_tile/base
-ECO_TOP_RESULTS := $(ECO_BUILD)/merlot_aoi/results/asap7/merlot_aoi/base
 
 ECO_OWN_VARS = OWN_BUILD=$(ECO_BUILD)/own_a OWN_FLOW=$(ECO_BUILD) OWN_RTL=$(ECO_SRC)/rtl \
   OWN_TILE_DEF=$(ECO_BUILD)/thin_tile/final.def OWN_TOP_DEF=$(ECO_BUILD)/merlot_aoi/final.def \
@@ -30,7 +28,7 @@ eco-own-checks-bad: eco-runs eco-sources
 
 # sign-off of the ECO at both levels, then the same own checks as release 1.0's
 signoff-eco:
-	$(MAKE) eco-layout
+	$(MAKE) eco-sources eco-synth eco-layout
 	status=0; \
 	$(call signoff_run,thin_tile_eco) || status=1; \
 	$(call signoff_run,merlot_aoi_eco) || status=1; \

@@ -36,7 +36,7 @@ $(ECO_BUILD)/thin_tile/synth/thin_tile.v: $(ECO_BUILD)/thin_tile/synth/inputs.st
 eco-synth: $(ECO_BUILD)/thin_tile/synth/thin_tile.v
 
 # the layout of the ECO: the tile's patch on its routed database, then the top with the new tile
--include $(ROOT)/eco/layout.mk
+include $(ROOT)/eco/layout.mk
 
 # the own checks and sign-off of the ECO
 include $(ROOT)/eco/checks.mk
