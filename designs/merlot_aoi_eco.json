@@ -31,6 +31,7 @@
   "bench": {
     "top": "merlot_tb",
     "files": [
+      "build/eco/src/tb/frame_order.sv",
       "build/eco/src/tb/merlot_tb.sv"
     ],
     "inc": [],
@@ -50,7 +51,7 @@
       "+test=widths +cases=build/eco/src/tests/cases",
       "+test=plane +cases=build/eco/src/tests/cases",
       "+test=dense +cases=build/eco/src/tests/cases",
-      "+test=random +seed=3 +cases=build/eco/src/tests/cases"
+      "+test=random +seed=3 +then=pass_change +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

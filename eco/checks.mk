@@ -8,9 +8,14 @@ ECO_OWN_VARS = OWN_BUILD=$(ECO_BUILD)/own_a OWN_FLOW=$(ECO_BUILD) OWN_RTL=$(ECO_
   OWN_TILE_LEF=$(ECO_BUILD)/thin_tile/thin_tile.lef \
   OWN_TILE_NETLIST=$(ECO_TILE_RESULTS)/6_final.v OWN_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v \
   OWN_B_BUILD=$(ECO_BUILD)/own_b OWN_B_SIGNOFF=$(ECO_RUNS) OWN_B_FLOW=$(ECO_BUILD) \
-  POWER_TB=$(ECO_SRC)/tb/merlot_tb.sv POWER_BENCH_ARGS=+cases=$(ECO_SRC)/tests/cases
+  POWER_TB="$(ECO_SRC)/tb/frame_order.sv $(ECO_SRC)/tb/merlot_tb.sv" POWER_BENCH_ARGS=+cases=$(ECO_SRC)/tests/cases
 
-.PHONY: eco-runs eco-clock-skew eco-own-checks eco-own-checks-bad signoff-eco eco-handoff
+.PHONY: eco-runs eco-clock-skew eco-own-checks eco-own-checks-bad signoff-eco eco-frame-order
+
+# the end-of-frame record is written before the next frame's first row reloads the frame copy: a checker
+# bound to each tile's queue in the patched rtl's benches, and two copies with too few flush rows that must fail
+eco-frame-order: eco-sources
+	ECO_SRC=$(ECO_SRC) FRAME_ORDER_BUILD=$(ECO_BUILD)/frame_order bash $(ROOT)/eco/frame_order.sh
 
 eco-runs:
 	mkdir -p $(ECO_RUNS)
@@ -33,6 +38,7 @@ signoff-eco:
 	$(call signoff_run,thin_tile_eco) || status=1; \
 	$(call signoff_run,merlot_aoi_eco) || status=1; \
 	$(MAKE) eco-clock-skew || status=1; \
+	$(MAKE) eco-frame-order || status=1; \
 	$(MAKE) own-checks-present eco-own-checks || status=1; \
 	exit $$status
 

@@ -64,12 +64,28 @@ name = "thin_tile"
 lef = "build/eco/thin_tile/thin_tile.lef"
 gds = "build/eco/thin_tile/final.gds"
 lib = { slow = "build/eco/thin_tile/thin_tile_slow.lib", typical = "build/eco/thin_tile/thin_tile_typical.lib", fast = "build/eco/thin_tile/thin_tile_fast.lib" }
+report = "build/signoff/thin_tile_eco/report.json"
 
 # holds synthesis to 1.5 times the requirements' estimate of 11,000 cells, half the locked figure
 [limits]
 size_ratio = 0.75
 
 # the top of release 1.0 with the ECO's tile views
+# its final DEF equals the release's byte for byte (make eco-top fails otherwise), and a start equal to
+# the final layout is refused, so the release's netlist is the start and the layout kinds are left out.
 [frozen]
-start = "build/flow/merlot_aoi/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+start = "build/flow/merlot_aoi/results/asap7/merlot_aoi/base/6_final.v"
+keep = ["ports", "netlist", "clock_tree"]
+
+# only the tile's views and GDS are new, so nothing of the top itself changes
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

@@ -50,13 +50,37 @@ max = 0.080
 [limits]
 size_ratio = 0.75
 
-# the tile's own bench: its records in order, its reset and the stall on a full record queue
+# the tile's own bench: its records in order, its reset, the stall on a full record queue and the
+# end-of-frame pass count across frames of other pass counts
 [[extra_bench]]
 top = "thin_tile_tb"
-files = ["build/eco/src/tb/thin_tile_tb.sv"]
-plusargs = ["+test=tile_main +cases=build/eco/src/tests/cases", "+test=tile_main +seed=2 +ready=always +no_idle +cases=build/eco/src/tests/cases", "+test=tile_main +seed=3 +cases=build/eco/src/tests/cases"]
+files = ["build/eco/src/tb/frame_order.sv", "build/eco/src/tb/thin_tile_tb.sv"]
+plusargs = ["+test=tile_main +cases=build/eco/src/tests/cases", "+test=tile_main +seed=2 +ready=always +no_idle +cases=build/eco/src/tests/cases", "+test=tile_main +seed=3 +cases=build/eco/src/tests/cases", "+test=tile_pass_change +cases=build/eco/src/tests/cases", "+test=tile_pass_change +seed=2 +ready=always +no_idle +cases=build/eco/src/tests/cases"]
 
 # the functional ECO on release 1.0's routed tile
 [frozen]
 start = "build/flow/thin_tile/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# the patch adds 101 cells and no start cell moves; the repair stage after it changes nothing while
+# setup and hold stay above its 5 ps margins (23.3 and 17.6 ps there)
+[[goal]]
+figure = "cells_added"
+max = 101
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# 101 new nets and 79 whose pins changed, and a few neighbours that the router wires again
+[[goal]]
+figure = "nets_rerouted"
+max = 190

@@ -51,6 +51,7 @@ tile_function=$!
 } &
 top_function=$!
 
+step eco_frame_order make eco-frame-order
 step tile_gpl make thin_tile-gpl-ci
 step tile_equiv make thin_tile-equiv TILE_EQ_STAGE=3_3_place_gp
 step tile_placed make tile-place
