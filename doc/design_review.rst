@@ -10,7 +10,9 @@ Rows DR-1 to DR-8 are the faults found in the first review and DR-9 to DR-14
 those found when the plan was reviewed again. Rows DR-15 to DR-19 are the
 changes of the architecture that followed, and DR-20 to DR-22 those made while
 the design was built, each with the case that required it. DR-23 to DR-30 are
-the faults found by reading the first signed-off layouts. The bench runs
+the faults found by reading the first signed-off layouts. DR-31 is the case
+that the change of release 1.1 (the pass count in the end-of-frame record)
+could break. The bench runs
 named below are runs of the top-level testbench against the reference model.
 The last column says whether the covering checks have been run. Every bench run
 passes at the time of writing.
@@ -333,3 +335,21 @@ passes at the time of writing.
        the deck's largest width, and a 10 um pad keeps the top at 0.88%.
      - sign-off ir, own check ir_maps, run record Static drop
      - run, passes
+   * - DR-31
+     - Release 1.1 puts the frame's pass count in bits 39:36 of its
+       end-of-frame record. The tile reads it from its frame copy, which the
+       next frame's first row loads. Frame A is thinned with 7 passes, and a
+       packet during A sets 1 for frame B. If B's first row were taken in
+       before A's end-of-frame record is written, A's record would report 1.
+     - high
+     - None needed in the RTL. The record is written 177 advances after the
+       end-of-frame row enters the tile. The ``STAGES + 3`` flush rows keep
+       B's first row out for 200 advances, and a stall holds both, so the
+       record is written 22 advances before the reload.
+     - bench runs random (followed by case pass_change) and tile_pass_change:
+       back-to-back frames with pass counts 1 and 7 under the minimum flush,
+       truncation, full record queues and ``m_axis_tready`` low. The frame
+       order check (``make eco-frame-order``) binds a checker to every tile's
+       queue and fails with ``STAGES + 1`` flush rows.
+     - run, passes. The frame order check runs on the RTL only, since the
+       sign-off's bench may not reach inside the design.

@@ -197,10 +197,12 @@ and ``make handoff-sdc-check`` makes one.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/`` from
-the flow's final layouts and from the last whole sign-off run of each level.
-No view is committed. ``make signoff`` rebuilds both levels and signs them off,
-and must come first.
+``make handoff`` writes the views of release 1.1 for both levels into
+``build/handoff/`` from the final layouts of its ECO and from the last whole
+sign-off run of each level's ECO configuration. ``make handoff-release-1-0``
+writes release 1.0's from the base flow and its runs. No view is committed.
+``make signoff`` rebuilds both releases at both levels and signs them off, and
+must come first.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +326,36 @@ with its clock running, 6.4% of the full load. A tile alone draws 7.1 mW and
 and 1.63% on VSS of 0.7 V. The hand-off's ``power/`` and ``ir/`` folders hold
 the reports and maps (run records Idle and full-load power, Static drop at 1.25
 times peak).
+
+Release 1.1
+-----------
+
+Release 1.1 changes one field at the ports: bits 39:36 of every end-of-frame
+record (type 7) carry the ``pass_count`` with which the frame was thinned,
+where release 1.0 sent 0 (interface specification, Defect record). It is a
+functional ECO on release 1.0's routed tile, and the top's own netlist and
+layout are those of release 1.0.
+
+==========================  ===================================================
+View                        Release 1.1 against release 1.0
+==========================  ===================================================
+tile GDS, netlist, SPEF     new: 101 cells added in free sites of the queue's
+                            region, no cell moved or removed, 186 nets routed
+                            again
+tile LEF                    unchanged: outline, pins, pin order and blockages
+tile Liberty                written again from the ECO's layout; the same pins
+                            and arcs, with the ECO's delays
+block GDS                   new, since it contains the tiles
+block netlist, DEF, SPEF    unchanged; the DEF and netlist are byte-equal to
+                            release 1.0's
+block LEF                   unchanged
+block Liberty               written again, since it contains the tile's arcs
+SDC of both levels          unchanged
+==========================  ===================================================
+
+An integrator who kept release 1.0's block needs its GDS and Liberty views
+again. Pins, outline, supply straps, constraints and the block's own placement
+and routing are the same.
 
 Not signed off
 --------------

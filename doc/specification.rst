@@ -253,6 +253,15 @@ every row. Rows of an earlier frame that are still in flight keep their
 configuration. This takes the place of the two configuration banks of the
 plan and covers the same case (design review, DR-2 and DR-20).
 
+From release 1.1 the classifier also reads the tile's copy of ``pass_count``
+into bits 39:36 of the end-of-frame record. The record is written into the
+queue 177 advances after beat 0 of the frame's end-of-frame flush row is taken
+in, and the next frame's first row can be taken in no earlier than 200 beats
+after it, behind the ``STAGES + 3`` flush rows of 20 beats. The input register
+takes a beat only once the one before it has advanced, so a stall of the queue
+or of ``m_axis`` holds both counts alike, and the record always carries its
+own frame's value, 22 advances before the reload (design review, DR-31).
+
 Flush rows
 ~~~~~~~~~~
 

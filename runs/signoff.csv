@@ -17,6 +17,24 @@ merlot_aoi,setup_slack_ns,0.049953
 merlot_aoi,synth_cells,8353
 merlot_aoi,timed_endpoints,13314
 merlot_aoi,wire_length_um,124438
+merlot_aoi_eco,bench_cycles,1905
+merlot_aoi_eco,bench_idle_from_ns,11.335
+merlot_aoi_eco,bench_idle_to_ns,3036.6
+merlot_aoi_eco,bench_max_wait,7
+merlot_aoi_eco,bench_pixels_per_cycle,25.6
+merlot_aoi_eco,cell_area_um2,2370.24
+merlot_aoi_eco,core_area_um2,5752.92
+merlot_aoi_eco,die_area_um2,33240.9
+merlot_aoi_eco,excepted_endpoints,4
+merlot_aoi_eco,exceptions,4
+merlot_aoi_eco,hold_slack_ns,0.013141
+merlot_aoi_eco,max_delays_ns,0.4
+merlot_aoi_eco,period_ns,0.88889
+merlot_aoi_eco,power_mw,59.8972
+merlot_aoi_eco,setup_slack_ns,0.049953
+merlot_aoi_eco,synth_cells,8353
+merlot_aoi_eco,timed_endpoints,13314
+merlot_aoi_eco,wire_length_um,124438
 thin_tile,bench_cycles,1905
 thin_tile,bench_idle_from_ns,11.335
 thin_tile,bench_idle_to_ns,3036.6
@@ -34,3 +52,20 @@ thin_tile,setup_slack_ns,0.042463
 thin_tile,synth_cells,8553
 thin_tile,timed_endpoints,12898
 thin_tile,wire_length_um,36910.2
+thin_tile_eco,bench_cycles,1905
+thin_tile_eco,bench_idle_from_ns,11.335
+thin_tile_eco,bench_idle_to_ns,3036.6
+thin_tile_eco,bench_max_wait,7
+thin_tile_eco,bench_pixels_per_cycle,25.6
+thin_tile_eco,cell_area_um2,1894.74
+thin_tile_eco,core_area_um2,2551.97
+thin_tile_eco,die_area_um2,2781.3
+thin_tile_eco,excepted_endpoints,0
+thin_tile_eco,exceptions,2
+thin_tile_eco,hold_slack_ns,0.017379
+thin_tile_eco,period_ns,0.88889
+thin_tile_eco,power_mw,7.07246
+thin_tile_eco,setup_slack_ns,0.036976
+thin_tile_eco,synth_cells,8595
+thin_tile_eco,timed_endpoints,12898
+thin_tile_eco,wire_length_um,37898.3
