@@ -54,8 +54,8 @@ class Run:
             self.report = json.loads(report.read_text())
         except (OSError, ValueError) as error:
             fail(f"{report} can't be read ({error})")
-        if self.report.get("name") != level:
-            fail(f"{report} is a run of {self.report.get('name')}, not of {level}")
+        if self.report.get("top") != level:
+            fail(f"{report} is a run of {self.report.get('top')}, not of {level}")
         if self.report.get("verdict") != "PASS":
             fail(f"{report} says {self.report.get('verdict')}: the maps come from a whole run that passed")
         self.level = level
