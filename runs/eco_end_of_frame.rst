@@ -26,6 +26,11 @@ in the term, because the entries sit on the gated clock, whose enable is
 ``advance | ~rst_n``, and equivalence compares next states from any matching
 state.
 
+The change needs no new register. The frame copy of ``pass_count`` holds the
+frame's value until the next frame's first row, and the record is written
+before then (design review, DR-31), so the scan chains and the clock tree stay
+those of release 1.0 and every kept item stays in the tile's [frozen] table.
+
 The release's synthesized tile was compared with the patched one, registers
 paired by name (``make eco-derive``, folder ``build/eco/derive``). It lists
 every point that differs and fails unless some differ and none is undecided::

@@ -19,6 +19,12 @@ tile   all      10       ``thin_stage.sv:129``, ``g_stage[3]``: ``left_edge``  o
                          stuck at 0 in ``west_was``
 =====  =======  =======  ====================================================  ==========
 
+Release 1.1's tile (configuration ``thin_tile_eco``, on the patched RTL) draws
+30 mutants and 20 in control logic and leaves one survivor, the same stage 3
+west edge mask. Its draw held one mutant on the end-of-frame record, which was
+caught (run signoff-17). The mutants of the new field are listed in run record
+End-of-frame pass count ECO.
+
 Strip feeder proofs
 -------------------
 

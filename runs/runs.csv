@@ -38,3 +38,9 @@ signoff-13,5e7a653 clean,thin_tile,signed off: PASS,42.5,0.0,17.4,0,0,2781.3
 signoff-14,5e7a653 clean,merlot_aoi,signed off: PASS,50.0,0.0,13.1,30,0,33240.9
 signoff-15,9b993ac clean (release 1.0),thin_tile,signed off: PASS,42.5,0.0,17.4,0,0,2781.3
 signoff-16,9b993ac clean (release 1.0),merlot_aoi,signed off: PASS,50.0,0.0,13.1,30,0,33240.9
+signoff-17,babc2d6 (ECO),thin_tile_eco,signed off: PASS,37.0,0.0,17.4,0,0,2781.3
+signoff-18,babc2d6 (ECO),merlot_aoi_eco,signed off: PASS,50.0,0.0,13.1,30,0,33240.9
+signoff-19,0c01dab clean (release 1.1),thin_tile,signed off: PASS,42.5,0.0,17.4,0,0,2781.3
+signoff-20,0c01dab clean (release 1.1),merlot_aoi,signed off: PASS,50.0,0.0,13.1,30,0,33240.9
+signoff-21,0c01dab clean (release 1.1),thin_tile_eco,signed off: PASS,37.0,0.0,17.4,0,0,2781.3
+signoff-22,0c01dab clean (release 1.1),merlot_aoi_eco,signed off: PASS,50.0,0.0,13.1,30,0,33240.9
