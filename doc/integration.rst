@@ -360,8 +360,8 @@ and routing are the same.
 Not signed off
 --------------
 
-Both levels give ``SIGNOFF PASS`` at release 1.0, and the project's own
-checks pass. One item is open: the top reaches detailed routing with 30
+Both levels give ``SIGNOFF PASS`` at release 1.0 and, with the ECO's
+configurations, at release 1.1, and the project's own checks pass on both. One item is open: the top reaches detailed routing with 30
 tracks of global-route overflow, which the detailed router clears. Open items
 and known weaknesses are listed in the README, section Open items and known
 weaknesses.

@@ -45,7 +45,7 @@ nothing was padded.
 
 After layout the tile has 10,344 cells and the top 15,075 cells of its own,
 with the scan flip-flops and the buffers that the flow adds (release 1.0, flow
-summary in runs/).
+summary in runs/). Release 1.1's ECO adds 101 cells to the tile.
 
 Tile size
 ---------
