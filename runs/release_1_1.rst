@@ -86,6 +86,13 @@ The frame order check's two bad inputs were caught in that run::
     bad,short_flush,test=pass_change      CAUGHT  merlot_tb.dut.g_strip[0].u_tile.u_queue.u_frame_order: first row of a frame taken before the end-of-frame record of the frame before it was written
     bad,short_case,test=tile_pass_change  CAUGHT  thin_tile_tb.dut.u_queue.u_frame_order: first row of a frame taken before the end-of-frame record of the frame before it was written
 
+``make eco-own-checks-bad``, run afterwards on the same ECO layouts (the
+development build of commit e2e3a6a, whose ECO DEF is byte-equal to the clean
+run's), saw every own check fail on its bad input: the broken scan chains, the
+RTL without its reset, the tile swapped to SLVT, the 20% faster clock, the
+delayed clock pin, the 10% faster views, the idle activity for the workload's
+and back, and the deeper drop.
+
 ``make clock-skew`` read all 28,694 registers of both levels within 27.5 ps
 at SS and 29.1 ps at FF for release 1.0, and within 27.5 ps (313.1 to
 340.6 ps) and 29.0 ps (170.0 to 199.0 ps) for release 1.1. The own check
