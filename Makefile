@@ -210,27 +210,27 @@ check-bumps: $(BUILD)/merlot_aoi/final.def
 	$(BUMP_SCRIPT) > $(BUILD)/merlot_aoi/bumps.toml
 	@cmp -s $(BUILD)/merlot_aoi/bumps.toml $(BUMPS) || { echo "$(BUMPS) does not match the grid: run make top-bumps"; exit 1; }
 
-# sign-off of release 1.0 and then of its ECO (release 1.1), each the tile first, since the top's run reads the tile's
+# sign-off of both levels, the tile first, since the top's run reads the tile's
 SIGNOFF_OUT ?= $(ROOT)/build/signoff
 signoff_run = signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(THREADS) $(SIGNOFF_ARGS)
 HIERARCHY_SKEW_PS ?= 100
 
-.PHONY: signoff signoff-release-1-0 clock-skew own-checks-present
+.PHONY: signoff clock-skew own-checks-present frame-order
 signoff:
-	status=0; \
-	$(MAKE) signoff-release-1-0 || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	exit $$status
-
-signoff-release-1-0:
 	$(MAKE) tile-gds tile-views
 	status=0; \
 	$(call signoff_run,thin_tile) || status=1; \
 	$(MAKE) merlot_aoi-gds check-bumps || exit 1; \
 	$(call signoff_run,merlot_aoi) || status=1; \
 	$(MAKE) clock-skew || status=1; \
+	$(MAKE) frame-order || status=1; \
 	$(MAKE) own-checks-present own-checks || status=1; \
 	exit $$status
+
+# the end-of-frame record is written before the next frame's first row reloads the frame copy: a checker
+# bound to each tile's queue in the rtl benches, and two copies with too few flush rows that must fail
+frame-order:
+	FRAME_ORDER_BUILD=$(ROOT)/build/frame_order bash $(ROOT)/tests/frame_order.sh
 
 # clock arrival at every register of both levels, flat, on the sign-off runs' netlists and parasitics
 FLAT_CLOCK_DIR ?= $(BUILD)/flat
@@ -258,8 +258,7 @@ own-checks-present:
 	@test -n "$(OWN_CHECKS)" || { echo "flow/checks/own/own.mk is missing, so the own checks can't run"; exit 1; }
 
 # hand-off views of both levels from the last whole sign-off runs; a view is copied only when a run
-# read it, or, for one that no run reads, when it was made from the layout or commit that a run read;
-# make handoff gives the current release's (eco/checks.mk), make handoff-release-1-0 release 1.0's
+# read it, or, for one that no run reads, when it was made from the layout or commit that a run read
 HANDOFF_DIR ?= $(ROOT)/build/handoff
 HANDOFF_SCRIPTS := $(ROOT)/flow/handoff
 HANDOFF_EXTRAS := handoff-ir:ir handoff-power:power
@@ -267,10 +266,8 @@ HANDOFF_FLOW ?= $(BUILD)
 HANDOFF_LAYOUTS ?= $(TILE_VIEWS) $(merlot_aoi_VIEWS) $(BUILD)/thin_tile/views.source $(BUILD)/merlot_aoi/views.source \
   $(BUILD)/thin_tile/final.def $(BUILD)/merlot_aoi/final.def
 
-.PHONY: handoff-views handoff-release-1-0
-handoff-release-1-0: handoff-views
-
-handoff-views: $(HANDOFF_LAYOUTS)
+.PHONY: handoff
+handoff: $(HANDOFF_LAYOUTS)
 	rm -rf $(HANDOFF_DIR)
 	status=0; \
 	python3 $(HANDOFF_SCRIPTS)/collect.py --root $(ROOT) --flow $(HANDOFF_FLOW) --signoff $(SIGNOFF_OUT) --out $(HANDOFF_DIR) || status=1; \
@@ -285,18 +282,19 @@ handoff-views: $(HANDOFF_LAYOUTS)
 	exit $$status
 
 # each level, mode, and corner SS and FF in a bare timer with the hand-off views and sdc alone, against the sign-off's
-# slack; HANDOFF_RUNS, the current release's sign-off runs, is set in eco/checks.mk
+# slack
+HANDOFF_RUNS ?= $(SIGNOFF_OUT)
 HANDOFF_CHECK_DIR ?= $(ROOT)/build/handoff_check
 HANDOFF_SDC_CHECK = python3 $(HANDOFF_SCRIPTS)/sdc_check.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_RUNS) \
   --session $(HANDOFF_SCRIPTS)/sdc_session.tcl --liberty SS "$(call corner_libs,SS)" --liberty FF "$(call corner_libs,FF)" \
   --threads $(THREADS)
 
 .PHONY: handoff-sdc-check handoff-sdc-check-bad
-handoff-sdc-check: eco-runs
+handoff-sdc-check:
 	$(HANDOFF_SDC_CHECK) --sdc $(HANDOFF_DIR)/sdc --work $(HANDOFF_CHECK_DIR)/good
 
 # the tile's far budget 5 ps larger in a copy of its func sdc must fail
-handoff-sdc-check-bad: eco-runs
+handoff-sdc-check-bad:
 	rm -rf $(HANDOFF_CHECK_DIR)/bad && mkdir -p $(HANDOFF_CHECK_DIR)/bad
 	cp -r $(HANDOFF_DIR)/sdc $(HANDOFF_CHECK_DIR)/bad/sdc
 	sed -i 's/^set far_budget 450$$/set far_budget 455/' $(HANDOFF_CHECK_DIR)/bad/sdc/thin_tile_func.sdc
@@ -310,9 +308,6 @@ handoff-sdc-check-bad: eco-runs
 include $(ROOT)/flow/checks/checks.mk
 include flow/checks/own/own_b.mk
 include tests/ci.mk
-
-# release 1.1: the end-of-frame record's pass count, as a functional ECO on release 1.0's tile
-include $(ROOT)/eco/eco.mk
 
 # every own check of the project
 .PHONY: own-checks

@@ -20,7 +20,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "merlot_tb",
-    "files": ["tb/merlot_tb.sv"],
+    "files": ["tb/frame_order.sv", "tb/merlot_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 30,
@@ -36,7 +36,7 @@
       "+test=widths",
       "+test=plane",
       "+test=dense",
-      "+test=random +seed=3"
+      "+test=random +seed=3 +then=pass_change"
     ]
   },
   "spec": "doc/specification.rst",

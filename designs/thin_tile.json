@@ -13,7 +13,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "merlot_tb",
-    "files": ["rtl/top/reset_sync.sv", "rtl/top/axis_ingest.sv", "rtl/top/cfg_regs.sv", "rtl/top/row_assembler.sv", "rtl/top/strip_feeder.sv", "rtl/top/record_merge.sv", "rtl/top/merlot_aoi.sv", "tb/merlot_tb.sv"],
+    "files": ["rtl/top/reset_sync.sv", "rtl/top/axis_ingest.sv", "rtl/top/cfg_regs.sv", "rtl/top/row_assembler.sv", "rtl/top/strip_feeder.sv", "rtl/top/record_merge.sv", "rtl/top/merlot_aoi.sv", "tb/frame_order.sv", "tb/merlot_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 30,
@@ -30,7 +30,7 @@
       "+test=widths",
       "+test=plane",
       "+test=dense",
-      "+test=random +seed=3"
+      "+test=random +seed=3 +then=pass_change"
     ]
   },
   "spec": "doc/specification.rst",

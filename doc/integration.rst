@@ -197,12 +197,12 @@ and ``make handoff-sdc-check`` makes one.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1 for both levels into
-``build/handoff/`` from the final layouts of its ECO and from the last whole
-sign-off run of each level's ECO configuration. ``make handoff-release-1-0``
-writes release 1.0's from the base flow and its runs. No view is committed.
-``make signoff`` rebuilds both releases at both levels and signs them off, and
-must come first.
+``make handoff`` writes the views of both levels into ``build/handoff/`` from
+the flow's final layouts and from the last whole sign-off run of each level.
+No view is committed. ``make signoff`` builds both levels and signs them off,
+and must come first. A released view set is rebuilt from the release's own
+commit: release 1.1's by ``make handoff`` at e2e3a6a, release 1.0's by ``make
+handoff`` at 9b993ac.
 
 .. list-table::
    :header-rows: 1

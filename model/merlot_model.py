@@ -195,9 +195,9 @@ def pack_record(row, column, kind, width, run, truncated, parity):
             | (run & 0x7F) << 33 | truncated << 40 | parity << 41)
 
 
-def pack_end(rows, short_rows, long_rows, truncated, parity):
+def pack_end(rows, short_rows, long_rows, pass_count, truncated, parity):
     return ((rows & 0xFFFF) | short_rows << 16 | END_OF_FRAME << 25 | long_rows << 28
-            | truncated << 40 | parity << 41)
+            | pass_count << 36 | truncated << 40 | parity << 41)
 
 
 class Frame:
@@ -248,7 +248,7 @@ class Model:
             for row, strip_column, packed in records:
                 self.emit(tile, packed)
             self.emit(tile, pack_end(len(frame.rows), frame.short_rows, frame.long_rows,
-                                     truncated, frame.parity))
+                                     frame.config.pass_count, truncated, frame.parity))
         self.frames.append(frame)
         self.frame = None
 

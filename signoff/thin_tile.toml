@@ -50,8 +50,9 @@ max = 0.080
 [limits]
 size_ratio = 0.75
 
-# the tile's own bench: its records in order, its reset and the stall on a full record queue
+# the tile's own bench: its records in order, its reset, the stall on a full record queue and the
+# end-of-frame pass count across frames of other pass counts
 [[extra_bench]]
 top = "thin_tile_tb"
-files = ["tb/thin_tile_tb.sv"]
-plusargs = ["+test=tile_main", "+test=tile_main +seed=2 +ready=always +no_idle", "+test=tile_main +seed=3"]
+files = ["tb/frame_order.sv", "tb/thin_tile_tb.sv"]
+plusargs = ["+test=tile_main", "+test=tile_main +seed=2 +ready=always +no_idle", "+test=tile_main +seed=3", "+test=tile_pass_change", "+test=tile_pass_change +seed=2 +ready=always +no_idle"]

@@ -18,6 +18,7 @@ module merlot_tb;
   localparam logic [3:0] ITEM_RESET = 4'd1;
   localparam logic [3:0] ITEM_GAP = 4'd2;
   localparam logic [3:0] ITEM_DRAIN = 4'd3;
+  localparam logic [3:0] ITEM_READY_LOW = 4'd4;
   localparam logic [3:0] ITEM_END = 4'd15;
 
   typedef enum int {READY_ALWAYS, READY_TOGGLE, READY_RANDOM, READY_STALL} ready_mode_t;
@@ -96,6 +97,8 @@ module merlot_tb;
   int frame_rows [$];
 
   string test;
+  string cases;
+  string then_test;
   int seed;
   longint watchdog_limit;
   ready_mode_t ready_mode;
@@ -265,10 +268,17 @@ module merlot_tb;
       fail($sformatf("cycle %0d: record %016h has bits 63:51 set", cycle, data));
     if (last != (kind == 3'd7))
       fail($sformatf("cycle %0d: m_axis_tlast %0d with record type %0d", cycle, last, kind));
+    if (kind == 3'd7 && (data[39:36] == 4'd0 || data[39:36] > 4'(STAGES)))
+      fail($sformatf("cycle %0d: tile %0d end-of-frame record %016h with pass count %0d", cycle, tile, data,
+                     data[39:36]));
 
     if (position[tile] < segment_end[tile]) begin
       want = expected[tile_list[tile][position[tile]]][63:0];
-      if (data != want)
+      if (data != want && want[27:25] == 3'd7 && data[39:36] != want[39:36])
+        fail($sformatf("cycle %0d: tile %0d end-of-frame record of frame %0d in segment %0d: pass count %0d, expected %0d (%s)",
+                       cycle, tile, tile_frame[tile][position[tile]], segment, data[39:36], want[39:36],
+                       record_text(data)));
+      else if (data != want)
         fail($sformatf("cycle %0d: tile %0d record %0d of segment %0d: expected %s, got %s",
                        cycle, tile, position[tile] - segment_first(tile, segment), segment,
                        record_text(want), record_text(data)));
@@ -455,6 +465,33 @@ module merlot_tb;
     return 1'b1;
   endfunction
 
+  // A second case runs after the first has drained and the block has been reset, so that no record
+  // of the first is dropped at the reset.
+  task automatic append_case(string name);
+    string stimulus_path;
+    string expected_path;
+    int stimulus_end;
+    int expected_end;
+
+    stimulus_path = {cases, "/", name, ".stim.hex"};
+    expected_path = {cases, "/", name, ".exp.hex"};
+    if (!file_exists(stimulus_path) || !file_exists(expected_path)) begin
+      fail($sformatf("missing case files %s or %s", stimulus_path, expected_path));
+      conclude();
+    end
+    stimulus_end = 0;
+    while (stimulus[stimulus_end][79:76] != ITEM_END && stimulus_end < STIMULUS_DEPTH - 2)
+      stimulus_end++;
+    expected_end = 0;
+    while (expected[expected_end][67:64] != ITEM_END && expected_end < EXPECTED_DEPTH - 1)
+      expected_end++;
+    stimulus[stimulus_end] = {ITEM_DRAIN, 76'd0};
+    stimulus[stimulus_end + 1] = {ITEM_RESET, 60'd0, 16'd8};
+    expected[expected_end] = {4'd1, 64'd0};
+    $readmemh(stimulus_path, stimulus, stimulus_end + 2);
+    $readmemh(expected_path, expected, expected_end + 1);
+  endtask
+
   task automatic load_cases();
     string stimulus_path;
     string expected_path;
@@ -467,8 +504,8 @@ module merlot_tb;
     int owner;
     int frames [TILES];
 
-    stimulus_path = {"tests/cases/", test, ".stim.hex"};
-    expected_path = {"tests/cases/", test, ".exp.hex"};
+    stimulus_path = {cases, "/", test, ".stim.hex"};
+    expected_path = {cases, "/", test, ".exp.hex"};
     if (!file_exists(stimulus_path) || !file_exists(expected_path)) begin
       fail($sformatf("missing case files %s or %s", stimulus_path, expected_path));
       conclude();
@@ -479,6 +516,8 @@ module merlot_tb;
       expected[i] = '1;
     $readmemh(stimulus_path, stimulus);
     $readmemh(expected_path, expected);
+    if (then_test != "")
+      append_case(then_test);
 
     // expected records per tile, reset boundaries
     for (int tile = 0; tile < TILES; tile++)
@@ -542,7 +581,7 @@ module merlot_tb;
           resets++;
           budget += longint'(stimulus[index][15:0]) + STALL_STRETCH + STALL_RELEASE;
         end
-        ITEM_GAP: budget += longint'(stimulus[index][31:0]);
+        ITEM_GAP, ITEM_READY_LOW: budget += longint'(stimulus[index][31:0]);
         ITEM_DRAIN: budget += STUCK_CYCLES;
         default: begin
           fail($sformatf("%s line %0d: unknown kind %0d", stimulus_path, index, stimulus[index][79:76]));
@@ -707,6 +746,33 @@ module merlot_tb;
                  record_text(expected[tile_list[tile][position[tile]]][63:0]));
   endfunction
 
+  function automatic void report_pass_changes();
+    if (frame_order::margin >= 0)
+      $display("frame order: smallest margin %0d advances from the record's write to the next first row",
+               frame_order::margin);
+    $display("frame order: pass count changes %0d up, %0d down, of which %0d truncated, %0d with the strip stalled, %0d with rec_valid held",
+             frame_order::rising, frame_order::falling, frame_order::truncated, frame_order::stalled, frame_order::held);
+  endfunction
+
+  function automatic void report_frame_order();
+    int ended;
+
+    ended = 0;
+    for (int tile = 0; tile < TILES; tile++)
+      ended += end_records[tile];
+    if (frame_order::tiles == 0) begin
+      $display("frame order: not checked, no checker is bound to the tile's queue in this build");
+      return;
+    end
+    $display("frame order: %0d of %0d tiles checked, %0d end-of-frame records written before the next first row",
+             frame_order::tiles, TILES, frame_order::frames);
+    report_pass_changes();
+    if (frame_order::failures > 0)
+      fail($sformatf("frame order: %0d failure(s)", frame_order::failures));
+    else if (frame_order::frames == 0 && ended > 0)
+      fail("frame order: no end-of-frame record was seen by the tiles' checkers");
+  endfunction
+
   task automatic finish_run();
     int idle;
     bit pending;
@@ -764,6 +830,7 @@ module merlot_tb;
       $display("FIGURE idle_from_ns %0.3f", domain_reset_end_ns);
       $display("FIGURE idle_to_ns %0.3f", $realtime);
     end
+    report_frame_order();
     conclude();
   endtask
 
@@ -834,6 +901,10 @@ module merlot_tb;
     end
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
+    if (!$value$plusargs("then=%s", then_test))
+      then_test = "";
     random_state = {32'h9e37_79b9, seed[31:0]};
     foreach (test[i])
       random_state = (random_state ^ 64'(test[i])) * 64'h0000_0100_0000_01b3;
@@ -872,6 +943,7 @@ module merlot_tb;
             step();
         end
         ITEM_DRAIN: drain();
+        ITEM_READY_LOW: ready_burst = int'(item[31:0]);
         default: break;
       endcase
       first = (item[79:76] == ITEM_RESET);

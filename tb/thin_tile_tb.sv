@@ -10,11 +10,13 @@ module thin_tile_tb;
   localparam int STALL_CYCLES = 64;
   localparam int TAIL_CYCLES = 200;
   localparam int QUEUE_ROOM = 8;
+  localparam int STAGES = 7;
 
   localparam logic [3:0] ITEM_ROW = 4'd0;
   localparam logic [3:0] ITEM_RESET = 4'd1;
   localparam logic [3:0] ITEM_GAP = 4'd2;
   localparam logic [3:0] ITEM_HOLD = 4'd3;
+  localparam logic [3:0] ITEM_PAUSE = 4'd4;
   localparam logic [3:0] ITEM_END = 4'd15;
 
   typedef enum int {FLOW, HOLD, RELEASE} ready_state_t;
@@ -92,6 +94,7 @@ module thin_tile_tb;
   int expected_count;
 
   string test;
+  string cases;
   int seed;
   bit ready_always;
   bit idle_beats;
@@ -153,6 +156,7 @@ module thin_tile_tb;
   int release_target;
   int stall_run;
   int stalls_checked;
+  int pause_left;
 
   function automatic string record_text(logic [47:0] data);
     return $sformatf("%012h (row %0d column %0d type %0d)", data, data[15:0], data[24:16], data[27:25]);
@@ -175,7 +179,12 @@ module thin_tile_tb;
       return;
     end
     want = expected[position][47:0];
-    if (data !== want)
+    if (data[27:25] == 3'd7 && (data[39:36] == 4'd0 || data[39:36] > 4'(STAGES)))
+      fail($sformatf("cycle %0d: end-of-frame record %012h with pass count %0d", cycle, data, data[39:36]));
+    if (data !== want && want[27:25] == 3'd7 && data[39:36] !== want[39:36])
+      fail($sformatf("cycle %0d: end-of-frame record %0d of segment %0d: pass count %0d, expected %0d (%s)", cycle,
+                     end_records, segment, data[39:36], want[39:36], record_text(data)));
+    else if (data !== want)
       fail($sformatf("cycle %0d: record %0d of segment %0d: expected %s, got %s", cycle,
                      position - ((segment == 0) ? 0 : boundary[segment - 1]), segment, record_text(want),
                      record_text(data)));
@@ -218,6 +227,10 @@ module thin_tile_tb;
       RELEASE: return 1'b1;
       default: ;
     endcase
+    if (pause_left > 0) begin
+      pause_left--;
+      return 1'b0;
+    end
     if (ready_always)
       return 1'b1;
     return random_below(4) != 0;
@@ -253,8 +266,8 @@ module thin_tile_tb;
     int resets;
     longint budget;
 
-    stimulus_path = {"tests/cases/", test, ".stim.hex"};
-    expected_path = {"tests/cases/", test, ".exp.hex"};
+    stimulus_path = {cases, "/", test, ".stim.hex"};
+    expected_path = {cases, "/", test, ".exp.hex"};
     if (!file_exists(stimulus_path) || !file_exists(expected_path)) begin
       fail($sformatf("missing case files %s or %s", stimulus_path, expected_path));
       conclude();
@@ -299,7 +312,7 @@ module thin_tile_tb;
           resets++;
           budget += longint'(stimulus[index][15:0]);
         end
-        ITEM_GAP: budget += longint'(stimulus[index][31:0]);
+        ITEM_GAP, ITEM_PAUSE: budget += longint'(stimulus[index][31:0]);
         ITEM_HOLD: budget += STUCK_CYCLES;
         default: begin
           fail($sformatf("%s line %0d: unknown kind %0d", stimulus_path, index, stimulus[index][127:124]));
@@ -410,6 +423,27 @@ module thin_tile_tb;
     start_segment(segment + 1);
   endtask
 
+  function automatic void report_pass_changes();
+    if (frame_order::margin >= 0)
+      $display("frame order: smallest margin %0d advances from the record's write to the next first row",
+               frame_order::margin);
+    $display("frame order: pass count changes %0d up, %0d down, of which %0d truncated, %0d with the strip stalled, %0d with rec_valid held",
+             frame_order::rising, frame_order::falling, frame_order::truncated, frame_order::stalled, frame_order::held);
+  endfunction
+
+  function automatic void report_frame_order();
+    if (frame_order::tiles == 0) begin
+      $display("frame order: not checked, no checker is bound to the tile's queue in this build");
+      return;
+    end
+    $display("frame order: %0d end-of-frame records written before the next first row", frame_order::frames);
+    report_pass_changes();
+    if (frame_order::failures > 0)
+      fail($sformatf("frame order: %0d failure(s)", frame_order::failures));
+    else if (frame_order::frames == 0 && end_records > 0)
+      fail("frame order: no end-of-frame record was seen by the checker");
+  endfunction
+
   task automatic finish_run();
     int idle;
 
@@ -429,6 +463,7 @@ module thin_tile_tb;
       step();
     $display("records: %0d received, %0d dropped at resets, %0d stalls checked", received, dropped, stalls_checked);
     $display("FIGURE cycles %0d", cycle);
+    report_frame_order();
     conclude();
   endtask
 
@@ -468,6 +503,7 @@ module thin_tile_tb;
     released = 0;
     release_target = 0;
     stalls_checked = 0;
+    pause_left = 0;
 
     if (!$value$plusargs("test=%s", test)) begin
       test = "";
@@ -476,6 +512,8 @@ module thin_tile_tb;
     end
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
     if (!$value$plusargs("ready=%s", ready))
       ready = "random";
     ready_always = (ready == "always");
@@ -535,6 +573,7 @@ module thin_tile_tb;
           release_target = item[8] ? -1 : int'(item[7:0]);
           rec_ready = 1'b0;
         end
+        ITEM_PAUSE: pause_left = int'(item[31:0]);
         default: break;
       endcase
       first = (item[127:124] == ITEM_RESET);

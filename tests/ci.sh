@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# landing checks: function at both levels of release 1.0 and of its ECO, the tile through global placement,
+# landing checks: function at both levels, the tile through global placement,
 # equivalence of that netlist, early constraint checks and the floorplan check
 set -u
 
@@ -32,26 +32,13 @@ function_run() {
   signoff run "signoff/$1.toml" --only "$2" -j 4 --out "$out/$1_function"
 }
 
-# function at both levels, release 1.0 and then its ECO, beside the flow
-step eco_sources make eco-sources
-{
-  function_run thin_tile lock,design,bench,mutants,coverage > "$out/thin_tile_function.log" 2>&1
-  first=$?
-  function_run thin_tile_eco lock,design,bench,mutants,coverage > "$out/thin_tile_eco_function.log" 2>&1
-  second=$?
-  echo "$first $second" > "$out/tile_function.status"
-} &
+# function at both levels, beside the flow
+function_run thin_tile lock,design,bench,mutants,coverage > "$out/thin_tile_function.log" 2>&1 &
 tile_function=$!
-{
-  function_run merlot_aoi lock,design,bench,mutants,coverage > "$out/merlot_aoi_function.log" 2>&1
-  first=$?
-  function_run merlot_aoi_eco lock,design,bench > "$out/merlot_aoi_eco_function.log" 2>&1
-  second=$?
-  echo "$first $second" > "$out/top_function.status"
-} &
+function_run merlot_aoi lock,design,bench,mutants,coverage > "$out/merlot_aoi_function.log" 2>&1 &
 top_function=$!
 
-step eco_frame_order make eco-frame-order
+step frame_order make frame-order
 step tile_gpl make thin_tile-gpl-ci
 step tile_equiv make thin_tile-equiv TILE_EQ_STAGE=3_3_place_gp
 step tile_placed make tile-place
@@ -61,10 +48,11 @@ step tile_early signoff run signoff/thin_tile.toml --early build/flow/thin_tile/
 step top_synth make tile-gds tile-views top-synth
 step top_early signoff run signoff/merlot_aoi.toml --early build/flow/merlot_aoi/synth/merlot_aoi.v --out "$out/merlot_aoi_early"
 
-wait "$tile_function" "$top_function"
-read -r tile_status tile_eco_status < "$out/tile_function.status" || tile_status=1 tile_eco_status=1
-read -r top_status top_eco_status < "$out/top_function.status" || top_status=1 top_eco_status=1
-for run in thin_tile:$tile_status thin_tile_eco:$tile_eco_status merlot_aoi:$top_status merlot_aoi_eco:$top_eco_status; do
+wait "$tile_function"
+tile_status=$?
+wait "$top_function"
+top_status=$?
+for run in thin_tile:$tile_status merlot_aoi:$top_status; do
   name=${run%:*}
   if [ "${run#*:}" = 0 ]; then
     passed=$((passed + 1))

@@ -7,6 +7,7 @@ module skel_classify #(
   output logic [5:0][3:0]  tap_codes,
   input  logic [4:0]       min_width,
   input  logic [8:0]       col_base,
+  input  logic [3:0]       pass_count,
   input  logic             end_trunc,
   input  logic [7:0]       end_short_rows,
   input  logic [7:0]       end_long_rows,
@@ -338,7 +339,7 @@ module skel_classify #(
     candidate_row = row_index;
     if (end_valid) begin
       candidate_valid[0] = 1'b1;
-      candidate_data[0] = {end_trunc, 4'd0, end_long_rows, 3'd7, 1'b0, end_short_rows};
+      candidate_data[0] = {end_trunc, pass_count, end_long_rows, 3'd7, 1'b0, end_short_rows};
       candidate_row = row_after;
     end
   end

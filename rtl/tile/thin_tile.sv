@@ -127,6 +127,7 @@ module thin_tile #(
     .tap_codes       (taps[STAGES + 1]),
     .min_width       (min_width),
     .col_base        (col_base),
+    .pass_count      (pass_count),
     .end_trunc       (end_trunc),
     .end_short_rows  (end_short_rows),
     .end_long_rows   (end_long_rows),

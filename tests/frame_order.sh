@@ -1,27 +1,23 @@
 #!/usr/bin/env bash
 # Sign-off's benches may not reach inside the design, so the frame order checker is bound here, on
-# the patched RTL only. Netlists have no defect_queue, and their bench logs say "frame order: not
-# checked".
+# the RTL only. Netlists have no defect_queue, and their bench logs say "frame order: not checked".
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-source=${ECO_SRC:-$root/build/eco/src}
-build=${FRAME_ORDER_BUILD:-$root/build/eco/frame_order}
+source=$root
+build=${FRAME_ORDER_BUILD:-$root/build/frame_order}
 threads=4
 period_ns=0.88889
 
 cd "$root" || exit 1
-if [ ! -f "$source/ready" ]; then
-  echo "no patched copy in $source: run make eco-sources"
-  exit 1
-fi
 rm -rf "$build"
 mkdir -p "$build/logs"
 
-tile_rtl=(rtl/lib/clock_gate.sv rtl/tile/tile_ctrl.sv rtl/tile/thin_stage.sv rtl/tile/skel_classify.sv
-  rtl/tile/defect_queue.sv rtl/tile/thin_tile.sv)
-top_rtl=("${tile_rtl[@]}" rtl/top/reset_sync.sv rtl/top/axis_ingest.sv rtl/top/cfg_regs.sv
-  rtl/top/row_assembler.sv rtl/top/strip_feeder.sv rtl/top/record_merge.sv rtl/top/merlot_aoi.sv)
+design_files() {
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$1"
+}
+mapfile -t tile_rtl < <(design_files designs/thin_tile.json)
+mapfile -t top_rtl < <(design_files designs/merlot_aoi.json)
 
 # build NAME TOP RTL_FOLDER BENCH RTL_FILES...
 build_bench() {
@@ -54,9 +50,9 @@ run_bench() {
 }
 
 mapfile -t top_runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-  designs/merlot_aoi_eco.json)
+  designs/merlot_aoi.json)
 mapfile -t tile_runs < <(python3 -c 'import sys, tomllib; print("\n".join(tomllib.load(open(sys.argv[1], "rb"))["extra_bench"][0]["plusargs"]))' \
-  signoff/thin_tile_eco.toml)
+  signoff/thin_tile.toml)
 
 build_bench top merlot_tb "$source" merlot_tb.sv "${top_rtl[@]}"
 build_bench tile thin_tile_tb "$source" thin_tile_tb.sv "${tile_rtl[@]}"
