@@ -22,10 +22,8 @@ SYNTH_RUN = env SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_MACRO_LIBS=
   SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" SYNTH_TIEHI="TIEHIx1_ASAP7_75t_L H" SYNTH_TIELO="TIELOx1_ASAP7_75t_L L" \
   SYNTH_THREADS=$(THREADS) SYNTH_SDC_DIR=$(ROOT)/flow/constraints $(SYNTH_CMD)
 
-# $(1) top, $(2) rtl, $(3) netlist without scan outputs, $(4) synthesis stages, $(5) work folder,
-# $(6) optional "points": registers paired by name, and every differing point listed
+# $(1) top, $(2) rtl, $(3) netlist without scan outputs, $(4) synthesis stages, $(5) work folder
 # The checker refuses inputs in its own folder and paths through links.
-EQUIV_POINTS_LINES = echo "registers: paired"; echo "search: points"; echo "max_reported_differences: 200";
 define EQUIV_RUN
 	rm -rf $(5) && mkdir -p $(5)/in
 	cp $(3) $(5)/in/net.v
@@ -44,21 +42,12 @@ define EQUIV_RUN
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
-	  $(if $(filter points,$(6)),,echo "hints: ['in/stages']";) \
+	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
-	  $(if $(filter points,$(6)),$(EQUIV_POINTS_LINES)) \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(5)/job.yaml
 	cd $(5) && $(EQUIV_CMD) job.yaml
-endef
-# $(1) work folder of a run with "points", $(2) list: each point that differs; fails unless some differ and none is undecided
-define EQUIV_POINTS_LIST
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1]))["diagnosis"]; \
-	  [print("differs", p["golden"]) for p in d["failing"]]; \
-	  print("points that differ %d, undecided %d" % (d["failing_found"], d["undecided"])); \
-	  sys.exit(0 if d["failing_found"] and not d["undecided"] else 1)' $(1)/report.json > $(2); \
-	  status=$$?; cat $(2); exit $$status
 endef
 comma := ,
 space := $(subst ,, )
