@@ -3,6 +3,8 @@
   "files": [
     "rtl/lib/clock_gate.sv",
     "rtl/tile/tile_ctrl.sv",
+    "rtl/tile/ring_index.sv",
+    "rtl/tile/line_ring.sv",
     "rtl/tile/thin_stage.sv",
     "rtl/tile/skel_classify.sv",
     "rtl/tile/defect_queue.sv",

@@ -46,6 +46,11 @@ reason = "the defect record's reserved bits 47:42 are zero by the interface"
 figure = "clock_skew_ns"
 max = 0.080
 
+# power at full load, typical corner, sustained run (release 1.1: 7.07 mW)
+[[goal]]
+figure = "power_mw"
+max = 4.82
+
 # holds synthesis to 1.5 times the requirements' estimate of 28,000 cells, half the locked figure
 [limits]
 size_ratio = 0.75

@@ -2,6 +2,7 @@ module defect_queue (
   input  logic             clk,
   input  logic             gated_clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             advance,
   input  logic [7:0]       candidate_valid,
   input  logic [7:0][24:0] candidate_data,
@@ -16,7 +17,7 @@ module defect_queue (
   localparam int ENTRIES = 16;
   localparam int SLOTS = 8;
 
-  logic [41:0] entry [ENTRIES];
+  logic [ENTRIES-1:0][41:0] stored;
   logic [3:0]  head;
   logic [3:0]  tail;
   logic [4:0]  count;
@@ -60,13 +61,24 @@ module defect_queue (
     end
   end
 
-  // storage, row and parity shared by the slots of a beat
-  always_ff @(posedge gated_clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (write_enable[e]) begin
-        entry[e] <= {candidate_parity, lane[e % SLOTS], candidate_row};
-      end
+  // storage, row and parity shared by the slots of a beat; each entry is
+  // clocked only when written
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic        entry_clk;
+    logic [41:0] entry;
+
+    clock_gate u_clock_gate (
+      .clk         (gated_clk),
+      .enable      (write_enable[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {candidate_parity, lane[e % SLOTS], candidate_row};
     end
+
+    assign stored[e] = entry;
   end
 
   // pointers
@@ -91,7 +103,7 @@ module defect_queue (
   // An entry is shown one cycle after it is written, so the output register
   // loads from storage alone and never from the lanes.
   always_ff @(posedge clk) begin
-    record <= entry[next_head];
+    record <= stored[next_head];
   end
 
   assign rec_valid = rst_n & shown;

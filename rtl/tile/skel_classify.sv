@@ -1,7 +1,10 @@
 module skel_classify #(
-  parameter int STAGES = 7
+  parameter int STAGES = 7,
+  parameter int WORDS = 15
 ) (
   input  logic             clk,
+  input  logic [WORDS-1:0] word_clk,
+  input  logic [WORDS-1:0] read_select,
   input  logic             rst_n,
   input  logic [3:0][3:0]  in_codes,
   output logic [5:0][3:0]  tap_codes,
@@ -73,23 +76,59 @@ module skel_classify #(
     return value;
   endfunction
 
-  logic [DEPTH:1][3:0][WIDTH-1:0] line;
+  // Positions 1 and 2, 18 to 24 and 40 to 42 are registers, 3 to 17 and 25
+  // to 39 two rings of 15 words. Positions 23 and 24, which no window reads,
+  // stay registers so that both rings have the length of the tile's write
+  // index and start and end on even positions.
+  localparam int LOWER_END = 3 + WORDS;
+  localparam int MIDDLE_TOP = 24;
+  localparam int UPPER_END = MIDDLE_TOP + 1 + WORDS;
+
+  logic [2:1][3:0][WIDTH-1:0]                   line_near;
+  logic [MIDDLE_TOP:LOWER_END][3:0][WIDTH-1:0]  line_middle;
+  logic [DEPTH:UPPER_END][3:0][WIDTH-1:0]       line_far;
+  logic [3:0][WIDTH-1:0]                        lower_read;
+  logic [3:0][WIDTH-1:0]                        upper_read;
 
   // input line, every second position complemented as in the stages
   always_ff @(posedge clk) begin
-    line[DEPTH:2] <= ~line[DEPTH-1:1];
     for (int p = 0; p < 4; p++) begin
-      line[1][p] <= ~pack(in_codes[p]);
+      line_near[1][p] <= ~pack(in_codes[p]);
     end
+    line_near[2] <= ~line_near[1];
+    line_middle[LOWER_END] <= lower_read;
+    line_middle[MIDDLE_TOP:LOWER_END+1] <= ~line_middle[MIDDLE_TOP-1:LOWER_END];
+    line_far[UPPER_END] <= upper_read;
+    line_far[DEPTH:UPPER_END+1] <= ~line_far[DEPTH-1:UPPER_END];
   end
+
+  line_ring #(
+    .WIDTH (4 * WIDTH),
+    .WORDS (WORDS)
+  ) u_lower_ring (
+    .word_clk    (word_clk),
+    .read_select (read_select),
+    .write_data  (line_near[2]),
+    .read_data   (lower_read)
+  );
+
+  line_ring #(
+    .WIDTH (4 * WIDTH),
+    .WORDS (WORDS)
+  ) u_upper_ring (
+    .word_clk    (word_clk),
+    .read_select (read_select),
+    .write_data  (line_middle[MIDDLE_TOP]),
+    .read_data   (upper_read)
+  );
 
   // row above for the last stage
   always_comb begin
-    tap_codes[0] = unpack(held(line[20][3], 20));
+    tap_codes[0] = unpack(held(line_middle[20][3], 20));
     for (int p = 0; p < 4; p++) begin
-      tap_codes[p + 1] = unpack(held(line[19][p], 19));
+      tap_codes[p + 1] = unpack(held(line_middle[19][p], 19));
     end
-    tap_codes[5] = unpack(held(line[18][0], 18));
+    tap_codes[5] = unpack(held(line_middle[18][0], 18));
   end
 
   // window, columns 4g-1 to 4g+5
@@ -104,17 +143,17 @@ module skel_classify #(
   logic [6:0][2:0] lower_depth;
 
   always_comb begin
-    upper[0] = unpack(held(line[42][3], 42));
-    middle[0] = unpack(held(line[22][3], 22));
-    lower[0] = unpack(held(line[2][3], 2));
+    upper[0] = unpack(held(line_far[42][3], 42));
+    middle[0] = unpack(held(line_middle[22][3], 22));
+    lower[0] = unpack(held(line_near[2][3], 2));
     for (int p = 0; p < 4; p++) begin
-      upper[p + 1] = unpack(held(line[41][p], 41));
-      middle[p + 1] = unpack(held(line[21][p], 21));
-      lower[p + 1] = unpack(held(line[1][p], 1));
+      upper[p + 1] = unpack(held(line_far[41][p], 41));
+      middle[p + 1] = unpack(held(line_middle[21][p], 21));
+      lower[p + 1] = unpack(held(line_near[1][p], 1));
     end
     for (int p = 0; p < 2; p++) begin
-      upper[p + 5] = unpack(held(line[40][p], 40));
-      middle[p + 5] = unpack(held(line[20][p], 20));
+      upper[p + 5] = unpack(held(line_far[40][p], 40));
+      middle[p + 5] = unpack(held(line_middle[20][p], 20));
       lower[p + 5] = in_codes[p];
     end
 

@@ -1,7 +1,10 @@
 module thin_stage #(
-  parameter int PASS = 1
+  parameter int PASS = 1,
+  parameter int WORDS = 15
 ) (
   input  logic            clk,
+  input  logic [WORDS-1:0] word_clk,
+  input  logic [WORDS-1:0] read_select,
   input  logic [3:0]      pass_count,
   input  logic            first_row,
   input  logic            left_edge,
@@ -58,8 +61,13 @@ module thin_stage #(
     return (term != 4'd0) && ((term & (term - 4'd1)) == 4'd0);
   endfunction
 
-  logic [DEPTH:1][3:0][WIDTH-1:0] line;
-  logic [3:0][OUT_WIDTH-1:0]      result;
+  // positions 1 and 2 and 18 to 21 are registers, 3 to 17 a ring of 15 words
+  localparam int RING_END = 3 + WORDS;
+
+  logic [2:1][3:0][WIDTH-1:0]            line_near;
+  logic [DEPTH:RING_END][3:0][WIDTH-1:0] line_far;
+  logic [3:0][WIDTH-1:0]                 ring_read;
+  logic [3:0][OUT_WIDTH-1:0]             result;
 
   logic       enable;
   logic [5:1] middle;
@@ -76,35 +84,48 @@ module thin_stage #(
   // Each position of the line holds the complement of the one before, the
   // first that of the input, so the kit's flip-flops, which have only an
   // inverted output, chain without inverters. Odd positions hold the
-  // complement and are read through held().
+  // complement and are read through held(). The ring runs between even
+  // positions, so it stores and returns codes as position 2 holds them.
   logic [3:0][WIDTH-1:0] center;
   logic [3:0][WIDTH-1:0] south;
   logic [WIDTH-1:0]      east;
   logic [WIDTH-1:0]      south_west;
 
   always_ff @(posedge clk) begin
-    line[DEPTH:2] <= ~line[DEPTH-1:1];
     for (int p = 0; p < 4; p++) begin
-      line[1][p] <= ~pack(in_codes[p]);
+      line_near[1][p] <= ~pack(in_codes[p]);
     end
+    line_near[2] <= ~line_near[1];
+    line_far[RING_END] <= ring_read;
+    line_far[DEPTH:RING_END+1] <= ~line_far[DEPTH-1:RING_END];
   end
+
+  line_ring #(
+    .WIDTH (4 * WIDTH),
+    .WORDS (WORDS)
+  ) u_ring (
+    .word_clk    (word_clk),
+    .read_select (read_select),
+    .write_data  (line_near[2]),
+    .read_data   (ring_read)
+  );
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      center[p] = held(line[DEPTH][p], DEPTH);
-      south[p] = held(line[1][p], 1);
+      center[p] = held(line_far[DEPTH][p], DEPTH);
+      south[p] = held(line_near[1][p], 1);
     end
-    east = held(line[DEPTH-1][0], DEPTH - 1);
-    south_west = held(line[2][3], 2);
+    east = held(line_far[DEPTH-1][0], DEPTH - 1);
+    south_west = held(line_near[2][3], 2);
   end
 
   // row above for the stage before
   always_comb begin
-    tap_codes[0] = unpack(held(line[20][3], 20));
+    tap_codes[0] = unpack(held(line_far[20][3], 20));
     for (int p = 0; p < 4; p++) begin
-      tap_codes[p + 1] = unpack(held(line[19][p], 19));
+      tap_codes[p + 1] = unpack(held(line_far[19][p], 19));
     end
-    tap_codes[5] = unpack(held(line[18][0], 18));
+    tap_codes[5] = unpack(held(line_far[18][0], 18));
   end
 
   // window, columns 4g-1 to 4g+4

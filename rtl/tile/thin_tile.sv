@@ -23,9 +23,14 @@ module thin_tile #(
   output logic [3:0]  scan_out
 );
 
+  localparam int WORDS = 15;
+
   logic gated_clk;
   logic advance;
   logic queue_room;
+
+  logic [WORDS-1:0] word_clk;
+  logic [WORDS-1:0] read_select;
 
   logic [3:0] pixels;
   logic [4:0] min_width;
@@ -58,6 +63,19 @@ module thin_tile #(
     .enable      (advance | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
+  );
+
+  // write index and word clocks of the line rings
+  ring_index #(
+    .WORDS (WORDS)
+  ) u_ring_index (
+    .clk         (clk),
+    .gated_clk   (gated_clk),
+    .rst_n       (rst_n),
+    .advance     (advance),
+    .scan_en     (scan_en),
+    .read_select (read_select),
+    .word_clk    (word_clk)
   );
 
   tile_ctrl #(
@@ -104,9 +122,12 @@ module thin_tile #(
 
   for (genvar s = 1; s <= STAGES; s++) begin : g_stage
     thin_stage #(
-      .PASS (s)
+      .PASS  (s),
+      .WORDS (WORDS)
     ) u_stage (
       .clk         (gated_clk),
+      .word_clk    (word_clk),
+      .read_select (read_select),
       .pass_count  (pass_count),
       .first_row   (stage_first[s - 1]),
       .left_edge   (stage_left[s - 1]),
@@ -119,9 +140,12 @@ module thin_tile #(
   end
 
   skel_classify #(
-    .STAGES (STAGES)
+    .STAGES (STAGES),
+    .WORDS  (WORDS)
   ) u_classify (
     .clk             (gated_clk),
+    .word_clk        (word_clk),
+    .read_select     (read_select),
     .rst_n           (rst_n),
     .in_codes        (codes[STAGES]),
     .tap_codes       (taps[STAGES + 1]),
@@ -145,6 +169,7 @@ module thin_tile #(
     .clk              (clk),
     .gated_clk        (gated_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .advance          (advance),
     .candidate_valid  (candidate_valid),
     .candidate_data   (candidate_data),
