@@ -131,9 +131,8 @@ POWER_OUT ?= $(OWN_B_BUILD)/power
 POWER_SIM := $(POWER_OUT)/sim
 POWER_PERIOD_NS := 0.88889
 POWER_SCOPE := TOP/merlot_tb/dut
-POWER_LINE_REGISTERS := g_stage\[[0-9]+\]\.u_stage\.line\[
 POWER_SIM_EXE := $(call GATE_SIM_RUN,$(POWER_SIM)/obj,merlot_tb)
-POWER_TB ?= $(ROOT)/tb/merlot_tb.sv
+POWER_TB ?= $(ROOT)/tb/frame_order.sv $(ROOT)/tb/merlot_tb.sv
 POWER_BENCH_ARGS ?=
 
 $(POWER_SIM)/cells.v:
@@ -182,11 +181,22 @@ define own_b_power
 	  sta -no_init -exit $(OWN_B_DIR)/power_session.tcl > $(2).log 2>&1
 endef
 
+# line registers of eight tiles, six tap positions and 15 ring words of four lanes each, with codes of 1, 2, 2,
+# 3, 3, 3 and 3 bits in stages 1 to 7 and two rings of 4-bit codes in the classifier
+POWER_TAP_REGISTERS := g_stage\[[0-9]+\]\.u_stage\.line_(near|far)\[
+POWER_TAP_COUNT := 3264
+POWER_RING_REGISTERS := (u_stage\.u_ring|u_classify\.u_(lower|upper)_ring)\.g_word\[[0-9]+\]\.value\[
+POWER_RING_COUNT := 12000
+POWER_RING_WORDS := 15
+POWER_TOGGLE_ARGS = --period $$(echo "$(POWER_PERIOD_NS) * 1000" | bc) \
+  --taps '$(POWER_TAP_REGISTERS)' --tap-count $(POWER_TAP_COUNT) \
+  --rings '$(POWER_RING_REGISTERS)' --ring-count $(POWER_RING_COUNT) --words $(POWER_RING_WORDS) \
+  --word-gates 'u_ring_index\.g_word\[([0-9]+)\]\.u_clock_gate\.u_cell' --root-gate 'u_clock_gate\.u_cell'
+
 .PHONY: own-power-ratio own-line-toggles
 own-line-toggles: own-views-b
 	@$(OWN_B_MAKE) $(POWER_OUT)/workload.saif
-	@python3 $(OWN_B_DIR)/power_activity.py toggles $(POWER_OUT)/workload.saif \
-	  --registers '$(POWER_LINE_REGISTERS)' --period $$(echo "$(POWER_PERIOD_NS) * 1000" | bc)
+	@python3 $(OWN_B_DIR)/power_activity.py toggles $(POWER_OUT)/workload.saif $(POWER_TOGGLE_ARGS)
 
 POWER_VIEWS := $(TILE_VIEW)/layout/final.v $(TOP_VIEW)/layout/final.v $(TILE_VIEW)/parasitics/TT.spef \
   $(TOP_VIEW)/parasitics/TT.spef
@@ -241,11 +251,24 @@ own-flat-skew-bad: own-views-b
 	$(call own_b_flat,$(OWN_B_BAD)/flat_skew/reports,$(FLAT_SDC_DIR),$(OWN_B_BAD)/flat_skew/thin_tile.v)
 	$(call own_b_must_fail,python3 $(OWN_B_DIR)/flat_judge.py skew $(OWN_B_BAD)/flat_skew/reports,flat_skew)
 
-# the idle window's activity taken for the workload's
+# the random case's image, rectangles, dots and diagonals of random size on an empty ground, is not
+# minimum-pitch line and space
+POWER_PITCH_TEST := random
+
+$(POWER_OUT)/pitch.saif: $(POWER_SIM_EXE)
+	rm -f $@ $@.part
+	@$(call own_b_bench_run,$(POWER_PITCH_TEST),$(call GATE_SIM_SAIF,$@.part),$(POWER_OUT)/pitch.log)
+	mv $@.part $@
+
+# the idle window's activity taken for the workload's, the random case's run, and the workload's run with
+# the registers of word 0 clocked at every advance
 own-line-toggles-bad: own-views-b
-	@$(OWN_B_MAKE) $(POWER_OUT)/idle.saif
-	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_activity.py toggles $(POWER_OUT)/idle.saif \
-	  --registers '$(POWER_LINE_REGISTERS)' --period $$(echo "$(POWER_PERIOD_NS) * 1000" | bc),line_toggles)
+	@$(OWN_B_MAKE) $(POWER_OUT)/workload.saif $(POWER_OUT)/idle.saif $(POWER_OUT)/pitch.saif
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_activity.py toggles $(POWER_OUT)/idle.saif $(POWER_TOGGLE_ARGS),line_toggles)
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_activity.py toggles $(POWER_OUT)/pitch.saif $(POWER_TOGGLE_ARGS),line_toggles)
+	mkdir -p $(OWN_B_BAD)/ring
+	python3 $(OWN_B_TESTS)/ring_word_clock.py $(POWER_OUT)/workload.saif $(OWN_B_BAD)/ring/workload.saif 0
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_activity.py toggles $(OWN_B_BAD)/ring/workload.saif $(POWER_TOGGLE_ARGS),ring_writes)
 
 # the workload's activity copied for the idle window
 own-power-ratio-bad: own-views-b
