@@ -94,17 +94,24 @@ Instance                   Module               Function                        
                                                 ``advance``
 ``g_stage[s].u_stage``     ``thin_stage``       thinning pass ``s`` (1 to 7) at 4    92, 176, 180,
                                                 pixels per beat, input line of 21    264, 264, 264,
-                                                beats                                268
-``u_classify``             ``skel_classify``    input line of 42 beats, 3 x 3        858
-                                                window, point classes, run
-                                                tracking, 8 candidate slots
-``u_queue``                ``defect_queue``     16 entries of 42 bits, up to 8       728
-                                                writes per advance, registered
-                                                output on ``rec_*``
+                                                beats (6 tap positions and a ring    268
+                                                of 15 words)
+``u_classify``             ``skel_classify``    input line of 42 beats (12 tap       858
+                                                positions and two rings of 15
+                                                words), 3 x 3 window, point
+                                                classes, run tracking, 8
+                                                candidate slots
+``u_queue``                ``defect_queue``     16 entries of 42 bits, each behind   728
+                                                its own clock gate, up to 8 writes
+                                                per advance, registered output on
+                                                ``rec_*``
+``u_ring_index``           ``ring_index``       write index of the rings, one        4
+                                                clock gate per word index
 ``u_clock_gate``           ``clock_gate``       root clock gate                      0
 =========================  ===================  ===================================  ============
 
-The register counts are those of the tile's synthesis at ``STAGES`` 7.
+The register counts are those of the tile's synthesis at ``STAGES`` 7, 3,204
+in all.
 
 A beat of four pixel codes moves through every stage and the classifier in
 lockstep in a cycle where ``advance`` is high. ``advance`` is high when the
@@ -124,6 +131,31 @@ few bits as that takes: 1 bit in stage 1, 2 bits in stages 2 and 3 and 3 bits
 in stages 4 to 7, with 15 stored as all ones. Every second position of the line
 holds the complement of its code, because the kit's flip-flops have only an
 inverted output and the line then chains without inverters.
+
+Only some positions of a line are read: 1, 2 and 18 to 21 in a stage, and 1, 2,
+18 to 22 and 40 to 42 in the classifier. These positions are registers that
+shift on every advance. The positions between them are rings of 15 words that
+are written once in 15 advances: positions 3 to 17 in every stage and in the
+classifier, and 25 to 39 in the classifier, which keeps positions 23 and 24 as
+registers so that both its rings have 15 words. A ring is written at the write
+index with the register before it (position 2 or 24) and read at the same index,
+before the write, into the register after it (position 18 or 40), so it delays
+a code by exactly 15 advances, as the shifting positions did. Both ends of every
+ring are even positions, so a ring stores codes as the line holds them there.
+
+``ring_index`` holds one write index for all nine rings of the tile, a binary
+count from 0 to 14 that is reset and moves on ``advance`` only, and decodes it
+into one select line per word. Word ``w`` of every ring is clocked through the
+gate of word index ``w``, which opens when the index is ``w`` and ``advance``
+is high, and the read is an AND-OR of the words with the select lines. Because
+the index moves only on advance, the rings and the registers behave as the
+shifting line in every stall, truncated frame and flush row.
+
+While reset is asserted the root gate is open, so the tap registers shift while
+the rings hold and the index returns to 0. After a reset in the middle of a
+frame the taps therefore read other stale codes than a shifting line would for
+up to 22 advances. The first-row and edge masks hide them, as they hide the
+stale codes of a shifting line, so the function at the ports is unchanged.
 
 A stage keeps no copy of its own output. It reads the updated row above, which
 is its own output of one row earlier, from the next unit's input line through a
@@ -148,7 +180,9 @@ frame, and it is the only candidate of that beat.
 
 A queue entry holds 42 bits, because the 6 reserved bits of a record are always
 zero and are not stored. The row number and the frame parity are shared by the
-records of a beat and are written beside each entry's 25 record bits. The
+records of a beat and are written beside each entry's 25 record bits. Each
+entry has its own clock gate, enabled by that entry's write, so an entry is
+clocked only when a record is written into it and needs no hold multiplexer. The
 output register loads from the entries only, so a record that enters an empty
 queue is shown on ``rec_*`` one cycle after it is written.
 
@@ -157,8 +191,9 @@ entered a fixed number of beats earlier (22 per stage, 21 to the classifier's
 center), and its first-row and strip-edge flags are taken from that history at
 its own lag and registered.
 
-Only control state is reset. Line buffers and queue entries are not reset and
-are qualified by their valid state before they reach a port.
+Only control state is reset, the ring index included. Line buffers, ring words
+and queue entries are not reset and are qualified by their valid state before
+they reach a port.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +411,7 @@ The chain lengths follow from the register counts.
 =============  =====================================  ==============
 Chain          Contents                               Registers
 =============  =====================================  ==============
-tile, 0 to 3   a quarter of the tile's 3,200          about 800
+tile, 0 to 3   a quarter of the tile's 3,204          about 800
 top, ``k``     tile ``k``'s four chains, then own     about 3,600
                segment ``k`` (a share of the top's
                3,244)
@@ -386,14 +421,20 @@ The own segments hold about 400 registers each. A full load of the longest
 chain takes about 18 us at 200 MHz.
 
 The clock gates are listed below. Every gate takes ``scan_en`` as its test
-enable, and every gate's enable is ORed with the domain reset, so that the
-registers behind a closed gate see the synchronous reset.
+enable. The enable of the tile's root gate and of every gate at the top is ORed
+with the domain reset, so that the registers behind a closed gate see the
+synchronous reset. The tile's word and entry gates are not, because the ring
+words and the entries are not reset and hold while reset is asserted.
 
 =========================  ======  =================================  ====================
 Gate                       Count   Clocks                             Enable
 =========================  ======  =================================  ====================
 tile root                  1       every ``thin_stage``,              ``advance``
-                                   ``skel_classify``, queue entries
+                                   ``skel_classify``, the tile's
+                                   word and entry gates
+tile word index            15      word ``w`` of the nine rings,      index at ``w`` and
+                                   behind the root gate               ``advance``
+tile queue entry           16      the entry, behind the root gate    write into the entry
 ``s_axis`` buffer entry    2       the entry                          beat taken into it
 fill slot                  1       pixels of the fill slot            beat written
 read slot                  1       pixels, tags and configuration     row copied in
@@ -404,12 +445,13 @@ waiting slot               8       the slot                           slot loade
 ``m_axis`` output          1       the output register                record sent
 =========================  ======  =================================  ====================
 
-The top has 37 gates. In the tile, ``tile_ctrl``, the queue pointers and the
-queue's output register stay on the ungated clock. The tile's gate sits beside
-its clock pin, near the root of the tree, so that an idle tile toggles little
-more than its control registers and the trunk of the tree. The gates lengthen
-the insertion delay of the gated branches, and these must still meet the skew
-targets.
+The top has 37 gates and a tile 32, in two levels. In the tile, ``tile_ctrl``,
+the ring index, the queue pointers and the queue's output register stay on the
+ungated clock. The tile's root gate sits beside its clock pin, near the root of
+the tree, and the word and entry gates sit behind it, so that an idle tile
+toggles little more than its control registers and the trunk of the tree. The
+gates lengthen the insertion delay of the gated branches, and the clock tree
+balances through both levels to meet the skew targets.
 
 Floorplan
 ---------
@@ -538,10 +580,11 @@ lower straps, while the top sits directly under a dense bump array.
 Peak power is that of the sustained workload. The requirements define peak as
 line and space at the minimum pitch. With ``min_width`` 4 the smallest pitch
 that passes the rule is lines 4 pixels wide with 4-pixel spaces, which is also
-the pitch at which every line-buffer flip-flop toggles on every beat. The
+the pitch at which every tap register of a line toggles on every beat. The
 sustained workload streams these lines vertically, aligned to the beats,
-through all eight tiles. The power script checks the line buffers' toggle rate
-before it uses the activity.
+through all eight tiles. Before it uses the activity, the power script checks
+that the stages' tap registers toggle at least 0.3 times a cycle on average,
+and that every ring word is written once in 15 advances.
 
 Throughput and power
 --------------------
@@ -564,6 +607,13 @@ The idle figure comes from a run with the clock running, the block configured
 and no image streaming. Its standard-cell power must be at most 15% of the
 sustained run's. Both figures are taken on the final netlists with activity
 from the simulator.
+
+At full load the sign-off's power figure (typical corner, activity of the
+sustained run) must be at most 4.82 mW for a tile and 41.9 mW for the block,
+and the project's power check must read at most 42.7 mW for the block. These
+are about 30% below the figures of the tile with shifting lines and ungated
+queue entries (7.07, 59.9 and 61.0 mW). The top's own part, about 3.3 mW, does
+not change, so eight tiles at 4.82 mW give the block's limit.
 
 Port budget reference
 ---------------------
