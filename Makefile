@@ -147,18 +147,22 @@ PICTURE_EXE := $(shell command -v openroad)
 
 $(eval $(call level,thin_tile,$(TILE_RTL),$(call constraints,thin_tile),))
 
-# views of a level, one corner a session, from constraints without drivers at the ports;
-# views.source records the database that they were written from
+# views of a level, one corner a session, from constraints without drivers at the ports, and with the
+# parasitics of the level's sign-off run where $(1)_VIEW_PARASITICS names its folder, else with the flow's
+# extraction; views.source records the database and parasitics that they were written from
 define views
 $(1)_VIEWS := $(addprefix $(BUILD)/$(1)/$(1),.lef _slow.lib _typical.lib _fast.lib)
+$(1)_VIEW_PARASITICS ?=
+$(1)_VIEW_SPEFS = $$(if $$($(1)_VIEW_PARASITICS),$$(addprefix $$($(1)_VIEW_PARASITICS)/,SS.spef TT.spef FF.spef))
 
-$$($(1)_VIEWS) $(BUILD)/$(1)/views.source &: $$($(1)_RESULTS)/$(2).odb $$($(1)_SDCS) $(SCRIPTS)/abstract.tcl
+$$($(1)_VIEWS) $(BUILD)/$(1)/views.source &: $$($(1)_RESULTS)/$(2).odb $$($(1)_SDCS) $(SCRIPTS)/abstract.tcl $$($(1)_VIEW_SPEFS)
 	mkdir -p $(BUILD)/$(1)/view_sdc
 	for file in $$($(1)_SDCS); do sed '/set_driving_cell/d' $$$$file > $(BUILD)/$(1)/view_sdc/$$$$(basename $$$$file); done
-	for corner in slow typical fast; do \
-	  $$($(1)_ORFS) run RUN_SCRIPT=$(SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=views_$$$$corner CORNERS=$$$$corner \
-	    STAGE=$(2) VIEW_SDC=$(BUILD)/$(1)/view_sdc/$(1).sdc VIEW_DIR=$(BUILD)/$(1) > /dev/null || exit 1; done
-	sha256sum $$($(1)_RESULTS)/$(2).odb $$($(1)_VIEWS) | sed 's| .*/| |' > $(BUILD)/$(1)/views.source
+	for corner in slow:SS typical:TT fast:FF; do \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$(SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=views_$$$${corner%:*} CORNERS=$$$${corner%:*} \
+	    STAGE=$(2) VIEW_SDC=$(BUILD)/$(1)/view_sdc/$(1).sdc VIEW_DIR=$(BUILD)/$(1) \
+	    VIEW_SPEF=$$(if $$($(1)_VIEW_PARASITICS),$$($(1)_VIEW_PARASITICS)/$$$${corner#*:}.spef) > /dev/null || exit 1; done
+	sha256sum $$($(1)_RESULTS)/$(2).odb $$($(1)_VIEWS) $$($(1)_VIEW_SPEFS) | sed 's| .*/| |' > $(BUILD)/$(1)/views.source
 endef
 
 TILE_VIEW_STAGE ?= 6_final
@@ -178,6 +182,10 @@ thin_tile-equiv: $(thin_tile_RESULTS)/$(TILE_EQ_STAGE).odb $(SCRIPTS)/eq_netlist
 	$(thin_tile_ORFS) run RUN_SCRIPT=$(SCRIPTS)/eq_netlist.tcl RUN_LOG_NAME_STEM=eq_netlist STAGE=$(TILE_EQ_STAGE) \
 	  NETLIST=$(BUILD)/thin_tile/eq_netlist.v > /dev/null
 	$(call EQUIV_RUN,thin_tile,$(TILE_RTL),$(BUILD)/thin_tile/eq_netlist.v,$(BUILD)/thin_tile/synth/stages,$(realpath $(BUILD))/thin_tile/equiv)
+
+# the top's views serve the hand-off alone, after its sign-off run
+SIGNOFF_OUT ?= $(ROOT)/build/signoff
+merlot_aoi_VIEW_PARASITICS ?= $(SIGNOFF_OUT)/merlot_aoi/parasitics
 
 $(eval $(call level,merlot_aoi,$(TOP_RTL),$(call constraints,merlot_aoi),$(TILE_VIEWS)))
 $(eval $(call views,merlot_aoi,6_final))
@@ -210,16 +218,17 @@ check-bumps: $(BUILD)/merlot_aoi/final.def
 	$(BUMP_SCRIPT) > $(BUILD)/merlot_aoi/bumps.toml
 	@cmp -s $(BUILD)/merlot_aoi/bumps.toml $(BUMPS) || { echo "$(BUMPS) does not match the grid: run make top-bumps"; exit 1; }
 
-# sign-off of both levels, the tile first, since the top's run reads the tile's
-SIGNOFF_OUT ?= $(ROOT)/build/signoff
+# sign-off of both levels, the tile first, since the top's run reads the tile's; the tile's views for the
+# top are written with the parasitics of its sign-off run
 signoff_run = signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(THREADS) $(SIGNOFF_ARGS)
 HIERARCHY_SKEW_PS ?= 100
 
 .PHONY: signoff clock-skew own-checks-present frame-order
 signoff:
-	$(MAKE) tile-gds tile-views
+	$(MAKE) tile-gds
 	status=0; \
 	$(call signoff_run,thin_tile) || status=1; \
+	$(MAKE) tile-views thin_tile_VIEW_PARASITICS=$(SIGNOFF_OUT)/thin_tile/parasitics || exit 1; \
 	$(MAKE) merlot_aoi-gds check-bumps || exit 1; \
 	$(call signoff_run,merlot_aoi) || status=1; \
 	$(MAKE) clock-skew || status=1; \

@@ -12,8 +12,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if { [info exists ::clock_tree_built] } {
   set_propagated_clock [all_clocks]
 }
-# the timer reads no wires from extract_parasitics here, only from a parasitics file
-if { $routed } {
+# The sign-off's parasitics of the corner are read where given, so that the views time the wires as the
+# sign-off and flat timing do; the flow's own extraction read output wires up to 7 ps slower at SS. The
+# timer reads no wires from extract_parasitics here, only from a parasitics file.
+if { $routed && [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) != "" } {
+  read_spef $::env(VIEW_SPEF)
+} elseif { $routed } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set parasitics $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$::env(CORNERS).spef
   write_spef $parasitics
