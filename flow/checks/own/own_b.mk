@@ -193,6 +193,9 @@ POWER_TOGGLE_ARGS = --period $$(echo "$(POWER_PERIOD_NS) * 1000" | bc) \
   --rings '$(POWER_RING_REGISTERS)' --ring-count $(POWER_RING_COUNT) --words $(POWER_RING_WORDS) \
   --word-gates 'u_ring_index\.g_word\[([0-9]+)\]\.u_clock_gate\.u_cell' --root-gate 'u_clock_gate\.u_cell'
 
+# the block's standard-cell power at full load, about 30% below the 61.0 mW of the tile with shifting lines
+POWER_WORKLOAD_MW := 42.7
+
 .PHONY: own-power-ratio own-line-toggles
 own-line-toggles: own-views-b
 	@$(OWN_B_MAKE) $(POWER_OUT)/workload.saif
@@ -209,7 +212,8 @@ $(POWER_OUT)/workload.power $(POWER_OUT)/idle.power &: $(POWER_OUT)/workload.sai
 
 own-power-ratio: own-line-toggles
 	@$(OWN_B_MAKE) $(POWER_OUT)/workload.power $(POWER_OUT)/idle.power
-	@python3 $(OWN_B_DIR)/power_ratio.py $(POWER_OUT)/idle.power $(POWER_OUT)/workload.power
+	@python3 $(OWN_B_DIR)/power_ratio.py $(POWER_OUT)/idle.power $(POWER_OUT)/workload.power \
+	  --max-workload-mw $(POWER_WORKLOAD_MW)
 
 # ir: maps and worst drops of the sign-off runs, the two levels added per rail
 IR_OUT ?= $(OWN_B_BUILD)/ir
@@ -270,13 +274,17 @@ own-line-toggles-bad: own-views-b
 	python3 $(OWN_B_TESTS)/ring_word_clock.py $(POWER_OUT)/workload.saif $(OWN_B_BAD)/ring/workload.saif 0
 	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_activity.py toggles $(OWN_B_BAD)/ring/workload.saif $(POWER_TOGGLE_ARGS),ring_writes)
 
-# the workload's activity copied for the idle window
+# the workload's activity copied for the idle window, and the workload's report with every figure 1.5 times
 own-power-ratio-bad: own-views-b
 	@$(OWN_B_MAKE) $(POWER_OUT)/workload.power
 	mkdir -p $(OWN_B_BAD)/power
 	cp $(POWER_OUT)/workload.saif $(OWN_B_BAD)/power/idle.saif
 	@$(call own_b_power,$(OWN_B_BAD)/power/idle.saif,$(OWN_B_BAD)/power/idle.power)
-	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_ratio.py $(OWN_B_BAD)/power/idle.power $(POWER_OUT)/workload.power,power_ratio)
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_ratio.py $(OWN_B_BAD)/power/idle.power $(POWER_OUT)/workload.power \
+	  --max-workload-mw $(POWER_WORKLOAD_MW),power_ratio)
+	python3 $(OWN_B_TESTS)/power_scaled.py $(POWER_OUT)/workload.power $(OWN_B_BAD)/power/workload.power 1.5
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_ratio.py $(POWER_OUT)/idle.power $(OWN_B_BAD)/power/workload.power \
+	  --max-workload-mw $(POWER_WORKLOAD_MW),power_ratio)
 
 # every VDD point of the tile 10 mV lower
 own-ir-maps-bad: own-views-b
@@ -349,6 +357,24 @@ handoff-power: handoff-inputs
 	  python3 $(OWN_B_DIR)/power_ratio.py $(HANDOFF_SESSIONS)/$${level}_idle.power $(HANDOFF_SESSIONS)/$${level}_full.power \
 	    | sed "s/^/$$level: /"; done | tee $(HANDOFF_POWER)/ratio.txt
 	@! grep -q FAIL $(HANDOFF_POWER)/ratio.txt
+
+# the tile's power by unit from the workload's activity, with each register's clock pin taken at zero data
+# activity; not a check of its own, but it fails when a cell has no unit or the sums leave the sessions'
+UNIT_POWER_OUT ?= $(OWN_B_BUILD)/unit_power
+
+.PHONY: unit-power
+unit-power: handoff-inputs
+	@$(OWN_B_MAKE) $(POWER_OUT)/workload.power
+	@rm -rf $(UNIT_POWER_OUT) && mkdir -p $(UNIT_POWER_OUT)
+	env LIBERTY_FILES="$(call own_b_libs,TT)" TOP=merlot_aoi TILE=thin_tile \
+	  TILE_NETLIST=$(TILE_VIEW)/layout/final.v TOP_NETLIST=$(TOP_VIEW)/layout/final.v \
+	  TOP_SPEF=$(TOP_VIEW)/parasitics/TT.spef TILE_SPEF=$(TILE_VIEW)/parasitics/TT.spef \
+	  SDC=$(ROOT)/flow/constraints/merlot_aoi_func.sdc SAIF_SCOPE=$(POWER_SCOPE) SAIF=$(POWER_OUT)/workload.saif \
+	  OUTPUT_DIR=$(UNIT_POWER_OUT) sta -no_init -threads 4 -exit $(OWN_B_DIR)/unit_power.tcl \
+	  > $(UNIT_POWER_OUT)/unit_power.log 2>&1 || { tail -20 $(UNIT_POWER_OUT)/unit_power.log; exit 1; }
+	python3 $(OWN_B_DIR)/unit_power.py $(UNIT_POWER_OUT) --session $(POWER_OUT)/workload.power \
+	  --tile-totals $(HANDOFF_SESSIONS)/merlot_aoi_full.power --period-ns $(POWER_PERIOD_NS) \
+	  --table $(UNIT_POWER_OUT)/table.md
 
 # peak with all eight tiles: sign-off counts each tile at tile 0's power, and the block's run gives the rest
 handoff-ir: handoff-inputs

@@ -23,6 +23,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("idle", type=pathlib.Path)
 parser.add_argument("workload", type=pathlib.Path)
 parser.add_argument("--limit-pct", type=float, default=15.0)
+parser.add_argument("--max-workload-mw", type=float, help="bar on the sustained run's standard-cell power")
 arguments = parser.parse_args()
 
 idle = cell_power(arguments.idle)
@@ -32,7 +33,11 @@ if idle is None or workload is None or workload <= 0:
     print(f"FAIL power_ratio: no standard-cell power in {missing}")
     sys.exit(1)
 ratio = 100 * idle / workload
-verdict = "PASS" if ratio <= arguments.limit_pct else "FAIL"
-print(f"{verdict} power_ratio: idle {idle * 1e3:.3f} mW / workload {workload * 1e3:.3f} mW = {ratio:.1f}% "
-      f"(at most {arguments.limit_pct:g}%)")
-sys.exit(0 if verdict == "PASS" else 1)
+passed = ratio <= arguments.limit_pct
+bars = f"at most {arguments.limit_pct:g}%"
+if arguments.max_workload_mw is not None:
+    passed = passed and workload * 1e3 <= arguments.max_workload_mw
+    bars += f", workload at most {arguments.max_workload_mw:g} mW"
+verdict = "PASS" if passed else "FAIL"
+print(f"{verdict} power_ratio: idle {idle * 1e3:.3f} mW / workload {workload * 1e3:.3f} mW = {ratio:.1f}% ({bars})")
+sys.exit(0 if passed else 1)
