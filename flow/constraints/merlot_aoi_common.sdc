@@ -11,9 +11,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [get_ports s_axis_tready]
 set_load 10 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast scan_out*}]
 
-# budgets against the mean clock arrival at the top's registers
+# budgets against the mean clock arrival at the top's registers, the tiles left out
 source [file join [file dirname [info script]] port_reference.tcl]
-set outside [port_reference $clock_name]
+set outside [port_reference $clock_name thin_tile]
 
 # pixel stream from the ingest block on the west edge
 set pixel_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser*}]

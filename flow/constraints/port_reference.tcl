@@ -1,9 +1,10 @@
 # Port budgets count from the mean clock arrival at the level's own registers (Specification, Port
 # budgets). The clock pin nearest that mean becomes the reference pin of every port delay, at each
-# corner loaded, so the budgets follow the built tree. Registers inside an instance of a hardened
-# block (a tile read flat with the top) are not the level's own and are left out.
+# corner loaded, so the budgets follow the built tree. A hardened block is not one of the level's own
+# registers: read flat, its registers lie inside its instance and are left out, and read as a timing
+# view, which the timer takes for one register, its cell is named in blocks and left out too.
 
-proc port_reference {clock} {
+proc port_reference {clock {blocks {}}} {
     if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
         return [list -clock $clock]
     }
@@ -15,7 +16,8 @@ proc port_reference {clock} {
     set arrivals {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set name [get_full_name $pin]
-        if {[string first / [get_full_name [get_cells -of_objects $pin]]] >= 0} continue
+        set cell [get_cells -of_objects $pin]
+        if {[string first / [get_full_name $cell]] >= 0 || [get_property $cell ref_name] in $blocks} continue
         foreach scene [sta::scenes] {
             with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
             set at [string first $head $text]
