@@ -13,7 +13,7 @@ feeder_pre_done_lost := pre_done_lost none 4
 field = $(word $(2),$(feeder_$(1)))
 
 # the flattened miter, with its clock gates as enables
-$(FORMAL_WORK)/%/design.json: $(FEEDER_RTL) $(FEEDER_HARNESS)
+$(foreach task,$(FEEDER_TASKS),$(FORMAL_WORK)/$(task)/design.json): $(FORMAL_WORK)/%/design.json: $(FEEDER_RTL) $(FEEDER_HARNESS)
 	mkdir -p $(@D)
 	python3 $(FORMAL_DIR)/mutate.py --out $(@D) $(call field,$*,1) > /dev/null
 	yosys -q -l $(@D)/flatten.log -p "$(if $(filter-out none,$(call field,$*,2)),read -define $(call field,$*,2);) \
@@ -30,3 +30,128 @@ $(addprefix formal-feeder-,$(FEEDER_TASKS)): formal-feeder-%: $(FORMAL_WORK)/%/d
 
 formal-feeder: $(addprefix formal-feeder-,$(FEEDER_TASKS))
 formal: formal-feeder
+
+# Release 1.2's tile against release 1.1's, whose RTL is that of the commit below. Its modules
+# are renamed to NAME_reference. The open front end reads no implication in a concurrent
+# assertion, so a one-cycle implication is rewritten as a disjunction in every copy.
+RELEASE_COMMIT := 722b18f
+RELEASE_WORK := $(FORMAL_WORK)/release
+RELEASE_RENAME := s/\b(thin_tile|tile_ctrl|thin_stage|skel_classify|defect_queue|clock_gate)\b/\1_reference/g
+IMPLICATION := s/^( *)([a-z_]+) \|-> (.*)\);$$/\1!\2 || (\3));/
+SLANG := yosys -q
+FLATTEN := proc; dffunmap; opt_clean
+
+$(RELEASE_WORK)/reference/%.sv: $(FORMAL_DIR)/formal.mk
+	mkdir -p $(@D)
+	git -C $(ROOT) show $(RELEASE_COMMIT):rtl/$(if $(filter clock_gate,$*),lib,tile)/$*.sv > $@.git
+	sed -E -e '$(RELEASE_RENAME)' -e '$(IMPLICATION)' $@.git > $@.tmp
+	grep -q '^module $*_reference ' $@.tmp
+	! grep -q -e '|->' $@.tmp
+	mv $@.tmp $@
+
+$(RELEASE_WORK)/current/%.sv: $(ROOT)/rtl/tile/%.sv $(FORMAL_DIR)/formal.mk
+	mkdir -p $(@D)
+	sed -E -e '$(IMPLICATION)' $< > $@.tmp
+	! grep -q -e '|->' $@.tmp
+	mv $@.tmp $@
+
+# bad inputs: the write index wraps after 13, so each ring runs one word short, and entry 3 is
+# clocked by entry 4's write
+$(RELEASE_WORK)/short/ring_index.sv: $(RELEASE_WORK)/current/ring_index.sv
+	mkdir -p $(@D)
+	test $$(grep -c "(index == BITS'(WORDS - 1))" $<) -eq 1
+	sed -e "s/(index == BITS'(WORDS - 1))/(index >= BITS'(WORDS - 2))/" $< > $@
+
+$(RELEASE_WORK)/crossed/defect_queue.sv: $(RELEASE_WORK)/current/defect_queue.sv
+	mkdir -p $(@D)
+	test $$(grep -c '(write_enable\[e\])' $<) -eq 1
+	sed -e 's/(write_enable\[e\])/(write_enable[e == 3 ? 4 : e])/' $< > $@
+
+RELEASE_MODELS := $(ROOT)/rtl/lib/clock_gate.sv $(ROOT)/tests/models/icg.sv
+
+# Ring proofs, one per unit: stage1 to stage7 (PASS) and classify. A related start puts the new
+# unit in the state that stands for the old one's and compares every output; a fill start frees
+# both and compares the storage and taps once filled. A short task runs on the short ring.
+RING_UNITS := stage1 stage2 stage3 stage4 stage5 stage6 stage7 classify
+RING_TASKS := $(foreach unit,$(RING_UNITS),$(foreach start,related fill,$(unit)-$(start) $(unit)-$(start)-short))
+ring_unit = $(word 1,$(subst -, ,$(1)))
+ring_start = $(word 2,$(subst -, ,$(1)))
+ring_short = $(filter short,$(word 3,$(subst -, ,$(1))))
+ring_top = $(if $(filter classify,$(call ring_unit,$(1))),classify_miter,stage_miter)
+ring_index = $(RELEASE_WORK)/$(if $(call ring_short,$(1)),short,current)/ring_index.sv
+ring_sources = $(if $(filter classify,$(call ring_unit,$(1))), \
+  $(RELEASE_WORK)/reference/skel_classify.sv $(RELEASE_WORK)/current/skel_classify.sv $(FORMAL_DIR)/classify_miter.sv, \
+  $(RELEASE_WORK)/reference/thin_stage.sv $(RELEASE_WORK)/current/thin_stage.sv $(FORMAL_DIR)/stage_miter.sv)
+ring_parameters = -G FREE_START=$(if $(filter fill,$(call ring_start,$(1))),1,0) \
+  $(if $(filter classify,$(call ring_unit,$(1))),,-G PASS=$(patsubst stage%,%,$(call ring_unit,$(1))))
+
+RING_INPUTS := $(RELEASE_MODELS) $(FORMAL_DIR)/ungate.py $(FORMAL_DIR)/stage_miter.sv $(FORMAL_DIR)/classify_miter.sv \
+  $(addprefix $(RELEASE_WORK)/reference/,thin_stage.sv skel_classify.sv) \
+  $(addprefix $(RELEASE_WORK)/current/,thin_stage.sv skel_classify.sv line_ring.sv ring_index.sv) \
+  $(RELEASE_WORK)/short/ring_index.sv
+
+$(foreach task,$(RING_TASKS),$(RELEASE_WORK)/ring/$(task)/design.json): $(RELEASE_WORK)/ring/%/design.json: $(RING_INPUTS)
+	mkdir -p $(@D)
+	$(SLANG) -l $(@D)/flatten.log -p "read_slang --no-implicit-memories $(call ring_parameters,$*) \
+	  $(RELEASE_MODELS) $(RELEASE_WORK)/current/line_ring.sv $(call ring_index,$*) $(call ring_sources,$*) \
+	  --top $(call ring_top,$*); $(FLATTEN); write_json $(@D)/flat.json" > /dev/null
+	python3 $(FORMAL_DIR)/ungate.py $(@D)/flat.json $@ $(call ring_top,$*)
+
+# Queue proof: both queues from reset, free inputs that never overflow them. The crossed task
+# runs on the queue whose entry 3 takes entry 4's write.
+QUEUE_TASKS := queue queue-crossed
+QUEUE_INPUTS := $(RELEASE_MODELS) $(FORMAL_DIR)/ungate.py $(FORMAL_DIR)/queue_miter.sv \
+  $(RELEASE_WORK)/reference/defect_queue.sv $(RELEASE_WORK)/current/defect_queue.sv $(RELEASE_WORK)/crossed/defect_queue.sv
+
+$(foreach task,$(QUEUE_TASKS),$(RELEASE_WORK)/queue/$(task)/design.json): $(RELEASE_WORK)/queue/%/design.json: $(QUEUE_INPUTS)
+	mkdir -p $(@D)
+	$(SLANG) -l $(@D)/flatten.log -p "read_slang --no-implicit-memories $(RELEASE_MODELS) \
+	  $(RELEASE_WORK)/reference/defect_queue.sv $(RELEASE_WORK)/$(if $(filter queue-crossed,$*),crossed,current)/defect_queue.sv \
+	  $(FORMAL_DIR)/queue_miter.sv --top queue_miter; $(FLATTEN); write_json $(@D)/flat.json" > /dev/null
+	python3 $(FORMAL_DIR)/ungate.py $(@D)/flat.json $@ queue_miter
+
+# One verdict line per proof. SBY exits 0 only on a proof, or on a failure where one is expected.
+release_proof = cd $(FORMAL_DIR) && FORMAL_DESIGN=$(1) sby -f -d $(1)/proof release.sby $(2) > $(1)/sby.log 2>&1; \
+  status=$$?; \
+  result=$$(grep -o 'DONE ([A-Z]*' $(1)/sby.log | sed 's/DONE (//'); \
+  seconds=$$(grep -o 'Elapsed clock time.*(\([0-9]*\))' $(1)/sby.log | grep -o '([0-9]*)$$' | tr -d '()'); \
+  failed=$$(grep -m 1 -o 'failed assertion.*' $(1)/sby.log | sed -E 's/ [^ ]+ at ([^ ]*\/)?([^ /]+):([0-9]+)[^ ]*/ at \2:\3/'); \
+  if [ $$status = 0 ]; then verdict="$(if $(findstring short,$(2))$(findstring crossed,$(2)),fails as it must,proved)"; \
+  else verdict="FAILED"; fi; \
+  echo "$(3): $$verdict (SBY $${result:-no result} in $${seconds:-?} s$${failed:+, $$failed})"; \
+  exit $$status
+
+.PHONY: formal-ring formal-queue $(addprefix formal-ring-,$(RING_TASKS)) $(addprefix formal-,$(QUEUE_TASKS))
+$(addprefix formal-ring-,$(RING_TASKS)): formal-ring-%: $(RELEASE_WORK)/ring/%/design.json
+	@$(call release_proof,$(RELEASE_WORK)/ring/$*,$(call ring_start,$*)$(if $(call ring_short,$*),_short),ring-$*)
+
+$(addprefix formal-,$(QUEUE_TASKS)): formal-%: $(RELEASE_WORK)/queue/%/design.json
+	@$(call release_proof,$(RELEASE_WORK)/queue/$*,$(subst -,_,$*),$*)
+
+formal-ring: $(addprefix formal-ring-,$(RING_TASKS))
+formal-queue: $(addprefix formal-,$(QUEUE_TASKS))
+formal: formal-ring formal-queue
+
+# Whole-tile miter, outside make formal. PDR tries to decide it while BMC runs beside it on the
+# tile and on a tile of one stage, whose records come out after fewer steps, and a cover shows
+# that the input rules admit frames. An undecided miter fails the target, whatever depth BMC
+# reached.
+TILE_WORK := $(RELEASE_WORK)/tile
+TILE_SIZES := full small
+tile_stages = $(if $(filter small,$(1)),1,7)
+TILE_INPUTS := $(RELEASE_MODELS) $(FORMAL_DIR)/tile_miter.sv \
+  $(addprefix $(RELEASE_WORK)/reference/,thin_tile.sv tile_ctrl.sv thin_stage.sv skel_classify.sv defect_queue.sv clock_gate.sv) \
+  $(addprefix $(RELEASE_WORK)/current/,thin_tile.sv tile_ctrl.sv thin_stage.sv skel_classify.sv defect_queue.sv line_ring.sv ring_index.sv)
+
+$(foreach size,$(TILE_SIZES),$(TILE_WORK)/$(size)/design.json): $(TILE_WORK)/%/design.json: $(TILE_INPUTS) $(FORMAL_DIR)/ungate.py
+	mkdir -p $(@D)
+	$(SLANG) -l $(@D)/flatten.log -p "read_slang --no-implicit-memories -G STAGES=$(call tile_stages,$*) \
+	  $(TILE_INPUTS) --top tile_miter; $(FLATTEN); write_json $(@D)/flat.json" > /dev/null
+	python3 $(FORMAL_DIR)/ungate.py $(@D)/flat.json $@ tile_miter
+
+.PHONY: formal-tile-miter
+formal-tile-miter: $(foreach size,$(TILE_SIZES),$(TILE_WORK)/$(size)/design.json)
+	@cd $(FORMAL_DIR) && for task in prove deep small reach; do \
+	  TILE_WORK=$(TILE_WORK) sby -f -d $(TILE_WORK)/proof-$$task tile.sby $$task > $(TILE_WORK)/$$task.log 2>&1 & \
+	done; wait
+	@python3 $(FORMAL_DIR)/tile_verdict.py $(TILE_WORK)
