@@ -286,9 +286,9 @@ own-power-ratio-bad: own-views-b
 	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_ratio.py $(POWER_OUT)/idle.power $(OWN_B_BAD)/power/workload.power \
 	  --max-workload-mw $(POWER_WORKLOAD_MW),power_ratio)
 
-# every VDD point of the tile 10 mV lower
+# every VDD point of the tile 16 mV lower, more than both levels' budget at peak (15.1 mV)
 own-ir-maps-bad: own-views-b
-	python3 $(OWN_B_TESTS)/ir_deeper_drop.py $(IR_TILE) $(IR_TOP) $(OWN_B_BAD)/ir 10
+	python3 $(OWN_B_TESTS)/ir_deeper_drop.py $(IR_TILE) $(IR_TOP) $(OWN_B_BAD)/ir 16
 	$(call own_b_must_fail,python3 $(OWN_B_DIR)/ir_maps.py --tile $(OWN_B_BAD)/ir/thin_tile --top $(OWN_B_BAD)/ir/merlot_aoi --out $(OWN_B_BAD)/ir/maps,ir_maps)
 
 # the tile's views with every delay arc 10% faster
@@ -383,11 +383,11 @@ handoff-ir: handoff-inputs
 	  --sources $(ROOT)/signoff/merlot_aoi_bumps.toml --block-power $(HANDOFF_SESSIONS)/merlot_aoi_full.power \
 	  --reference '$(HANDOFF_TILE)' --scale $(HANDOFF_IR_SCALE) --out $(HANDOFF_DIR)/ir
 
-# every VDD point of the tile 10 mV lower, and a power report without its clock row
+# every VDD point of the tile 16 mV lower, and a power report without its clock row
 .PHONY: handoff-ir-bad handoff-power-bad
 handoff-ir-bad: handoff-inputs
 	rm -rf $(OWN_B_BAD)/handoff_ir && mkdir -p $(OWN_B_BAD)/handoff_ir
-	python3 $(OWN_B_TESTS)/ir_deeper_drop.py $(OWN_B_SIGNOFF)/thin_tile/ir $(OWN_B_SIGNOFF)/merlot_aoi/ir $(OWN_B_BAD)/handoff_ir/voltages 10
+	python3 $(OWN_B_TESTS)/ir_deeper_drop.py $(OWN_B_SIGNOFF)/thin_tile/ir $(OWN_B_SIGNOFF)/merlot_aoi/ir $(OWN_B_BAD)/handoff_ir/voltages 16
 	for level in thin_tile merlot_aoi; do run=$(OWN_B_BAD)/handoff_ir/$$level; mkdir -p $$run/layout && \
 	  ln -s $(OWN_B_SIGNOFF)/$$level/report.json $$run/report.json && \
 	  ln -s $(OWN_B_SIGNOFF)/$$level/layout/final.def $$run/layout/final.def && \
