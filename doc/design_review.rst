@@ -12,7 +12,8 @@ changes of the architecture that followed, and DR-20 to DR-22 those made while
 the design was built, each with the case that required it. DR-23 to DR-30 are
 the faults found by reading the first signed-off layouts. DR-31 is the case
 that the change of release 1.1 (the pass count in the end-of-frame record)
-could break. The bench runs
+could break. PR-1 to PR-5 are the faults found in the plan of release 1.2
+(power recovery in the tile's storage). The bench runs
 named below are runs of the top-level testbench against the reference model.
 The last column says whether the covering checks have been run. Every bench run
 passes at the time of writing.
@@ -349,7 +350,70 @@ passes at the time of writing.
      - bench runs random (followed by case pass_change) and tile_pass_change:
        back-to-back frames with pass counts 1 and 7 under the minimum flush,
        truncation, full record queues and ``m_axis_tready`` low. The frame
-       order check (``make eco-frame-order``) binds a checker to every tile's
+       order check (``make frame-order``) binds a checker to every tile's
        queue and fails with ``STAGES + 1`` flush rows.
      - run, passes. The frame order check runs on the RTL only, since the
        sign-off's bench may not reach inside the design.
+   * - PR-1
+     - The classifier reads positions 1, 2, 18 to 22 and 40 to 42, so rings
+       between them would have 15 words (3 to 17) and 17 words (23 to 39).
+       With the tile's index of 15 the upper ring delays 16 advances instead
+       of 18, and an isolated vertical skeleton line gives an endpoint record
+       on every row. A ring that starts at an odd position would return
+       complemented codes.
+     - high
+     - The classifier keeps positions 23 and 24 as registers, so both its
+       rings have 15 words. Taps are whole positions, and every ring runs
+       between even positions.
+     - bench runs widths and workload (vertical lines) at RTL and on the
+       netlists; ring proofs for every stage width and the classifier's two
+       rings, and their failing case with a ring one word short
+       (``make formal``)
+     - run, passes
+   * - PR-2
+     - Reset arrives with the ring index at 9. The root gate is open during
+       reset, so the taps shift while the rings hold and the index returns
+       to 0. Position 18 then loads a word written 9 advances before the
+       reset, where the shifting line loads its position 17, and the taps
+       differ for up to 22 advances. A unit proof from reset fails, although
+       the first-row masks keep the records equal.
+     - medium
+     - Function is shown equal at the tile's ports from reset, with records
+       compared while ``rec_valid`` is high. The rings are shown equal to
+       the shifting positions outside reset.
+     - ring proofs outside reset (``make formal``); miter of the whole tile
+       from reset (``make formal-tile-miter``); bench runs reset_mid,
+       reset_stall and reset_random at RTL and on the netlists
+     - run. The ring and bench runs pass; the tile miter is not decided
+       (run record Release 1.2), and the bench's reset runs stand in for it.
+   * - PR-3
+     - The line-toggle check asks for 0.3 toggles a cycle over every stage
+       line register. With rings only the taps keep that rate, the ring
+       words are written once in 15 advances, the average falls near 0.13,
+       and the power and IR checks then refuse the activity.
+     - medium
+     - The rate applies to the tap registers, and a second figure shows every
+       ring word written once in 15 advances in the sustained run.
+     - own check line_toggles on the workload run; it fails on the idle
+       window, on the random case's image and on word 0 clocked at every
+       advance
+     - run, passes
+   * - PR-4
+     - The block falls to about 30 mW while idle stays near 3.9 mW, 13%.
+       Gates beside the root gate would be clocked at idle, 48 a tile at
+       about 1.6 uW each, and bring the ratio to about 15%.
+     - medium
+     - Every new gate sits behind the root gate, so that no word or entry
+       gate is clocked at idle.
+     - own check power_ratio, with idle and full-load figures in the run
+       record Release 1.2
+     - run, passes
+   * - PR-5
+     - The top's own power is 59.89 - 8 x 7.072 = 3.31 mW and does not
+       change. Eight tiles at 4.95 mW give 42.9 mW against the block's
+       41.9 mW.
+     - low
+     - The tile's goal is 4.82 mW, so that eight tiles and the unchanged top
+       meet the block's 41.9 mW.
+     - sign-off goals on ``power_mw`` at both levels
+     - run, passes

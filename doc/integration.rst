@@ -357,11 +357,55 @@ An integrator who kept release 1.0's block needs its GDS and Liberty views
 again. Pins, outline, supply straps, constraints and the block's own placement
 and routing are the same.
 
+Release 1.2
+-----------
+
+Release 1.2 lowers the tile's power and changes nothing at the ports. The
+tile's lines keep their tap positions as registers and hold the rest in rings
+written once in 15 advances, and each queue entry is clocked only when it is
+written (Specification, Data flow in a tile). The function is release 1.1's,
+the end-of-frame pass count included.
+
+==========================  ===================================================
+View                        Release 1.2 against release 1.1
+==========================  ===================================================
+tile GDS, netlist, SPEF     new: the tile laid out again from its new RTL,
+                            3,204 registers and 32 clock gates in two levels
+tile LEF                    unchanged: outline, pins, pin order and blockages
+                            are the same byte for byte
+tile Liberty                new delays on the same pins and arcs, written
+                            with the tile's sign-off parasitics
+block GDS, netlist, DEF,    new: the top laid out again on the new tile views
+SPEF                        from its unchanged RTL
+block LEF                   unchanged, byte for byte
+block Liberty               written again
+SDC of both levels          the same budgets and exceptions; the top's
+                            reference pin for its port budgets is now chosen
+                            without the tiles' timing views
+power and IR maps           new figures, below
+scan chains                 tile chains of 801 registers (800 before), top
+                            chains of 3,591 or 3,590 (3,587 or 3,586)
+==========================  ===================================================
+
+An integrator who kept release 1.1's block needs every view of the block again
+except its LEF, and test patterns for the longer scan chains. Pins, outline,
+supply straps and port budgets are the same.
+
+At the typical corner, with activity from the simulator on release 1.2's
+final netlists, the block draws 32.1 mW of standard-cell power on the sustained
+workload (clock tree 5.8 mW, registers 19.0 mW, logic 7.3 mW), against 61.0 mW
+in release 1.1, and 3.7 mW idle, 11.6% of the full load. A tile alone draws
+3.5 mW and 0.35 mW. The static drop at 1.25 times peak, both levels added, is
+0.87% on VDD and 0.98% on VSS of 0.7 V (1.52% and 1.63% before), and the
+hand-off's ``ir/`` maps are new. The package requirements above are
+unchanged.
+
 Not signed off
 --------------
 
-Both levels give ``SIGNOFF PASS`` at release 1.0 and, with the ECO's
-configurations, at release 1.1, and the project's own checks pass on both. One item is open: the top reaches detailed routing with 30
-tracks of global-route overflow, which the detailed router clears. Open items
+Both levels give ``SIGNOFF PASS`` at every release, with the power goals at
+release 1.2, and the project's own checks pass on each. One item is open: the
+top reaches detailed routing with global-route overflow (32 tracks in release
+1.2), which the detailed router clears. Open items
 and known weaknesses are listed in the README, section Open items and known
 weaknesses.

@@ -25,6 +25,30 @@ west edge mask. Its draw held one mutant on the end-of-frame record, which was
 caught (run signoff-17). The mutants of the new field are listed in run record
 End-of-frame pass count ECO.
 
+Release 1.2's tile (rings, write index and word and entry gates) draws other
+mutants, since the lines' text changed. In sign-off's draw at commit 64e97a1
+(run signoff-23) the tile's check passes with 28 of 30 caught and 20 of 20 in
+control logic. Every drawn mutant on the write index (its bits, its decode) and
+on the word and entry gates' enables was caught. The survivors are the stage 3
+west edge mask above and a new one:
+
+=====  =======  =======  ====================================================  ==========
+Level  Draw     Number   Mutant                                                Result
+=====  =======  =======  ====================================================  ==========
+tile   all      23       ``thin_stage.sv:139``, ``g_stage[4]``: bit 1 of       open
+                         ``east`` stuck at 1 in ``&east``
+=====  =======  =======  ====================================================  ==========
+
+Stage 4 stores codes in 3 bits, and the codes that enter its line are 0, 1 to 3
+or 15 (``000`` to ``011`` and ``111``). With bit 1 stuck at 1, ``&east`` is
+also true for ``101``, which no such code gives, so the mutant differs only
+while the line holds a value left from power-up. By reasoning, those values
+sit in rows that the first-row masks and the record qualifiers keep from every
+port, as release 1.1's bench shows for the unmutated design in the run
+reset_random, which starts from random register contents. No test kills it and
+no proof was attempted, so it stays open. The same mutant was not drawn in
+release 1.1.
+
 Strip feeder proofs
 -------------------
 

@@ -49,3 +49,5 @@ signoff-24,1deb658 (release 1.2 development),merlot_aoi,signed off: PASS,53.2,0.
 signoff-25,d53399d (release 1.2 development),merlot_aoi,signed off: PASS,41.9,0.0,12.0,31,0,33240.9
 signoff-26,ad8799d (release 1.2 development),merlot_aoi,signed off: PASS,54.0,0.0,13.6,16,0,33240.9
 signoff-27,38aa1e7 (release 1.2 development),merlot_aoi,signed off: PASS,40.7,0.0,12.6,32,0,33240.9
+signoff-28,8f96d95 clean (release 1.2),thin_tile,signed off: PASS,31.6,0.0,14.9,0,0,2781.3
+signoff-29,8f96d95 clean (release 1.2),merlot_aoi,signed off: PASS,40.7,0.0,12.6,32,0,33240.9
