@@ -146,6 +146,8 @@ cell area                  1,979 um2           2,379 um2
 wire length                46,593 um           130,144 um
 mutants caught             28 of 30, control   all
                            20 of 20
+RTL coverage, lines and    100% (389 of 389),  100% (622 of 622),
+branches                   100% (106 of 106)   100% (220 of 220)
 =========================  ==================  ==================
 
 Timing by mode and corner, from the sign-off's reports, worst slack in ps:
@@ -158,6 +160,12 @@ thin_tile   shift   +4,142.7      +38.3        +4,262.7      +14.9
 merlot_aoi  func    +40.7         +31.5        +213.4        +12.6
 merlot_aoi  shift   +133.1        +31.5        +272.3        +12.6
 ==========  ======  ============  ===========  ============  ===========
+
+The clock gates' enables are timed as the gates' own setup and hold checks
+in every mode and corner of the sign-off. Their worst slacks in the tile are
++84.2 ps setup at SS (an entry gate, from the classifier's candidate valid)
+and +97.7 ps hold at FF in mode func; in mode shift the test enable holds the
+gates open and the enables have over 4 ns.
 
 The tile's 3,204 registers are 3,200 of release 1.1 and the ring index's 4. It
 has 32 clock gates (1 before): the root gate, 15 word gates and 16 entry
