@@ -164,8 +164,8 @@ merlot_aoi  shift   +133.1        +31.5        +272.3        +12.6
 The clock gates' enables are timed as the gates' own setup and hold checks
 in every mode and corner of the sign-off. Their worst slacks in the tile are
 +84.2 ps setup at SS (an entry gate, from the classifier's candidate valid)
-and +97.7 ps hold at FF in mode func; in mode shift the test enable holds the
-gates open and the enables have over 4 ns.
+and +97.7 ps hold at FF in mode func. In mode shift their setup slack is over
+4 ns, at the scan clock's period, and their hold slack is that of mode func.
 
 The tile's 3,204 registers are 3,200 of release 1.1 and the ring index's 4. It
 has 32 clock gates (1 before): the root gate, 15 word gates and 16 entry
