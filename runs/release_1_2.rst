@@ -254,6 +254,12 @@ block (``release_1_2_merlot_aoi.png``).
    :width: 360
    :alt: routed tile of release 1.2
 
+The hand-off's drop maps at 1.25 times peak are committed as
+``release_1_2_ir_thin_tile_VDD.png``, ``release_1_2_ir_thin_tile_VSS.png``,
+``release_1_2_ir_merlot_aoi_VDD.png`` and ``release_1_2_ir_merlot_aoi_VSS.png``.
+The tile's worst VDD point, 2.31 mV, lies at (11.8, 27.3) um, and the top's at
+its clock trunk (108.3, 70.5) um.
+
 
 Proofs
 ------
