@@ -35,19 +35,24 @@ west edge mask above and a new one:
 =====  =======  =======  ====================================================  ==========
 Level  Draw     Number   Mutant                                                Result
 =====  =======  =======  ====================================================  ==========
-tile   all      23       ``thin_stage.sv:139``, ``g_stage[4]``: bit 1 of       open
-                         ``east`` stuck at 1 in ``&east``
+tile   all      23       ``thin_stage.sv:139``, ``g_stage[4]``: bit 1 of       proved for
+                         ``east`` stuck at 1 in ``&east``                      legal lines
 =====  =======  =======  ====================================================  ==========
 
 Stage 4 stores codes in 3 bits, and the codes that enter its line are 0, 1 to 3
 or 15 (``000`` to ``011`` and ``111``). With bit 1 stuck at 1, ``&east`` is
 also true for ``101``, which no such code gives, so the mutant differs only
-while the line holds a value left from power-up. By reasoning, those values
-sit in rows that the first-row masks and the record qualifiers keep from every
-port, as release 1.1's bench shows for the unmutated design in the run
-reset_random, which starts from random register contents. No test kills it and
-no proof was attempted, so it stays open. The same mutant was not drawn in
-release 1.1.
+while the line holds a value left from power-up. ``make formal-mutant-east``
+(part of ``make formal``) proves, by induction in 2 s, that stage 4 and its
+mutant give equal outputs and keep equal, legal lines and rings on every
+cycle from any equal start whose stored words are all legal, with legal input
+codes and every other input free. Its bad input, the same miter with the word
+at the east position free at the start, fails on the outputs at step 1. That
+stage 3 hands only legal codes to stage 4 is not part of the proof, and
+neither is a start from power-up: that the values left there never reach a
+port rests on the first-row masks and the record qualifiers, as the run
+reset_random shows for the unmutated design. No test kills the mutant. The
+same mutant was not drawn in release 1.1.
 
 Strip feeder proofs
 -------------------

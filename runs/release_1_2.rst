@@ -330,9 +330,10 @@ Not run or open
   shift, so for up to 22 advances the stages read other stale codes than
   release 1.1's; that none reaches a port rests on the masks, the bench's
   reset runs and reasoning.
-- Two tile mutants survive sign-off's draw without a test or a proof: the
-  stage 3 west edge mask of earlier releases and stage 4's ``east`` bit 1
-  stuck at 1 (``runs/mutants.rst``). The ``advance`` term in the word and entry
+- Two tile mutants survive sign-off's draw: the stage 3 west edge mask of
+  earlier releases, with no test and no proof, and stage 4's ``east`` bit 1
+  stuck at 1, proved equivalent by ``make formal-mutant-east`` for lines that
+  hold legal codes only (``runs/mutants.rst``). The ``advance`` term in the word and entry
   gates' enables matters only during reset, so a mutant that drops it would
   likely survive; it was not drawn.
 - The top still reaches detailed routing with global-route overflow, 32

@@ -155,3 +155,53 @@ formal-tile-miter: $(foreach size,$(TILE_SIZES),$(TILE_WORK)/$(size)/design.json
 	  TILE_WORK=$(TILE_WORK) sby -f -d $(TILE_WORK)/proof-$$task tile.sby $$task > $(TILE_WORK)/$$task.log 2>&1 & \
 	done; wait
 	@python3 $(FORMAL_DIR)/tile_verdict.py $(TILE_WORK)
+
+# Survivor of the tile's mutant draw: in stage 4, bit 1 of east stuck at 1 inside &east. Both
+# copies start from equal states in which every stored word is a legal code, and the proof shows
+# that the words stay legal under legal inputs and the outputs stay equal. The any-start task lets
+# the word at east's position start with any value and must fail on the outputs.
+MUTANT_WORK := $(FORMAL_WORK)/mutant
+MUTANT_TASKS := east east-any-start
+EAST_ORIGINAL := middle[5] = (&east) & ~right_edge;
+EAST_MUTANT := (&{east[2], 1'b1, east[0]})
+
+# the mutant copy, with the line's width checked as 3 for stage 4
+$(MUTANT_WORK)/thin_stage_mutant.sv: $(ROOT)/rtl/tile/thin_stage.sv $(FORMAL_DIR)/formal.mk
+	mkdir -p $(@D)
+	test $$(grep -c -F '$(EAST_ORIGINAL)' $<) -eq 1
+	test $$(grep -c -F '(&east)' $<) -eq 1
+	test $$(grep -c -F 'localparam int WIDTH = PASS >= 4 ? 3 : PASS >= 2 ? 2 : 1;' $<) -eq 1
+	test $$(grep -c '^module thin_stage ' $<) -eq 1
+	sed -e "s/(&east)/(\&{east[2], 1'b1, east[0]})/" -e 's/^module thin_stage /module thin_stage_mutant /' $< > $@.tmp
+	test $$(grep -c -F "$(EAST_MUTANT) & ~right_edge;" $@.tmp) -eq 1
+	! grep -q -F '(&east)' $@.tmp
+	mv $@.tmp $@
+
+MUTANT_INPUTS := $(RELEASE_MODELS) $(addprefix $(ROOT)/rtl/tile/,line_ring.sv ring_index.sv thin_stage.sv) \
+  $(MUTANT_WORK)/thin_stage_mutant.sv $(FORMAL_DIR)/east_mutant_miter.sv
+
+$(foreach task,$(MUTANT_TASKS),$(MUTANT_WORK)/$(task)/design.json): $(MUTANT_WORK)/%/design.json: $(MUTANT_INPUTS) $(FORMAL_DIR)/ungate.py
+	mkdir -p $(@D)
+	$(SLANG) -l $(@D)/flatten.log -p "read_slang --no-implicit-memories -G LEGAL_START=$(if $(filter east-any-start,$*),0,1) \
+	  $(MUTANT_INPUTS) --top east_mutant_miter; $(FLATTEN); write_json $(@D)/flat.json" > /dev/null
+	python3 $(FORMAL_DIR)/ungate.py $(@D)/flat.json $@ east_mutant_miter
+
+# An undecided proof fails. The bad input passes only when BMC finds the outputs apart.
+.PHONY: formal-mutants $(addprefix formal-mutant-,$(MUTANT_TASKS))
+$(addprefix formal-mutant-,$(MUTANT_TASKS)): formal-mutant-%: $(MUTANT_WORK)/%/design.json
+	@cd $(FORMAL_DIR) && FORMAL_DESIGN=$(MUTANT_WORK)/$* sby -f -d $(MUTANT_WORK)/$*/proof mutant.sby $(subst -,_,$*) \
+	  > $(MUTANT_WORK)/$*/sby.log 2>&1; \
+	status=$$?; \
+	result=$$(grep -o 'DONE ([A-Z]*' $(MUTANT_WORK)/$*/sby.log | sed 's/DONE (//'); \
+	seconds=$$(grep -o 'Elapsed clock time.*(\([0-9]*\))' $(MUTANT_WORK)/$*/sby.log | grep -o '([0-9]*)$$' | tr -d '()'); \
+	failed=$$(grep -m 1 -o 'failed assertion.*' $(MUTANT_WORK)/$*/sby.log | sed -E 's/ [^ ]+ at ([^ ]*\/)?([^ /]+):([0-9]+)[^ ]*/ at \2:\3/'); \
+	$(if $(filter east-any-start,$*), \
+	  if [ $$status = 0 ] && ! grep -q 'failed assertion east_mutant_miter.outputs_equal ' $(MUTANT_WORK)/$*/sby.log; then status=1; fi; \
+	  if [ $$status = 0 ]; then verdict="fails as it must"; else verdict="FAILED"; fi;, \
+	  if [ $$status = 0 ] && [ "$$result" = PASS ]; then verdict="proved"; \
+	  elif [ "$$result" = FAIL ]; then verdict="FAILED"; else verdict="NOT decided"; status=1; fi;) \
+	echo "mutant-$*: $$verdict (SBY $${result:-no result} in $${seconds:-?} s$${failed:+, $$failed})"; \
+	exit $$status
+
+formal-mutants: $(addprefix formal-mutant-,$(MUTANT_TASKS))
+formal: formal-mutants
