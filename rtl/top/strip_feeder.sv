@@ -61,7 +61,7 @@ module strip_feeder #(
   logic          finish;
   logic          image_beat;
   logic [7:0]    select;
-  logic [1023:0] padded;
+  logic [3:0]    group;
   logic [3:0]    pixels;
 
   logic [3:0]    pixels_n;
@@ -91,10 +91,16 @@ module strip_feeder #(
   assign finish = (row_end & ~row_flush & ~read_post_flush) | (boundary & start_post);
   assign sent = load & finish;
 
-  // group multiplexer, position counts from offset so groups -2 and -1 read the zero pad
+  // group selection, position counts from offset so groups -2 and -1 read the zero pad
   assign select = boundary ? {1'b0, read_offset} : position;
-  assign padded = {504'd0, read_pixels, 8'd0};
-  assign pixels = image_beat ? padded[{select, 2'b00} +: 4] : 4'd0;
+
+  group_select u_select (
+    .read_pixels (read_pixels),
+    .select      (select),
+    .pixels      (group)
+  );
+
+  assign pixels = image_beat ? group : 4'd0;
 
   // the feeder's registers are clocked only when a beat is loaded
   clock_gate u_gate (
