@@ -141,6 +141,11 @@ $(1)-cts: $$($(1)_RESULTS)/4_cts.odb
 $(1)-route: $$($(1)_RESULTS)/5_route.odb
 $(1)-eco: $(BUILD)/$(1)/eco_report.txt
 $(1)-gds: $(BUILD)/$(1)/final.def
+
+# a trial global route on the clock tree's database, to judge a placement before detailed routing
+.PHONY: $(1)-grt
+$(1)-grt: $$($(1)_RESULTS)/4_cts.odb
+	$$($(1)_ORFS) do-5_1_grt
 endef
 
 PICTURE_EXE := $(shell command -v openroad)
@@ -315,6 +320,7 @@ handoff-sdc-check-bad:
 
 # floorplan checks of both levels
 include $(ROOT)/flow/checks/checks.mk
+include $(ROOT)/flow/checks/compare.mk
 include flow/checks/own/own_b.mk
 include tests/ci.mk
 

@@ -32,7 +32,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.60
+# The selection trees' cells packed to 60% in the middle of the spine left 3 tracks of overflow at the
+# first global route, next to M5 straps, while the spine's ends and the rows beside the tiles stayed
+# free. At 50% the first route is clear.
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/first_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/merlot_aoi_post_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl

@@ -69,8 +69,17 @@ foreach bterm [$block getBTerms] {
   foreach link $links {
     $link disconnect
   }
+  # the port's own buffer is held against repair; its input moves here, and the hold stays
+  set held 0
+  if { $out_load != $bterm } {
+    set held [[$out_load getInst] isDoNotTouch]
+    [$out_load getInst] setDoNotTouch 0
+  }
   $out_load disconnect
   $out_load connect $net
+  if { $held } {
+    [$out_load getInst] setDoNotTouch 1
+  }
   utl::info FLW 953 "[$bterm getName]: [llength $links] flops taken out of the chain."
 }
 

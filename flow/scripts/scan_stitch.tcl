@@ -54,9 +54,18 @@ proc port_entry { bterm } {
   list $load $net $driver
 }
 
+# a port's own buffer is held against repair; its input may move, and the hold stays
 proc move_load { load net } {
+  set held 0
+  if { ![catch { $load getInst } inst] } {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+  }
   $load disconnect
   $load connect $net
+  if { $held } {
+    $inst setDoNotTouch 1
+  }
 }
 
 proc qn_net { flop } {

@@ -15,10 +15,11 @@ OWN_RTL ?= $(ROOT)/rtl
 OWN_CELL_LEFS := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
 .PHONY: own-checks-a own-checks-a-bad own-scan own-scan-bad own-xstate own-xstate-bad own-slvt own-slvt-bad
+.PHONY: own-grt-overflow own-grt-overflow-bad own-selection own-selection-bad
 
-own-checks-a: own-scan own-xstate own-slvt
+own-checks-a: own-scan own-xstate own-slvt own-grt-overflow own-selection
 
-own-checks-a-bad: own-scan-bad own-xstate-bad own-slvt-bad
+own-checks-a-bad: own-scan-bad own-xstate-bad own-slvt-bad own-grt-overflow-bad own-selection-bad
 
 # scan shift through every chain of both levels' final netlists
 OWN_SCAN = python3 $(OWN_DIR)/scan_chains.py $(addprefix --lef ,$(OWN_CELL_LEFS)) \
@@ -76,3 +77,50 @@ own-slvt-bad:
 	  status=$$?; cat $(OWN_BUILD)/slvt_swapped.log; test $$status -eq 1
 	grep -q '^FAIL slvt_share' $(OWN_BUILD)/slvt_swapped.log
 	@echo "the swapped tile failed the slvt share, as it must"
+
+# the first global route of both levels, before any repair, without overflow on any layer
+own_grt_log = $(OWN_FLOW)/$(1)/logs/asap7/$(1)/base/5_1_grt.log
+OWN_GRT = python3 $(OWN_DIR)/grt_overflow.py
+
+own-grt-overflow:
+	$(OWN_GRT) thin_tile=$(call own_grt_log,thin_tile) merlot_aoi=$(call own_grt_log,merlot_aoi)
+
+# the top's log with one more track over on M4 must fail
+own-grt-overflow-bad:
+	mkdir -p $(OWN_BUILD)
+	python3 $(OWN_TESTS)/grt_overflow_add.py $(call own_grt_log,merlot_aoi) $(OWN_BUILD)/grt_over.log
+	$(OWN_GRT) merlot_aoi=$(OWN_BUILD)/grt_over.log > $(OWN_BUILD)/grt_over.out; \
+	  status=$$?; cat $(OWN_BUILD)/grt_over.out; test $$status -eq 1
+	grep -q '^FAIL grt_overflow' $(OWN_BUILD)/grt_over.out
+	@echo "the log with one more track over failed the overflow check, as it must"
+
+# every select of the feeders' group selections in the top's synthesized netlist reads one level of the
+# index, so no decoded group enable is left
+OWN_TOP_SYNTH ?= $(OWN_FLOW)/merlot_aoi/synth/merlot_aoi.v
+OWN_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+own_net_dump = env NET_DUMP_NETLIST=$(1) NET_DUMP_TOP=merlot_aoi NET_DUMP_OUT=$(2) \
+  NET_DUMP_LEFS="$(OWN_TECH_LEF) $(OWN_CELL_LEFS) $(OWN_TILE_LEF)" \
+  openroad -no_init -exit -threads $(OWN_THREADS) $(ROOT)/flow/scripts/net_dump.tcl > $(2).log 2>&1 \
+  || { tail -20 $(2).log; exit 1; }
+OWN_SELECTION = python3 $(ROOT)/flow/scripts/spine_crossings.py --netlist-check
+
+own-selection:
+	mkdir -p $(OWN_BUILD)/selection
+	$(call own_net_dump,$(OWN_TOP_SYNTH),$(OWN_BUILD)/selection/synth.nets)
+	$(OWN_SELECTION) --nets $(OWN_BUILD)/selection/synth.nets --out $(OWN_BUILD)/selection/synth.txt
+
+# the top synthesized without the kept tree nodes, which synthesis merges into decoded enables, must fail
+OWN_SELECTION_BAD := $(OWN_BUILD)/selection_bad
+own-selection-bad:
+	rm -rf $(OWN_SELECTION_BAD) && mkdir -p $(OWN_SELECTION_BAD)/rtl
+	cp -r $(OWN_RTL)/lib $(OWN_RTL)/top $(OWN_SELECTION_BAD)/rtl/
+	sed -i 's/^  (\* keep \*) logic/  logic/' $(OWN_SELECTION_BAD)/rtl/top/group_select.sv
+	! grep -q 'keep' $(OWN_SELECTION_BAD)/rtl/top/group_select.sv
+	cd $(OWN_SELECTION_BAD) && $(call SYNTH_RUN,merlot_aoi,\
+	  $(patsubst $(OWN_RTL)/%,$(OWN_SELECTION_BAD)/rtl/%,$(sort $(wildcard $(OWN_RTL)/lib/*.sv)) $(sort $(wildcard $(OWN_RTL)/top/*.sv))),$(ROOT)/flow/constraints/merlot_aoi.sdc,\
+	  $(OWN_FLOW)/thin_tile/thin_tile_slow.lib,$(OWN_SELECTION_BAD)/merlot_aoi.v) > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
+	$(call own_net_dump,$(OWN_SELECTION_BAD)/merlot_aoi.v,$(OWN_SELECTION_BAD)/synth.nets)
+	$(OWN_SELECTION) --nets $(OWN_SELECTION_BAD)/synth.nets --out $(OWN_SELECTION_BAD)/synth.txt > $(OWN_SELECTION_BAD)/check.log 2>&1; \
+	  status=$$?; cat $(OWN_SELECTION_BAD)/check.log; test $$status -eq 1
+	grep -q '^FAIL netlist check' $(OWN_SELECTION_BAD)/check.log
+	@echo "the netlist without kept tree nodes failed the selection check, as it must"
