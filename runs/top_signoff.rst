@@ -97,8 +97,8 @@ The same call then stopped at the project's own checks, whose make target
 ``own-checks`` was not defined yet. A fresh clone of commit 4f97b2a, with no
 build folder, gave the same verdicts and figures through ``make signoff``
 (record check 19 of 19 and 20 of 20 items, flat skew 21.3 and 21.1 ps); its
-lock check had nothing to compare, since the clone stands apart from the
-shared lock. A last run of the top on commit c583221, without the case analysis,
+lock check had nothing to compare, since the specification's locked limits
+were not present beside the clone. A last run of the top on commit c583221, without the case analysis,
 passed with every figure unchanged and one exception fewer, and its figures
 were recorded. Setup slack at the top is 33 ps at SS and
 hold slack 8.8 ps at FF, both in functional mode.

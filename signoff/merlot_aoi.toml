@@ -65,10 +65,11 @@ lef = "build/flow/thin_tile/thin_tile.lef"
 gds = "build/flow/thin_tile/final.gds"
 lib = { slow = "build/flow/thin_tile/thin_tile_slow.lib", typical = "build/flow/thin_tile/thin_tile_typical.lib", fast = "build/flow/thin_tile/thin_tile_fast.lib" }
 
-# power at full load, typical corner, sustained run, the tiles included (release 1.1: 59.9 mW)
+# power at full load, typical corner, sustained run, the tiles included, 1 mW over release 1.2's 30.4 mW
+# for the feeders' selection trees
 [[goal]]
 figure = "power_mw"
-max = 41.9
+max = 31.4
 
 # holds synthesis to 1.5 times the requirements' estimate of 11,000 cells, half the locked figure
 [limits]

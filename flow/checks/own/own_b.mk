@@ -193,8 +193,9 @@ POWER_TOGGLE_ARGS = --period $$(echo "$(POWER_PERIOD_NS) * 1000" | bc) \
   --rings '$(POWER_RING_REGISTERS)' --ring-count $(POWER_RING_COUNT) --words $(POWER_RING_WORDS) \
   --word-gates 'u_ring_index\.g_word\[([0-9]+)\]\.u_clock_gate\.u_cell' --root-gate 'u_clock_gate\.u_cell'
 
-# the block's standard-cell power at full load, about 30% below the 61.0 mW of the tile with shifting lines
-POWER_WORKLOAD_MW := 42.7
+# the block's standard-cell power at full load, 1 mW over release 1.2's 32.10 mW for the feeders' selection
+# trees, whose select bits change at every beat
+POWER_WORKLOAD_MW := 33.1
 
 .PHONY: own-power-ratio own-line-toggles
 own-line-toggles: own-views-b
