@@ -1,6 +1,6 @@
 FORMAL_WORK ?= $(ROOT)/build/formal
 FORMAL_DIR := $(ROOT)/tests/formal
-FEEDER_RTL := $(addprefix $(ROOT)/rtl/,lib/clock_gate.sv top/reset_sync.sv top/axis_ingest.sv top/row_assembler.sv top/strip_feeder.sv)
+FEEDER_RTL := $(addprefix $(ROOT)/rtl/,lib/clock_gate.sv top/reset_sync.sv top/axis_ingest.sv top/row_assembler.sv top/strip_feeder.sv top/group_select.sv)
 FEEDER_HARNESS := $(FORMAL_DIR)/feeder_miter.sv $(FORMAL_DIR)/mutate.py $(FORMAL_DIR)/ungate.py $(ROOT)/tests/models/icg.sv
 
 # task: mutant, define, feeder index
@@ -205,3 +205,113 @@ $(addprefix formal-mutant-,$(MUTANT_TASKS)): formal-mutant-%: $(MUTANT_WORK)/%/d
 
 formal-mutants: $(addprefix formal-mutant-,$(MUTANT_TASKS))
 formal: formal-mutants
+include $(FORMAL_DIR)/advance.mk
+
+# top against release 1.2's, the tile a black box in both
+TOP_COMMIT := 3a7cd31
+TOP_WORK := $(FORMAL_WORK)/top
+TOP_MODULES := merlot_aoi axis_ingest cfg_regs row_assembler strip_feeder record_merge reset_sync clock_gate
+TOP_RENAME := s/\b(merlot_aoi|axis_ingest|cfg_regs|row_assembler|strip_feeder|record_merge|reset_sync|clock_gate)\b/\1_reference/g
+TOP_SOURCES := $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
+TILE_SOURCES := $(sort $(wildcard $(ROOT)/rtl/tile/*.sv))
+TREE_WORK := $(FORMAL_WORK)/tree
+
+$(TOP_WORK)/reference/%.sv: $(FORMAL_DIR)/formal.mk
+	mkdir -p $(@D)
+	git -C $(ROOT) show $(TOP_COMMIT):rtl/$(if $(filter clock_gate,$*),lib,top)/$*.sv > $@.git
+	sed -E -e '$(TOP_RENAME)' $@.git > $@.tmp
+	grep -q '^module $*_reference ' $@.tmp
+	mv $@.tmp $@
+
+# bad input: the level 1 node over groups 2 and 3 takes them the other way round
+$(TREE_WORK)/swapped/group_select.sv: $(ROOT)/rtl/top/group_select.sv $(FORMAL_DIR)/formal.mk
+	mkdir -p $(@D)
+	test $$(grep -c -F '= select[l - 1] ?' $<) -eq 1
+	sed -e 's/= select\[l - 1\] ?/= (select[l - 1] ^ (l == 1 \&\& n == 1)) ?/' $< > $@.tmp
+	test $$(grep -c -F '= (select[l - 1] ^ (l == 1 && n == 1)) ?' $@.tmp) -eq 1
+	! grep -q -F '= select[l - 1] ?' $@.tmp
+	mv $@.tmp $@
+
+TOP_REFERENCE := $(foreach module,$(TOP_MODULES),$(TOP_WORK)/reference/$(module).sv)
+TOP_SWAPPED := $(filter-out %/group_select.sv,$(TOP_SOURCES)) $(TREE_WORK)/swapped/group_select.sv
+
+# Every flip-flop is kept, so the counters that only record_merge's assertion reads are compared
+# as well. The clock gates become their flip-flops' enables, so a changed enable shows as a
+# changed next state.
+$(TOP_WORK)/equal/design.json $(TOP_WORK)/swapped/design.json: $(TOP_WORK)/%/design.json: $(TOP_SOURCES) $(TILE_SOURCES) \
+  $(TOP_REFERENCE) $(ROOT)/tests/models/icg.sv $(FORMAL_DIR)/ungate.py
+	mkdir -p $(@D)
+	$(SLANG) -l $(@D)/flatten.log -p "read_slang --no-implicit-memories --ignore-assertions --blackboxed-module thin_tile \
+	  $(if $(filter swapped,$*),$(TOP_SWAPPED),$(TOP_SOURCES)) $(TOP_REFERENCE) $(ROOT)/tests/models/icg.sv $(TILE_SOURCES) \
+	  --top merlot_aoi --top merlot_aoi_reference; proc; dffunmap; setattr -set keep 1 t:\$$dff; opt_clean; \
+	  write_json $(@D)/flat.json" > /dev/null
+	python3 $(FORMAL_DIR)/ungate.py $(@D)/flat.json $(@D)/half.json merlot_aoi_reference
+	python3 $(FORMAL_DIR)/ungate.py $(@D)/half.json $@ merlot_aoi
+
+$(TOP_WORK)/swapped/design.json: $(TREE_WORK)/swapped/group_select.sv
+
+# The tile's pins become ports of both tops. The simple prover steps back through plain
+# flip-flops only, so the enables go back into multiplexers, and its second step is each
+# register's next state.
+TOP_EQUIV := read_json design.json; dffunmap; expose -evert t:thin_tile; select -assert-none t:thin_tile; \
+  equiv_make merlot_aoi_reference merlot_aoi equiv; hierarchy -top equiv; write_json points.json; \
+  equiv_simple -seq 2; equiv_status -assert
+
+# the bad input passes only when a feeder's pixels differ
+top_equiv = cd $(TOP_WORK)/$(1) && rm -f points.json equiv.log && start=$$(date +%s); \
+  yosys -q -l equiv.log -p "$(TOP_EQUIV)" > /dev/null 2>&1; \
+  status=$$?; seconds=$$(( $$(date +%s) - start )); \
+  pairs=$$(python3 $(FORMAL_DIR)/top_pairs.py points.json equiv 2>&1) || { echo "$(2): FAILED ($$pairs)"; exit 1; }; \
+  proven=$$(grep -o 'Of those cells.*' equiv.log | sed -E 's/Of those cells ([0-9]+) are proven and ([0-9]+) are unproven./\1 proven, \2 unproven/'); \
+  unproven=$$(grep -m 1 -o 'Unproven .*' equiv.log | sed 's/^Unproven \$$equiv \$$auto[^ ]* //'); \
+  $(if $(filter swapped,$(1)), \
+    if [ $$status != 0 ] && echo "$$unproven" | grep -q 'u_feeder\.pixels_gold'; then verdict="fails as it must"; status=0; \
+    else verdict="FAILED"; status=1; fi;, \
+    if [ $$status = 0 ] && [ -n "$$proven" ]; then verdict="proved"; else verdict="FAILED"; status=1; fi;) \
+  echo "$(2): $$verdict ($$pairs, $${proven:-no status}, $$seconds s$${unproven:+, first unproven $$unproven})"; \
+  exit $$status
+
+.PHONY: formal-top-equiv formal-top-equiv-bad
+formal-top-equiv: $(TOP_WORK)/equal/design.json $(FORMAL_DIR)/top_pairs.py
+	@$(call top_equiv,equal,top-equiv)
+
+formal-top-equiv-bad: $(TOP_WORK)/swapped/design.json $(FORMAL_DIR)/top_pairs.py
+	@$(call top_equiv,swapped,top-equiv-bad)
+
+# tree against the part-select it replaced
+tree_proof = mkdir -p $(TREE_WORK)/$(1) && cd $(TREE_WORK)/$(1) && rm -f sat.log && start=$$(date +%s); \
+  $(SLANG) -l sat.log -p "read_slang $(2) $(FORMAL_DIR)/tree_reference.sv --top group_select --top group_select_reference; \
+    proc; opt_clean; miter -equiv -flatten -make_outputs group_select_reference group_select miter; \
+    hierarchy -top miter; sat -verify -prove trigger 0 -show-inputs miter" > /dev/null 2>&1; \
+  status=$$?; seconds=$$(( $$(date +%s) - start )); \
+  result=$$(grep -m 1 -o 'SAT proof finished.*' sat.log); \
+  select=$$(grep -m 1 -E '^ +\\in_select ' sat.log | awk '{print $$NF}'); \
+  $(if $(filter swapped survivor,$(1)), \
+    if [ $$status != 0 ] && echo "$$result" | grep -q 'model found: FAIL'; then verdict="fails as it must"; status=0; \
+    else verdict="FAILED"; status=1; fi;, \
+    if [ $$status = 0 ] && echo "$$result" | grep -q 'no model found: SUCCESS'; then verdict="proved"; else verdict="FAILED"; status=1; fi;) \
+  echo "$(3): $$verdict ($${result:-no result}, $$seconds s$${select:+, select 8'b$$select})"; \
+  exit $$status
+
+.PHONY: formal-tree formal-tree-bad
+formal-tree: $(ROOT)/rtl/top/group_select.sv $(FORMAL_DIR)/tree_reference.sv
+	@$(call tree_proof,equal,$(ROOT)/rtl/top/group_select.sv,tree)
+
+formal-tree-bad: $(TREE_WORK)/swapped/group_select.sv $(FORMAL_DIR)/tree_reference.sv
+	@$(call tree_proof,swapped,$(TREE_WORK)/swapped/group_select.sv,tree-bad)
+
+# survivor of the top's mutant draw: the level-1 node over groups 16 and 17 with bit 0 of its lower
+# arm inverted (tree[1056]), which no bench run of feeder 4 reads; the tree proof must reject it
+$(TREE_WORK)/survivor/group_select.sv: $(ROOT)/rtl/top/group_select.sv $(FORMAL_DIR)/formal.mk
+	mkdir -p $(@D)
+	test $$(grep -c -F ': tree[LOW +: 4];' $<) -eq 1
+	sed -e 's/: tree\[LOW +: 4\];/: tree[LOW +: 4] ^ 4'"'"'(l == 1 \&\& n == 8);/' $< > $@.tmp
+	test $$(grep -c -F ": tree[LOW +: 4] ^ 4'(l == 1 && n == 8);" $@.tmp) -eq 1
+	! grep -q -F ': tree[LOW +: 4];' $@.tmp
+	mv $@.tmp $@
+
+.PHONY: formal-tree-survivor
+formal-tree-survivor: $(TREE_WORK)/survivor/group_select.sv $(FORMAL_DIR)/tree_reference.sv
+	@$(call tree_proof,survivor,$(TREE_WORK)/survivor/group_select.sv,tree-survivor)
+
+formal: formal-top-equiv formal-tree formal-top-equiv-bad formal-tree-bad formal-tree-survivor
