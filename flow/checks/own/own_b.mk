@@ -377,6 +377,46 @@ unit-power: handoff-inputs
 	  --tile-totals $(HANDOFF_SESSIONS)/merlot_aoi_full.power --period-ns $(POWER_PERIOD_NS) \
 	  --table $(UNIT_POWER_OUT)/table.md
 
+# the top's own cells by unit from the same activity, each feeder's group selection being the logic
+# behind its pixel registers; it fails when cells in no unit take over 1% or the sums leave the sessions'
+TOP_UNIT_POWER_OUT ?= $(OWN_B_BUILD)/top_unit_power
+
+# a kept build is taken as it stands with TOP_UNIT_POWER_INPUTS empty, since handoff-inputs would copy
+# the current sign-off views over its own and remake its activity
+TOP_UNIT_POWER_INPUTS ?= top-unit-power-inputs
+
+# $(1) run folder, $(2) session report
+define own_b_top_unit_power
+	@rm -rf $(1) && mkdir -p $(1)
+	env LIBERTY_FILES="$(call own_b_libs,TT)" TOP=merlot_aoi TILE=thin_tile \
+	  TILE_NETLIST=$(TILE_VIEW)/layout/final.v TOP_NETLIST=$(TOP_VIEW)/layout/final.v \
+	  TOP_SPEF=$(TOP_VIEW)/parasitics/TT.spef TILE_SPEF=$(TILE_VIEW)/parasitics/TT.spef \
+	  SDC=$(ROOT)/flow/constraints/merlot_aoi_func.sdc SAIF_SCOPE=$(POWER_SCOPE) SAIF=$(POWER_OUT)/workload.saif \
+	  OUTPUT_DIR=$(1) sta -no_init -threads 4 -exit $(OWN_B_DIR)/top_unit_power.tcl \
+	  > $(1)/top_unit_power.log 2>&1 || { tail -20 $(1)/top_unit_power.log; exit 1; }
+	python3 $(OWN_B_DIR)/top_unit_power.py $(1) --session $(2) \
+	  --tile-totals $(HANDOFF_SESSIONS)/merlot_aoi_full.power --table $(1)/table.md
+endef
+
+.PHONY: top-unit-power-inputs top-unit-power top-unit-power-bad
+top-unit-power-inputs: handoff-inputs
+	@$(OWN_B_MAKE) $(POWER_OUT)/workload.power
+
+top-unit-power: $(TOP_UNIT_POWER_INPUTS)
+	$(call own_b_top_unit_power,$(TOP_UNIT_POWER_OUT),$(POWER_OUT)/workload.power)
+
+# the block's session with every figure 1.05 times, and the record merge's cells under a name of no unit
+top-unit-power-bad: top-unit-power
+	rm -rf $(OWN_B_BAD)/top_unit_power && mkdir -p $(OWN_B_BAD)/top_unit_power
+	python3 $(OWN_B_TESTS)/power_scaled.py $(POWER_OUT)/workload.power $(OWN_B_BAD)/top_unit_power/workload.power 1.05
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/top_unit_power.py $(TOP_UNIT_POWER_OUT) \
+	  --session $(OWN_B_BAD)/top_unit_power/workload.power \
+	  --tile-totals $(HANDOFF_SESSIONS)/merlot_aoi_full.power,top_unit_power)
+	python3 $(OWN_B_TESTS)/unit_cells_renamed.py $(TOP_UNIT_POWER_OUT) $(OWN_B_BAD)/top_unit_power/run \
+	  u_record_merge. u_merge.
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/top_unit_power.py $(OWN_B_BAD)/top_unit_power/run \
+	  --session $(POWER_OUT)/workload.power --tile-totals $(HANDOFF_SESSIONS)/merlot_aoi_full.power,top_unit_power)
+
 # peak with all eight tiles: sign-off counts each tile at tile 0's power, and the block's run gives the rest
 handoff-ir: handoff-inputs
 	@rm -rf $(HANDOFF_DIR)/ir
@@ -407,3 +447,21 @@ handoff-power-bad: handoff-inputs
 	  --bench-log $(HANDOFF_LOG.full) --liberty $(firstword $(call own_b_libs,TT)) \
 	  --sdc flow/constraints/thin_tile_func.sdc --runs $(OWN_B_SIGNOFF) --period-ns $(POWER_PERIOD_NS) \
 	  --scope "the tile alone" --output $(OWN_B_BAD)/handoff_power/thin_tile_full.txt,power_handoff)
+
+# worst setup paths into each feeder's beat registers, flat at SS, on the sign-off runs' netlists and parasitics
+FEEDER_PATHS_OUT ?= $(OWN_B_BUILD)/feeder_paths.txt
+.PHONY: feeder-paths
+feeder-paths: own-views-b
+	env LIBERTY_FILES="$(call own_b_libs,SS)" TOP=merlot_aoi TILE=thin_tile \
+	  TILE_NETLIST=$(TILE_VIEW)/layout/final.v TOP_NETLIST=$(TOP_VIEW)/layout/final.v \
+	  TOP_SPEF=$(TOP_VIEW)/parasitics/SS.spef TILE_SPEF=$(TILE_VIEW)/parasitics/SS.spef \
+	  SDC=$(ROOT)/flow/constraints/merlot_aoi_func.sdc REPORT=$(FEEDER_PATHS_OUT) \
+	  sta -no_init -threads 4 -exit $(ROOT)/flow/scripts/feeder_paths.tcl > $(FEEDER_PATHS_OUT).log 2>&1 \
+	  || { tail -20 $(FEEDER_PATHS_OUT).log; exit 1; }
+	@head -9 $(FEEDER_PATHS_OUT)
+
+# cells and utilization in the box round the row slot flops, on the top's final layout
+.PHONY: slot-region
+slot-region:
+	python3 $(ROOT)/flow/scripts/slot_region.py --def $(OWN_B_FLOW)/merlot_aoi/final.def \
+	  $(addprefix --lef ,$(OWN_B_CELL_LEFS) $(OWN_B_FLOW)/thin_tile/thin_tile.lef)
