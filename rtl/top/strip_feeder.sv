@@ -61,7 +61,6 @@ module strip_feeder #(
   logic          finish;
   logic          image_beat;
   logic [7:0]    select;
-  logic [7:0]    tree_select;
   logic [3:0]    group;
   logic [3:0]    pixels;
 
@@ -95,13 +94,9 @@ module strip_feeder #(
   // group selection, position counts from offset so groups -2 and -1 read the zero pad
   assign select = boundary ? {1'b0, read_offset} : position;
 
-  // the tree's selects hold at zero through a flush row, whose beats carry no image, so that its
-  // nodes stay still there; a row's first beat reads the tree in either case
-  assign tree_select = select & {8{boundary | ~row_flush}};
-
   group_select u_select (
     .read_pixels (read_pixels),
-    .select      (tree_select),
+    .select      (select),
     .pixels      (group)
   );
 
