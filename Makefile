@@ -262,6 +262,22 @@ clock-skew: $(FLAT_CLOCK_DIR)/clock_SS.txt $(FLAT_CLOCK_DIR)/clock_FF.txt
 	@awk '$$1 == "all" { found++; if ($$7 > $(HIERARCHY_SKEW_PS)) { print FILENAME ": skew " $$7 " ps over $(HIERARCHY_SKEW_PS)"; bad = 1 } } \
 	  END { if (found != 2) { print "clock-skew: a report lacks its summary"; bad = 1 } exit bad }' $^
 
+# horizontal wires across the top's spine per gcell column by net class, and the congestion map, on the
+# top's global route
+CROSSINGS_DIR ?= $(BUILD)/merlot_aoi/crossings
+.PHONY: top-crossings
+top-crossings: $(merlot_aoi_RESULTS)/5_1_grt.odb
+	mkdir -p $(CROSSINGS_DIR)
+	NET_DUMP_DB=$< NET_DUMP_OUT=$(CROSSINGS_DIR)/grt.nets $(PNR_SCRIPT) $(SCRIPTS)/net_dump.tcl > $(CROSSINGS_DIR)/dump.log 2>&1 \
+	  || { tail -20 $(CROSSINGS_DIR)/dump.log; exit 1; }
+	python3 $(SCRIPTS)/spine_crossings.py --nets $(CROSSINGS_DIR)/grt.nets --guide $(merlot_aoi_RESULTS)/route.guide \
+	  --def $(merlot_aoi_RESULTS)/3_place.def --tile-lef $(BUILD)/thin_tile/thin_tile.lef --step 10 --out $(CROSSINGS_DIR)/crossings.txt
+	python3 $(SCRIPTS)/congestion_map.py --guide $(merlot_aoi_RESULTS)/route.guide \
+	  --report $(BUILD)/merlot_aoi/reports/asap7/merlot_aoi/base/congestion.rpt --def $(merlot_aoi_RESULTS)/3_place.def \
+	  --tile-lef $(BUILD)/thin_tile/thin_tile.lef --label 35 124 "row slots and group selections" --label 137 198 "record merge" \
+	  --title "$(CROSSINGS_TITLE)" --out $(CROSSINGS_DIR)/congestion.png
+CROSSINGS_TITLE ?= first global route of the top
+
 # the other checks of the project, from their own include
 OWN_CHECKS := $(wildcard $(ROOT)/flow/checks/own/own.mk)
 ifneq ($(OWN_CHECKS),)
