@@ -273,10 +273,12 @@ top-crossings: $(merlot_aoi_RESULTS)/5_1_grt.odb
 	python3 $(SCRIPTS)/spine_crossings.py --nets $(CROSSINGS_DIR)/grt.nets --guide $(merlot_aoi_RESULTS)/route.guide \
 	  --def $(merlot_aoi_RESULTS)/3_place.def --tile-lef $(BUILD)/thin_tile/thin_tile.lef --step 10 --out $(CROSSINGS_DIR)/crossings.txt
 	python3 $(SCRIPTS)/congestion_map.py --guide $(merlot_aoi_RESULTS)/route.guide \
-	  --report $(BUILD)/merlot_aoi/reports/asap7/merlot_aoi/base/congestion.rpt --def $(merlot_aoi_RESULTS)/3_place.def \
+	  $(if $(wildcard $(CROSSINGS_REPORT)),--report $(CROSSINGS_REPORT),--grt-log $(BUILD)/merlot_aoi/logs/asap7/merlot_aoi/base/5_1_grt.log) \
+	  --def $(merlot_aoi_RESULTS)/3_place.def \
 	  --tile-lef $(BUILD)/thin_tile/thin_tile.lef --label 35 124 "row slots and group selections" --label 137 198 "record merge" \
 	  --title "$(CROSSINGS_TITLE)" --out $(CROSSINGS_DIR)/congestion.png
 CROSSINGS_TITLE ?= first global route of the top
+CROSSINGS_REPORT = $(BUILD)/merlot_aoi/reports/asap7/merlot_aoi/base/congestion.rpt
 
 # the other checks of the project, from their own include
 OWN_CHECKS := $(wildcard $(ROOT)/flow/checks/own/own.mk)

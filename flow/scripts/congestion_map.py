@@ -78,7 +78,8 @@ def colour(value):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--guide", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--report", help="congestion report of the route; without one, --grt-log must show no overflow")
+    parser.add_argument("--grt-log", help="global route log, read when the router wrote no congestion report")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tile-lef", required=True)
     parser.add_argument("--tile-master", default="thin_tile")
@@ -92,7 +93,18 @@ def main():
 
     dbu, die, tiles = read_def(args.def_file, args.tile_master)
     gcell, wires = read_guides(args.guide)
-    over = read_report(args.report, dbu)
+    if args.report:
+        over = read_report(args.report, dbu)
+    elif args.grt_log:
+        # the router writes no report when no gcell is over capacity
+        sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks", "own"))
+        from grt_overflow import first_table
+        layers, total = first_table(args.grt_log)
+        if total:
+            sys.exit(f"{args.grt_log}: the first route overflows by {total} tracks, but no report was given")
+        over = []
+    else:
+        sys.exit("--report or --grt-log is needed")
     tile_width, tile_height = read_tile_size(args.tile_lef, dbu)
 
     y_low, y_high = (round(value * dbu) for value in args.window)

@@ -56,8 +56,11 @@ class Run:
             fail(f"{report} can't be read ({error})")
         if self.report.get("top") != level:
             fail(f"{report} is a run of {self.report.get('top')}, not of {level}")
-        if self.report.get("verdict") != "PASS":
-            fail(f"{report} says {self.report.get('verdict')}: the maps come from a whole run that passed")
+        # an open run is whole, with every failure on the pending list; its own ir check must pass
+        ir_status = self.report.get("checks", {}).get("ir", {}).get("status")
+        if self.report.get("verdict") not in ("PASS", "OPEN") or ir_status != "pass":
+            fail(f"{report} says {self.report.get('verdict')}, ir {ir_status}: the maps come from a whole run "
+                 "that passed or is open, with its ir check passed")
         self.level = level
         self.folder = folder
         self.layout = next((digest for name, digest in self.report.get("inputs", {}).items()

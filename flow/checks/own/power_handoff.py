@@ -94,7 +94,7 @@ for level in ("thin_tile",) if arguments.level == "thin_tile" else ("thin_tile",
         fail(f"{path} can't be read ({error})")
     layout = next((digest for name, digest in report.get("inputs", {}).items() if name.endswith(f"{level}/final.def")),
                   None)
-    if report.get("verdict") != "PASS" or layout is None:
+    if report.get("verdict") not in ("PASS", "OPEN") or layout is None:
         fail(f"{path}: the run says {report.get('verdict')} and names {'a' if layout else 'no'} layout")
     sources.append(f"{level} layout sha256 {layout[:12]}")
 
