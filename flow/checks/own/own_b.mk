@@ -437,6 +437,16 @@ handoff-ir-bad: handoff-inputs
 	  --top $(OWN_B_BAD)/handoff_ir/merlot_aoi --sources $(ROOT)/signoff/merlot_aoi_bumps.toml \
 	  --block-power $(HANDOFF_SESSIONS)/merlot_aoi_full.power --reference '$(HANDOFF_TILE)' \
 	  --scale $(HANDOFF_IR_SCALE) --out $(OWN_B_BAD)/handoff_ir/maps,ir_handoff)
+	# an open top run whose own ir check failed gives no maps
+	mkdir -p $(OWN_B_BAD)/handoff_ir/open/merlot_aoi/layout
+	python3 $(OWN_B_TESTS)/report_verdict.py $(OWN_B_SIGNOFF)/merlot_aoi/report.json \
+	  $(OWN_B_BAD)/handoff_ir/open/merlot_aoi/report.json OPEN ir fail
+	ln -s $(OWN_B_SIGNOFF)/merlot_aoi/layout/final.def $(OWN_B_BAD)/handoff_ir/open/merlot_aoi/layout/final.def
+	ln -s $(OWN_B_SIGNOFF)/merlot_aoi/ir $(OWN_B_BAD)/handoff_ir/open/merlot_aoi/ir
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/ir_handoff.py --tile $(OWN_B_SIGNOFF)/thin_tile \
+	  --top $(OWN_B_BAD)/handoff_ir/open/merlot_aoi --sources $(ROOT)/signoff/merlot_aoi_bumps.toml \
+	  --block-power $(HANDOFF_SESSIONS)/merlot_aoi_full.power --reference '$(HANDOFF_TILE)' \
+	  --scale $(HANDOFF_IR_SCALE) --out $(OWN_B_BAD)/handoff_ir/open/maps,ir_handoff)
 
 handoff-power-bad: handoff-inputs
 	rm -rf $(OWN_B_BAD)/handoff_power && mkdir -p $(OWN_B_BAD)/handoff_power
