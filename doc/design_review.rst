@@ -13,7 +13,9 @@ the design was built, each with the case that required it. DR-23 to DR-30 are
 the faults found by reading the first signed-off layouts. DR-31 is the case
 that the change of release 1.1 (the pass count in the end-of-frame record)
 could break. PR-1 to PR-5 are the faults found in the plan of release 1.2
-(power recovery in the tile's storage). The bench runs
+(power recovery in the tile's storage), and RR-1 to RR-5 those found in the
+plan of release 1.3 (the top's spine routed without global-route overflow).
+The bench runs
 named below are runs of the top-level testbench against the reference model.
 The last column says whether the covering checks have been run. Every bench run
 passes at the time of writing.
@@ -416,4 +418,74 @@ passes at the time of writing.
      - The tile's goal is 4.82 mW, so that eight tiles and the unchanged top
        meet the block's 41.9 mW.
      - sign-off goals on ``power_mw`` at both levels
+     - run, passes
+   * - RR-1
+     - A register after the tree's fourth level, loaded one beat ahead, is
+       loaded for beat 1 of row n+1 while the read slot still holds row n,
+       since the slot is refilled in the cycle in which the last feeder sends
+       its row. Tile 1 at offset 64 then sends columns 56 to 59 of the
+       previous row as every row's first beat; after reset or idle the level
+       holds nothing, and at a frame change it joins two offsets.
+     - high
+     - No register is split into the tree. The change is combinational, and
+       synthesis keeps the same 3,094 registers with the same record.
+     - register-matched equivalence of the top's RTL against release 1.2's
+       (``make formal-top-equiv``, and its failing case with two leaves
+       swapped); the locked bench's row, reset, idle and configuration-change
+       runs at RTL and on the netlists (sign-off bench and gatesim)
+     - run, passes
+   * - RR-2
+     - The index counts the padded slot, so the image's groups are indices 2
+       to 129 and an offset near the row's end reaches index 147. A tree
+       sized for 128 groups from index 0 sends background for columns 504 to
+       511 of tile 7 at offset 448.
+     - medium
+     - The tree is defined on the whole 8-bit index (unit ``group_select``):
+       indices 2 to 129 read the image and every other index reads zero.
+     - proof of the tree against the part-select over all 256 indices
+       (``make formal-tree``), which fails with two leaves swapped and with
+       the mutant draw's survivor at node ``tree[1056]``; bench runs widths
+       and cfgchange at the largest offsets
+     - run, passes
+   * - RR-3
+     - The tree removes about 250 decoded enables but adds 16 select nets a
+       feeder, and its partial results replace the OR trees, so the peak of
+       790 to 850 crossings falls only by about 15%, against gcell edges 1 or
+       2 tracks over a capacity of about 21.
+     - high
+     - Crossings are counted on release 1.2's layout and on trial global
+       routes of the new netlist before any full run; the slots spread along
+       the spine are the second step.
+     - ``spine_crossings.py`` counts by net class and trial routes grt-9 to
+       grt-13 (run record Release 1.3); own check grt_overflow on the first
+       route of both levels, which fails with one track more on M4
+     - run. The tree alone left 3 tracks, the spread slots 11; the tree
+       with the cells placed at a density of 50% leaves none.
+   * - RR-4
+     - Bit 0 of each index changes at every beat and drives about 512 leaf
+       inputs, so eight trees draw about 0.6 mW for their selects, against
+       an allowance of 0.61 mW.
+     - medium
+     - The allowance is 1 mW (sign-off goal 31.4 mW, power check 33.1 mW),
+       and the trees' share is measured. Measured, the trees draw 3.1 mW
+       (release 1.2's decoded enables 0.35 mW): besides the selects, every
+       leaf cell's select pins and every leaf whose groups differ switch at
+       each beat. The goal is not met.
+     - sign-off goal ``power_mw``; own check power_ratio; ``make
+       top-unit-power`` for the feeders' share
+     - run, fails: 33.42 mW against 31.4 mW. Three attempts missed (run
+       record Release 1.3), and the item is on the pending list.
+   * - RR-5
+     - The GDS writer stores a timestamp, so the tile's GDS is never equal
+       byte for byte; a proof of the new feeders from reset with 1,024 free
+       slot flops would not reach a frame change and would not decide.
+     - medium
+     - The tile's netlist and DEF are compared byte for byte and its GDS by
+       layer XOR (``make tile-compare``); equality of the top is proved by
+       register-matched combinational equivalence and of the tree over all
+       256 indices, both decided.
+     - ``make tile-compare`` against release 1.2's clean build, which fails
+       on a GDS with one wire left out and a DEF with one digit changed;
+       ``make formal-top-equiv`` and ``make formal-tree`` with their failing
+       cases
      - run, passes

@@ -400,12 +400,56 @@ in release 1.1, and 3.7 mW idle, 11.6% of the full load. A tile alone draws
 hand-off's ``ir/`` maps are new. The package requirements above are
 unchanged.
 
+Release 1.3
+-----------
+
+Release 1.3 changes only the top's netlist and layout. Each strip feeder
+selects its group of the read slot through a tree of 2-to-1 selections in
+place of a decoded multiplexer (Specification, Row slots), and the top's
+cells are placed again at a lower density, so that its spine routes without
+global-route overflow. The function is release 1.2's cycle by cycle at every
+port, and the tile is release 1.2's.
+
+==========================  ===================================================
+View                        Release 1.3 against release 1.2
+==========================  ===================================================
+tile GDS, netlist, DEF,     unchanged: netlist and DEF equal byte for byte,
+SPEF, LEF, Liberty          GDS equal on every layer
+block GDS, netlist, DEF,    new: the top synthesized again with the feeders'
+SPEF                        selection trees and laid out again
+block LEF                   unchanged, byte for byte
+block Liberty               written again; new delays on the same pins and
+                            arcs
+SDC of both levels          unchanged
+power and IR maps           new figures, below
+scan chains                 unchanged: tile chains of 801 registers, top
+                            chains of 3,591 or 3,590
+==========================  ===================================================
+
+An integrator who kept release 1.2's block needs the block's netlist, GDS,
+SPEF, Liberty and IR maps again. Pins, outline, supply straps, port budgets,
+scan chains and test patterns are the same.
+
+At the typical corner, with activity from the simulator on release 1.3's
+final netlists, the block draws 35.1 mW of standard-cell power on the
+sustained workload (clock tree 5.9 mW, registers 19.0 mW, logic 10.3 mW),
+against 32.1 mW in release 1.2, and 3.8 mW idle, 10.8% of the full load. The
+feeders' selection trees take 3.4 mW of it. The block's Liberty views carry
+timing alone, so the power is given in the hand-off's ``power/`` reports,
+which are new. The static drop at 1.25 times peak, both levels added, is 1.00%
+on VDD and 1.08% on VSS of 0.7 V (0.87% and 0.98% before), and the hand-off's
+``ir/`` maps of the top are new. The package requirements above are
+unchanged.
+
 Not signed off
 --------------
 
-Both levels give ``SIGNOFF PASS`` at every release, with the power goals at
-release 1.2, and the project's own checks pass on each. One item is open: the
-top reaches detailed routing with global-route overflow (32 tracks in release
-1.2), which the detailed router clears. Open items
+Both levels give ``SIGNOFF PASS`` at releases 1.0 to 1.2, with the power
+goals at release 1.2, and the project's own checks pass on each. In release
+1.3 the tile signs off and the top's sign-off is open on its power at full
+load, 33.4 mW against release 1.3's goal of 31.4 mW, and the project's power
+check reads the block above its bar of 33.1 mW; both stand on the pending
+list. The top's first global route has no overflow since release 1.3. Open
+items
 and known weaknesses are listed in the README, section Open items and known
 weaknesses.

@@ -265,6 +265,17 @@ Beat ``g`` of feeder ``k`` holds image columns ``4 * offset[k] - 8 + 4g`` to
 in units of 4 columns, so the multiplexer selects one 4-pixel group per cycle,
 with the feeder's own counter as its select.
 
+The select is an 8-bit index into the padded slot of 256 groups, in which
+indices 2 to 129 are the image's 128 groups and every other index reads zero.
+Since release 1.3 the multiplexer (``group_select``) is a tree of 2-to-1
+selections on that index: bit 0 chooses between neighbouring groups at the
+leaves, and bit ``l`` between the two halves at level ``l + 1``. Each node is a
+kept net, so that synthesis builds it as a selection on one select bit and
+keeps no decoded group enable, whose wires across the spine overflowed the
+global route in releases 1.0 to 1.2. Because bit 0 changes at every beat, all
+leaves of a tree switch at every beat: the eight trees draw about 3 mW at full
+load, against 0.35 mW for the decoded multiplexers.
+
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -54,6 +54,44 @@ port rests on the first-row masks and the record qualifiers, as the run
 reset_random shows for the unmutated design. No test kills the mutant. The
 same mutant was not drawn in release 1.1.
 
+Release 1.3's top (the feeders' selection trees, unit ``group_select``)
+draws other mutants again. In sign-off's draw on commit 5eac34e (the
+landing check's function run of the development build) the top's check
+passes, with three survivors:
+
+=====  =======  ======  ========================================================  ============
+Level  Draw     Number  Mutant                                                    Result
+=====  =======  ======  ========================================================  ============
+top    all      4       ``group_select.sv:20``, ``g_strip[4]``: bit 0 of the      killed by
+                        lower arm of node ``tree[1056]`` inverted                 the tree
+                                                                                  proof
+top    control  102     ``ring_index.sv:36``, ``g_strip[7].u_tile``: word 7's     proved once
+                        gate enable without ``advance``                           filled
+top    control  107     ``strip_feeder.sv:146``, ``g_strip[4]``:                  proved
+                        ``start_pre`` stuck at 1 where it sets ``pre_done``
+=====  =======  ======  ========================================================  ============
+
+Node ``tree[1056]`` is the level-1 node over groups 16 and 17, which feeder 4
+never reads in the bench, since its strip starts at group 64. ``make
+formal-tree-survivor`` applies the mutation to the whole unit, and the tree
+proof against the part-select then fails at select 16, as it must.
+
+Mutant 102 is the weakness listed for release 1.2: the word gates sit behind
+the root gate, whose enable is ``advance | ~rst_n``, so the ``advance`` term
+matters only in a reset cycle with the write index at 7, where word 7 is
+written once more. ``make formal-mutant-advance`` proves a ring with the
+mutant equal to the original on its read data in every cycle outside reset in
+which every word has been written since the last reset (k-induction, 15 words
+of 2 bits, free start, every input free). Its bad inputs fail on the read
+data: the same miter compared from reset on (step 8), and a ring whose word 7
+is written at every advance (step 2). That the words left from before a reset
+never reach a port is argued, as for release 1.2's ring proofs, and the other
+eight rings are argued from the shared word clocks and selects.
+
+Mutant 107 is the feeder survivor proved below; it carries to the new RTL,
+whose sequencing is unchanged, and ``make formal-feeder`` gives its verdicts
+on it.
+
 Strip feeder proofs
 -------------------
 

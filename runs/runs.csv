@@ -51,3 +51,15 @@ signoff-26,ad8799d (release 1.2 development),merlot_aoi,signed off: PASS,54.0,0.
 signoff-27,38aa1e7 (release 1.2 development),merlot_aoi,signed off: PASS,40.7,0.0,12.6,32,0,33240.9
 signoff-28,8f96d95 clean (release 1.2),thin_tile,signed off: PASS,31.6,0.0,14.9,0,0,2781.3
 signoff-29,8f96d95 clean (release 1.2),merlot_aoi,signed off: PASS,40.7,0.0,12.6,32,0,33240.9
+grt-9,5eac34e trial (tree nodes not kept),merlot_aoi,global route,,,,720,,33240.9
+grt-10,5eac34e trial (density 0.60),merlot_aoi,global route,,,,3,,33240.9
+grt-11,5eac34e trial (slots folded along the spine),merlot_aoi,global route,,,,11,,33240.9
+grt-12,8941040,merlot_aoi,global route,,,,0,,33240.9
+grt-13,dda2b02 trial (release 1.2 RTL at density 0.50),merlot_aoi,global route,,,,32,,33240.9
+signoff-30,8941040 (release 1.3 development),merlot_aoi,signed off: FAIL (levels; power goal; record),47.7,0.0,13.4,0,0,33240.9
+signoff-31,fd7e73c (release 1.3 development),merlot_aoi,signed off: FAIL (levels; power goal 33.07 mW),16.9,0.0,12.8,0,0,33240.9
+power-1,fd7e73c trial (position-side gate),merlot_aoi,power and slack only: 32.94 mW,26.9,0.0,13.1,0,,33240.9
+power-2,fd7e73c trial (density 0.60),merlot_aoi,power and slack only: 32.98 mW,50.8,0.0,14.8,1,,33240.9
+signoff-32,bc392ce (release 1.3 development),merlot_aoi,signed off: FAIL (levels); OPEN power goal,47.7,0.0,13.4,0,0,33240.9
+signoff-33,49eddf6 clean (release 1.3),thin_tile,signed off: PASS,31.6,0.0,14.9,0,0,2781.3
+signoff-34,49eddf6 clean (release 1.3),merlot_aoi,signed off: OPEN (power goal),47.7,0.0,13.4,0,0,33240.9
