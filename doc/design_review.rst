@@ -467,7 +467,7 @@ passes at the time of writing.
        an allowance of 0.61 mW.
      - medium
      - The allowance is 1 mW (sign-off goal 31.4 mW, power check 33.1 mW),
-       and the trees' share is measured. Measured, the trees draw 3.1 mW
+       and the trees' share is measured. Measured, the trees draw 3.42 mW
        (release 1.2's decoded enables 0.35 mW): besides the selects, every
        leaf cell's select pins and every leaf whose groups differ switch at
        each beat. The goal is not met.

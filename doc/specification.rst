@@ -273,7 +273,7 @@ leaves, and bit ``l`` between the two halves at level ``l + 1``. Each node is a
 kept net, so that synthesis builds it as a selection on one select bit and
 keeps no decoded group enable, whose wires across the spine overflowed the
 global route in releases 1.0 to 1.2. Because bit 0 changes at every beat, all
-leaves of a tree switch at every beat: the eight trees draw about 3 mW at full
+leaves of a tree switch at every beat: the eight trees draw 3.4 mW at full
 load, against 0.35 mW for the decoded multiplexers.
 
 Configuration copies
