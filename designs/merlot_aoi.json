@@ -13,6 +13,7 @@
     "rtl/top/axis_ingest.sv",
     "rtl/top/cfg_regs.sv",
     "rtl/top/row_assembler.sv",
+    "rtl/top/subtree_terms.sv",
     "rtl/top/group_select.sv",
     "rtl/top/strip_feeder.sv",
     "rtl/top/record_merge.sv",

@@ -20,6 +20,7 @@ module merlot_aoi (
 
   localparam int STAGES = 7;
   localparam int TILES = 8;
+  localparam int SPLIT = 3;
 
   logic                   domain_rst_n;
   logic [TILES-1:0]       tile_rst_n;
@@ -173,7 +174,8 @@ module merlot_aoi (
     logic [3:0] tile_scan_out;
 
     strip_feeder #(
-      .STAGES (STAGES)
+      .STAGES (STAGES),
+      .SPLIT  (SPLIT)
     ) u_feeder (
       .clk                  (clk),
       .rst_n                (domain_rst_n),

@@ -1,5 +1,6 @@
 module strip_feeder #(
-  parameter int STAGES = 7
+  parameter int STAGES = 7,
+  parameter int SPLIT = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -39,6 +40,7 @@ module strip_feeder #(
 
   localparam int BEATS = 20;
   localparam int FLUSH_ROWS = STAGES + 3;
+  localparam int SUBTREES = (130 + (1 << SPLIT) - 1) >> SPLIT;
 
   logic          gated_clk;
   logic [4:0]    beat;
@@ -61,6 +63,7 @@ module strip_feeder #(
   logic          finish;
   logic          image_beat;
   logic [7:0]    select;
+  (* keep *) logic [SUBTREES-1:0] terms;
   logic [3:0]    group;
   logic [3:0]    pixels;
 
@@ -94,9 +97,21 @@ module strip_feeder #(
   // group selection, position counts from offset so groups -2 and -1 read the zero pad
   assign select = boundary ? {1'b0, read_offset} : position;
 
-  group_select u_select (
+  subtree_terms #(
+    .SPLIT    (SPLIT),
+    .SUBTREES (SUBTREES)
+  ) u_terms (
+    .index (select),
+    .terms (terms)
+  );
+
+  group_select #(
+    .SPLIT    (SPLIT),
+    .SUBTREES (SUBTREES)
+  ) u_select (
     .read_pixels (read_pixels),
     .select      (select),
+    .terms       (terms),
     .pixels      (group)
   );
 
