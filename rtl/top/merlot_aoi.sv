@@ -21,6 +21,7 @@ module merlot_aoi (
   localparam int STAGES = 7;
   localparam int TILES = 8;
   localparam int SPLIT = 3;
+  localparam int SUBTREES = (130 + (1 << SPLIT) - 1) >> SPLIT;
 
   logic                   domain_rst_n;
   logic [TILES-1:0]       tile_rst_n;
@@ -62,6 +63,7 @@ module merlot_aoi (
   logic [4:0]             read_min_width;
   logic [3:0]             read_pass_count;
   logic [TILES-1:0][6:0]  read_offset;
+  logic [TILES-1:0][SUBTREES-1:0] read_terms;
 
   logic [TILES-1:0]       rec_valid;
   logic [TILES-1:0]       rec_ready;
@@ -121,7 +123,9 @@ module merlot_aoi (
   );
 
   row_assembler #(
-    .TILES (TILES)
+    .TILES    (TILES),
+    .SPLIT    (SPLIT),
+    .SUBTREES (SUBTREES)
   ) u_row_assembler (
     .clk                  (clk),
     .rst_n                (domain_rst_n),
@@ -154,7 +158,8 @@ module merlot_aoi (
     .read_post_long_rows  (read_post_long_rows),
     .read_min_width       (read_min_width),
     .read_pass_count      (read_pass_count),
-    .read_offset          (read_offset)
+    .read_offset          (read_offset),
+    .read_terms           (read_terms)
   );
 
   for (genvar k = 0; k < TILES; k++) begin : g_strip
@@ -174,8 +179,9 @@ module merlot_aoi (
     logic [3:0] tile_scan_out;
 
     strip_feeder #(
-      .STAGES (STAGES),
-      .SPLIT  (SPLIT)
+      .STAGES   (STAGES),
+      .SPLIT    (SPLIT),
+      .SUBTREES (SUBTREES)
     ) u_feeder (
       .clk                  (clk),
       .rst_n                (domain_rst_n),
@@ -193,6 +199,7 @@ module merlot_aoi (
       .read_min_width       (read_min_width),
       .read_pass_count      (read_pass_count),
       .read_offset          (read_offset[k]),
+      .read_terms           (read_terms[k]),
       .sent                 (sent[k]),
       .strip_valid          (strip_valid),
       .strip_ready          (strip_ready),

@@ -1,5 +1,7 @@
 module row_assembler #(
-  parameter int TILES = 8
+  parameter int TILES = 8,
+  parameter int SPLIT = 3,
+  parameter int SUBTREES = 17
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -40,7 +42,8 @@ module row_assembler #(
   output logic [7:0]            read_post_long_rows,
   output logic [4:0]            read_min_width,
   output logic [3:0]            read_pass_count,
-  output logic [TILES-1:0][6:0] read_offset
+  output logic [TILES-1:0][6:0] read_offset,
+  output logic [TILES-1:0][SUBTREES-1:0] read_terms
 );
 
   logic                  fill_busy;
@@ -72,6 +75,8 @@ module row_assembler #(
   logic [4:0]            min_width_n;
   logic [3:0]            pass_count_n;
   logic [TILES-1:0][6:0] offset_n;
+  logic [TILES-1:0][SUBTREES-1:0] frame_terms;
+  logic [TILES-1:0][SUBTREES-1:0] terms_n;
 
   assign beat_ready = ~beat_first | ~fill_busy;
   assign write = beat_valid & beat_ready;
@@ -141,6 +146,17 @@ module row_assembler #(
     fill_pixels <= ~{beat_data ^ {64{odd_beat}}, fill_pixels[511:64]};
   end
 
+  // subtree terms of each feeder's first index, copied with the offset
+  for (genvar k = 0; k < TILES; k++) begin : g_terms
+    subtree_terms #(
+      .SPLIT    (SPLIT),
+      .SUBTREES (SUBTREES)
+    ) u_terms (
+      .index ({1'b0, frame_offset[k]}),
+      .terms (frame_terms[k])
+    );
+  end
+
   // read slot, loaded whole from the fill slot with its tags and its frame's configuration,
   // stored inverted so the copy and the readers need no inverters
   clock_gate u_read_gate (
@@ -162,6 +178,7 @@ module row_assembler #(
     min_width_n <= ~frame_min_width;
     pass_count_n <= ~frame_pass_count;
     offset_n <= ~frame_offset;
+    terms_n <= ~frame_terms;
   end
 
   assign read_pixels = ~pixels_n;
@@ -175,5 +192,6 @@ module row_assembler #(
   assign read_min_width = ~min_width_n;
   assign read_pass_count = ~pass_count_n;
   assign read_offset = ~offset_n;
+  assign read_terms = ~terms_n;
 
 endmodule

@@ -1,6 +1,7 @@
 module strip_feeder #(
   parameter int STAGES = 7,
-  parameter int SPLIT = 3
+  parameter int SPLIT = 3,
+  parameter int SUBTREES = 17
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -20,6 +21,7 @@ module strip_feeder #(
   input  logic [4:0]   read_min_width,
   input  logic [3:0]   read_pass_count,
   input  logic [6:0]   read_offset,
+  input  logic [SUBTREES-1:0] read_terms,
 
   output logic         sent,
 
@@ -40,7 +42,6 @@ module strip_feeder #(
 
   localparam int BEATS = 20;
   localparam int FLUSH_ROWS = STAGES + 3;
-  localparam int SUBTREES = (130 + (1 << SPLIT) - 1) >> SPLIT;
 
   logic          gated_clk;
   logic [4:0]    beat;
@@ -63,6 +64,9 @@ module strip_feeder #(
   logic          finish;
   logic          image_beat;
   logic [7:0]    select;
+  logic [7:0]    next_select;
+  logic [SUBTREES-1:0] next_terms;
+  logic [SUBTREES-1:0] position_terms;
   (* keep *) logic [SUBTREES-1:0] terms;
   logic [3:0]    group;
   logic [3:0]    pixels;
@@ -95,14 +99,18 @@ module strip_feeder #(
   assign sent = load & finish;
 
   // group selection, position counts from offset so groups -2 and -1 read the zero pad
+  // the subtree terms are registered a beat ahead with the position, and at a row boundary the
+  // slot's terms of its own offset are taken
   assign select = boundary ? {1'b0, read_offset} : position;
+  assign next_select = select + 8'd1;
+  assign terms = boundary ? read_terms : position_terms;
 
   subtree_terms #(
     .SPLIT    (SPLIT),
     .SUBTREES (SUBTREES)
   ) u_terms (
-    .index (select),
-    .terms (terms)
+    .index (next_select),
+    .terms (next_terms)
   );
 
   group_select #(
@@ -174,7 +182,8 @@ module strip_feeder #(
   // inverted-output flip-flops drive the tile pins directly
   always_ff @(posedge gated_clk) begin
     pixels_n <= ~pixels;
-    position <= select + 8'd1;
+    position <= next_select;
+    position_terms <= next_terms;
     if (boundary) begin
       row_flush <= ~start_image;
       sof_n <= ~(start_image & read_sof);
