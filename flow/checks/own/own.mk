@@ -94,33 +94,76 @@ own-grt-overflow-bad:
 	grep -q '^FAIL grt_overflow' $(OWN_BUILD)/grt_over.out
 	@echo "the log with one more track over failed the overflow check, as it must"
 
-# every select of the feeders' group selections in the top's synthesized netlist reads one level of the
-# index, so no decoded group enable is left
+# the feeders' group selections in the top's synthesized and final netlists: tree nodes, gated selects,
+# terms and kept nets (rules in flow/scripts/spine_crossings.py)
 OWN_TOP_SYNTH ?= $(OWN_FLOW)/merlot_aoi/synth/merlot_aoi.v
 OWN_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 own_net_dump = env NET_DUMP_NETLIST=$(1) NET_DUMP_TOP=merlot_aoi NET_DUMP_OUT=$(2) \
   NET_DUMP_LEFS="$(OWN_TECH_LEF) $(OWN_CELL_LEFS) $(OWN_TILE_LEF)" \
   openroad -no_init -exit -threads $(OWN_THREADS) $(ROOT)/flow/scripts/net_dump.tcl > $(2).log 2>&1 \
   || { tail -20 $(2).log; exit 1; }
-OWN_SELECTION = python3 $(ROOT)/flow/scripts/spine_crossings.py --netlist-check
+OWN_SELECTION = python3 $(ROOT)/flow/scripts/spine_crossings.py --netlist-check $(addprefix --liberty ,$(SLOW_LIBS))
 
 own-selection:
 	mkdir -p $(OWN_BUILD)/selection
 	$(call own_net_dump,$(OWN_TOP_SYNTH),$(OWN_BUILD)/selection/synth.nets)
-	$(OWN_SELECTION) --nets $(OWN_BUILD)/selection/synth.nets --out $(OWN_BUILD)/selection/synth.txt
+	$(call own_net_dump,$(OWN_TOP_NETLIST),$(OWN_BUILD)/selection/final.nets)
+	$(OWN_SELECTION) --label "$(OWN_TOP_SYNTH)" --nets $(OWN_BUILD)/selection/synth.nets \
+	  --out $(OWN_BUILD)/selection/synth.txt; synth=$$?; \
+	$(OWN_SELECTION) --label "$(OWN_TOP_NETLIST)" --nets $(OWN_BUILD)/selection/final.nets \
+	  --out $(OWN_BUILD)/selection/final.txt; final=$$?; \
+	test $$synth -eq 0 -a $$final -eq 0
 
-# the top synthesized without the kept tree nodes, which synthesis merges into decoded enables, must fail
+# bad inputs, each synthesized in its own folder: releases 1.2 (part-select) and 1.3 (tree without gated
+# selects), and copies of the current RTL from tests/own/selection_rtl.py
 OWN_SELECTION_BAD := $(OWN_BUILD)/selection_bad
-own-selection-bad:
-	rm -rf $(OWN_SELECTION_BAD) && mkdir -p $(OWN_SELECTION_BAD)/rtl
-	cp -r $(OWN_RTL)/lib $(OWN_RTL)/top $(OWN_SELECTION_BAD)/rtl/
-	sed -i 's/^  (\* keep \*) logic/  logic/' $(OWN_SELECTION_BAD)/rtl/top/group_select.sv
-	! grep -q 'keep' $(OWN_SELECTION_BAD)/rtl/top/group_select.sv
-	cd $(OWN_SELECTION_BAD) && $(call SYNTH_RUN,merlot_aoi,\
-	  $(patsubst $(OWN_RTL)/%,$(OWN_SELECTION_BAD)/rtl/%,$(sort $(wildcard $(OWN_RTL)/lib/*.sv)) $(sort $(wildcard $(OWN_RTL)/top/*.sv))),$(ROOT)/flow/constraints/merlot_aoi.sdc,\
-	  $(OWN_FLOW)/thin_tile/thin_tile_slow.lib,$(OWN_SELECTION_BAD)/merlot_aoi.v) > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
-	$(call own_net_dump,$(OWN_SELECTION_BAD)/merlot_aoi.v,$(OWN_SELECTION_BAD)/synth.nets)
-	$(OWN_SELECTION) --nets $(OWN_SELECTION_BAD)/synth.nets --out $(OWN_SELECTION_BAD)/synth.txt > $(OWN_SELECTION_BAD)/check.log 2>&1; \
-	  status=$$?; cat $(OWN_SELECTION_BAD)/check.log; test $$status -eq 1
-	grep -q '^FAIL netlist check' $(OWN_SELECTION_BAD)/check.log
-	@echo "the netlist without kept tree nodes failed the selection check, as it must"
+OWN_SPLIT := $(shell sed -n 's/^ *localparam int SPLIT = \([0-9]*\);.*/\1/p' $(OWN_RTL)/top/merlot_aoi.sv)
+OWN_SELECTION_CASES := release-1.2 release-1.3 unkept shared-complement spare-term
+
+# $(1) case, $(2) source of its rtl, $(3) check options, $(4) rules of the failure, all of them,
+# $(5) finding it must report (extended regular expression)
+define own_selection_case
+	rm -rf $(OWN_SELECTION_BAD)/$(1) && mkdir -p $(OWN_SELECTION_BAD)/$(1)/rtl
+	$(2)
+	cd $(OWN_SELECTION_BAD)/$(1) && $(call SYNTH_RUN,merlot_aoi,$$(echo $(OWN_SELECTION_BAD)/$(1)/rtl/lib/*.sv $(OWN_SELECTION_BAD)/$(1)/rtl/top/*.sv),$(ROOT)/flow/constraints/merlot_aoi.sdc,\
+	  $(OWN_FLOW)/thin_tile/thin_tile_slow.lib,$(OWN_SELECTION_BAD)/$(1)/merlot_aoi.v) > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
+	$(call own_net_dump,$(OWN_SELECTION_BAD)/$(1)/merlot_aoi.v,$(OWN_SELECTION_BAD)/$(1)/synth.nets)
+	$(OWN_SELECTION) $(3) --label "$(1)" --nets $(OWN_SELECTION_BAD)/$(1)/synth.nets --out $(OWN_SELECTION_BAD)/$(1)/check.txt \
+	  > $(OWN_SELECTION_BAD)/$(1)/check.log 2>&1; status=$$?; cat $(OWN_SELECTION_BAD)/$(1)/check.log; test $$status -eq 1
+	grep -q '^FAIL selection check: .* under rules $(4)$$' $(OWN_SELECTION_BAD)/$(1)/check.txt
+	grep -E -q -- '$(5)' $(OWN_SELECTION_BAD)/$(1)/check.txt
+	@echo "$(1) failed the selection check for the intended reason, as it must"
+endef
+
+own_release_rtl = git -C $(ROOT) archive $(1) rtl/lib rtl/top | tar -x -C $(OWN_SELECTION_BAD)/$(2)
+own_current_rtl = cp -r $(OWN_RTL)/lib $(OWN_RTL)/top $(OWN_SELECTION_BAD)/$(1)/rtl/ \
+  && python3 $(OWN_TESTS)/selection_rtl.py $(1) $(OWN_SELECTION_BAD)/$(1)/rtl
+
+.PHONY: $(addprefix own-selection-bad-,$(OWN_SELECTION_CASES))
+own-selection-bad: $(addprefix own-selection-bad-,$(OWN_SELECTION_CASES))
+$(addprefix own-selection-bad-,$(OWN_SELECTION_CASES)): THREADS = $(OWN_THREADS)
+
+# decoded group enables of the part-select
+own-selection-bad-release-1.2:
+	$(call own_selection_case,release-1.2,$(call own_release_rtl,3a7cd31,release-1.2),--split $(OWN_SPLIT),1$(comma) 2$(comma) 3$(comma) 4,\
+	  beside .* which reads index bits \(feeder:bit\) [0-9]+:[0-9]+. [0-9]+:[0-9]+)
+
+# nodes below the split on the shared index bits
+own-selection-bad-release-1.3:
+	$(call own_selection_case,release-1.3,$(call own_release_rtl,eca7415,release-1.3),--split $(OWN_SPLIT),1$(comma) 2$(comma) 3,\
+	  \(node 1\.1 bit 0 of feeder 0\) reads .* index bit 0 of feeder 0. where it needs the gated select of pin 0)
+
+# levels merged by synthesis, with gated selects folded into the data gates
+own-selection-bad-unkept:
+	$(call own_selection_case,unkept,$(call own_current_rtl,unkept),--split $(OWN_SPLIT),1$(comma) 2$(comma) 4,\
+	  reads slot data or a partial result beside .* which carries a subtree term)
+
+# complement pins on the shared inverted index bit
+own-selection-bad-shared-complement:
+	$(call own_selection_case,shared-complement,$(call own_current_rtl,shared-complement),,1$(comma) 2$(comma) 5,\
+	  \(g_strip\[0\]\.u_feeder\.u_select\.gated_n\[0\]\). index bit 0 of feeder 0. where it needs the gated select of pin 0)
+
+# a kept term without loads, and nothing else
+own-selection-bad-spare-term:
+	$(call own_selection_case,spare-term,$(call own_current_rtl,spare-term),,5,\
+	  g_strip\[0\]\.u_feeder\.terms\[17\] has no load)
