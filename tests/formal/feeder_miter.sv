@@ -1,5 +1,6 @@
 module feeder_miter #(
-  parameter int INDEX = 0
+  parameter int INDEX = 0,
+  parameter int SPLIT = 3
 ) (
   input logic         clk,
   input logic         rst_n,
@@ -20,6 +21,7 @@ module feeder_miter #(
 
   localparam int TILES = 8;
   localparam int OUTPUTS = 44;
+  localparam int SUBTREES = (130 + (1 << SPLIT) - 1) >> SPLIT;
 
   // mode func
   logic scan_en;
@@ -48,6 +50,7 @@ module feeder_miter #(
   logic             read_pre_flush;
   logic             read_post_flush;
   logic             pre_flush;
+  logic [SUBTREES-1:0] slot_terms;
 
   logic [OUTPUTS-1:0] original;
   logic [OUTPUTS-1:0] mutant;
@@ -93,7 +96,9 @@ module feeder_miter #(
   assign sent = (other_sent & ~(TILES'(1) << INDEX)) | (TILES'(original[OUTPUTS-1]) << INDEX);
 
   row_assembler #(
-    .TILES (TILES)
+    .TILES    (TILES),
+    .SPLIT    (SPLIT),
+    .SUBTREES (SUBTREES)
   ) u_row_assembler (
     .clk                  (clk),
     .rst_n                (domain_rst_n),
@@ -126,7 +131,8 @@ module feeder_miter #(
     .read_post_long_rows  (),
     .read_min_width       (),
     .read_pass_count      (),
-    .read_offset          ()
+    .read_offset          (),
+    .read_terms           ()
   );
 
   // The slot's pixels, start of frame flag, counts and configuration reach the feeders as free
@@ -139,8 +145,19 @@ module feeder_miter #(
   assign pre_flush = read_pre_flush;
 `endif
 
+  // the slot's terms are those of its offset, as the top's term register induction shows
+  subtree_terms #(
+    .SPLIT    (SPLIT),
+    .SUBTREES (SUBTREES)
+  ) u_slot_terms (
+    .index ({1'b0, slot_config[6:0]}),
+    .terms (slot_terms)
+  );
+
   strip_feeder #(
-    .STAGES (7)
+    .STAGES   (7),
+    .SPLIT    (SPLIT),
+    .SUBTREES (SUBTREES)
   ) u_original (
     .clk                  (clk),
     .rst_n                (domain_rst_n),
@@ -158,6 +175,7 @@ module feeder_miter #(
     .read_min_width       (slot_config[15:11]),
     .read_pass_count      (slot_config[10:7]),
     .read_offset          (slot_config[6:0]),
+    .read_terms           (slot_terms),
     .sent                 (original[43]),
     .strip_valid          (original[42]),
     .strip_ready          (strip_ready),
@@ -174,7 +192,9 @@ module feeder_miter #(
   );
 
   strip_feeder_mutant #(
-    .STAGES (7)
+    .STAGES   (7),
+    .SPLIT    (SPLIT),
+    .SUBTREES (SUBTREES)
   ) u_mutant (
     .clk                  (clk),
     .rst_n                (domain_rst_n),
@@ -192,6 +212,7 @@ module feeder_miter #(
     .read_min_width       (slot_config[15:11]),
     .read_pass_count      (slot_config[10:7]),
     .read_offset          (slot_config[6:0]),
+    .read_terms           (slot_terms),
     .sent                 (mutant[43]),
     .strip_valid          (mutant[42]),
     .strip_ready          (strip_ready),

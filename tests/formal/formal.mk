@@ -1,6 +1,6 @@
 FORMAL_WORK ?= $(ROOT)/build/formal
 FORMAL_DIR := $(ROOT)/tests/formal
-FEEDER_RTL := $(addprefix $(ROOT)/rtl/,lib/clock_gate.sv top/reset_sync.sv top/axis_ingest.sv top/row_assembler.sv top/strip_feeder.sv top/group_select.sv)
+FEEDER_RTL := $(addprefix $(ROOT)/rtl/,lib/clock_gate.sv top/reset_sync.sv top/axis_ingest.sv top/row_assembler.sv top/strip_feeder.sv top/subtree_terms.sv top/group_select.sv)
 FEEDER_HARNESS := $(FORMAL_DIR)/feeder_miter.sv $(FORMAL_DIR)/mutate.py $(FORMAL_DIR)/ungate.py $(ROOT)/tests/models/icg.sv
 
 # task: mutant, define, feeder index
@@ -14,11 +14,12 @@ field = $(word $(2),$(feeder_$(1)))
 
 # the flattened miter, with its clock gates as enables
 $(foreach task,$(FEEDER_TASKS),$(FORMAL_WORK)/$(task)/design.json): $(FORMAL_WORK)/%/design.json: $(FEEDER_RTL) $(FEEDER_HARNESS)
+	@$(call split_check,feeder-$*)
 	mkdir -p $(@D)
 	python3 $(FORMAL_DIR)/mutate.py --out $(@D) $(call field,$*,1) > /dev/null
 	yosys -q -l $(@D)/flatten.log -p "$(if $(filter-out none,$(call field,$*,2)),read -define $(call field,$*,2);) \
 	  read -formal $(FEEDER_RTL) $(ROOT)/tests/models/icg.sv $(@D)/$(call field,$*,1).sv $(FORMAL_DIR)/feeder_miter.sv; \
-	  chparam -set INDEX $(call field,$*,3) feeder_miter; prep -top feeder_miter; flatten; opt_clean; \
+	  chparam -set INDEX $(call field,$*,3) -set SPLIT $(FORMAL_SPLIT) feeder_miter; prep -top feeder_miter; flatten; opt_clean; \
 	  write_json $(@D)/flat.json" > /dev/null
 	python3 $(FORMAL_DIR)/ungate.py $(@D)/flat.json $@ feeder_miter
 
@@ -207,6 +208,94 @@ formal-mutants: $(addprefix formal-mutant-,$(MUTANT_TASKS))
 formal: formal-mutants
 include $(FORMAL_DIR)/advance.mk
 
+# The selection trees' cut level, set in the top for every feeder. Each proof of the tree reads it
+# here and checks that exactly one value was found.
+FORMAL_SPLIT ?= $(shell sed -n -E 's/^ *localparam int SPLIT = ([0-9]+);$$/\1/p' $(ROOT)/rtl/top/merlot_aoi.sv)
+split_check = case "$(FORMAL_SPLIT)" in [1-7]) ;; *) echo "$(1): FAILED (SPLIT '$(FORMAL_SPLIT)' in merlot_aoi.sv)"; exit 1;; esac
+formal_subtrees = $$(( (130 + (1 << $(FORMAL_SPLIT)) - 1) >> $(FORMAL_SPLIT) ))
+
+# copies of the RTL with checked substitutions; the term mutants change subtree 5
+MUTANT_SUBTREE := 5
+TREE_WORK := $(FORMAL_WORK)/tree
+TREE_COPIES := swapped survivor next-term held-term
+tree_copy_file = $(TREE_WORK)/$(1)/$(if $(filter %-term,$(1)),subtree_terms,group_select).sv
+
+$(foreach copy,$(TREE_COPIES),$(call tree_copy_file,$(copy))): $(ROOT)/rtl/top/group_select.sv $(ROOT)/rtl/top/subtree_terms.sv \
+  $(FORMAL_DIR)/rtl_copies.py
+	python3 $(FORMAL_DIR)/rtl_copies.py --out $(@D) --subtree $(MUTANT_SUBTREE) $(notdir $(@D)) > /dev/null
+
+$(TREE_WORK)/release-1.3/group_select.sv: $(FORMAL_DIR)/formal.mk
+	mkdir -p $(@D)
+	git -C $(ROOT) show eca7415:rtl/top/group_select.sv > $@.tmp
+	grep -q '^module group_select ' $@.tmp
+	mv $@.tmp $@
+
+# Tree with the terms of its own index against the part-select it replaced, over all 256 indices.
+# A bad input passes only when SAT finds an index that its change reaches: 2 or 3 for the swapped
+# node, 16 for the survivor and one in subtree 5 for the term that matches subtree 6.
+tree_proof = $(call split_check,$(3)); \
+  mkdir -p $(TREE_WORK)/$(1) && cd $(TREE_WORK)/$(1) && rm -f sat.log && start=$$(date +%s); \
+  $(SLANG) -l sat.log -p "read_slang -G SPLIT=$(FORMAL_SPLIT) $(2) $(FORMAL_DIR)/tree_terms.sv $(FORMAL_DIR)/tree_reference.sv \
+    --top group_select_terms --top group_select_reference; \
+    proc; opt_clean; miter -equiv -flatten -make_outputs group_select_reference group_select_terms miter; \
+    hierarchy -top miter; sat -verify -prove trigger 0 -show-inputs miter" > /dev/null 2>&1; \
+  status=$$?; seconds=$$(( $$(date +%s) - start )); \
+  result=$$(grep -m 1 -o 'SAT proof finished.*' sat.log); \
+  select=$$(grep -m 1 -E '^ +\\in_select ' sat.log | awk '{print $$(NF - 2)}'); \
+  $(if $(4), \
+    if [ $$status != 0 ] && echo "$$result" | grep -q 'model found: FAIL' && [ -n "$$select" ] && $(4); then \
+      verdict="fails as it must"; status=0; \
+    else verdict="FAILED"; status=1; fi;, \
+    if [ $$status = 0 ] && echo "$$result" | grep -q 'no model found: SUCCESS'; then verdict="proved"; else verdict="FAILED"; status=1; fi;) \
+  echo "$(3): $$verdict (SPLIT $(FORMAL_SPLIT), $${result:-no result}, $$seconds s$${select:+, select $$select})"; \
+  exit $$status
+
+TREE_SOURCES := $(ROOT)/rtl/top/group_select.sv $(ROOT)/rtl/top/subtree_terms.sv
+TREE_HARNESS := $(FORMAL_DIR)/tree_terms.sv $(FORMAL_DIR)/tree_reference.sv
+
+.PHONY: formal-tree formal-tree-bad formal-tree-survivor formal-tree-term-bad
+formal-tree: $(TREE_SOURCES) $(TREE_HARNESS)
+	@$(call tree_proof,equal,$(TREE_SOURCES),tree)
+
+formal-tree-bad: $(call tree_copy_file,swapped) $(TREE_HARNESS)
+	@$(call tree_proof,swapped,$(call tree_copy_file,swapped) $(ROOT)/rtl/top/subtree_terms.sv,tree-bad,[ $$(( select >> 1 )) = 1 ])
+
+formal-tree-survivor: $(call tree_copy_file,survivor) $(TREE_HARNESS)
+	@$(call tree_proof,survivor,$(call tree_copy_file,survivor) $(ROOT)/rtl/top/subtree_terms.sv,tree-survivor,[ $$select = 16 ])
+
+formal-tree-term-bad: $(call tree_copy_file,next-term) $(TREE_HARNESS)
+	@$(call tree_proof,next-term,$(ROOT)/rtl/top/group_select.sv $(call tree_copy_file,next-term),tree-term-bad,[ $$(( select >> $(FORMAL_SPLIT) )) = $(MUTANT_SUBTREE) ])
+
+# Isolation of the gated subtrees: for each subtree s that is not indexed, its gated selects are
+# zero, and its nodes at levels 1 to SPLIT are the same in two trees whose indices differ in bits 0
+# to SPLIT-1 only. Each of the two properties is proved by SAT for each subtree. Release 1.3's tree
+# has no gated selects, so only its nodes are asked for, and every subtree must move there. With
+# subtree 5's term held at 1, both properties must fail for subtree 5 and hold for every other.
+isolation_proof = $(call split_check,$(3)); \
+  mkdir -p $(TREE_WORK)/$(1) && cd $(TREE_WORK)/$(1) && rm -f isolation.log && start=$$(date +%s); \
+  proofs=""; \
+  for subtree in $$(seq 0 $$(( $(formal_subtrees) - 1 ))); do \
+    $(if $(filter plain,$(4)),:,proofs="$$proofs sat -prove gated_zero[$$subtree] 1 isolation_miter;"); \
+    proofs="$$proofs sat -prove nodes_still[$$subtree] 1 isolation_miter;"; \
+  done; \
+  $(SLANG) -l isolation.log -p "read_slang -G SPLIT=$(FORMAL_SPLIT) -G GATED=$(if $(filter plain,$(4)),0,1) $(2) \
+    $(FORMAL_DIR)/isolation_miter.sv --top isolation_miter; proc; opt_clean; $$proofs" > /dev/null 2>&1 \
+    || { echo "$(3): FAILED (yosys stopped, see $(TREE_WORK)/$(1)/isolation.log)"; exit 1; }; \
+  python3 $(FORMAL_DIR)/isolation_verdict.py isolation.log $(3) $(formal_subtrees) $$(( $$(date +%s) - start )) $(4)
+
+.PHONY: formal-isolation formal-isolation-release formal-isolation-bad
+formal-isolation: $(TREE_SOURCES) $(FORMAL_DIR)/isolation_miter.sv $(FORMAL_DIR)/isolation_verdict.py
+	@$(call isolation_proof,isolation,$(TREE_SOURCES),isolation,proved)
+
+formal-isolation-release: $(TREE_WORK)/release-1.3/group_select.sv $(FORMAL_DIR)/isolation_miter.sv $(FORMAL_DIR)/isolation_verdict.py
+	@$(call isolation_proof,release-1.3,$(TREE_WORK)/release-1.3/group_select.sv,isolation-release,plain)
+
+formal-isolation-bad: $(call tree_copy_file,held-term) $(FORMAL_DIR)/isolation_miter.sv $(FORMAL_DIR)/isolation_verdict.py
+	@$(call isolation_proof,held-term,$(ROOT)/rtl/top/group_select.sv $(call tree_copy_file,held-term),isolation-bad,$(MUTANT_SUBTREE))
+
+formal: formal-tree formal-tree-bad formal-tree-survivor formal-tree-term-bad
+formal: formal-isolation formal-isolation-release formal-isolation-bad
+
 # top against release 1.2's, the tile a black box in both
 TOP_COMMIT := 3a7cd31
 TOP_WORK := $(FORMAL_WORK)/top
@@ -214,22 +303,12 @@ TOP_MODULES := merlot_aoi axis_ingest cfg_regs row_assembler strip_feeder record
 TOP_RENAME := s/\b(merlot_aoi|axis_ingest|cfg_regs|row_assembler|strip_feeder|record_merge|reset_sync|clock_gate)\b/\1_reference/g
 TOP_SOURCES := $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
 TILE_SOURCES := $(sort $(wildcard $(ROOT)/rtl/tile/*.sv))
-TREE_WORK := $(FORMAL_WORK)/tree
 
 $(TOP_WORK)/reference/%.sv: $(FORMAL_DIR)/formal.mk
 	mkdir -p $(@D)
 	git -C $(ROOT) show $(TOP_COMMIT):rtl/$(if $(filter clock_gate,$*),lib,top)/$*.sv > $@.git
 	sed -E -e '$(TOP_RENAME)' $@.git > $@.tmp
 	grep -q '^module $*_reference ' $@.tmp
-	mv $@.tmp $@
-
-# bad input: the level 1 node over groups 2 and 3 takes them the other way round
-$(TREE_WORK)/swapped/group_select.sv: $(ROOT)/rtl/top/group_select.sv $(FORMAL_DIR)/formal.mk
-	mkdir -p $(@D)
-	test $$(grep -c -F '= select[l - 1] ?' $<) -eq 1
-	sed -e 's/= select\[l - 1\] ?/= (select[l - 1] ^ (l == 1 \&\& n == 1)) ?/' $< > $@.tmp
-	test $$(grep -c -F '= (select[l - 1] ^ (l == 1 && n == 1)) ?' $@.tmp) -eq 1
-	! grep -q -F '= select[l - 1] ?' $@.tmp
 	mv $@.tmp $@
 
 TOP_REFERENCE := $(foreach module,$(TOP_MODULES),$(TOP_WORK)/reference/$(module).sv)
@@ -278,40 +357,4 @@ formal-top-equiv: $(TOP_WORK)/equal/design.json $(FORMAL_DIR)/top_pairs.py
 formal-top-equiv-bad: $(TOP_WORK)/swapped/design.json $(FORMAL_DIR)/top_pairs.py
 	@$(call top_equiv,swapped,top-equiv-bad)
 
-# tree against the part-select it replaced
-tree_proof = mkdir -p $(TREE_WORK)/$(1) && cd $(TREE_WORK)/$(1) && rm -f sat.log && start=$$(date +%s); \
-  $(SLANG) -l sat.log -p "read_slang $(2) $(FORMAL_DIR)/tree_reference.sv --top group_select --top group_select_reference; \
-    proc; opt_clean; miter -equiv -flatten -make_outputs group_select_reference group_select miter; \
-    hierarchy -top miter; sat -verify -prove trigger 0 -show-inputs miter" > /dev/null 2>&1; \
-  status=$$?; seconds=$$(( $$(date +%s) - start )); \
-  result=$$(grep -m 1 -o 'SAT proof finished.*' sat.log); \
-  select=$$(grep -m 1 -E '^ +\\in_select ' sat.log | awk '{print $$NF}'); \
-  $(if $(filter swapped survivor,$(1)), \
-    if [ $$status != 0 ] && echo "$$result" | grep -q 'model found: FAIL'; then verdict="fails as it must"; status=0; \
-    else verdict="FAILED"; status=1; fi;, \
-    if [ $$status = 0 ] && echo "$$result" | grep -q 'no model found: SUCCESS'; then verdict="proved"; else verdict="FAILED"; status=1; fi;) \
-  echo "$(3): $$verdict ($${result:-no result}, $$seconds s$${select:+, select 8'b$$select})"; \
-  exit $$status
-
-.PHONY: formal-tree formal-tree-bad
-formal-tree: $(ROOT)/rtl/top/group_select.sv $(FORMAL_DIR)/tree_reference.sv
-	@$(call tree_proof,equal,$(ROOT)/rtl/top/group_select.sv,tree)
-
-formal-tree-bad: $(TREE_WORK)/swapped/group_select.sv $(FORMAL_DIR)/tree_reference.sv
-	@$(call tree_proof,swapped,$(TREE_WORK)/swapped/group_select.sv,tree-bad)
-
-# survivor of the top's mutant draw: the level-1 node over groups 16 and 17 with bit 0 of its lower
-# arm inverted (tree[1056]), which no bench run of feeder 4 reads; the tree proof must reject it
-$(TREE_WORK)/survivor/group_select.sv: $(ROOT)/rtl/top/group_select.sv $(FORMAL_DIR)/formal.mk
-	mkdir -p $(@D)
-	test $$(grep -c -F ': tree[LOW +: 4];' $<) -eq 1
-	sed -e 's/: tree\[LOW +: 4\];/: tree[LOW +: 4] ^ 4'"'"'(l == 1 \&\& n == 8);/' $< > $@.tmp
-	test $$(grep -c -F ": tree[LOW +: 4] ^ 4'(l == 1 && n == 8);" $@.tmp) -eq 1
-	! grep -q -F ': tree[LOW +: 4];' $@.tmp
-	mv $@.tmp $@
-
-.PHONY: formal-tree-survivor
-formal-tree-survivor: $(TREE_WORK)/survivor/group_select.sv $(FORMAL_DIR)/tree_reference.sv
-	@$(call tree_proof,survivor,$(TREE_WORK)/survivor/group_select.sv,tree-survivor)
-
-formal: formal-top-equiv formal-tree formal-top-equiv-bad formal-tree-bad formal-tree-survivor
+formal: formal-top-equiv formal-top-equiv-bad
