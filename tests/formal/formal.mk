@@ -226,7 +226,7 @@ $(foreach copy,$(TREE_COPIES),$(call tree_copy_file,$(copy))): $(ROOT)/rtl/top/g
 
 $(TREE_WORK)/release-1.3/group_select.sv: $(FORMAL_DIR)/formal.mk
 	mkdir -p $(@D)
-	git -C $(ROOT) show eca7415:rtl/top/group_select.sv > $@.tmp
+	git -C $(ROOT) show $(top_commit_1.3):rtl/top/group_select.sv > $@.tmp
 	grep -q '^module group_select ' $@.tmp
 	mv $@.tmp $@
 
@@ -296,44 +296,121 @@ formal-isolation-bad: $(call tree_copy_file,held-term) $(FORMAL_DIR)/isolation_m
 formal: formal-tree formal-tree-bad formal-tree-survivor formal-tree-term-bad
 formal: formal-isolation formal-isolation-release formal-isolation-bad
 
-# top against release 1.2's, the tile a black box in both
-TOP_COMMIT := 3a7cd31
+# top against releases 1.2 and 1.3, the tile a black box in both
 TOP_WORK := $(FORMAL_WORK)/top
-TOP_MODULES := merlot_aoi axis_ingest cfg_regs row_assembler strip_feeder record_merge reset_sync clock_gate
-TOP_RENAME := s/\b(merlot_aoi|axis_ingest|cfg_regs|row_assembler|strip_feeder|record_merge|reset_sync|clock_gate)\b/\1_reference/g
+TOP_RELEASES := 1.2 1.3
+top_commit_1.2 := 3a7cd31
+top_commit_1.3 := eca7415
+top_modules_1.2 := merlot_aoi axis_ingest cfg_regs row_assembler strip_feeder record_merge reset_sync clock_gate
+top_modules_1.3 := $(top_modules_1.2) group_select
+top_reference = $(foreach module,$(top_modules_$(1)),$(TOP_WORK)/reference/$(1)/$(module).sv)
+TOP_RENAME := s/\b(merlot_aoi|axis_ingest|cfg_regs|row_assembler|strip_feeder|group_select|record_merge|reset_sync|clock_gate)\b/\1_reference/g
 TOP_SOURCES := $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
 TILE_SOURCES := $(sort $(wildcard $(ROOT)/rtl/tile/*.sv))
+TOP_MODELS := $(ROOT)/tests/models/icg.sv
 
-$(TOP_WORK)/reference/%.sv: $(FORMAL_DIR)/formal.mk
+$(foreach release,$(TOP_RELEASES),$(call top_reference,$(release))): $(FORMAL_DIR)/formal.mk
 	mkdir -p $(@D)
-	git -C $(ROOT) show $(TOP_COMMIT):rtl/$(if $(filter clock_gate,$*),lib,top)/$*.sv > $@.git
+	git -C $(ROOT) show $(top_commit_$(notdir $(@D))):rtl/$(if $(filter clock_gate.sv,$(@F)),lib,top)/$(@F) > $@.git
 	sed -E -e '$(TOP_RENAME)' $@.git > $@.tmp
-	grep -q '^module $*_reference ' $@.tmp
+	grep -q '^module $(basename $(@F))_reference ' $@.tmp
 	mv $@.tmp $@
 
-TOP_REFERENCE := $(foreach module,$(TOP_MODULES),$(TOP_WORK)/reference/$(module).sv)
-TOP_SWAPPED := $(filter-out %/group_select.sv,$(TOP_SOURCES)) $(TREE_WORK)/swapped/group_select.sv
+# Each feeder's term register and the slot's term register of each feeder hold the terms of the
+# index registers loaded beside them. The induction shows it, from any state, after a cycle in
+# domain reset and across every step that starts where it holds. The equivalence then runs on a
+# copy of the RTL that reads the terms of the index registers in place of the term registers,
+# which are removed with their loads, and pairs every other register with its namesake in each
+# release. Together they are sound: whatever the inputs, the invariant holds in every state after
+# the first domain reset cycle, in such a state the copy gives the RTL's outputs and next states
+# of every other register, and the copy's are the release's wherever the paired registers are
+# equal. States before the first domain reset cycle are not covered, since the term registers
+# may start with any value there.
+TOP_COPIES := $(TOP_WORK)/assumed/row_assembler.sv $(TOP_WORK)/assumed/strip_feeder.sv
+TOP_ASSUMED := $(filter-out %/row_assembler.sv %/strip_feeder.sv,$(TOP_SOURCES)) $(TOP_COPIES)
+TOP_SWAPPED := $(filter-out %/group_select.sv,$(TOP_ASSUMED)) $(call tree_copy_file,swapped)
+
+# The copy's term units take the index registers on their index ports, and a port's name may
+# become the register's own name in the flattened top. These names are hidden, so that each
+# register keeps its namesake in the releases.
+TOP_HIDE := rename -hide w:*.u_index_terms.* w:*.u_read_terms.*;
+
+$(TOP_COPIES) &: $(ROOT)/rtl/top/row_assembler.sv $(ROOT)/rtl/top/strip_feeder.sv $(FORMAL_DIR)/rtl_copies.py
+	python3 $(FORMAL_DIR)/rtl_copies.py --out $(TOP_WORK)/assumed assumed > /dev/null
+
+$(TOP_WORK)/current/strip_feeder.sv: $(ROOT)/rtl/top/strip_feeder.sv $(FORMAL_DIR)/rtl_copies.py
+	python3 $(FORMAL_DIR)/rtl_copies.py --out $(@D) current > /dev/null
+
+# term register induction, one SAT step each for the reset and the step, for the slot and the
+# feeders; the bad input's feeders register the terms of the index they read
+TERM_TASKS := terms terms-current
+term_sources = $(if $(filter terms-current,$(1)), \
+  $(filter-out %/strip_feeder.sv,$(TOP_SOURCES)) $(TOP_WORK)/current/strip_feeder.sv,$(TOP_SOURCES))
+
+$(foreach task,$(TERM_TASKS),$(TOP_WORK)/$(task)/design.json): $(TOP_WORK)/%/design.json: $(TOP_SOURCES) $(TILE_SOURCES) \
+  $(TOP_MODELS) $(TOP_WORK)/current/strip_feeder.sv $(FORMAL_DIR)/term_registers.sv $(FORMAL_DIR)/ungate.py
+	mkdir -p $(@D)
+	$(SLANG) -l $(@D)/flatten.log -p "read_slang --no-implicit-memories --ignore-assertions --allow-hierarchical-const \
+	  --blackboxed-module thin_tile $(call term_sources,$*) $(TOP_MODELS) $(TILE_SOURCES) $(FORMAL_DIR)/term_registers.sv \
+	  --top term_registers; proc; dffunmap; opt_clean; write_json $(@D)/flat.json" > /dev/null
+	python3 $(FORMAL_DIR)/ungate.py $(@D)/flat.json $@ term_registers > /dev/null
+
+TERM_SAT := sat -seq 2 -prove-skip 1
+TERM_RESET := -set-at 1 domain_reset 1
+TERM_HELD := -set-at 1 slot_held 8'hff -set-at 1 feeder_held 8'hff
+TERM_PROOFS := read_json design.json; dffunmap; expose -evert t:thin_tile; select -assert-none t:thin_tile; \
+  $(TERM_SAT) $(TERM_RESET) -prove slot_held 8'hff term_registers; \
+  $(TERM_SAT) $(TERM_RESET) -prove feeder_held 8'hff term_registers; \
+  $(TERM_SAT) $(TERM_HELD) -prove slot_held 8'hff term_registers; \
+  $(TERM_SAT) $(TERM_HELD) -prove feeder_held 8'hff term_registers
+
+# results in the order reset and step of the slot, then of the feeders
+term_induction = cd $(TOP_WORK)/$(1) && rm -f induction.log && start=$$(date +%s); \
+  yosys -q -l induction.log -p "$(TERM_PROOFS)" > /dev/null 2>&1; \
+  status=$$?; seconds=$$(( $$(date +%s) - start )); \
+  results=$$(grep -o 'SAT proof finished - .*' induction.log | sed -E 's/.*(SUCCESS|FAIL)!/\1/' | tr '\n' ' '); \
+  set -- $$results; \
+  figures="slot reset $${1:-none}, feeders reset $${2:-none}, slot step $${3:-none}, feeders step $${4:-none}"; \
+  $(if $(filter terms-current,$(1)), \
+    if [ $$status = 0 ] && [ $$# = 4 ] && [ "$$1 $$3 $$4" = "SUCCESS SUCCESS FAIL" ]; then verdict="fails as it must"; \
+    else verdict="FAILED"; status=1; fi;, \
+    if [ $$status = 0 ] && [ "$$results" = "SUCCESS SUCCESS SUCCESS SUCCESS " ]; then verdict="proved"; \
+    else verdict="FAILED"; status=1; fi;) \
+  echo "$(2): $$verdict ($$figures, $$seconds s)"; \
+  exit $$status
+
+.PHONY: formal-top-terms formal-top-terms-bad
+formal-top-terms: $(TOP_WORK)/terms/design.json
+	@$(call term_induction,terms,top-terms)
+
+formal-top-terms-bad: $(TOP_WORK)/terms-current/design.json
+	@$(call term_induction,terms-current,top-terms-bad)
 
 # Every flip-flop is kept, so the counters that only record_merge's assertion reads are compared
 # as well. The clock gates become their flip-flops' enables, so a changed enable shows as a
-# changed next state.
-$(TOP_WORK)/equal/design.json $(TOP_WORK)/swapped/design.json: $(TOP_WORK)/%/design.json: $(TOP_SOURCES) $(TILE_SOURCES) \
-  $(TOP_REFERENCE) $(ROOT)/tests/models/icg.sv $(FORMAL_DIR)/ungate.py
+# changed next state. The swapped tree runs against release 1.2.
+TOP_TASKS := release-1.2 release-1.3 swapped
+top_release = $(if $(filter swapped,$(1)),1.2,$(patsubst release-%,%,$(1)))
+
+$(foreach task,$(TOP_TASKS),$(TOP_WORK)/$(task)/design.json): $(TOP_WORK)/%/design.json: $(TOP_ASSUMED) $(TILE_SOURCES) \
+  $(foreach release,$(TOP_RELEASES),$(call top_reference,$(release))) $(TOP_MODELS) $(FORMAL_DIR)/ungate.py
 	mkdir -p $(@D)
 	$(SLANG) -l $(@D)/flatten.log -p "read_slang --no-implicit-memories --ignore-assertions --blackboxed-module thin_tile \
-	  $(if $(filter swapped,$*),$(TOP_SWAPPED),$(TOP_SOURCES)) $(TOP_REFERENCE) $(ROOT)/tests/models/icg.sv $(TILE_SOURCES) \
-	  --top merlot_aoi --top merlot_aoi_reference; proc; dffunmap; setattr -set keep 1 t:\$$dff; opt_clean; \
+	  $(if $(filter swapped,$*),$(TOP_SWAPPED),$(TOP_ASSUMED)) $(call top_reference,$(call top_release,$*)) $(TOP_MODELS) \
+	  $(TILE_SOURCES) --top merlot_aoi --top merlot_aoi_reference; proc; dffunmap; $(TOP_HIDE) setattr -set keep 1 t:\$$dff; opt_clean; \
 	  write_json $(@D)/flat.json" > /dev/null
 	python3 $(FORMAL_DIR)/ungate.py $(@D)/flat.json $(@D)/half.json merlot_aoi_reference
 	python3 $(FORMAL_DIR)/ungate.py $(@D)/half.json $@ merlot_aoi
 
-$(TOP_WORK)/swapped/design.json: $(TREE_WORK)/swapped/group_select.sv
+$(TOP_WORK)/swapped/design.json: $(call tree_copy_file,swapped)
 
 # The tile's pins become ports of both tops. The simple prover steps back through plain
 # flip-flops only, so the enables go back into multiplexers, and its second step is each
-# register's next state.
+# register's next state. The trees' kept nodes are left out of the name matching, because a gated
+# subtree that is not indexed rests where release 1.3's subtree follows the index. Only the group
+# chosen at the root must be equal.
 TOP_EQUIV := read_json design.json; dffunmap; expose -evert t:thin_tile; select -assert-none t:thin_tile; \
-  equiv_make merlot_aoi_reference merlot_aoi equiv; hierarchy -top equiv; write_json points.json; \
+  rename -hide w:*.u_select.tree; equiv_make merlot_aoi_reference merlot_aoi equiv; hierarchy -top equiv; write_json points.json; \
   equiv_simple -seq 2; equiv_status -assert
 
 # the bad input passes only when a feeder's pixels differ
@@ -350,11 +427,13 @@ top_equiv = cd $(TOP_WORK)/$(1) && rm -f points.json equiv.log && start=$$(date 
   echo "$(2): $$verdict ($$pairs, $${proven:-no status}, $$seconds s$${unproven:+, first unproven $$unproven})"; \
   exit $$status
 
-.PHONY: formal-top-equiv formal-top-equiv-bad
-formal-top-equiv: $(TOP_WORK)/equal/design.json $(FORMAL_DIR)/top_pairs.py
-	@$(call top_equiv,equal,top-equiv)
+.PHONY: formal-top-equiv formal-top-equiv-bad $(addprefix formal-top-equiv-,$(TOP_RELEASES))
+$(addprefix formal-top-equiv-,$(TOP_RELEASES)): formal-top-equiv-%: $(TOP_WORK)/release-%/design.json $(FORMAL_DIR)/top_pairs.py
+	@$(call top_equiv,release-$*,top-equiv-$*)
+
+formal-top-equiv: $(addprefix formal-top-equiv-,$(TOP_RELEASES))
 
 formal-top-equiv-bad: $(TOP_WORK)/swapped/design.json $(FORMAL_DIR)/top_pairs.py
 	@$(call top_equiv,swapped,top-equiv-bad)
 
-formal: formal-top-equiv formal-top-equiv-bad
+formal: formal-top-terms formal-top-terms-bad formal-top-equiv formal-top-equiv-bad

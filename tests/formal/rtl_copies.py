@@ -5,6 +5,57 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
+SLOT_TERMS = """\
+  for (genvar k = 0; k < TILES; k++) begin : g_read_terms
+    subtree_terms #(
+      .SPLIT    (SPLIT),
+      .SUBTREES (SUBTREES)
+    ) u_read_terms (
+      .index ({1'b0, read_offset[k]}),
+      .terms (read_terms[k])
+    );
+  end
+"""
+
+POSITION_TERMS = """\
+  logic [SUBTREES-1:0] index_terms;
+
+  subtree_terms #(
+    .SPLIT    (SPLIT),
+    .SUBTREES (SUBTREES)
+  ) u_index_terms (
+    .index (position),
+    .terms (index_terms)
+  );
+
+  assign terms = boundary ? read_terms : index_terms;
+"""
+
+FRAME_TERMS = """\
+  // subtree terms of each feeder's first index, copied with the offset
+  for (genvar k = 0; k < TILES; k++) begin : g_terms
+    subtree_terms #(
+      .SPLIT    (SPLIT),
+      .SUBTREES (SUBTREES)
+    ) u_terms (
+      .index ({1'b0, frame_offset[k]}),
+      .terms (frame_terms[k])
+    );
+  end
+
+"""
+
+NEXT_TERMS = """\
+  subtree_terms #(
+    .SPLIT    (SPLIT),
+    .SUBTREES (SUBTREES)
+  ) u_terms (
+    .index (next_select),
+    .terms (next_terms)
+  );
+
+"""
+
 GATED_NODE = "(tree[LOW + 4 +: 4] & {4{gated[PIN]}}) | (tree[LOW +: 4] & {4{gated_n[PIN]}});"
 TERM = "    assign terms[s] = index[7:SPLIT] == (8 - SPLIT)'(s);\n"
 
@@ -12,6 +63,26 @@ TERM = "    assign terms[s] = index[7:SPLIT] == (8 - SPLIT)'(s);\n"
 # copy: [(source, [(original, replacement)])], each original found exactly once
 def copies(subtree):
     return {
+        # the term registers' invariant in place of the registers, which are removed with the
+        # terms they load
+        "assumed": [
+            ("rtl/top/row_assembler.sv", [
+                ("  assign read_terms = ~terms_n;\n", SLOT_TERMS),
+                ("    terms_n <= ~frame_terms;\n", ""),
+                (FRAME_TERMS, ""),
+            ]),
+            ("rtl/top/strip_feeder.sv", [
+                ("  assign terms = boundary ? read_terms : position_terms;\n", POSITION_TERMS),
+                ("    position_terms <= next_terms;\n", ""),
+                (NEXT_TERMS, ""),
+            ]),
+        ],
+        # the feeder registers the terms of the index it reads now
+        "current": [
+            ("rtl/top/strip_feeder.sv", [
+                ("    .index (next_select),\n", "    .index (select),\n"),
+            ]),
+        ],
         # the gated level 1 node over groups 2 and 3 takes them the other way round
         "swapped": [
             ("rtl/top/group_select.sv", [
