@@ -20,7 +20,7 @@ module merlot_aoi (
 
   localparam int STAGES = 7;
   localparam int TILES = 8;
-  localparam int SPLIT = 3;
+  localparam int SPLIT = 4;
   localparam int SUBTREES = (130 + (1 << SPLIT) - 1) >> SPLIT;
 
   logic                   domain_rst_n;
