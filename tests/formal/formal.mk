@@ -437,3 +437,4 @@ formal-top-equiv-bad: $(TOP_WORK)/swapped/design.json $(FORMAL_DIR)/top_pairs.py
 	@$(call top_equiv,swapped,top-equiv-bad)
 
 formal: formal-top-terms formal-top-terms-bad formal-top-equiv formal-top-equiv-bad
+include $(FORMAL_DIR)/term_bit.mk
