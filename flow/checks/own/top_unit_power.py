@@ -14,6 +14,7 @@ UNITS = (
     (re.compile(r"u_cfg_regs\."), "configuration"),
     (re.compile(r"u_row_assembler\.(?:fill_pixels\[|u_fill_gate\.)"), "fill slot"),
     (re.compile(r"u_row_assembler\.(?:pixels_n\[|u_read_gate\.)"), "read slot"),
+    (re.compile(r"u_row_assembler\.terms_n\[|g_strip\[\d+\]\.u_feeder\.position_terms\["), "subtree terms"),
     (re.compile(r"u_row_assembler\."), "row slots other"),
     (re.compile(r"g_strip\[(\d+)\]\.u_feeder\."), "feeder {}"),
     (re.compile(r"u_record_merge\."), "record merge"),
@@ -208,7 +209,7 @@ def main():
     # it reaches several, to the one with the most; cells that reach only ports or tiles go by the
     # registers that feed them
     slots = ["fill slot", "read slot", "row slots other"]
-    order = ["reset sync", "ingest", "configuration"] + slots + feeders + ["record merge"]
+    order = ["reset sync", "ingest", "configuration"] + slots + feeders + ["subtree terms", "record merge"]
 
     def majority(reached):
         counts = collections.Counter(unit_of[cell] for cell in reached if unit_of[cell] in order)
@@ -306,6 +307,9 @@ def main():
         selection_labels.append("shared selection")
     selection_count, selection = subtotal(selection_labels)
     table.append(line("**feeders' group selection**", selection_count, selection))
+    if counts["subtree terms"]:
+        table.append(line("subtree term registers and their logic", counts["subtree terms"], rows["subtree terms"]))
+        table.append(line("**selection trees with their terms**", *subtotal(selection_labels + ["subtree terms"])))
     table.append(line("**feeders**", *subtotal(selection_labels + [f"{feeder} other" for feeder in feeders])))
     for label in ("record merge", "clock tree", "other"):
         if counts[label]:
