@@ -92,6 +92,78 @@ Mutant 107 is the feeder survivor proved below; it carries to the new RTL,
 whose sequencing is unchanged, and ``make formal-feeder`` gives its verdicts
 on it.
 
+The gated selection trees (each feeder's tree cut at level 4, with the subtree
+terms of ``subtree_terms`` registered in the row slot and beside the feeder's
+position) change the selection lines' text again. Sign-off's draw on commit
+2ac1a3d, with the bench's 12 runs, was taken with ``signoff run
+signoff/merlot_aoi.toml --only mutants,coverage --out build/mutants/top -j 4``.
+Both checks pass:
+
+========  ==========================================================  =====
+Check     Result                                                      Time
+========  ==========================================================  =====
+mutants   all 30 of 30 caught (4 others proved equivalent), control   506 s
+          18 of 20 caught (bars 85 % and 70 %)
+coverage  lines 626 of 626, branches 224 of 224                       61 s
+========  ==========================================================  =====
+
+The survivors are the two of release 1.3, under the same numbers:
+
+=====  =======  ======  ========================================================  ============
+Level  Draw     Number  Mutant                                                    Result
+=====  =======  ======  ========================================================  ============
+top    control  102     ``ring_index.sv:36``, ``g_strip[7].u_tile``: word 7's     proved once
+                        gate enable without ``advance``                           filled
+top    control  107     ``strip_feeder.sv:169``, ``g_strip[4]``:                  proved
+                        ``start_pre`` stuck at 1 where it sets ``pre_done``
+=====  =======  ======  ========================================================  ============
+
+Mutant 107 moved from line 146 with the term logic above it, and is the text
+that ``make formal-feeder`` mutates. No bench that keeps the interface's input
+rules can kill either, and their proofs settle both on the current RTL:
+
+==================================  =============================
+Target                              Result
+==================================  =============================
+``formal-feeder-pre_done``          PASS, proved
+``formal-feeder-pre_done_free``     FAIL at step 245, as required
+``formal-feeder-pre_done_lost``     FAIL at step 243, as required
+``formal-mutant-advance``           proved
+``formal-mutant-advance-unfilled``  FAIL at step 8, as required
+``formal-mutant-advance-bad``       FAIL at step 2, as required
+==================================  =============================
+
+Two drawn mutants fall in the new logic. Mutant 8 (``group_select.sv:40``,
+``g_strip[4]``) holds bit 3 of ``tree[1219]``, the level 1 node over indices
+96 and 97 in subtree 6, at 1, and the run random, which draws each feeder's
+offset at random, caught it. Mutant 14 (``subtree_terms.sv:10``,
+``g_strip[2].u_feeder.u_terms``) holds index bit 7 at 0 in one comparator of
+the terms of ``select + 1``, and sign-off took it as equivalent. The listing
+names the comparator's pin but not its subtree, so ``make formal-term-bit``
+takes each of the nine in turn:
+
+- Subtree s from 0 to 7: its term also holds for the indices of subtree
+  s + 8. The tree proof passes, so the pixels are unchanged, and the
+  isolation proof fails for that subtree alone (8 of 9 still). In the top,
+  feeder 2 reads at most ``offset + 19``, so only subtree 0 (offset 109 or
+  more) and subtree 1 (offset 125 or more) ever see the extra indices.
+- Subtree 8: its term never holds, and the tree proof fails at select 133.
+  Feeder 2 then reads index 128 (image columns 504 to 507) at selects 129
+  to 143. A case that gives feeder 2 an offset of 113 to 127, with copper in
+  columns 504 to 507, puts that copper into the center columns where
+  background belongs, and would kill this form. No case was run against it,
+  since sign-off runs none on a mutant that it takes as equivalent.
+
+``make formal-term-bit-bad`` runs both expectations on the unit as it is and
+passes only when both fail (9 of 9 subtrees still, tree proved). The targets
+were also run at ``FORMAL_SPLIT=3`` (17 comparators, subtree 16 failing the
+tree proof at select 130).
+
+``make formal -j4`` on commit abf42fd, with its work folder in
+``build/mutants/formal``, took 4 min 59 s and gave every verdict as expected.
+Not run: gate-level simulation of any mutant, the other sign-off checks, and a
+bench run on any form of mutant 14.
+
 Strip feeder proofs
 -------------------
 
