@@ -803,9 +803,108 @@ def case_pass_change():
     return stimulus
 
 
+# First rows of a frame whose records depend on the first beat of row 0 (strip columns 0 to 3, bit 0
+# at column 0), through the order in which a pass removes pixels. Few patterns do, and this one was
+# found by a random search over small patterns. case_offsets checks it on its own images.
+FIRST_ROWS_PROBE = (0x1F5F, 0x3C76, 0x3EF2, 0x27B8)
+
+
+def first_beat_matters(config, rows, tile, row, split, certain=None):
+    # the row's first beat read from the first group of the offset's subtree, as with a wrong term
+    offset = config.offsets[tile]
+    base = 4 * offset - model.HALO
+    start = 4 * ((offset >> split << split) - 2)
+    wrong = rows[row] >> start & 0xF if start >= 0 else 0
+    changed = list(rows)
+    changed[row] = rows[row] & ~(0xF << base) | wrong << base
+    records = []
+    for picture in (rows, changed):
+        frame = model.Frame(config, 0)
+        frame.rows = picture
+        records.append([record for record in model.tile_records(frame, tile)
+                        if certain is None or record[0] <= certain])
+    return records[0] != records[1]
+
+
+# Every feeder's offset moves to another 16-group subtree in every frame, never to a multiple of 8
+# groups, so that a subtree term of the previous frame or of the wrong index gives a wrong first beat
+# at a split of 3 or 4. The frames follow each other at once, one configured during the frame before
+# it, and one is cut by a reset in the middle of a row and followed by new offsets.
+def case_offsets():
+    stimulus = Stimulus("offsets", 13)
+    configs = [
+        (4, 7, [3, 19, 36, 51, 69, 83, 98, 115]),
+        (3, 5, [29, 13, 61, 45, 93, 77, 125, 109]),
+        (6, 7, [118, 101, 86, 71, 54, 37, 22, 6]),
+        (5, 2, [42, 75, 106, 10, 122, 25, 58, 89]),
+        (2, 6, [50, 82, 113, 18, 99, 2, 35, 66]),
+        (4, 7, [95, 127, 31, 63, 15, 47, 79, 111]),
+        (7, 3, [107, 59, 12, 91, 43, 123, 27, 76]),
+        (4, 4, [77, 13, 45, 109, 29, 61, 93, 125]),
+    ]
+    cut = 5
+    height = 8
+    cut_rows = 20
+
+    def probed(offsets, rows):
+        image = Image(rows)
+        for offset in offsets:
+            for index, pixels in enumerate(FIRST_ROWS_PROBE):
+                image.rows[index] |= pixels << 4 * offset - model.HALO
+        for index in range(rows):
+            image.rows[index] &= FULL_ROW
+        return image
+
+    images = [probed(config[2], cut_rows if number == cut else height) for number, config in enumerate(configs)]
+
+    # back to back, the fourth frame's configuration written during the third frame
+    for number in range(cut):
+        if number != 3:
+            stimulus.config(*configs[number])
+        for index, pixels in enumerate(images[number].rows):
+            if number == 2 and index == 4:
+                stimulus.config(*configs[3])
+            stimulus.row(pixels, index == 0, index == height - 1)
+
+    # reset in the middle of a row, then new offsets
+    stimulus.config(*configs[cut])
+    for index, pixels in enumerate(images[cut].rows):
+        stimulus.row(pixels, index == 0)
+    stimulus.row(FULL_ROW, cut=3)
+    stimulus.reset()
+    for number in range(cut + 1, len(configs)):
+        stimulus.config(*configs[number])
+        stimulus.frame(images[number])
+    stimulus.end()
+
+    # every offset moves to another subtree, also against the offsets in use before the reset and the
+    # default ones after it
+    defaults = model.default_config().offsets
+    assert all(offset % 8 and 2 <= offset < 128 for *fields, offsets in configs for offset in offsets)
+    for number in range(1, len(configs)):
+        offsets = configs[number][2]
+        assert all(new >> 4 != old >> 4 for new, old in zip(offsets, configs[number - 1][2]))
+        if number == cut + 1:
+            assert all(new >> 4 != old >> 4 for new, old in zip(offsets, defaults))
+    moves = [new - old for first, second in zip(configs, configs[1:]) for new, old in zip(second[2], first[2])]
+    assert min(moves) < 0 < max(moves) and max(max(offsets) for *fields, offsets in configs) == 127
+
+    # a wrong first beat in the first row of every frame after the first changes the tile's records,
+    # in the cut frame among the records that are certain to leave before the reset
+    for number in range(1, len(configs)):
+        config = model.Config(*configs[number])
+        rows = images[number].rows
+        certain = len(rows) - 1 - FLUSH_ROWS if number == cut else None
+        for tile in range(model.TILES):
+            for split in (3, 4):
+                assert first_beat_matters(config, rows, tile, 0, split, certain), \
+                    "frame %d tile %d split %d: first beat not seen" % (number, tile, split)
+    return stimulus
+
+
 CASES = (case_workload, case_idle, case_backlog, case_cfgchange, case_malformed, case_reset_mid,
          case_reset_stall, case_reset_random, case_widths, case_plane, case_dense, case_random,
-         case_pass_change)
+         case_pass_change, case_offsets)
 
 
 # tile cases
