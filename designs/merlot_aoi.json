@@ -40,7 +40,8 @@
       "+test=widths",
       "+test=plane",
       "+test=dense",
-      "+test=random +seed=3 +then=pass_change"
+      "+test=random +seed=3 +then=pass_change",
+      "+test=offsets"
     ]
   },
   "spec": "doc/specification.rst",
