@@ -32,7 +32,7 @@
       "+test=workload",
       "+test=idle",
       "+test=backlog",
-      "+test=cfgchange",
+      "+test=cfgchange +then=offsets",
       "+test=malformed",
       "+test=reset_mid",
       "+test=reset_stall",
@@ -40,8 +40,7 @@
       "+test=widths",
       "+test=plane",
       "+test=dense",
-      "+test=random +seed=3 +then=pass_change",
-      "+test=offsets"
+      "+test=random +seed=3 +then=pass_change"
     ]
   },
   "spec": "doc/specification.rst",
