@@ -166,4 +166,7 @@ own-selection-bad-shared-complement:
 # a kept term without loads, and nothing else
 own-selection-bad-spare-term:
 	$(call own_selection_case,spare-term,$(call own_current_rtl,spare-term),,5,\
-	  g_strip\[0\]\.u_feeder\.terms\[17\] has no load)
+	  g_strip\[0\]\.u_feeder\.terms\[$(OWN_SPARE_TERM)\] has no load)
+
+# the spare term sits just past the subtrees that hold image groups (indices 0 to 129)
+OWN_SPARE_TERM = $(shell echo $$(( (130 + (1 << $(OWN_SPLIT)) - 1) >> $(OWN_SPLIT) )))
