@@ -229,11 +229,12 @@ Instance                   Module               Function                        
 ``u_cfg_regs``             ``cfg_regs``         configuration packet check, shadow   142
                                                 configuration, copy for the frame
                                                 being filled
-``u_row_assembler``        ``row_assembler``    fill slot and read slot of 512       1,171
+``u_row_assembler``        ``row_assembler``    fill slot and read slot of 512       1,243
                                                 pixels, each with its row tags, the
                                                 read slot also with its frame's
-                                                configuration
-``g_strip[k].u_feeder``    ``strip_feeder``     strip of tile ``k`` (0 to 7) at 4    63 each
+                                                configuration and each feeder's
+                                                subtree terms
+``g_strip[k].u_feeder``    ``strip_feeder``     strip of tile ``k`` (0 to 7) at 4    72 each
                                                 pixels a cycle, 20 beats a row,
                                                 flush rows, pin registers toward
                                                 the tile
@@ -267,14 +268,47 @@ with the feeder's own counter as its select.
 
 The select is an 8-bit index into the padded slot of 256 groups, in which
 indices 2 to 129 are the image's 128 groups and every other index reads zero.
-Since release 1.3 the multiplexer (``group_select``) is a tree of 2-to-1
-selections on that index: bit 0 chooses between neighbouring groups at the
-leaves, and bit ``l`` between the two halves at level ``l + 1``. Each node is a
-kept net, so that synthesis builds it as a selection on one select bit and
-keeps no decoded group enable, whose wires across the spine overflowed the
-global route in releases 1.0 to 1.2. Because bit 0 changes at every beat, all
-leaves of a tree switch at every beat: the eight trees draw 3.4 mW at full
-load, against 0.35 mW for the decoded multiplexers.
+The multiplexer (``group_select``) is a tree of 2-to-1 selections on that
+index: bit 0 chooses between neighbouring groups at the leaves, and bit ``l``
+between the two halves at level ``l + 1``. Each node is a kept net, so that
+synthesis builds it as a selection on one select bit and keeps no decoded
+group enable, whose wires across the spine overflowed the global route in
+releases 1.0 to 1.2.
+
+Since release 1.4 the tree is cut at level 4 (``SPLIT``). Below the cut it is
+made of 16 subtrees of 16 groups, of which subtrees 0 to 8 hold image groups.
+Each of these nine reads index bits 0 to 3 through its own gated selects, the
+bits ANDed with the subtree's term, which is true when index bits 7 to 4 equal
+the subtree's number. The complement pin of each node in the subtree takes the
+inverse of the gated select. A subtree that is not indexed therefore holds its
+select pins and nodes still, and only the indexed subtree and one path above
+it switch at a beat. The seven pad subtrees fold to zero and have no term. The
+levels above the cut read index bits 4 to 7 directly, as before. Terms, gated
+selects and their complements are kept nets.
+
+The terms are registered, so that only the choice of the row's own vector and
+the gating gate lie between a register and the leaves:
+
+=====================  ====================  ===============================  ===========
+Register               Instance              Loaded                           Bits
+=====================  ====================  ===============================  ===========
+``terms_n``            ``u_row_assembler``   with ``offset_n``, when a row    9 a feeder,
+                                             is copied into the read slot,    stored
+                                             with the terms of the feeder's   inverted
+                                             first index ``{0, offset}``
+``position_terms``     ``g_strip[k].         with ``position``, at every      9
+                       u_feeder``            loaded beat, with the terms of
+                                             ``select + 1``
+=====================  ====================  ===============================  ===========
+
+A feeder takes the read slot's vector at a row boundary and its own vector at
+every other beat, exactly as it takes ``read_offset`` and ``position`` for the
+index. Both registers are loaded in every cycle in which their index register
+is, reset included, so a term vector always belongs to the index beside it.
+The slot's term of subtree 8 is always zero, since a row's first index is at
+most 127. The terms affect only which subtrees switch: every port sequence of
+the top equals release 1.3's, cycle by cycle, from the first reset
+cycle on.
 
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
