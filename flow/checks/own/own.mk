@@ -17,7 +17,11 @@ OWN_CELL_LEFS := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p
 .PHONY: own-checks-a own-checks-a-bad own-scan own-scan-bad own-xstate own-xstate-bad own-slvt own-slvt-bad
 .PHONY: own-grt-overflow own-grt-overflow-bad own-selection own-selection-bad
 
-own-checks-a: own-scan own-xstate own-slvt own-grt-overflow own-selection
+# each check runs whatever the one before gave
+own-checks-a:
+	@status=0; for check in own-scan own-xstate own-slvt own-grt-overflow own-selection; do \
+	  $(MAKE) --no-print-directory $$check || status=1; done; \
+	  exit $$status
 
 own-checks-a-bad: own-scan-bad own-xstate-bad own-slvt-bad own-grt-overflow-bad own-selection-bad
 
