@@ -344,4 +344,6 @@ include tests/ci.mk
 
 # every own check of the project
 .PHONY: own-checks
-own-checks: own-checks-a own-checks-b
+own-checks:
+	@status=0; for part in own-checks-a own-checks-b; do $(MAKE) --no-print-directory $$part || status=1; done; \
+	  exit $$status
