@@ -13,8 +13,10 @@ the design was built, each with the case that required it. DR-23 to DR-30 are
 the faults found by reading the first signed-off layouts. DR-31 is the case
 that the change of release 1.1 (the pass count in the end-of-frame record)
 could break. PR-1 to PR-5 are the faults found in the plan of release 1.2
-(power recovery in the tile's storage), and RR-1 to RR-5 those found in the
-plan of release 1.3 (the top's spine routed without global-route overflow).
+(power recovery in the tile's storage), RR-1 to RR-5 those found in the
+plan of release 1.3 (the top's spine routed without global-route overflow),
+and SR-1 to SR-5 those found in the plan of release 1.4 (the selection trees
+switched only along the indexed path).
 The bench runs
 named below are runs of the top-level testbench against the reference model.
 The last column says whether the covering checks have been run. Every bench run
@@ -488,4 +490,80 @@ passes at the time of writing.
        on a GDS with one wire left out and a DEF with one digit changed;
        ``make formal-top-equiv`` and ``make formal-tree`` with their failing
        cases
+     - run, passes
+   * - SR-1
+     - Release 1.3's worst feeder path (+61.5 ps) runs from the row slot's
+       ``offset_n`` through the index choice, five buffers of bit 0 and eight
+       tree levels, under one stage above the floor of +30.7 ps. Combinational
+       terms put the buffering of the upper index bits, two term levels and
+       the gating gate on that path.
+     - medium
+     - Both forms were built for the trial and read with ``make
+       feeder-paths``. Combinational terms at level 3 reached +41.6 ps (bar
+       +45 ps). At level 4 they reached +69.1 ps, but the trial's setup was
+       +21.3 ps and the router's repair folded their kept terms into the
+       gated selects. The terms are registered, and the tree is cut at level
+       4.
+     - ``make feeder-paths`` on the trial layouts power-7 to power-10 and on
+       the clean build (run record Release 1.4)
+     - run. The clean build's worst feeder path is given in the run record.
+   * - SR-2
+     - Feeder 3 at level 3, frame A at offset 48 and frame B at offset 44.
+       Terms registered one beat ahead from the slot's old offset leave
+       subtree 5 closed when the boundary beat of B's first row selects index
+       44, so group 40 goes out in place of group 44. After reset the
+       register holds the terms of an offset that reset does not clear.
+     - medium
+     - The row assembler registers each feeder's term vector from
+       ``frame_offset`` beside ``offset_n`` when it copies a row, the feeder
+       registers the terms of ``select + 1`` beside ``position``, and the
+       boundary beat takes the slot's vector. Both load in every cycle their
+       index registers load, reset included.
+     - ``make formal-top-terms`` (the term registers equal the terms of their
+       index after a reset cycle and across every step; fails on a feeder
+       that registers the terms of ``select``); bench case offsets, chained
+       after cfgchange, whose frames change every feeder's offset to values
+       that are not multiples of 8 or 16 groups, back to back and after a
+       reset, and which fails on slot terms from the old offset, on slot
+       terms one copy late and on a feeder that keeps its own terms at a
+       boundary; at RTL and on the netlists (sign-off bench and gatesim)
+     - run, passes
+   * - SR-3
+     - The gating changes no output, so release 1.3's ungated tree passes
+       the tree proof, the top equivalence and a netlist check that looks
+       only for decoded enables. Leaf complement pins fed from the shared
+       inverted bit 0 still switch in every subtree, and a term held at 1
+       can't be seen by any bench.
+     - medium
+     - An isolation proof on ``group_select`` for each gated subtree, and a
+       netlist check that requires each node below the cut to read only its
+       own subtree's gated select and the inverse of that net.
+     - ``make formal-isolation`` (gated selects zero and nodes still in
+       every gated subtree while another is indexed), which fails on release
+       1.3's tree and with a term held at 1; ``make own-selection`` on the
+       synthesized and final netlists, which fails on release 1.2's and 1.3's
+       netlists, on the tree without kept nets, on complement pins from the
+       shared inverted bit and on a kept term without loads
+     - run, passes
+   * - SR-4
+     - The plan cut the selects' power from 1.42 to about 0.3 mW, but wire
+       is about 40% of their switched capacitance, and registered terms add
+       flops with their clock.
+     - low
+     - The estimate is 0.6 to 0.9 mW for the trees with their terms and 0.2
+       to 0.3 mW more for registered terms. Each trial layout's power was
+       read by sign-off's power check before the full run.
+     - sign-off's power on the trial layouts (power-3 to power-16) and of the
+       clean build; the own check power_ratio; ``make top-unit-power`` for
+       the trees and their terms
+     - run. Figures in the run record Release 1.4.
+   * - SR-5
+     - At level 3, 15 of the 32 subtrees lie wholly in the zero pad. Kept
+       terms and gated selects there would stay as about 75 dead cells a
+       feeder, and the upper index bits would drive 32 terms.
+     - low
+     - Only subtrees that hold image groups get a term (17 at level 3, 9 at
+       level 4). The pad subtrees keep plain selects and fold to zero.
+     - ``make own-selection`` fails on a kept net without loads, and its bad
+       input with one spare kept term fails under that rule alone
      - run, passes

@@ -45,7 +45,10 @@ nothing was padded.
 
 After layout the tile has 10,344 cells and the top 15,075 cells of its own,
 with the scan flip-flops and the buffers that the flow adds (release 1.0, flow
-summary in runs/). Release 1.1's ECO adds 101 cells to the tile.
+summary in runs/). Release 1.1's ECO adds 101 cells to the tile. In release
+1.4 synthesis gives the top 11,310 cells and 3,238 registers, the 144 more
+being the subtree term registers, and the top has 18,785 cells after layout
+(run signoff-39).
 
 Tile size
 ---------
@@ -459,7 +462,7 @@ Chain          Contents                               Registers
 tile, 0 to 3   a quarter of the tile's 3,204          about 800
 top, ``k``     tile ``k``'s four chains, then own     about 3,600
                segment ``k`` (a share of the top's
-               3,244)
+               3,238)
 =============  =====================================  ==============
 
 The own segments hold about 400 registers each. A full load of the longest

@@ -63,3 +63,23 @@ power-2,fd7e73c trial (density 0.60),merlot_aoi,power and slack only: 32.98 mW,5
 signoff-32,bc392ce (release 1.3 development),merlot_aoi,signed off: FAIL (levels); OPEN power goal,47.7,0.0,13.4,0,0,33240.9
 signoff-33,49eddf6 clean (release 1.3),thin_tile,signed off: PASS,31.6,0.0,14.9,0,0,2781.3
 signoff-34,49eddf6 clean (release 1.3),merlot_aoi,signed off: OPEN (power goal),47.7,0.0,13.4,0,0,33240.9
+power-3,11f98ab trial (combinational terms at level 3; tile views from the flow's extraction),merlot_aoi,power and slack only: 30.87 mW,-12.5,-32.8,13.7,4,,33240.9
+power-4,da98a3a trial (registered terms at level 3; tile views from the flow's extraction),merlot_aoi,power and slack only: 31.06 mW,30.4,0.0,13.6,21,,33240.9
+power-5,11f98ab trial (combinational terms at level 4; tile views from the flow's extraction),merlot_aoi,power and slack only: 31.00 mW,11.3,0.0,13.8,11,,33240.9
+grt-14,da98a3a trial (registered terms at level 4; tile views from the flow's extraction),merlot_aoi,global route,,,,17,,33240.9
+grt-15,da98a3a trial (registered terms at level 3 with a routing aim of 0.9; tile views from the flow's extraction),merlot_aoi,global route,,,,16,,33240.9
+grt-16,da98a3a trial (registered terms at level 4 with a routing aim of 0.9; tile views from the flow's extraction),merlot_aoi,global route,,,,1,,33240.9
+power-6,eca7415 trial (release 1.3 RTL on the same flow),merlot_aoi,power and slack only: 33.42 mW,47.7,0.0,13.4,0,,33240.9
+power-7,11f98ab trial (combinational terms at level 3),merlot_aoi,power and slack only: 30.91 mW,25.1,0.0,14.3,4,,33240.9
+power-8,11f98ab trial (combinational terms at level 4),merlot_aoi,power and slack only: 31.18 mW,21.3,0.0,14.2,14,,33240.9
+power-9,da98a3a trial (registered terms at level 3),merlot_aoi,power and slack only: 31.25 mW,15.9,0.0,13.4,8,,33240.9
+power-10,da98a3a trial (registered terms at level 4),merlot_aoi,power and slack only: 31.14 mW,37.7,0.0,13.3,20,,33240.9
+power-11,da98a3a trial (registered terms at level 3 with a routing aim of 0.9),merlot_aoi,power and slack only: 31.37 mW,25.9,0.0,14.2,11,,33240.9
+power-12,da98a3a trial (registered terms at level 4 with a routing aim of 0.9),merlot_aoi,power and slack only: 31.29 mW,32.1,0.0,13.4,13,,33240.9
+power-13,da98a3a trial (level 4 with a routing aim of 0.9 and swelling coefficient 4),merlot_aoi,power and slack only: 31.16 mW,9.4,0.0,13.6,12,,33240.9
+power-14,da98a3a trial (level 4 with the subtree nodes padded by two sites),merlot_aoi,power and slack only: 31.22 mW,50.7,0.0,14.4,14,,33240.9
+power-15,da98a3a trial (level 4 with the subtree nodes padded and a routing aim of 0.9),merlot_aoi,power and slack only: 31.16 mW,16.8,0.0,14.0,20,,33240.9
+power-16,da98a3a trial (level 4 with the subtree nodes and the slot flops padded),merlot_aoi,power and slack only: 31.32 mW,58.3,0.0,13.0,15,,33240.9
+signoff-35,4fe2c0f (release 1.4 development),merlot_aoi,signed off: FAIL (levels),37.7,0.0,13.3,20,0,33240.9
+signoff-36,0ea3109 clean (release 1.4),thin_tile,signed off: PASS,31.6,0.0,14.9,0,0,2781.3
+signoff-37,0ea3109 clean (release 1.4),merlot_aoi,signed off: PASS,37.7,0.0,13.3,20,0,33240.9
