@@ -441,15 +441,56 @@ on VDD and 1.08% on VSS of 0.7 V (0.87% and 0.98% before), and the hand-off's
 ``ir/`` maps of the top are new. The package requirements above are
 unchanged.
 
+Release 1.4
+-----------
+
+Release 1.4 changes only the top's netlist and layout. Each feeder's
+selection tree is cut at level 4, and below the cut only the indexed subtree
+reads the index, through selects gated by registered subtree terms
+(Specification, Row slots). The function is release 1.3's cycle by cycle at
+every port, and the tile is release 1.3's.
+
+==========================  ===================================================
+View                        Release 1.4 against release 1.3
+==========================  ===================================================
+tile GDS, netlist, DEF,     unchanged: netlist and DEF equal byte for byte,
+SPEF, LEF, Liberty          GDS equal on every layer
+block GDS, netlist, DEF,    new: the top synthesized again with the gated
+SPEF                        trees and 144 term registers, and laid out again
+block LEF                   unchanged, byte for byte
+block Liberty               written again; new delays on the same pins and
+                            arcs
+SDC of both levels          unchanged
+power and IR maps           new figures, below
+scan chains                 tile chains of 801 registers, unchanged; top
+                            chains of 3,609 or 3,608 (3,591 or 3,590 in
+                            release 1.3), since the term registers join the
+                            top's segments
+==========================  ===================================================
+
+An integrator who kept release 1.3's block needs the block's netlist, GDS,
+SPEF, Liberty, IR maps and power reports again, and new test patterns for
+the top's longer chains. Pins, outline, supply straps, port budgets and the
+tile's chains are the same.
+
+At the typical corner, with activity from the simulator on release 1.4's
+final netlists, the block draws 32.8 mW of standard-cell power on the
+sustained workload (clock tree 6.0 mW, registers 19.1 mW, logic 7.8 mW),
+against 35.1 mW in release 1.3, and 3.85 mW idle, 11.7% of the full load. The
+feeders' selection trees with their terms take 0.83 mW of it (3.42 mW in
+release 1.3). The static drop at 1.25 times peak, both levels added, is 0.90%
+on VDD and 1.06% on VSS of 0.7 V (1.00% and 1.08% before), and the hand-off's
+``ir/`` maps and ``power/`` reports of the top are new. The package
+requirements above are unchanged.
+
 Not signed off
 --------------
 
-Both levels give ``SIGNOFF PASS`` at releases 1.0 to 1.2, with the power
-goals at release 1.2, and the project's own checks pass on each. In release
-1.3 the tile signs off and the top's sign-off is open on its power at full
-load, 33.4 mW against release 1.3's goal of 31.4 mW, and the project's power
-check reads the block above its bar of 33.1 mW; both stand on the pending
-list. The top's first global route has no overflow since release 1.3. Open
-items
-and known weaknesses are listed in the README, section Open items and known
+Both levels give ``SIGNOFF PASS`` at releases 1.0 to 1.2 and at release
+1.4, with the power goals from release 1.2 on. In release 1.3 the top's
+sign-off was open on its power at full load, which release 1.4 meets. The
+top's first global route has 20 tracks of overflow in release 1.4 (none in
+release 1.3, 32 in release 1.2), which the detailed router clears; it stands
+on the pending list, and the project's own check of it fails. Open items and
+known weaknesses are listed in the README, section Open items and known
 weaknesses.

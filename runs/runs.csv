@@ -83,3 +83,5 @@ power-16,da98a3a trial (level 4 with the subtree nodes and the slot flops padded
 signoff-35,4fe2c0f (release 1.4 development),merlot_aoi,signed off: FAIL (levels),37.7,0.0,13.3,20,0,33240.9
 signoff-36,0ea3109 clean (release 1.4),thin_tile,signed off: PASS,31.6,0.0,14.9,0,0,2781.3
 signoff-37,0ea3109 clean (release 1.4),merlot_aoi,signed off: PASS,37.7,0.0,13.3,20,0,33240.9
+signoff-38,80ec5c5 clean (release 1.4),thin_tile,signed off: PASS,31.6,0.0,14.9,0,0,2781.3
+signoff-39,80ec5c5 clean (release 1.4),merlot_aoi,signed off: PASS,37.7,0.0,13.3,20,0,33240.9
