@@ -1,0 +1,422 @@
+Release notes
+=============
+
+Each release of Merlot-AOI is a commit of the main branch and is rebuilt from
+a clean checkout of that commit (README, section Rebuilding a release). A
+section here gives a release's status as it was recorded and its figures
+against the release before it, and the run record of the same name gives its
+runs in full.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 76c4e93. It cuts each feeder's selection tree at level
+4 and gates the selects of the nine lower subtrees that hold image groups
+with registered subtree terms, so that only the indexed subtree and its path
+switch at a beat. The change is in the top's RTL only and adds 144 term
+registers. The tile, outline, tile placement, pins, power grid, layer
+reserves and placement density are release 1.3's.
+
+From a clean checkout of commit 80ec5c5 with an empty build folder, ``make
+signoff`` gives ``SIGNOFF PASS`` for ``thin_tile`` and ``merlot_aoi`` (runs
+signoff-38 and signoff-39), with the block's power at 31.1 mW against the goal
+of 31.4 mW (33.4 mW in release 1.3), and ``signoff run --release`` passes at
+both levels. The project's power check reads the block's full load at
+32.85 mW against its bar of 33.1 mW, and every own check passes but one. Two
+items stand in ``signoff/pending`` (section Open items). The first global
+route of the top overflows again by 20 tracks after four placement attempts,
+and the detailed router clears the overflow. The block idle reads 3.848 mW
+against release 1.4's bar of 3.81 mW, all of the rise in the clock tree, and
+no attempt to cut it was made. ``make handoff`` builds release 1.4's views
+and ``make handoff-sdc-check`` passes. ``make formal`` proves the top's RTL
+equal to release 1.3's and to release 1.2's with the term registers'
+invariant, the tree equal to the part-select, and the gated subtrees
+isolated. ``make tile-compare`` finds the tile equal to release 1.3's. The
+run record Release 1.4 gives the trials of both forms, the choice of split
+and form, the overflow and the attempts, timing, power by unit, the proofs
+and the hand-off. The commits from 80ec5c5 to 76c4e93 change only the pending
+list and documents.
+
+Release 1.4's figures come from its clean run (signoff-38 and signoff-39 and
+the own checks of ``make signoff`` and ``make handoff``), release 1.3's from
+its clean run (signoff-33 and signoff-34 and the own checks of that run). The
+trees' share is from ``make top-unit-power`` on each clean build's sustained
+run.
+
+========================================  ====================  ====================
+Figure                                    Release 1.3           Release 1.4
+========================================  ====================  ====================
+block power, sign-off (goal 31.4 mW)      33.4 mW               31.1 mW
+block full load, own check (33.1 mW)      35.13 mW              32.85 mW
+block idle (3.81 mW), share of full load  3.78 mW, 10.8%        3.848 mW, 11.7%
+top's own cells at full load              6.45 mW               4.17 mW
+selection trees with their terms          3.42 mW               0.83 mW
+first global route of the top, overflow   0                     20 tracks (M4 11,
+                                                                M2 6, M6 3)
+peak horizontal wires across the spine    654 at x = 123.1 um   719 at x = 112.3 um
+top setup at SS, hold at FF               +47.7 ps, +13.4 ps    +37.7 ps, +13.3 ps
+worst feeder path at SS (flat)            +61.5 ps              +46.1 ps
+flat timing, hold FF func, shift          +13.4 ps, +13.4 ps    +13.3 ps, +13.3 ps
+clock skew across the hierarchy           28.2 ps, 30.7 ps      39.7 ps, 38.3 ps
+(``make clock-skew``, SS, FF)
+IR drop at peak, top                      0.57%                 0.55%
+static drop at 1.25 x peak, VDD, VSS      1.00%, 1.08%          0.90%, 1.06%
+top registers                             3,094                 3,238
+top cells after synthesis, layout         10,313, 16,774        11,310, 18,785
+slot region, box round the slot flops     54% of 2,580 um2      56% of 2,796 um2
+SLVT share of the top's cells             8.9%                  8.0%
+tile                                      equal to release 1.2  equal (netlist, DEF,
+                                                                GDS by layer XOR)
+========================================  ====================  ====================
+
+Each subtree below level 4 now switches only while it is indexed, which
+takes the trees' power back near the plan's estimate. The gated subtrees
+gather each subtree's slot bits and nodes into one cluster, so the slot is
+laid out in index order and the first global route overflows again in the
+strap columns of the slot region.
+
+Skew across the hierarchy is answered by ``make clock-skew``, which takes the
+clock arrival at all 28,870 registers of both levels, midway between early and
+late so that the 5% derates cancel, with every parasitic read. The own check
+``flat_skew`` takes late arrivals only. In release 1.0 it read 42.8 ps (SS)
+and 45.4 ps (FF) because its session dropped each tile's clock input wire when
+it read the top's parasitics a second time. That session now reads the tiles'
+parasitics again, and gives 28.4 ps and 32.2 ps on the same files. Both
+figures stay checked against 100 ps (run record Clock skew across the
+hierarchy).
+
+Static drop at 1.25 times peak power, in percent of 0.7 V, is taken from the
+sign-off runs signoff-38 and signoff-39 and scaled by ``make handoff-ir``
+(1.25 times, and 1.043 for the hottest tile in the block's run, run record
+Release 1.4).
+
+==========  ======  ======  ==========================
+Level       VDD     VSS     Share at 1.25 times peak
+==========  ======  ======  ==========================
+tile        0.33%   0.34%   1.75%
+top         0.57%   0.71%   1.25%
+together    0.90%   1.06%   3%
+==========  ======  ======  ==========================
+
+Standard-cell power at TT (0.7 V, 25 C), with activity from the simulator on
+the final netlists of release 1.4, is taken from ``make handoff-power``.
+Release 1.3's block drew 35.13 mW at full load and 3.78 mW idle, release
+1.2's 32.10 mW and 3.74 mW, and release 1.0's and 1.1's 61.0 mW and 3.9 mW
+(run record Idle and full-load power).
+
+==========  ==========  ==========  ==========  ==========  =========
+Level       Clock tree  Registers   Logic       Full load   Idle
+==========  ==========  ==========  ==========  ==========  =========
+block       5.97 mW     19.05 mW    7.82 mW     32.85 mW    3.85 mW
+tile alone  0.61 mW     2.10 mW     0.78 mW     3.49 mW     0.35 mW
+==========  ==========  ==========  ==========  ==========  =========
+
+Release 1.3
+-----------
+
+Release 1.3 is commit eca7415. It routes the top's spine without global-route
+overflow. Each strip feeder selects its group of the read slot through a tree
+of 2-to-1 selections on its index, in place of the decoded multiplexer that
+synthesis built before, and the top's cells are placed at a density of 50%.
+The change is combinational, and the tile, outline, tile placement, pins,
+power grid and layer reserves are release 1.2's.
+
+From a clean checkout of commit 49eddf6 with an empty build folder, ``make
+signoff`` gives ``SIGNOFF PASS`` for ``thin_tile`` and ``SIGNOFF OPEN`` for
+``merlot_aoi``, whose one open item is its power at full load, 33.4 mW against
+release 1.3's goal of 31.4 mW. The project's power check reads the block's
+full load at 35.1 mW against its bar of 33.1 mW, and every other own check
+passes, the first global route's overflow check among them (0 tracks, 32 in
+release 1.2). ``signoff run --release`` passes for the tile and fails for the
+top on that open item. Both power items stood in ``signoff/pending`` at this
+release. Every leaf of the selection trees switches at each beat, which the
+plan did not count, and three attempts to cut it missed. ``make handoff``
+builds release 1.3's views and ``make handoff-sdc-check`` passes. ``make
+formal`` proves the top's RTL equal to release 1.2's and the tree equal to the
+part-select it replaces, and ``make tile-compare`` finds the tile equal to
+release 1.2's. The run record Release 1.3 gives the crossings and overflow
+before and after, the trials, timing, power, the proofs and the hand-off.
+
+Release 1.3's figures come from its clean run (signoff-33 and signoff-34 and
+the own checks of that run), release 1.2's from its clean run (signoff-28 and
+signoff-29 and the own checks of that run). The feeders' share is from ``make
+top-unit-power`` on each clean build's sustained run.
+
+========================================  ====================  ====================
+Figure                                    Release 1.2           Release 1.3
+========================================  ====================  ====================
+first global route of the top, overflow   32 tracks (M4 22,     0
+                                          M6 8, M2 2)
+peak horizontal wires across the spine    948 at x = 96.3 um    654 at x = 123.1 um
+decoded group enables in the netlist      383                   0
+block power, sign-off (goal 31.4 mW)      30.4 mW               33.4 mW
+block full load, own check (33.1 mW)      32.10 mW              35.13 mW
+block idle, share of full load            3.74 mW, 11.6%        3.78 mW, 10.8%
+top's own cells at full load              3.42 mW               6.45 mW
+feeders' group selection at full load     0.35 mW               3.42 mW
+top setup at SS, hold at FF               +40.7 ps, +12.6 ps    +47.7 ps, +13.4 ps
+worst feeder path at SS (flat)            +50.4 ps              +61.5 ps
+flat timing, hold FF func, shift          +12.6 ps, +8.5 ps     +13.4 ps, +13.4 ps
+clock skew across the hierarchy           34.8 ps, 31.5 ps      28.2 ps, 30.7 ps
+(``make clock-skew``, SS, FF)
+IR drop at peak, top                      0.49%                 0.57%
+top cells after synthesis, layout         8,367, 15,759         10,313, 16,774
+slot region, box round the slot flops     69% of 1,828 um2      54% of 2,580 um2
+SLVT share of the top's cells             6.7%                  8.9%
+tile                                      as signed off         equal (netlist, DEF,
+                                                                GDS by layer XOR)
+========================================  ====================  ====================
+
+The tree takes the decoded enables out of the spine and keeps each slot bit's
+leaves near its register, and the lower placement density spreads the trees'
+cells into rows that stayed free, so the first global route is clear. Each
+tree switches all its leaves at every beat, so the top's own power nearly
+doubles.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 3a7cd31. It lowers the tile's power and keeps release
+1.1's function, ports, pins, outline, floorplan and power grid and the top's
+RTL. The stages' and the classifier's lines keep their tap positions as
+registers and hold the positions between them in nine rings of 15 words, each
+word clocked once in 15 advances through one clock gate per word index, and
+each queue entry is clocked only when it is written.
+
+From a clean checkout of commit 8f96d95 with an empty build folder, ``make
+signoff`` gives ``SIGNOFF PASS`` for ``thin_tile`` and ``merlot_aoi`` with the
+power goals (runs signoff-28 and signoff-29, tile 3.37 mW against 4.82 mW,
+block 30.4 mW against 41.9 mW), every one of the project's own checks passes,
+and ``signoff run --release`` passes at both levels. ``make handoff`` builds
+release 1.2's views and ``make handoff-sdc-check`` passes. ``make formal``
+proves every ring and the queue equal to release 1.1's storage outside reset.
+The whole tile from reset is not proved (section Open items). The commits from
+8f96d95 to 3a7cd31 change only the proofs, the landing check and the IR
+checks' bad input, and later ones only documents and run records. The run
+record Release 1.2 gives the power by unit before and after, the verdicts, the
+own checks, the hand-off and the proofs.
+
+Release 1.2's function is release 1.1's. The end-of-frame record's pass count,
+which release 1.1 added as an ECO, is part of the RTL, the model, both benches
+and the cases on the main branch. Each release is rebuilt from its own commit.
+
+Release 1.2's figures come from its clean run (signoff-28 and signoff-29 and
+the own checks of that run), release 1.1's from its clean run (signoff-21 and
+signoff-22 and the own checks on the ECO's layouts, run record Release 1.1).
+The power by unit is the mean tile in the block's sustained run (``make
+unit-power``).
+
+========================================  ====================  ====================
+Figure                                    Release 1.1           Release 1.2
+========================================  ====================  ====================
+tile power, sign-off (goal 4.82 mW)       7.07 mW               3.37 mW
+block power, sign-off (goal 41.9 mW)      59.9 mW               30.4 mW
+block full load, own check (42.7 mW)      61.04 mW              32.10 mW
+block idle, share of full load            3.93 mW, 6.4%         3.74 mW, 11.6%
+tile by unit: clock pins, register        3.31, 1.74, 0.75,     1.20, 0.97, 0.82,
+data, logic, clock tree                   1.41 mW (7.21)        0.61 mW (3.59)
+tile setup at SS, hold at FF              +37.0 ps, +17.4 ps    +31.6 ps, +14.9 ps
+top setup at SS, hold at FF               +50.0 ps, +13.1 ps    +40.7 ps, +12.6 ps
+flat timing, setup func SS, hold FF       +37.0 ps, +13.1 ps    +31.6 ps, +12.6 ps
+clock skew in a tile                      9.8 ps                19.0 ps
+clock skew across the hierarchy           27.5 ps, 29.0 ps      34.8 ps, 31.5 ps
+(``make clock-skew``, SS, FF)
+IR drop at peak, tile / top               0.46% / 0.81%         0.26% / 0.49%
+tile cells after layout                   10,451                11,246
+tile registers, clock gates               3,200, 1              3,204, 32
+tile utilization placed, routed           70%, 75%              71%, 78%
+tile mutants caught (draw of 30)          29                    28
+========================================  ====================  ====================
+
+The tile's skew doubles because the word and entry gates add a second level
+of gating, which the tree balances to within 19 ps. The tile's worst setup
+path is now stage 7's decision (``line_near`` to ``result``), a path that the
+change does not touch, in a new placement at 78% utilization.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit e2e3a6a. It puts the pass count with which each frame
+was thinned into bits 39:36 of the tile's end-of-frame record, as a functional
+ECO on release 1.0's routed tile. The ECO adds 101 cells in free sites, moves,
+resizes or removes no cell and routes 186 nets again, and the top's own
+netlist and layout are left as they were (run record End-of-frame pass count
+ECO).
+
+From a clean checkout of that commit with an empty build folder, ``make
+signoff`` rebuilds and signs off release 1.0 and then the ECO, at both levels.
+It gives ``SIGNOFF PASS`` for ``thin_tile``, ``merlot_aoi``, ``thin_tile_eco``
+and ``merlot_aoi_eco`` (runs signoff-19 to signoff-22, at commit 0c01dab), with
+every one of the project's own checks passing on both hierarchies, and
+``signoff run --release`` passes on the ECO's configurations. ``make handoff``
+builds release 1.1's views and ``make handoff-sdc-check`` passes (at e2e3a6a,
+which mends the hand-off's IR script). The run record Release 1.1 gives the
+verdict lines, the own checks and the hand-off.
+
+Both releases' figures come from the clean ``make signoff`` of commit 0c01dab
+(signoff-19 and signoff-20 for release 1.0, which repeat signoff-15 and
+signoff-16, and signoff-21 and signoff-22 for the ECO's configurations), with
+the own checks of the same run.
+
+========================================  ====================  ====================
+Figure                                    Release 1.0           Release 1.1
+========================================  ====================  ====================
+tile setup at SS, hold at FF              +42.5 ps, +17.4 ps    +37.0 ps, +17.4 ps
+top setup at SS, hold at FF               +50.0 ps, +13.1 ps    +50.0 ps, +13.1 ps
+flat timing, setup func SS, hold FF       +43.6 ps, +13.1 ps    +37.0 ps, +13.1 ps
+clock skew in a tile                      9.7 ps                9.8 ps
+clock skew across the hierarchy           27.5 ps, 29.1 ps      27.5 ps, 29.0 ps
+(``make clock-skew``, SS, FF)
+IR drop at peak, tile / top               0.46% / 0.81%         0.46% / 0.81%
+idle / full load (own check, TT)          3.93 / 61.03 mW       3.93 / 61.04 mW
+tile cells after layout                   10,350                10,451
+ECO: cells added, moved, removed,                               101, 0, 0, 0
+resized (goals 101, 0, 0, 0)
+ECO: nets routed again (goal 190)                               186
+tile mutants caught (draw of 30)          29                    29
+========================================  ====================  ====================
+
+The tile's setup slack falls by 5.5 ps on a path that the ECO does not change
+(``end_valid`` into a queue entry), whose register drives one more load. The
+own checks' power session now reads the tiles' parasitics again, as the flat
+sessions do, so release 1.0's idle and full load read 3.93 and 61.03 mW here
+against 3.90 and 60.99 mW in its release run.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 9b993ac. From a clean checkout of that commit with an
+empty build folder, ``make signoff`` gives ``SIGNOFF PASS`` at both levels
+(runs signoff-15 for the tile and signoff-16 for the top in the run table,
+with their figures in the table of sign-off figures), every one of the
+project's own checks passes on that run's databases, flat timing across the
+hierarchy included, and ``signoff run --release`` passes at both levels.
+``make handoff`` then built every hand-off view, and the hand-off constraints
+gave the sign-off's worst slack in a bare timing session (``make
+handoff-sdc-check``, within 1 ps at SS and FF in both modes). The run record
+Release 1.0 gives the verdict lines, the own checks and the hand-off listing.
+One item of the closure stayed open in ``signoff/pending``, the project's own
+and outside the sign-off's checks. The top still reached detailed routing
+with global-route overflow, which the detailed router clears.
+
+Release 1.0's RTL was frozen at commit daea58e, with one later change for a
+sign-off report (run record RTL freeze). Since then the tile's RTL has changed
+in its end-of-frame record in release 1.1 and its storage in release 1.2
+(commit 64e97a1), and the top's RTL in the feeders' group selection in release
+1.3 (commit 5eac34e). The outlines are fixed since the freeze at 52.738 x
+52.738 um (2,781 um2) for the tile and 236.304 x 140.670 um (33,241 um2) for
+the top, both given as explicit die areas in the flow.
+
+The design is far smaller than the requirements' estimate (8,553 cells per
+tile against about 28,000, 8,353 in the top against about 11,000), because
+each thinning stage shares its line buffer with the next stage and stores codes
+in 1 to 3 bits. The run record Stage count from the first synthesis gives the
+counts and the choice of seven stages. The locked ``cells`` figures (56,000
+and 22,000) are twice the requirements' estimates, and the configurations hold
+synthesis to 1.5 times the estimates instead (``size_ratio = 0.75``).
+
+Open items
+----------
+
+The README lists each open item and known weakness in one line. Each is given
+here with its cause and the runs behind it.
+
+- The top's first global route overflows by 20 tracks (M4 11, M2 6, M6 3),
+  all in the M5 strap columns of the slot region. Release 1.3 had none, and
+  the detailed router clears them. Each gated subtree gathers its slot bits
+  and the eight feeders' nodes of that subtree into one cluster, so the slot
+  is laid out in index order, and the fill slot's shift chains and the trees'
+  upper levels then cross every strap column of the slot region. A routing
+  aim of 0.9 for placement, steeper cell swelling, and padding of the subtree
+  nodes and of the slot flops left 12 to 20 tracks, within the scatter
+  between placements, and none is kept (run record Release 1.4). The item
+  stands in ``signoff/pending`` as ``grt_overflow``, and the project's own
+  check grt_overflow fails on it, so ``make signoff`` exits non-zero although
+  both levels sign off. Zero needs fewer horizontal wires across the slot
+  region than a slot in index order carries, or a taller spine than the
+  locked outline.
+- Release 1.3's power goals are met in release 1.4 with small margins,
+  sign-off's 31.1 mW against 31.4 mW and the power check's 32.85 mW against
+  33.1 mW. The block idle reads 3.848 mW against release 1.4's bar of
+  3.81 mW, 2.9% over release 1.2's 3.74 mW. The idle reports of releases 1.3
+  and 1.4 differ in the clock tree alone (1.560 against 1.491 mW), and the
+  top's tree has 23 more buffers on the branches that run at idle with the
+  same sinks. That the tree builder adds them to balance the larger gated
+  branches is reasoned, not traced. No attempt to cut it was made, and the
+  item stands in ``signoff/pending`` as ``power_idle``.
+- The choice of registered terms rests on one trial placement of each form.
+  Combinational terms at level 4 met the bar of +45 ps on every feeder's
+  worst path (+69.1 ps) but not the top's setup floor (+21.3 ps), and their
+  kept terms were folded by the router's repair. The feeders' worst paths
+  moved by 20 to 40 ps between placements of the same netlist.
+- The row slot's term register of subtree 8 is always loaded with zero, since
+  a row's first index is at most 127. The eight such flops are kept.
+- The flow's stamps hold the thread count, so ``make handoff`` and the other
+  targets that reach the layout must run with the thread count of ``make
+  signoff`` (8). A first clean run of release 1.4 (0ea3109, runs signoff-36
+  and signoff-37) ran ``make handoff`` at 4 threads, which laid both levels
+  out again, and the hand-off refused the GDS that its sign-off runs had not
+  read. That run is kept only as a record.
+- The bench case offsets catches a term vector taken from the slot's old
+  offset, one copy late, or the feeder's own at a boundary. A slot vector
+  that followed ``frame_offset`` in every cycle, not only at the copy, is
+  not caught by any case built so far. It differs only when a feeder starts
+  a frame's last row two or more cycles after the next frame's first beat
+  arrives, which no run did. The term register induction of ``make formal``
+  rejects it (the slot's step fails), as a run by hand on that copy of the
+  RTL showed. The copy is not among ``make formal``'s bad inputs.
+- Two mutants survive in the tile's draw. The west edge mask of thinning
+  stage 3 changes codes at strip column 0 alone in every case run, and has no
+  test that kills it and no proof. Bit 1 of stage 4's east neighbour stuck at
+  1, new in release 1.2's draw, is proved equivalent by ``make formal`` for
+  every start whose line holds legal codes, and differs only for contents left
+  from power-up, which by reasoning never reach a port (run record Mutants).
+  The top's draw in release 1.3 left three survivors. A tree node with one
+  bit inverted is read by no bench run and rejected by the tree proof. Word
+  7's gate enable without ``advance`` in one tile is proved equal on the
+  ring's read data once every word is written after reset. The strip feeder's
+  ``pre_done`` set on every boundary is proved equivalent as before. Release
+  1.4's draw leaves the last two, settled by the same proofs, and takes one
+  term comparator with index bit 7 stuck at 0 as equivalent. ``make
+  formal-term-bit`` rejects it for each of the nine subtrees.
+- The whole tile is not proved equal to release 1.1's at its ports from
+  reset. ``make formal-tile-miter`` is not decided in 20 minutes (no
+  difference in 152 steps of bounded search, before any record can leave the
+  tile). The rings are proved equal to the shifting positions outside reset,
+  and after a reset they differ from release 1.1's lines for up to 22
+  advances. That this never reaches a port rests on the first-row masks, the
+  bench's reset runs (reset_mid, reset_stall, reset_random at RTL and on the
+  netlists) and reasoning. Shift mode is not in the proofs.
+- The ``advance`` term of the word and entry gates' enables matters only
+  while reset is asserted, since the gates sit behind the root gate. Its
+  mutant on one word gate is proved to change only ring contents that are
+  written again before they are read. That the words left from before a
+  reset never reach a port is argued, not proved.
+- The frame order check, which shows that every end-of-frame record is
+  written 22 advances before the next frame's first row reloads the frame
+  copy, binds a checker inside the tile and so runs on the RTL alone (``make
+  frame-order``). Sign-off's design check refuses a bench that reaches inside
+  the design, and on netlists the order is covered only by the field's
+  comparison in the bench runs.
+- The new field's bit 3 stuck at 0 cannot be caught by any input that the
+  interface allows, since no pass count from 1 to 7 sets it. Sign-off's draw
+  did not take it, and it would survive if it did (run record End-of-frame
+  pass count ECO).
+- Release 1.1's top configuration kept ports, netlist and clock tree in its
+  [frozen] table, with release 1.0's netlist as the start, because sign-off
+  refuses a start that equals the final layout. ``make eco-top`` at e2e3a6a
+  holds the top's DEF and netlist byte-equal to release 1.0's instead.
+- The tile's views read up to 39 ps pessimistic against flat timing on input
+  pins with much slack, which the view correlation check reports but does not
+  judge (run record Tile timing views against flat timing). The cause, one
+  constraint per pin over all its registers, is by reasoning.
+- The top's drop meets its 1.0% share only if the package gives each bump a
+  pad over at least 10 um of its M9 strap (integration notes, section Power).
+  One feed point a bump gives 1.17% (run record Static drop at 1.25 times
+  peak).
+- The flow's own constraints time ``scan_en`` at the core period, which no
+  mode does, so the flow's summary WNS shows a miss on ``scan_en`` that
+  neither mode has. The flow's reports also give the functional mode's
+  figure.
+- The locked ``cells`` figures are twice the requirements' estimates, and
+  the design is about 100,000 cells in all, not 235,000.
