@@ -71,6 +71,12 @@ lib = { slow = "build/flow/thin_tile/thin_tile_slow.lib", typical = "build/flow/
 figure = "power_mw"
 max = 31.4
 
+# setup at SS in the functional mode at least release 1.3's floor, since placements
+# scatter the top's paths by 20 to 40 ps
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0307
+
 # holds synthesis to 1.5 times the requirements' estimate of 11,000 cells, half the locked figure
 [limits]
 size_ratio = 0.75

@@ -196,6 +196,8 @@ POWER_TOGGLE_ARGS = --period $$(echo "$(POWER_PERIOD_NS) * 1000" | bc) \
 # the block's standard-cell power at full load, 1 mW over release 1.2's 32.10 mW for the feeders' selection
 # trees, whose select bits change at every beat
 POWER_WORKLOAD_MW := 33.1
+# idle at most release 1.2's 3.74 mW and 2%
+POWER_IDLE_MW := 3.81
 
 .PHONY: own-power-ratio own-line-toggles
 own-line-toggles: own-views-b
@@ -214,7 +216,7 @@ $(POWER_OUT)/workload.power $(POWER_OUT)/idle.power &: $(POWER_OUT)/workload.sai
 own-power-ratio: own-line-toggles
 	@$(OWN_B_MAKE) $(POWER_OUT)/workload.power $(POWER_OUT)/idle.power
 	@python3 $(OWN_B_DIR)/power_ratio.py $(POWER_OUT)/idle.power $(POWER_OUT)/workload.power \
-	  --max-workload-mw $(POWER_WORKLOAD_MW)
+	  --max-workload-mw $(POWER_WORKLOAD_MW) --max-idle-mw $(POWER_IDLE_MW)
 
 # ir: maps and worst drops of the sign-off runs, the two levels added per rail
 IR_OUT ?= $(OWN_B_BUILD)/ir
@@ -275,17 +277,21 @@ own-line-toggles-bad: own-views-b
 	python3 $(OWN_B_TESTS)/ring_word_clock.py $(POWER_OUT)/workload.saif $(OWN_B_BAD)/ring/workload.saif 0
 	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_activity.py toggles $(OWN_B_BAD)/ring/workload.saif $(POWER_TOGGLE_ARGS),ring_writes)
 
-# the workload's activity copied for the idle window, and the workload's report with every figure 1.5 times
+# the workload's activity copied for the idle window, the workload's report with every figure 1.5 times, and
+# the idle report with every figure 3% higher, which only the idle bar can fail
 own-power-ratio-bad: own-views-b
 	@$(OWN_B_MAKE) $(POWER_OUT)/workload.power
 	mkdir -p $(OWN_B_BAD)/power
 	cp $(POWER_OUT)/workload.saif $(OWN_B_BAD)/power/idle.saif
 	@$(call own_b_power,$(OWN_B_BAD)/power/idle.saif,$(OWN_B_BAD)/power/idle.power)
 	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_ratio.py $(OWN_B_BAD)/power/idle.power $(POWER_OUT)/workload.power \
-	  --max-workload-mw $(POWER_WORKLOAD_MW),power_ratio)
+	  --max-workload-mw $(POWER_WORKLOAD_MW) --max-idle-mw $(POWER_IDLE_MW),power_ratio)
 	python3 $(OWN_B_TESTS)/power_scaled.py $(POWER_OUT)/workload.power $(OWN_B_BAD)/power/workload.power 1.5
 	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_ratio.py $(POWER_OUT)/idle.power $(OWN_B_BAD)/power/workload.power \
-	  --max-workload-mw $(POWER_WORKLOAD_MW),power_ratio)
+	  --max-workload-mw $(POWER_WORKLOAD_MW) --max-idle-mw $(POWER_IDLE_MW),power_ratio)
+	python3 $(OWN_B_TESTS)/power_scaled.py $(POWER_OUT)/idle.power $(OWN_B_BAD)/power/idle_high.power 1.03
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_ratio.py $(OWN_B_BAD)/power/idle_high.power $(POWER_OUT)/workload.power \
+	  --max-workload-mw $(POWER_WORKLOAD_MW) --max-idle-mw $(POWER_IDLE_MW),power_ratio)
 
 # every VDD point of the tile 16 mV lower, more than both levels' budget at peak (15.1 mV)
 own-ir-maps-bad: own-views-b

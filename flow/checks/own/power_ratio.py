@@ -24,6 +24,7 @@ parser.add_argument("idle", type=pathlib.Path)
 parser.add_argument("workload", type=pathlib.Path)
 parser.add_argument("--limit-pct", type=float, default=15.0)
 parser.add_argument("--max-workload-mw", type=float, help="bar on the sustained run's standard-cell power")
+parser.add_argument("--max-idle-mw", type=float, help="bar on the idle run's standard-cell power")
 arguments = parser.parse_args()
 
 idle = cell_power(arguments.idle)
@@ -38,6 +39,9 @@ bars = f"at most {arguments.limit_pct:g}%"
 if arguments.max_workload_mw is not None:
     passed = passed and workload * 1e3 <= arguments.max_workload_mw
     bars += f", workload at most {arguments.max_workload_mw:g} mW"
+if arguments.max_idle_mw is not None:
+    passed = passed and idle * 1e3 <= arguments.max_idle_mw
+    bars += f", idle at most {arguments.max_idle_mw:g} mW"
 verdict = "PASS" if passed else "FAIL"
 print(f"{verdict} power_ratio: idle {idle * 1e3:.3f} mW / workload {workload * 1e3:.3f} mW = {ratio:.1f}% ({bars})")
 sys.exit(0 if passed else 1)
