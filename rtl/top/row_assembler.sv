@@ -46,6 +46,10 @@ module row_assembler #(
   output logic [TILES-1:0][SUBTREES-1:0] read_terms
 );
 
+  // a first index is {1'b0, offset}, below 128, so the subtrees from 128 >> SPLIT up are never
+  // indexed at a row boundary and get no term register
+  localparam int REACHED = 128 >> SPLIT;
+
   logic                  fill_busy;
   logic                  fill_full;
   logic                  fill_sof;
@@ -75,8 +79,8 @@ module row_assembler #(
   logic [4:0]            min_width_n;
   logic [3:0]            pass_count_n;
   logic [TILES-1:0][6:0] offset_n;
-  logic [TILES-1:0][SUBTREES-1:0] frame_terms;
-  logic [TILES-1:0][SUBTREES-1:0] terms_n;
+  logic [TILES-1:0][REACHED-1:0] frame_terms;
+  logic [TILES-1:0][REACHED-1:0] terms_n;
 
   assign beat_ready = ~beat_first | ~fill_busy;
   assign write = beat_valid & beat_ready;
@@ -150,7 +154,7 @@ module row_assembler #(
   for (genvar k = 0; k < TILES; k++) begin : g_terms
     subtree_terms #(
       .SPLIT    (SPLIT),
-      .SUBTREES (SUBTREES)
+      .SUBTREES (REACHED)
     ) u_terms (
       .index ({1'b0, frame_offset[k]}),
       .terms (frame_terms[k])
@@ -192,6 +196,9 @@ module row_assembler #(
   assign read_min_width = ~min_width_n;
   assign read_pass_count = ~pass_count_n;
   assign read_offset = ~offset_n;
-  assign read_terms = ~terms_n;
+
+  for (genvar k = 0; k < TILES; k++) begin : g_read_terms
+    assign read_terms[k] = {{(SUBTREES - REACHED){1'b0}}, ~terms_n[k]};
+  end
 
 endmodule

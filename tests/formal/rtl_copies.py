@@ -36,7 +36,7 @@ FRAME_TERMS = """\
   for (genvar k = 0; k < TILES; k++) begin : g_terms
     subtree_terms #(
       .SPLIT    (SPLIT),
-      .SUBTREES (SUBTREES)
+      .SUBTREES (%s)
     ) u_terms (
       .index ({1'b0, frame_offset[k]}),
       .terms (frame_terms[k])
@@ -56,6 +56,19 @@ NEXT_TERMS = """\
 
 """
 
+READ_TERMS = """\
+  for (genvar k = 0; k < TILES; k++) begin : g_read_terms
+    assign read_terms[k] = {{(SUBTREES - REACHED){1'b0}}, ~terms_n[k]};
+  end
+"""
+
+# the feeder's side of the copy, the same in release 1.4
+FEEDER_ASSUMED = ("rtl/top/strip_feeder.sv", [
+    ("  assign terms = boundary ? read_terms : position_terms;\n", POSITION_TERMS),
+    ("    position_terms <= next_terms;\n", ""),
+    (NEXT_TERMS, ""),
+])
+
 GATED_NODE = "(tree[LOW + 4 +: 4] & {4{gated[PIN]}}) | (tree[LOW +: 4] & {4{gated_n[PIN]}});"
 TERM = "    assign terms[s] = index[7:SPLIT] == (8 - SPLIT)'(s);\n"
 
@@ -67,14 +80,26 @@ def copies(subtree):
         # terms they load
         "assumed": [
             ("rtl/top/row_assembler.sv", [
+                (READ_TERMS, SLOT_TERMS),
+                ("    terms_n <= ~frame_terms;\n", ""),
+                (FRAME_TERMS % "REACHED", ""),
+            ]),
+            FEEDER_ASSUMED,
+        ],
+        # the same for release 1.4, whose slot registers a term for every subtree
+        "assumed-1.4": [
+            ("rtl/top/row_assembler.sv", [
                 ("  assign read_terms = ~terms_n;\n", SLOT_TERMS),
                 ("    terms_n <= ~frame_terms;\n", ""),
-                (FRAME_TERMS, ""),
+                (FRAME_TERMS % "SUBTREES", ""),
             ]),
-            ("rtl/top/strip_feeder.sv", [
-                ("  assign terms = boundary ? read_terms : position_terms;\n", POSITION_TERMS),
-                ("    position_terms <= next_terms;\n", ""),
-                (NEXT_TERMS, ""),
+            FEEDER_ASSUMED,
+        ],
+        # the slot's term register loads on every clock, not with the row copy
+        "slot-clocked": [
+            ("rtl/top/row_assembler.sv", [
+                ("    terms_n <= ~frame_terms;\n  end\n",
+                 "  end\n\n  always_ff @(posedge clk) terms_n <= ~frame_terms;\n"),
             ]),
         ],
         # the feeder registers the terms of the index it reads now
@@ -115,9 +140,9 @@ def copies(subtree):
     }
 
 
-def copy(changes_by_source, name, folder):
+def copy(changes_by_source, name, root, folder):
     for source, changes in changes_by_source:
-        with open(os.path.join(ROOT, source)) as handle:
+        with open(os.path.join(root, source)) as handle:
             text = handle.read()
         for original, replacement in changes:
             if text.count(original) != 1:
@@ -137,13 +162,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--subtree", type=int, default=5)
+    parser.add_argument("--root", default=ROOT, help="folder holding the rtl to copy")
     parser.add_argument("name")
     arguments = parser.parse_args()
     table = copies(arguments.subtree)
     if arguments.name not in table:
         sys.exit("rtl_copies: no copy %s, choose from %s" % (arguments.name, ", ".join(sorted(table))))
     os.makedirs(arguments.out, exist_ok=True)
-    copy(table[arguments.name], arguments.name, arguments.out)
+    copy(table[arguments.name], arguments.name, arguments.root, arguments.out)
 
 
 if __name__ == "__main__":
