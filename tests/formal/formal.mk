@@ -296,20 +296,25 @@ formal-isolation-bad: $(call tree_copy_file,held-term) $(FORMAL_DIR)/isolation_m
 formal: formal-tree formal-tree-bad formal-tree-survivor formal-tree-term-bad
 formal: formal-isolation formal-isolation-release formal-isolation-bad
 
-# top against releases 1.2 and 1.3, the tile a black box in both
+# top against releases 1.2, 1.3 and 1.4, the tile a black box in all
 TOP_WORK := $(FORMAL_WORK)/top
-TOP_RELEASES := 1.2 1.3
+TOP_RELEASES := 1.2 1.3 1.4
 top_commit_1.2 := 3a7cd31
 top_commit_1.3 := eca7415
+top_commit_1.4 := 76c4e93
 top_modules_1.2 := merlot_aoi axis_ingest cfg_regs row_assembler strip_feeder record_merge reset_sync clock_gate
 top_modules_1.3 := $(top_modules_1.2) group_select
+top_modules_1.4 := $(top_modules_1.3) subtree_terms
 top_reference = $(foreach module,$(top_modules_$(1)),$(TOP_WORK)/reference/$(1)/$(module).sv)
-TOP_RENAME := s/\b(merlot_aoi|axis_ingest|cfg_regs|row_assembler|strip_feeder|group_select|record_merge|reset_sync|clock_gate)\b/\1_reference/g
+TOP_RENAME := s/\b(merlot_aoi|axis_ingest|cfg_regs|row_assembler|strip_feeder|group_select|subtree_terms|record_merge|reset_sync|clock_gate)\b/\1_reference/g
 TOP_SOURCES := $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
 TILE_SOURCES := $(sort $(wildcard $(ROOT)/rtl/tile/*.sv))
 TOP_MODELS := $(ROOT)/tests/models/icg.sv
 
-$(foreach release,$(TOP_RELEASES),$(call top_reference,$(release))): $(FORMAL_DIR)/formal.mk
+# release 1.4's row assembler and feeder come from its copy without term registers, made below
+TOP_ASSUMED_1.4 := $(TOP_WORK)/reference/1.4/row_assembler.sv $(TOP_WORK)/reference/1.4/strip_feeder.sv
+
+$(filter-out $(TOP_ASSUMED_1.4),$(foreach release,$(TOP_RELEASES),$(call top_reference,$(release)))): $(FORMAL_DIR)/formal.mk
 	mkdir -p $(@D)
 	git -C $(ROOT) show $(top_commit_$(notdir $(@D))):rtl/$(if $(filter clock_gate.sv,$(@F)),lib,top)/$(@F) > $@.git
 	sed -E -e '$(TOP_RENAME)' $@.git > $@.tmp
@@ -326,6 +331,19 @@ $(foreach release,$(TOP_RELEASES),$(call top_reference,$(release))): $(FORMAL_DI
 # of every other register, and the copy's are the release's wherever the paired registers are
 # equal. States before the first domain reset cycle are not covered, since the term registers
 # may start with any value there.
+#
+# The slot registers terms only for the subtrees that a first index reaches, and its read terms
+# of the subtrees above are tied to zero. The induction compares the read terms whole, with the
+# zero part, against the terms of the offset register, and the copy reads those terms whole.
+#
+# Release 1.4 registers a slot term for every subtree, the one of subtree 8 loaded with zero.
+# Its term registers are removed in the same way in a copy of its RTL, and the induction run on
+# release 1.4's own RTL (top-terms-1.4) shows that invariant there. So the proof against release
+# 1.4 covers two tops that each have had a domain reset cycle, from any pair of such states in
+# which the registers paired by name are equal, whatever the inputs: the outputs and the paired
+# registers' next states are equal. It does not cover a state of either top before its first
+# domain reset cycle, nor the tile, which is a black box in both and whose RTL is compared by
+# the tile proofs.
 TOP_COPIES := $(TOP_WORK)/assumed/row_assembler.sv $(TOP_WORK)/assumed/strip_feeder.sv
 TOP_ASSUMED := $(filter-out %/row_assembler.sv %/strip_feeder.sv,$(TOP_SOURCES)) $(TOP_COPIES)
 TOP_SWAPPED := $(filter-out %/group_select.sv,$(TOP_ASSUMED)) $(call tree_copy_file,swapped)
@@ -341,14 +359,40 @@ $(TOP_COPIES) &: $(ROOT)/rtl/top/row_assembler.sv $(ROOT)/rtl/top/strip_feeder.s
 $(TOP_WORK)/current/strip_feeder.sv: $(ROOT)/rtl/top/strip_feeder.sv $(FORMAL_DIR)/rtl_copies.py
 	python3 $(FORMAL_DIR)/rtl_copies.py --out $(@D) current > /dev/null
 
-# term register induction, one SAT step each for the reset and the step, for the slot and the
-# feeders; the bad input's feeders register the terms of the index they read
-TERM_TASKS := terms terms-current
-term_sources = $(if $(filter terms-current,$(1)), \
-  $(filter-out %/strip_feeder.sv,$(TOP_SOURCES)) $(TOP_WORK)/current/strip_feeder.sv,$(TOP_SOURCES))
+$(TOP_WORK)/slot-clocked/row_assembler.sv: $(ROOT)/rtl/top/row_assembler.sv $(FORMAL_DIR)/rtl_copies.py
+	python3 $(FORMAL_DIR)/rtl_copies.py --out $(@D) slot-clocked > /dev/null
+
+# release 1.4's RTL as it was, and its copy with modules renamed
+TOP_SOURCES_1.4 := $(foreach module,$(top_modules_1.4),$(TOP_WORK)/source/1.4/rtl/$(if $(filter clock_gate,$(module)),lib,top)/$(module).sv)
+
+$(TOP_WORK)/source/1.4/stamp: $(FORMAL_DIR)/formal.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	git -C $(ROOT) archive $(top_commit_1.4) rtl/lib rtl/top | tar -x -C $(@D)
+	ls $(TOP_SOURCES_1.4) > /dev/null
+	touch $@
+
+$(TOP_ASSUMED_1.4) &: $(TOP_WORK)/source/1.4/stamp $(FORMAL_DIR)/rtl_copies.py
+	python3 $(FORMAL_DIR)/rtl_copies.py --root $(TOP_WORK)/source/1.4 --out $(TOP_WORK)/assumed-1.4 assumed-1.4 > /dev/null
+	mkdir -p $(TOP_WORK)/reference/1.4
+	for module in row_assembler strip_feeder; do \
+	  sed -E -e '$(TOP_RENAME)' $(TOP_WORK)/assumed-1.4/$$module.sv > $(TOP_WORK)/reference/1.4/$$module.sv.tmp && \
+	  grep -q "^module $${module}_reference " $(TOP_WORK)/reference/1.4/$$module.sv.tmp && \
+	  mv $(TOP_WORK)/reference/1.4/$$module.sv.tmp $(TOP_WORK)/reference/1.4/$$module.sv || exit 1; \
+	done
+
+# Term register induction, one SAT step each for the reset and the step, for the slot and the
+# feeders, on the RTL and on release 1.4's. In the first bad input the feeders register the terms
+# of the index they read, in the second the slot's term register loads on every clock.
+TERM_TASKS := terms terms-1.4 terms-current terms-slot-clocked
+term_sources_terms := $(TOP_SOURCES)
+term_sources_terms-1.4 := $(TOP_SOURCES_1.4)
+term_sources_terms-current := $(filter-out %/strip_feeder.sv,$(TOP_SOURCES)) $(TOP_WORK)/current/strip_feeder.sv
+term_sources_terms-slot-clocked := $(filter-out %/row_assembler.sv,$(TOP_SOURCES)) $(TOP_WORK)/slot-clocked/row_assembler.sv
+term_sources = $(term_sources_$(1))
 
 $(foreach task,$(TERM_TASKS),$(TOP_WORK)/$(task)/design.json): $(TOP_WORK)/%/design.json: $(TOP_SOURCES) $(TILE_SOURCES) \
-  $(TOP_MODELS) $(TOP_WORK)/current/strip_feeder.sv $(FORMAL_DIR)/term_registers.sv $(FORMAL_DIR)/ungate.py
+  $(TOP_MODELS) $(TOP_WORK)/current/strip_feeder.sv $(TOP_WORK)/slot-clocked/row_assembler.sv $(TOP_WORK)/source/1.4/stamp \
+  $(FORMAL_DIR)/term_registers.sv $(FORMAL_DIR)/ungate.py
 	mkdir -p $(@D)
 	$(SLANG) -l $(@D)/flatten.log -p "read_slang --no-implicit-memories --ignore-assertions --allow-hierarchical-const \
 	  --blackboxed-module thin_tile $(call term_sources,$*) $(TOP_MODELS) $(TILE_SOURCES) $(FORMAL_DIR)/term_registers.sv \
@@ -374,35 +418,44 @@ term_induction = cd $(TOP_WORK)/$(1) && rm -f induction.log && start=$$(date +%s
   $(if $(filter terms-current,$(1)), \
     if [ $$status = 0 ] && [ $$# = 4 ] && [ "$$1 $$3 $$4" = "SUCCESS SUCCESS FAIL" ]; then verdict="fails as it must"; \
     else verdict="FAILED"; status=1; fi;, \
+  $(if $(filter terms-slot-clocked,$(1)), \
+    if [ $$status = 0 ] && [ "$$results" = "SUCCESS SUCCESS FAIL SUCCESS " ]; then verdict="fails as it must"; \
+    else verdict="FAILED"; status=1; fi;, \
     if [ $$status = 0 ] && [ "$$results" = "SUCCESS SUCCESS SUCCESS SUCCESS " ]; then verdict="proved"; \
-    else verdict="FAILED"; status=1; fi;) \
+    else verdict="FAILED"; status=1; fi;)) \
   echo "$(2): $$verdict ($$figures, $$seconds s)"; \
   exit $$status
 
-.PHONY: formal-top-terms formal-top-terms-bad
+.PHONY: formal-top-terms formal-top-terms-1.4 formal-top-terms-bad formal-top-terms-slot-bad
 formal-top-terms: $(TOP_WORK)/terms/design.json
 	@$(call term_induction,terms,top-terms)
+
+formal-top-terms-1.4: $(TOP_WORK)/terms-1.4/design.json
+	@$(call term_induction,terms-1.4,top-terms-1.4)
 
 formal-top-terms-bad: $(TOP_WORK)/terms-current/design.json
 	@$(call term_induction,terms-current,top-terms-bad)
 
+formal-top-terms-slot-bad: $(TOP_WORK)/terms-slot-clocked/design.json
+	@$(call term_induction,terms-slot-clocked,top-terms-slot-bad)
+
 # Every flip-flop is kept, so the counters that only record_merge's assertion reads are compared
 # as well. The clock gates become their flip-flops' enables, so a changed enable shows as a
-# changed next state. The swapped tree runs against release 1.2.
-TOP_TASKS := release-1.2 release-1.3 swapped
-top_release = $(if $(filter swapped,$(1)),1.2,$(patsubst release-%,%,$(1)))
+# changed next state. The swapped tree runs against releases 1.2 and 1.4.
+TOP_TASKS := release-1.2 release-1.3 release-1.4 swapped swapped-1.4
+top_release = $(if $(filter swapped,$(1)),1.2,$(patsubst swapped-%,%,$(patsubst release-%,%,$(1))))
 
 $(foreach task,$(TOP_TASKS),$(TOP_WORK)/$(task)/design.json): $(TOP_WORK)/%/design.json: $(TOP_ASSUMED) $(TILE_SOURCES) \
   $(foreach release,$(TOP_RELEASES),$(call top_reference,$(release))) $(TOP_MODELS) $(FORMAL_DIR)/ungate.py
 	mkdir -p $(@D)
 	$(SLANG) -l $(@D)/flatten.log -p "read_slang --no-implicit-memories --ignore-assertions --blackboxed-module thin_tile \
-	  $(if $(filter swapped,$*),$(TOP_SWAPPED),$(TOP_ASSUMED)) $(call top_reference,$(call top_release,$*)) $(TOP_MODELS) \
+	  $(if $(filter swapped%,$*),$(TOP_SWAPPED),$(TOP_ASSUMED)) $(call top_reference,$(call top_release,$*)) $(TOP_MODELS) \
 	  $(TILE_SOURCES) --top merlot_aoi --top merlot_aoi_reference; proc; dffunmap; $(TOP_HIDE) setattr -set keep 1 t:\$$dff; opt_clean; \
 	  write_json $(@D)/flat.json" > /dev/null
 	python3 $(FORMAL_DIR)/ungate.py $(@D)/flat.json $(@D)/half.json merlot_aoi_reference
 	python3 $(FORMAL_DIR)/ungate.py $(@D)/half.json $@ merlot_aoi
 
-$(TOP_WORK)/swapped/design.json: $(call tree_copy_file,swapped)
+$(TOP_WORK)/swapped/design.json $(TOP_WORK)/swapped-1.4/design.json: $(call tree_copy_file,swapped)
 
 # The tile's pins become ports of both tops. The simple prover steps back through plain
 # flip-flops only, so the enables go back into multiplexers, and its second step is each
@@ -413,21 +466,22 @@ TOP_EQUIV := read_json design.json; dffunmap; expose -evert t:thin_tile; select 
   rename -hide w:*.u_select.tree; equiv_make merlot_aoi_reference merlot_aoi equiv; hierarchy -top equiv; write_json points.json; \
   equiv_simple -seq 2; equiv_status -assert
 
-# the bad input passes only when a feeder's pixels differ
+# a bad input passes only when the unproven points are all a feeder's chosen group
 top_equiv = cd $(TOP_WORK)/$(1) && rm -f points.json equiv.log && start=$$(date +%s); \
   yosys -q -l equiv.log -p "$(TOP_EQUIV)" > /dev/null 2>&1; \
   status=$$?; seconds=$$(( $$(date +%s) - start )); \
   pairs=$$(python3 $(FORMAL_DIR)/top_pairs.py points.json equiv 2>&1) || { echo "$(2): FAILED ($$pairs)"; exit 1; }; \
   proven=$$(grep -o 'Of those cells.*' equiv.log | sed -E 's/Of those cells ([0-9]+) are proven and ([0-9]+) are unproven./\1 proven, \2 unproven/'); \
   unproven=$$(grep -m 1 -o 'Unproven .*' equiv.log | sed 's/^Unproven \$$equiv \$$auto[^ ]* //'); \
-  $(if $(filter swapped,$(1)), \
-    if [ $$status != 0 ] && echo "$$unproven" | grep -q 'u_feeder\.pixels_gold'; then verdict="fails as it must"; status=0; \
+  others=$$(grep -o 'Unproven .*' equiv.log | grep -c -v -E 'u_feeder\.(group|pixels|u_select\.pixels)_gold'); \
+  $(if $(filter swapped%,$(1)), \
+    if [ $$status != 0 ] && [ -n "$$unproven" ] && [ "$$others" = 0 ]; then verdict="fails as it must"; status=0; \
     else verdict="FAILED"; status=1; fi;, \
     if [ $$status = 0 ] && [ -n "$$proven" ]; then verdict="proved"; else verdict="FAILED"; status=1; fi;) \
   echo "$(2): $$verdict ($$pairs, $${proven:-no status}, $$seconds s$${unproven:+, first unproven $$unproven})"; \
   exit $$status
 
-.PHONY: formal-top-equiv formal-top-equiv-bad $(addprefix formal-top-equiv-,$(TOP_RELEASES))
+.PHONY: formal-top-equiv formal-top-equiv-bad formal-top-equiv-1.4-bad $(addprefix formal-top-equiv-,$(TOP_RELEASES))
 $(addprefix formal-top-equiv-,$(TOP_RELEASES)): formal-top-equiv-%: $(TOP_WORK)/release-%/design.json $(FORMAL_DIR)/top_pairs.py
 	@$(call top_equiv,release-$*,top-equiv-$*)
 
@@ -436,5 +490,9 @@ formal-top-equiv: $(addprefix formal-top-equiv-,$(TOP_RELEASES))
 formal-top-equiv-bad: $(TOP_WORK)/swapped/design.json $(FORMAL_DIR)/top_pairs.py
 	@$(call top_equiv,swapped,top-equiv-bad)
 
-formal: formal-top-terms formal-top-terms-bad formal-top-equiv formal-top-equiv-bad
+formal-top-equiv-1.4-bad: $(TOP_WORK)/swapped-1.4/design.json $(FORMAL_DIR)/top_pairs.py
+	@$(call top_equiv,swapped-1.4,top-equiv-1.4-bad)
+
+formal: formal-top-terms formal-top-terms-1.4 formal-top-terms-bad formal-top-terms-slot-bad
+formal: formal-top-equiv formal-top-equiv-bad formal-top-equiv-1.4-bad
 include $(FORMAL_DIR)/term_bit.mk
