@@ -262,6 +262,23 @@ clock-skew: $(FLAT_CLOCK_DIR)/clock_SS.txt $(FLAT_CLOCK_DIR)/clock_FF.txt
 	@awk '$$1 == "all" { found++; if ($$7 > $(HIERARCHY_SKEW_PS)) { print FILENAME ": skew " $$7 " ps over $(HIERARCHY_SKEW_PS)"; bad = 1 } } \
 	  END { if (found != 2) { print "clock-skew: a report lacks its summary"; bad = 1 } exit bad }' $^
 
+# the top's clock tree from the port, buffer by buffer, with the arrival at each gate, register and tile
+# pin, flat on the sign-off runs' netlists and parasitics; CLOCK_TRACE_SIGNOFF names another run's folder
+CLOCK_TRACE_SIGNOFF ?= $(SIGNOFF_OUT)
+CLOCK_TRACE_DIR ?= $(BUILD)/clock_trace
+
+$(CLOCK_TRACE_DIR)/trace_%.txt: FORCE
+	mkdir -p $(CLOCK_TRACE_DIR)
+	cd $(ROOT) && env FLAT_LIBS="$(call corner_libs,$*)" TOP=merlot_aoi TILE=thin_tile \
+	  TOP_NETLIST=$(CLOCK_TRACE_SIGNOFF)/merlot_aoi/layout/final.v TILE_NETLIST=$(CLOCK_TRACE_SIGNOFF)/thin_tile/layout/final.v \
+	  TOP_SPEF=$(CLOCK_TRACE_SIGNOFF)/merlot_aoi/parasitics/$*.spef TILE_SPEF=$(CLOCK_TRACE_SIGNOFF)/thin_tile/parasitics/$*.spef \
+	  FLAT_SDC=flow/constraints/merlot_aoi_func.sdc CORNER_NAME=$* REPORT=$@ \
+	  $(PNR_SCRIPT) $(SCRIPTS)/clock_trace.tcl > $(CLOCK_TRACE_DIR)/trace_$*.log 2>&1 || { tail -20 $(CLOCK_TRACE_DIR)/trace_$*.log; exit 1; }
+
+.PHONY: clock-trace
+clock-trace: $(CLOCK_TRACE_DIR)/trace_SS.txt $(CLOCK_TRACE_DIR)/trace_FF.txt
+	python3 $(SCRIPTS)/clock_trace.py $^
+
 # horizontal wires across the top's spine per gcell column by net class, and the congestion map, on the
 # top's global route
 CROSSINGS_DIR ?= $(BUILD)/merlot_aoi/crossings
