@@ -279,6 +279,23 @@ $(CLOCK_TRACE_DIR)/trace_%.txt: FORCE
 clock-trace: $(CLOCK_TRACE_DIR)/trace_SS.txt $(CLOCK_TRACE_DIR)/trace_FF.txt
 	python3 $(SCRIPTS)/clock_trace.py $^
 
+# worst setup and hold slack through the tiles' pins by group, flat, in both modes at SS and FF
+BOUNDARY_SIGNOFF ?= $(SIGNOFF_OUT)
+BOUNDARY_DIR ?= $(BUILD)/boundary
+.PHONY: boundary-paths
+boundary-paths:
+	mkdir -p $(BOUNDARY_DIR)
+	cd $(ROOT) && for session in func:SS func:FF shift:SS shift:FF; do mode=$${session%:*}; corner=$${session#*:}; \
+	  case $$corner in SS) libraries="$(call corner_libs,SS)";; FF) libraries="$(call corner_libs,FF)";; esac; \
+	  env LIBERTY_FILES="$$libraries" MODE=$$mode CORNER_NAME=$$corner TOP=merlot_aoi TILE=thin_tile \
+	    TOP_NETLIST=$(BOUNDARY_SIGNOFF)/merlot_aoi/layout/final.v TILE_NETLIST=$(BOUNDARY_SIGNOFF)/thin_tile/layout/final.v \
+	    TOP_SPEF=$(BOUNDARY_SIGNOFF)/merlot_aoi/parasitics/$$corner.spef TILE_SPEF=$(BOUNDARY_SIGNOFF)/thin_tile/parasitics/$$corner.spef \
+	    SDC=flow/constraints/merlot_aoi_$$mode.sdc REPORT=$(BOUNDARY_DIR)/$${mode}_$$corner.txt \
+	    sta -no_init -exit $(SCRIPTS)/boundary_paths.tcl > $(BOUNDARY_DIR)/$${mode}_$$corner.log 2>&1 & \
+	  sessions="$$sessions $$!"; done; status=0; for session in $$sessions; do wait $$session || status=1; done; \
+	  test $$status = 0 || { tail -5 $(BOUNDARY_DIR)/*.log; exit 1; }
+	@cat $(BOUNDARY_DIR)/func_SS.txt $(BOUNDARY_DIR)/func_FF.txt $(BOUNDARY_DIR)/shift_SS.txt $(BOUNDARY_DIR)/shift_FF.txt
+
 # horizontal wires across the top's spine per gcell column by net class, and the congestion map, on the
 # top's global route
 CROSSINGS_DIR ?= $(BUILD)/merlot_aoi/crossings
