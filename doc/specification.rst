@@ -48,7 +48,9 @@ with the scan flip-flops and the buffers that the flow adds (release 1.0, flow
 summary in runs/). Release 1.1's ECO adds 101 cells to the tile. In release
 1.4 synthesis gives the top 11,310 cells and 3,238 registers, the 144 more
 being the subtree term registers, and the top has 18,785 cells after layout
-(run signoff-39).
+(run signoff-39). The row slot has since lost its term register of subtree 8,
+which was always loaded with zero, and synthesis of commit 4c8f5c0 gives the
+top 3,230 registers.
 
 Tile size
 ---------
@@ -232,7 +234,7 @@ Instance                   Module               Function                        
 ``u_cfg_regs``             ``cfg_regs``         configuration packet check, shadow   142
                                                 configuration, copy for the frame
                                                 being filled
-``u_row_assembler``        ``row_assembler``    fill slot and read slot of 512       1,243
+``u_row_assembler``        ``row_assembler``    fill slot and read slot of 512       1,235
                                                 pixels, each with its row tags, the
                                                 read slot also with its frame's
                                                 configuration and each feeder's
@@ -241,13 +243,14 @@ Instance                   Module               Function                        
                                                 pixels a cycle, 20 beats a row,
                                                 flush rows, pin registers toward
                                                 the tile
-``u_record_merge``         ``record_merge``     per tile a two-entry relay and a     1,253
+``u_record_merge``         ``record_merge``     per tile a two-entry relay and a     1,103
                                                 waiting slot, round-robin arbiter,
                                                 ``m_axis`` output register
 =========================  ===================  ===================================  ============
 
-The register counts are those of the top's synthesis. ``clock_gate`` wraps the
-kit's integrated clock gate (``ICGx2_ASAP7_75t_R``) and is used at both levels.
+The register counts are those of the top's synthesis at commit 4c8f5c0.
+``clock_gate`` wraps the kit's integrated clock gate (``ICGx2_ASAP7_75t_R``)
+and is used at both levels.
 
 Row slots
 ~~~~~~~~~
@@ -295,10 +298,11 @@ the gating gate lie between a register and the leaves:
 =====================  ====================  ===============================  ===========
 Register               Instance              Loaded                           Bits
 =====================  ====================  ===============================  ===========
-``terms_n``            ``u_row_assembler``   with ``offset_n``, when a row    9 a feeder,
+``terms_n``            ``u_row_assembler``   with ``offset_n``, when a row    8 a feeder,
                                              is copied into the read slot,    stored
-                                             with the terms of the feeder's   inverted
-                                             first index ``{0, offset}``
+                                             with the terms of subtrees 0     inverted
+                                             to 7 for the feeder's first
+                                             index ``{0, offset}``
 ``position_terms``     ``g_strip[k].         with ``position``, at every      9
                        u_feeder``            loaded beat, with the terms of
                                              ``select + 1``
@@ -308,10 +312,12 @@ A feeder takes the read slot's vector at a row boundary and its own vector at
 every other beat, exactly as it takes ``read_offset`` and ``position`` for the
 index. Both registers are loaded in every cycle in which their index register
 is, reset included, so a term vector always belongs to the index beside it.
-The slot's term of subtree 8 is always zero, since a row's first index is at
-most 127. The terms affect only which subtrees switch: every port sequence of
-the top equals release 1.3's, cycle by cycle, from the first reset
-cycle on.
+A row's first index is at most 127 and never falls in subtree 8, so the slot
+registers only the terms of the ``128 >> SPLIT`` subtrees below it and gives
+the feeders a constant zero as the term of subtree 8. Release 1.4 registered
+that term as well, loaded with zero. The terms affect only which subtrees
+switch: every port sequence of the top equals release 1.3's and release 1.4's,
+cycle by cycle, from the first reset cycle on.
 
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
@@ -462,7 +468,7 @@ Chain          Contents                               Registers
 tile, 0 to 3   a quarter of the tile's 3,204          about 800
 top, ``k``     tile ``k``'s four chains, then own     about 3,600
                segment ``k`` (a share of the top's
-               3,238)
+               3,230)
 =============  =====================================  ==============
 
 The own segments hold about 400 registers each. A full load of the longest
