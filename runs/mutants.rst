@@ -164,6 +164,54 @@ tree proof at select 130).
 Not run: gate-level simulation of any mutant, the other sign-off checks, and a
 bench run on any form of mutant 14.
 
+The row slot without the term register of subtree 8 (commit 4c8f5c0) was
+drawn again on commit a4118e0, with ``signoff run signoff/merlot_aoi.toml
+--only bench,mutants,coverage -j 4`` and its output in a work folder outside
+the checkout. The draw is that of commit 2ac1a3d, mutant for mutant, with the
+same verdicts. Only the run that first catches a mutant moved for some, since
+the bench's list now runs case offsets. The three checks pass:
+
+========  ==========================================================  =====
+Check     Result                                                      Time
+========  ==========================================================  =====
+bench     12 runs (13 cases) pass, 15 of 15 items                     102 s
+mutants   all 30 of 30 caught (4 others proved equivalent), control   500 s
+          18 of 20 caught (bars 85 % and 70 %)
+coverage  lines 626 of 626, branches 224 of 224                       85 s
+========  ==========================================================  =====
+
+::
+
+    PASS  mutants      2 of 2 items passed, 500 s
+            note: survivor 102 (control): rtl/tile/ring_index.sv:36: g_strip[7].u_tile.u_ctrl.advance
+                  stuck at 1 in 'advance & read_select[w]', in the logic of
+                  g_strip[7].u_tile.u_ring_index.g_word[7].u_clock_gate.enable
+            note: survivor 107 (control): rtl/top/strip_feeder.sv:169: g_strip[4].u_feeder.start_pre
+                  stuck at 1 in 'pre_done <= 1'b1;', in the logic of g_strip[4].u_feeder.pre_done
+
+The survivors are 102 and 107 at the same lines, and ``make formal -j4`` on
+commit a4118e0 settles them as before:
+
+==================================  =============================
+Target                              Result
+==================================  =============================
+``formal-feeder-pre_done``          PASS, proved
+``formal-feeder-pre_done_free``     FAIL at step 243, as required
+``formal-feeder-pre_done_lost``     FAIL at step 242, as required
+``formal-mutant-advance``           proved
+``formal-mutant-advance-unfilled``  FAIL at step 8, as required
+``formal-mutant-advance-bad``       FAIL at step 2, as required
+==================================  =============================
+
+The step at which PDR reports a counterexample is not the shortest one and
+moves between runs (245 and 243 before). Two drawn mutants lie in the row
+assembler, 5 (``fill_busy`` inverted) and 100 (``pre_flush_n`` inverted), and
+both were caught. None lies on the changed lines: the register that went can
+no longer be drawn, and the constant term of subtree 8 holds no operator.
+Mutant 14 is again taken as equivalent, and the nine ``formal-term-bit``
+verdicts and ``formal-term-bit-bad`` are unchanged. Not run: gate-level
+simulation of any mutant and the other sign-off checks.
+
 Strip feeder proofs
 -------------------
 
