@@ -26,6 +26,7 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/merlot_aoi_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tap.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/merlot_aoi_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/merlot_aoi_post_pdn.tcl
 export MACRO_ROWS_HALO_X = 3
 export MACRO_ROWS_HALO_Y = 2
 export MIN_ROUTING_LAYER = M2

@@ -4,11 +4,12 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# spine rows as in the tile, then M7 to M9 over the whole block
+# spine rows as in the tile, M5 at 2.7 um with few stacks down to the rails, then M7 to M9 over the
+# whole block
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # the deck allows M7 no wider than 0.64 um, so its straps are narrow and twice as dense
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
