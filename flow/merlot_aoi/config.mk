@@ -43,6 +43,11 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/merlot_aoi_pre_cts.tcl
+# The tree builder's own pick drove the top's 284 ungated registers and 37 clock gates through small leaf
+# buffers and private two-buffer chains in front of the gates, 100 buffers that run at idle against 77 in
+# release 1.3 (run record Release 1.5). Named cells give larger leaf clusters at the same latency.
+export CTS_BUF_LIST = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+  BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # first settings with the tile views written from extracted wires (view against flat within 5 ps)
