@@ -576,8 +576,10 @@ def check_selection(design, split_option):
         sys.exit(f"FAIL selection check: SPLIT can't be derived from {width} kept gated selects; give --split")
     subtrees = -(-(IMAGE_FIRST + IMAGE_GROUPS) // (1 << split))
     term_registers = dict(position_term)
+    # the slot registers only the subtrees that a row's first index reaches
+    slot_width = (max(slot_term.values(), default=-1) + 1) // len(feeders) or subtrees
     for tag, bit in slot_term.items():
-        term_registers[tag] = (bit // subtrees, bit % subtrees)
+        term_registers[tag] = (bit // slot_width, bit % slot_width)
 
     def select_source(k, level, node):
         if level <= split:
