@@ -45,7 +45,7 @@ $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   DONT_USE_CELLS="$(FLOW_DONT_USE_CELLS)" $(PNR_ARGS)
 $(1)_SDCS := $(wildcard $(ROOT)/flow/constraints/$(1)*.sdc) $(ROOT)/flow/constraints/port_reference.tcl
 $(1)_SCRIPTS = $(SCRIPTS)/$(1)_floorplan.tcl $(SCRIPTS)/pins.tcl $(SCRIPTS)/$(1)_pdn.tcl $(SCRIPTS)/tap.tcl $(SCRIPTS)/scan_swap.tcl \
-  $(wildcard $(SCRIPTS)/$(1)_post_pdn.tcl)
+  $(wildcard $(SCRIPTS)/$(1)_post_pdn.tcl $(SCRIPTS)/$(1)_post_floorplan.tcl)
 
 $(BUILD)/$(1)/synth/inputs.stamp: $(4) FORCE
 	$$(call stamp,$(2) $$($(1)_SDCS) $(4) $(ROOT)/tools/synth.tcl $(ROOT)/tools/flow.mk,echo $(notdir $(SLOW_LIBS)))

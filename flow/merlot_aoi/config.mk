@@ -23,7 +23,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/thin_tile_typical.
 export DIE_AREA = 0 0 236.304 140.670
 export CORE_AREA = 1.08 1.08 235.224 139.590
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/merlot_aoi_floorplan.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/merlot_aoi_post_floorplan.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tap.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/merlot_aoi_pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/merlot_aoi_post_pdn.tcl
@@ -50,8 +50,9 @@ export CTS_BUF_LIST = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx
   BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-# first settings with the tile views written from extracted wires (view against flat within 5 ps)
-export SETUP_SLACK_MARGIN = 20
+# Setup is repaired towards the top's goal of +30.7 ps at SS and some room above it. Hold keeps the
+# margin set with the tile views written from extracted wires (view against flat within 5 ps).
+export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 15
 
 # global route
@@ -62,7 +63,8 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
 export ADDITIONAL_GDS = $(TILE_VIEWS)/final.gds
 
 # ECO on the routed database
-# its timing reads extracted wires, within about 1 ps of sign-off's, so it keeps only the 5 ps by which
-# flat timing reads worse than the tile's views or the tile alone (runs/view_correlation.rst)
-export ECO_SETUP_SLACK_MARGIN = 5
+# Its timing reads extracted wires, within about 1 ps of sign-off's, so it keeps the 5 ps by which flat
+# timing reads worse than the tile's views or the tile alone (run record View correlation), over 0 for
+# hold and over the top's goal of +30.7 ps for setup.
+export ECO_SETUP_SLACK_MARGIN = 36
 export ECO_HOLD_SLACK_MARGIN = 5

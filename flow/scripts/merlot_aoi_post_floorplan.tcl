@@ -1,0 +1,119 @@
+source $::env(FLOW_SCRIPTS)/scan_swap.tcl
+
+# query-based regions, after the scan swap, which makes each flop anew
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc members { pattern } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp $pattern [$inst getName]] } {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# members stay in the region's box, and every other cell is kept out of it
+proc place_group { name insts x0 y0 x1 y1 } {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  utl::info FLW 935 [format "Region %s: %d cells in %.1f x %.1f um." $name [llength $insts] \
+    [ord::dbu_to_microns [expr { $x1 - $x0 }]] [ord::dbu_to_microns [expr { $y1 - $y0 }]]]
+}
+
+set tiles {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] == "BLOCK" && [regexp {(\d+)\D*$} [$inst getName] -> index] } {
+    lappend tiles [list $index $inst]
+  }
+}
+set tiles [lmap item [lsort -integer -index 0 $tiles] { lindex $item 1 }]
+
+# rows of the spine
+set ::spine_bottom {}
+set ::spine_top {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set ::spine_bottom [expr { $::spine_bottom == {} ? [$box yMin] : min($::spine_bottom, [$box yMin]) }]
+  set ::spine_top [expr { $::spine_top == {} ? [$box yMax] : max($::spine_top, [$box yMax]) }]
+}
+
+# the rows within the tiles' halo go with the macro placement that follows
+set halo [expr { int(ceil(double([ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]) / $::row_height)) * $::row_height }]
+set ::spine_bottom [expr { $::spine_bottom + $halo }]
+set ::spine_top [expr { $::spine_top - $halo }]
+
+# a small region round a point, clipped to the spine's rows
+proc place_near { name insts x y width rows } {
+  set height [expr { $rows * $::row_height }]
+  set y0 [expr { max($::spine_bottom, min($::spine_top - $height, $y - $height / 2)) }]
+  set y0 [expr { $::spine_bottom + ($y0 - $::spine_bottom) / $::row_height * $::row_height }]
+  set x0 [expr { max([[[ord::get_db_block] getCoreArea] xMin], $x - $width / 2) }]
+  place_group $name $insts $x0 $y0 [expr { $x0 + $width }] [expr { $y0 + $height }]
+}
+
+# rec_ready from registers beside each tile
+# rec_ready is the inverse of both relay entries being full, and the tile reads it deep into its queue
+# (about 380 ps of setup at its pin). With the relays beside the output register at the east end, the
+# wire back to tiles 0 and 4 left 6 to 28 ps of setup. The two entry_valid flops of each tile are held
+# beside the tile's rec_ready pin; the paths that leave them are the top's own and have a whole cycle.
+foreach tile $tiles index {0 1 2 3 4 5 6 7} {
+  set insts [members "^u_record_merge\\.g_tile\\\\?\\\[$index\\\\?\\\]\\.entry_valid"]
+  if { [llength $insts] != 2 } {
+    utl::error FLW 934 "Expected the two entry_valid flops of tile $index, found [llength $insts]."
+  }
+  set pin [[$tile findITerm rec_ready] getBBox]
+  set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set y [expr { [$tile getOrient] == "R0" ? $::spine_top : $::spine_bottom }]
+  place_near rec_ready_$index $insts $x $y [ord::microns_to_dbu 4.32] 4
+}
+
+# ingest clock gates beside the stream ports
+# Both ingest clock gates were placed about 150 um east of s_axis_tvalid, which enables them, and the tree
+# clocks a gate about 130 ps before the registers behind it, so the port's path to them was left with 22
+# to 35 ps. They are held beside the port.
+set insts [members {^u_ingest\.g_entry\\?\[\d\\?\]\.u_gate\.}]
+if { [llength $insts] != 2 } {
+  utl::error FLW 936 "Expected the two ingest clock gates, found [llength $insts]."
+}
+set port [[$block findBTerm s_axis_tvalid] getBBox]
+place_near ingest_gates $insts [[$block getCoreArea] xMin] [expr { ([$port yMin] + [$port yMax]) / 2 }] \
+  [ord::microns_to_dbu 4.32] 8
+
+# western relays along the spine's edges
+# The records of tiles 0, 1, 4 and 5 are the largest group of wires across the slot region (120 to 170 at
+# its most crowded cuts), and ran from the tiles' pins at the spine's edges to relays in its middle rows,
+# where the slot region is most crowded. The rest of each western relay is held in the rows along its
+# tiles' edge beside tile 2, inside the rows of the rec_ready flops, so that the records run along the
+# edges, next to the halo rows that hold no cells.
+set edge(north) {}
+set edge(south) {}
+foreach index {0 1 4 5} {
+  foreach inst [members "^u_record_merge\\.g_tile\\\\?\\\[$index\\\\?\\\]\\."] {
+    if { ![string match *entry_valid* [$inst getName]] } {
+      lappend edge([expr { $index < 4 ? "north" : "south" }]) $inst
+    }
+  }
+}
+set box [[lindex $tiles 2] getBBox]
+foreach side {north south} {
+  set insts $edge($side)
+  set area 0
+  foreach inst $insts {
+    set area [expr { $area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] }]
+  }
+  set rows [expr { int(ceil(2 * $area / [$box dx] / $::row_height)) }]
+  if { $side == "north" } {
+    set y1 [expr { $::spine_top - 4 * $::row_height }]
+    place_group relays_$side $insts [$box xMin] [expr { $y1 - $rows * $::row_height }] [$box xMax] $y1
+  } else {
+    set y0 [expr { $::spine_bottom + 4 * $::row_height }]
+    place_group relays_$side $insts [$box xMin] $y0 [$box xMax] [expr { $y0 + $rows * $::row_height }]
+  }
+}
