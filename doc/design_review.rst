@@ -15,8 +15,10 @@ that the change of release 1.1 (the pass count in the end-of-frame record)
 could break. PR-1 to PR-5 are the faults found in the plan of release 1.2
 (power recovery in the tile's storage), RR-1 to RR-5 those found in the
 plan of release 1.3 (the top's spine routed without global-route overflow),
-and SR-1 to SR-5 those found in the plan of release 1.4 (the selection trees
-switched only along the indexed path).
+SR-1 to SR-5 those found in the plan of release 1.4 (the selection trees
+switched only along the indexed path), and GR-1 to GR-5 those found in the
+plan of release 1.5 (the spine's grid from its own current, and a clean
+sign-off).
 The bench runs
 named below are runs of the top-level testbench against the reference model.
 The last column says whether the covering checks have been run. Every bench run
@@ -567,3 +569,65 @@ passes at the time of writing.
      - ``make own-selection`` fails on a kept net without loads, and its bad
        input with one spare kept term fails under that rule alone
      - run, passes
+   * - GR-1
+     - The power check failed only on its 15% ratio and the full-load bar of
+       33.1 mW, so release 1.4's idle of 3.848 mW passed it, and nothing
+       judged the top's setup floor of +30.7 ps. A layout that cleared the
+       route, kept idle at 3.848 mW and put setup at +25 ps would have passed
+       ``make signoff`` with an empty pending list.
+     - high
+     - The idle bar of 3.81 mW is a bar of the power check, and the floor a
+       goal of the top's sign-off configuration
+       (``setup_slack_func_SS_ns`` at least 0.0307 ns).
+     - own check power_ratio, which fails on release 1.4's idle report and
+       on an idle report 3% higher than the run's; the goal, seen failing in
+       ``signoff run --only goals`` on the trial layouts at +6.8, +18.5 and
+       +27.8 ps
+     - run, passes
+   * - GR-2
+     - A wider strap pitch keeps overflowing columns where they are: at
+       10.8 um three of the five overflowing columns stay, and each remaining
+       column keeps its 146 blocked M4 tracks.
+     - high
+     - The lever is the number of stacks in a strap column. Each rail keeps
+       one stack in five to the M5 straps, which now stand 2.7 um apart, so
+       that a column keeps 0.7 tracks of stacks in place of 3.3.
+     - first global route of the trial layouts by layer and gcell edge (run
+       record Release 1.5, section The grid)
+     - run
+   * - GR-3
+     - Halving the stacks returns about 1.2 tracks of an edge after the M4
+       reserve, which leaves edges that are 2 over, and the rail's drop
+       follows the span between stacks, not the strap pitch.
+     - medium
+     - The pattern was sized from the overflowing edges and the drop
+       estimated at the span (13.5 um, about 0.9 mV). One stack in four at
+       5.4 um (21.6 um) read 1.08% on VSS at peak on its trial, over the
+       top's 1.0%, and was dropped.
+     - sign-off's IR check on the trial layouts and the final layout; the
+       static drop at 1.25 times peak at both levels together (``make
+       handoff-ir``)
+     - run, passes
+   * - GR-4
+     - The branches that run at idle clock the tiles' pins. Taking a level of
+       latency from them moves every path across the tile edge by about
+       28 ps at SS and 15 ps at FF, while skew shows little.
+     - medium
+     - The trace gives the latency of the tiles' clock pins against the
+       top's registers before and after, and the slack of every group of
+       paths across the tile edge is listed at SS and FF in both modes
+       (``make clock-trace``, ``make boundary-paths``).
+     - ``make clock-trace`` and ``make boundary-paths`` on releases 1.4 and
+       1.5; flat timing in both modes
+     - run
+   * - GR-5
+     - The clock fix and the repairs after it come before the first global
+       route, so a grid judged on release 1.4's tree could overflow again
+       with the new one, and the overflow moves by several tracks between
+       placements.
+     - medium
+     - The grid and the clock fix were judged on the same trial layouts, and
+       the chosen flow on more than one placement of the final netlist.
+     - first global route of the trial layouts with both fixes, on
+       placements drawn with different seeds (run record Release 1.5)
+     - run

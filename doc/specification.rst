@@ -605,8 +605,29 @@ The tile grid has M1 and M2 rails under every row, M5 straps every 8.1 um and
 M6 straps every 5.4 um, with its supply pins on M6. Its line buffers shift on
 every advance, and its current is dense and even across the area. The M5 strap
 pitch is set from that current, so that the straps take as few of the
-stage-to-stage tracks as the IR budget allows. The top repeats the rails and
-straps in the spine and adds M7, M8 and M9 over the whole block.
+stage-to-stage tracks as the IR budget allows.
+
+The top's grid in the spine is its own. It has the same M1 and M2 rails, M5
+straps every 2.7 um and M6 straps every 5.4 um, and M7, M8 and M9 over the
+whole block. The tiles take their current from M7 through their M6 pins, so
+the spine's M2 and M5 carry only the spine's own current, about 1.07 uW/um2
+against the tile's 1.22. A rail joins a strap through a V2 to V4 stack, and
+each stack closes M4 tracks at its strap column: with a stack at every
+crossing, the stacks took about 146 of the 519 M4 tracks across the spine at
+each column of release 1.4's 5.4 um grid, about 3.3 tracks of each gcell edge
+(gcells of 0.57 um), and the top's first global route overflowed by 1 or 2
+tracks on edges in those columns. In the spine each rail therefore keeps one
+stack in five, staggered from rail to rail, so that every column keeps a fifth
+of its stacks. The end columns keep all of theirs.
+
+A rail between two stacks is a line fed at both ends, whose drop at the middle
+is rJL²/8. With 46.2 ohm/um and 0.83 uA/um, a span of 21.6 um (one stack in
+four at 5.4 um) gives about 2.2 mV and one of 27 um (one in five at 5.4 um)
+about 3.4 mV, against about 3.1 mV that release 1.4 left of the top's 7.0 mV
+share on VSS. One stack in five at 2.7 um gives a span of 13.5 um and about
+0.9 mV, and returns about 2.6 tracks of each edge of a column (about 2.0 after
+the platform's 25% M4 reserve). Each column then keeps 0.7 tracks of stacks
+in place of 3.3.
 
 The supply enters from a bump array over the whole block at 50 um pitch, with
 VDD and VSS alternating. M9 straps run in VDD and VSS pairs under each bump
