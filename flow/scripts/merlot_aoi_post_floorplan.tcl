@@ -85,35 +85,3 @@ if { [llength $insts] != 2 } {
 set port [[$block findBTerm s_axis_tvalid] getBBox]
 place_near ingest_gates $insts [[$block getCoreArea] xMin] [expr { ([$port yMin] + [$port yMax]) / 2 }] \
   [ord::microns_to_dbu 4.32] 8
-
-# western relays along the spine's edges
-# The records of tiles 0, 1, 4 and 5 are the largest group of wires across the slot region (120 to 170 at
-# its most crowded cuts), and ran from the tiles' pins at the spine's edges to relays in its middle rows,
-# where the slot region is most crowded. The rest of each western relay is held in the rows along its
-# tiles' edge beside tile 2, inside the rows of the rec_ready flops, so that the records run along the
-# edges, next to the halo rows that hold no cells.
-set edge(north) {}
-set edge(south) {}
-foreach index {0 1 4 5} {
-  foreach inst [members "^u_record_merge\\.g_tile\\\\?\\\[$index\\\\?\\\]\\."] {
-    if { ![string match *entry_valid* [$inst getName]] } {
-      lappend edge([expr { $index < 4 ? "north" : "south" }]) $inst
-    }
-  }
-}
-set box [[lindex $tiles 2] getBBox]
-foreach side {north south} {
-  set insts $edge($side)
-  set area 0
-  foreach inst $insts {
-    set area [expr { $area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] }]
-  }
-  set rows [expr { int(ceil(2 * $area / [$box dx] / $::row_height)) }]
-  if { $side == "north" } {
-    set y1 [expr { $::spine_top - 4 * $::row_height }]
-    place_group relays_$side $insts [$box xMin] [expr { $y1 - $rows * $::row_height }] [$box xMax] $y1
-  } else {
-    set y0 [expr { $::spine_bottom + 4 * $::row_height }]
-    place_group relays_$side $insts [$box xMin] $y0 [$box xMax] [expr { $y0 + $rows * $::row_height }]
-  }
-}
