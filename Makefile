@@ -297,6 +297,16 @@ boundary-paths:
 	  test $$status = 0 || { tail -5 $(BOUNDARY_DIR)/*.log; exit 1; }
 	@cat $(BOUNDARY_DIR)/func_SS.txt $(BOUNDARY_DIR)/func_FF.txt $(BOUNDARY_DIR)/shift_SS.txt $(BOUNDARY_DIR)/shift_FF.txt
 
+# the top's final layout with all tiles in one colour and each unit of the spine in its own
+UNIT_PICTURE ?= $(BUILD)/merlot_aoi/units.png
+.PHONY: unit-picture
+unit-picture:
+	python3 $(SCRIPTS)/unit_picture.py --def $(BUILD)/merlot_aoi/final.def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(BUILD)/thin_tile/thin_tile.lef) \
+	  --unit 'g_strip?[0-7]?.u_tile' tiles --unit 'u_row_assembler.*' 'row slots' \
+	  --unit 'g_strip?[0-7]?.u_feeder.*' 'feeders and trees' --unit 'u_record_merge.*' 'record merge' \
+	  --unit 'u_ingest.*' ingest --unit 'u_cfg_regs.*' configuration --out $(UNIT_PICTURE)
+
 # horizontal wires across the top's spine per gcell column by net class, and the congestion map, on the
 # top's global route
 CROSSINGS_DIR ?= $(BUILD)/merlot_aoi/crossings
