@@ -483,14 +483,58 @@ on VDD and 1.06% on VSS of 0.7 V (1.00% and 1.08% before), and the hand-off's
 ``ir/`` maps and ``power/`` reports of the top are new. The package
 requirements above are unchanged.
 
+Release 1.5
+-----------
+
+Release 1.5 changes only the top's netlist and layout. The spine's rails join
+M5 straps 2.7 um apart through one stack in five (Specification, Power grid
+and IR budget), the top's clock tree is built from named cells, a few of the
+top's flops and clock gates are placed beside the pins they serve, and the
+row slot's term register of subtree 8, which always held zero, is removed.
+The function is release 1.4's cycle by cycle at every port, and the tile is
+release 1.4's.
+
+==========================  ==================================================
+View                        Release 1.5 against release 1.4
+==========================  ==================================================
+tile GDS, netlist, DEF,     unchanged: netlist and DEF equal byte for byte,
+SPEF, LEF, Liberty          GDS equal on every layer, LEF and Liberty equal
+                            byte for byte
+block GDS, netlist, DEF,    new: the top synthesized again without 8 term
+SPEF                        flops and laid out again on the new grid of the
+                            spine
+block LEF                   unchanged, byte for byte
+block Liberty               written again; new delays on the same pins and
+                            arcs
+SDC of both levels          unchanged but for the header's commit
+power and IR maps           new figures, below
+scan chains                 tile chains of 801 registers, unchanged; top
+                            chains of 3,608 or 3,607 (3,609 or 3,608 in
+                            release 1.4)
+==========================  ==================================================
+
+An integrator who kept release 1.4's block needs the block's netlist, GDS,
+SPEF, Liberty, IR maps and power reports again, and new test patterns for
+the top's chains. Pins, outline, supply straps above M6, port budgets and the
+tile's chains are the same.
+
+At the typical corner, with activity from the simulator on release 1.5's
+final netlists, the block draws 32.80 mW of standard-cell power on the
+sustained workload and 3.81 mW idle, 11.6% of the full load (32.85 mW and
+3.85 mW in release 1.4). The static drop at 1.25 times peak, both levels
+added, is 1.19% on VDD and 1.22% on VSS of 0.7 V (0.90% and 1.06% before);
+the top's own share rose with the thinned rail stacks. The package
+requirements above are unchanged.
+
 Not signed off
 --------------
 
-Both levels give ``SIGNOFF PASS`` at releases 1.0 to 1.2 and at release
-1.4, with the power goals from release 1.2 on. In release 1.3 the top's
-sign-off was open on its power at full load, which release 1.4 meets. The
-top's first global route has 20 tracks of overflow in release 1.4 (none in
-release 1.3, 32 in release 1.2), which the detailed router clears; it stands
-on the pending list, and the project's own check of it fails. Open items and
+Both levels give ``SIGNOFF PASS`` at releases 1.0 to 1.2 and at releases
+1.4 and 1.5, with the power goals from release 1.2 on. In release 1.3 the
+top's sign-off was open on its power at full load, which release 1.4 meets.
+The top's first global route has 5 tracks of overflow in release 1.5 (20 in
+release 1.4, none in release 1.3, 32 in release 1.2), which the detailed
+router clears; it stands on the pending list, and the project's own check of
+it fails. Open items and
 known weaknesses are listed in the README, section Open items and known
 weaknesses.

@@ -7,6 +7,68 @@ section here gives a release's status as it was recorded and its figures
 against the release before it, and the run record of the same name gives its
 runs in full.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 3dcd1a1. It joins the spine's M2 rails to the top's M5
+straps, now 2.7 um apart, through one V2 to V4 stack in five, builds the
+top's clock tree from named RVT cells in place of the tree builder's own
+pick, holds the two ``entry_valid`` flops of each tile's relay beside the
+tile's ``rec_ready`` pin and the ingest clock gates beside ``s_axis_tvalid``,
+and removes the row slot's term register of subtree 8, which was always
+loaded with zero. The tile, outline, tile placement, pins, layer reserves and
+the grid above M6 are release 1.4's.
+
+From a clean checkout of commit 3dcd1a1 with an empty build folder, ``make
+signoff`` gives ``SIGNOFF PASS`` for ``thin_tile`` and ``merlot_aoi`` (runs
+signoff-40 and signoff-41), and ``signoff run --release`` passes at both levels. The top meets its setup goal of
++30.7 ps with +35.7 ps and the power goal of 31.4 mW with 31.09 mW, and the
+project's power check reads 3.807 mW idle against its bar of 3.81 mW and
+32.80 mW at full load against 33.1 mW. Every own check passes but one: the
+top's first global route overflows by 5 tracks on M4, which the detailed
+router clears, and the item stands in ``signoff/pending`` (section Open
+items). ``make handoff`` builds release 1.5's views and ``make handoff-sdc-check`` passes. ``make formal`` proves the top's RTL equal to
+releases 1.4, 1.3 and 1.2, and ``make tile-compare`` finds the tile equal to
+release 1.4's. The run record Release 1.5 gives the grid, the clock trace,
+the trials and the figures.
+
+Release 1.5's figures come from its clean run (signoff-40 and signoff-41 and
+the own checks of ``make signoff`` and ``make handoff``), release 1.4's from
+its clean run (signoff-38 and signoff-39).
+
+========================================  ====================  ====================
+Figure                                    Release 1.4           Release 1.5
+========================================  ====================  ====================
+block power, sign-off (goal 31.4 mW)      31.1 mW               31.09 mW
+block full load, own check (33.1 mW)      32.85 mW              32.80 mW
+block idle (3.81 mW), share of full load  3.848 mW, 11.7%       3.807 mW, 11.6%
+top's clock buffers that run at idle      100                   69
+top's own cells at full load              4.17 mW               4.11 mW
+first global route of the top, overflow   20 tracks (M4 11, M2  5 tracks (M4 5)
+                                          6, M6 3)
+peak horizontal wires across the spine    719 at x = 112.3 um   769 at x = 107.2 um
+top setup at SS, hold at FF               +37.7 ps, +13.3 ps    +35.7 ps, +13.7 ps
+worst feeder path at SS (flat)            +46.1 ps              +74.7 ps
+flat timing, hold FF func, shift          +13.3 ps, +13.3 ps    +13.7 ps, +13.7 ps
+clock skew across the hierarchy (make     39.7 ps, 38.3 ps      30.0 ps, 28.5 ps
+clock-skew, SS, FF)
+IR drop at peak, top, VDD, VSS            0.43%, 0.55%          0.66%, 0.67%
+static drop at 1.25 x peak, VDD, VSS      0.90%, 1.06%          1.19%, 1.22%
+top registers                             3,238                 3,230
+top cells after synthesis, layout         11,310, 18,785        11,296, 18,139
+SLVT share of the top's cells             8.0%                  9.6%
+tile                                      equal to release 1.3  equal to release 1.4
+                                                                (netlist, DEF, GDS
+                                                                by layer XOR)
+========================================  ====================  ====================
+
+The stacks no longer set the first route's overflow: with the grid alone the
+trial layouts keep 1 track, and placements of the same netlist leave 0 to 10.
+The named clock cells take the buffers that run at idle from 100 to between
+53 and 82 on the trial layouts, and the placed relay flops and gates add
+some of them back. Release 1.4's run record gave the tile's setup at FF as
++203.1 ps; its report reads +151.6 ps, as release 1.5's does.
+
 Release 1.4
 -----------
 
@@ -321,36 +383,36 @@ Open items
 The README lists each open item and known weakness in one line. Each is given
 here with its cause and the runs behind it.
 
-- The top's first global route overflows by 20 tracks (M4 11, M2 6, M6 3),
-  all in the M5 strap columns of the slot region. Release 1.3 had none, and
-  the detailed router clears them. Each gated subtree gathers its slot bits
-  and the eight feeders' nodes of that subtree into one cluster, so the slot
-  is laid out in index order, and the fill slot's shift chains and the trees'
-  upper levels then cross every strap column of the slot region. A routing
-  aim of 0.9 for placement, steeper cell swelling, and padding of the subtree
-  nodes and of the slot flops left 12 to 20 tracks, within the scatter
-  between placements, and none is kept (run record Release 1.4). The item
-  stands in ``signoff/pending`` as ``grt_overflow``, and the project's own
-  check grt_overflow fails on it, so ``make signoff`` exits non-zero although
-  both levels sign off. Zero needs fewer horizontal wires across the slot
-  region than a slot in index order carries, or a taller spine than the
-  locked outline.
-- Release 1.3's power goals are met in release 1.4 with small margins,
-  sign-off's 31.1 mW against 31.4 mW and the power check's 32.85 mW against
-  33.1 mW. The block idle reads 3.848 mW against release 1.4's bar of
-  3.81 mW, 2.9% over release 1.2's 3.74 mW. The idle reports of releases 1.3
-  and 1.4 differ in the clock tree alone (1.560 against 1.491 mW), and the
-  top's tree has 23 more buffers on the branches that run at idle with the
-  same sinks. That the tree builder adds them to balance the larger gated
-  branches is reasoned, not traced. No attempt to cut it was made, and the
-  item stands in ``signoff/pending`` as ``power_idle``.
-- The choice of registered terms rests on one trial placement of each form.
+- The top's first global route overflows by 5 tracks on M4 in the slot
+  region's east part (x = 106 to 122 um), and the detailed router clears
+  them. Release 1.4 had 20, in the M5 strap columns, where each column's rail
+  stacks closed 3.3 tracks of a gcell edge. Release 1.5 keeps one stack in
+  five, which took release 1.4's own placement from 19 tracks to 2; the rest
+  is demand. About 700 horizontal wires cross the busiest cuts of the slot
+  region: the western tiles' records (120 to 170), the trees' selects,
+  partial results and slot bits (about 270) and the fill slot's shift links
+  (about 70). Each tile's relay placed beside its tile, the western relays
+  held along the spine's edges and the eastern feeders' strip registers
+  placed beside their tiles left 1, 0 to 2 and 4 tracks, and cost setup or
+  idle power, so none is kept. Placements of the same netlist drawn with
+  other seeds leave 0 to 10 tracks, so neither margin that release 1.5 asked
+  for (zero on two placements of the final netlist, or two free tracks on
+  every gcell edge of the strap columns) is met (run record Release 1.5). The
+  item stands in ``signoff/pending`` as ``grt_overflow``, and the project's
+  own check fails on it, so ``make signoff`` exits non-zero although both
+  levels sign off.
+- The top's setup goal (+30.7 ps), the power goal (31.4 mW) and the idle bar
+  (3.81 mW) are met with +35.7 ps, 31.09 mW and 3.807 mW. On other placements
+  of the same flow the top's setup read +16.5 to +53.8 ps, the block's power
+  31.09 to 31.75 mW, and the idle of other flows 3.76 to 3.88 mW. Power
+  follows the hold buffers that repair puts on the row copy between the fill
+  and read slots, whose gated branches the tree balances only on average.
+- Release 1.4's choice of registered terms rests on one trial placement of
+  each form.
   Combinational terms at level 4 met the bar of +45 ps on every feeder's
   worst path (+69.1 ps) but not the top's setup floor (+21.3 ps), and their
   kept terms were folded by the router's repair. The feeders' worst paths
   moved by 20 to 40 ps between placements of the same netlist.
-- The row slot's term register of subtree 8 is always loaded with zero, since
-  a row's first index is at most 127. The eight such flops are kept.
 - The flow's stamps hold the thread count, so ``make handoff`` and the other
   targets that reach the layout must run with the thread count of ``make
   signoff`` (8). A first clean run of release 1.4 (0ea3109, runs signoff-36
@@ -363,8 +425,8 @@ here with its cause and the runs behind it.
   not caught by any case built so far. It differs only when a feeder starts
   a frame's last row two or more cycles after the next frame's first beat
   arrives, which no run did. The term register induction of ``make formal``
-  rejects it (the slot's step fails), as a run by hand on that copy of the
-  RTL showed. The copy is not among ``make formal``'s bad inputs.
+  rejects it: the copy is one of its bad inputs (``formal-top-terms-slot-bad``),
+  which fails at the slot's step as it must.
 - Two mutants survive in the tile's draw. The west edge mask of thinning
   stage 3 changes codes at strip column 0 alone in every case run, and has no
   test that kills it and no proof. Bit 1 of stage 4's east neighbour stuck at

@@ -627,7 +627,10 @@ about 3.4 mV, against about 3.1 mV that release 1.4 left of the top's 7.0 mV
 share on VSS. One stack in five at 2.7 um gives a span of 13.5 um and about
 0.9 mV, and returns about 2.6 tracks of each edge of a column (about 2.0 after
 the platform's 25% M4 reserve). Each column then keeps 0.7 tracks of stacks
-in place of 3.3.
+in place of 3.3. Measured by sign-off's IR check, the thinned stacks added
+about 1.6 times the estimated drop at both spans tried, since the slot region
+draws more than the spine's mean current, and the top reads 0.66% on VDD and
+0.67% on VSS at peak, within its 1.0%.
 
 The supply enters from a bump array over the whole block at 50 um pitch, with
 VDD and VSS alternating. M9 straps run in VDD and VSS pairs under each bump

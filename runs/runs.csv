@@ -85,3 +85,22 @@ signoff-36,0ea3109 clean (release 1.4),thin_tile,signed off: PASS,31.6,0.0,14.9,
 signoff-37,0ea3109 clean (release 1.4),merlot_aoi,signed off: PASS,37.7,0.0,13.3,20,0,33240.9
 signoff-38,80ec5c5 clean (release 1.4),thin_tile,signed off: PASS,31.6,0.0,14.9,0,0,2781.3
 signoff-39,80ec5c5 clean (release 1.4),merlot_aoi,signed off: PASS,37.7,0.0,13.3,20,0,33240.9
+power-17,d96e7f8 trial (one stack in four at 5.4 um; named clock cells),merlot_aoi,power IR slack and goals only: 31.136 mW,27.8,0.0,13.5,1,,33240.9
+power-18,d96e7f8 trial (power-17 at 8 threads; same layout),merlot_aoi,power IR slack and goals only: 31.136 mW,27.8,0.0,13.5,1,,33240.9
+power-19,d96e7f8 trial (one stack in five at 2.7 um; named clock cells),merlot_aoi,power IR slack and goals only: 31.178 mW,6.8,0.0,13.8,1,,33240.9
+power-20,d96e7f8 trial (power-19 with PNR_SEED=2 in the environment; same layout),merlot_aoi,power IR slack and goals only: 31.178 mW,6.8,0.0,13.8,1,,33240.9
+power-21,d386812 trial (power-19 with each tile's relay and the ingest beside their pins),merlot_aoi,power IR slack and goals only: 31.457 mW,18.5,0.0,14.1,1,,33240.9
+power-22,d386812 trial (power-19 with entry_valid flops and ingest gates beside their pins),merlot_aoi,power IR slack and goals only: 31.087 mW,35.7,0.0,13.7,5,,33240.9
+power-23,d386812 trial (power-22 with the western relays along the spine's edges),merlot_aoi,power IR slack and goals only: 31.293 mW,37.4,0.0,13.5,1,,33240.9
+power-24,d386812 trial (power-23 with the eastern feeders' strip registers beside their tiles),merlot_aoi,power IR slack and goals only: 31.366 mW,0.8,0.0,14.2,4,,33240.9
+power-25,d386812 trial (power-23 at placement seed 2),merlot_aoi,power IR slack and goals only: 31.300 mW,16.5,0.0,11.4,0,,33240.9
+power-26,d386812 trial (power-22 at placement seed 2),merlot_aoi,power IR slack and goals only: 31.747 mW,53.8,0.0,14.2,0,,33240.9
+power-27,d386812 trial (power-23 at placement seed 3),merlot_aoi,power IR slack and goals only: 31.406 mW,21.9,0.0,14.1,2,,33240.9
+power-28,d386812 trial (power-23 at placement seed 4),merlot_aoi,power IR slack and goals only: 31.622 mW,26.7,0.0,13.5,2,,33240.9
+power-29,d386812 trial (power-22 with the fill slot's clock delayed after the tree),merlot_aoi,power IR slack and goals only: 31.140 mW,46.4,0.0,14.4,10,,33240.9
+power-30,d386812 trial (power-29 at placement seed 2),merlot_aoi,power IR slack and goals only: 31.329 mW,19.3,0.0,13.9,1,,33240.9
+power-31,d386812 trial (power-22 with a hold repair margin of 5 ps; placement seed 1),merlot_aoi,first global route (stopped on a full disk),,,,9,,33240.9
+power-32,d386812 trial (power-22 with a hold repair margin of 5 ps; placement seed 2),merlot_aoi,first global route (stopped on a full disk),,,,2,,33240.9
+power-33,d386812 trial (power-22 with a hold repair margin of 5 ps; placement seed 3),merlot_aoi,first global route (stopped on a full disk),,,,3,,33240.9
+signoff-40,3dcd1a1 clean (release 1.5),thin_tile,signed off: PASS,31.6,0.0,14.9,0,0,2781.3
+signoff-41,3dcd1a1 clean (release 1.5),merlot_aoi,signed off: PASS,35.7,0.0,13.7,5,0,33240.9
