@@ -67,7 +67,8 @@ trial layouts keep 1 track, and placements of the same netlist leave 0 to 10.
 The named clock cells take the buffers that run at idle from 100 to between
 53 and 82 on the trial layouts, and the placed relay flops and gates add
 some of them back. Release 1.4's run record gave the tile's setup at FF as
-+203.1 ps; its report reads +151.6 ps, as release 1.5's does.
++203.1 ps; its report reads +151.6 ps, as release 1.5's does, and the record
+is corrected.
 
 Release 1.4
 -----------

@@ -158,8 +158,8 @@ Timing by mode and corner, from the sign-off's reports, worst slack in ps:
 ==========  ======  ============  ===========  ============  ===========
 Level       Mode    Setup at SS   Hold at SS   Setup at FF   Hold at FF
 ==========  ======  ============  ===========  ============  ===========
-thin_tile   func    +31.6         +38.3        +203.1        +14.9
-thin_tile   shift   +4,142.7      +38.3        +4,314.2      +14.9
+thin_tile   func    +31.6         +38.3        +151.6        +14.9
+thin_tile   shift   +4,142.7      +38.3        +4,262.7      +14.9
 merlot_aoi  func    +37.7         +39.8        +208.6        +13.3
 merlot_aoi  shift   +199.2        +39.8        +291.4        +13.3
 ==========  ======  ============  ===========  ============  ===========

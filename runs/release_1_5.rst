@@ -401,6 +401,7 @@ Open
   at idle (69 against 61 without them).
 - The estimate of the rail's drop was 1.6 times low at both spans tried,
   since the slot region draws more than the spine's mean current.
-- Release 1.4's run record gave the tile's setup at FF as +203.1 ps; its
-  report and release 1.5's read +151.6 ps.
+- Release 1.4's run record gave the tile's setup at FF as +203.1 ps in the
+  functional mode and +4,314.2 ps in shift, where its sign-off report reads
+  +151.6 and +4,262.7 ps, as release 1.5's does; the record is corrected.
 
