@@ -131,21 +131,31 @@ and the records' hold (+36.7 ps at FF). The new tree moved the tiles' pins
 ones at SS (means of the trace), within both.
 
 Worst slack through the tiles' pins, flat on the clean runs' netlists and
-parasitics, in ps (release 1.4 / release 1.5). Setup in shift has over 4 ns
-on every group and is left out.
+parasitics (``make boundary-paths``), in ps, release 1.4 / release 1.5:
 
-==============================  ==============  ==============  ==============  ==============
-Paths through the tiles' pins   Setup, func SS  Hold, func FF   Hold, shift SS  Hold, shift FF
-(``make boundary-paths``)       1.4 / 1.5       1.4 / 1.5       1.4 / 1.5       1.4 / 1.5
-==============================  ==============  ==============  ==============  ==============
-strip_* into tiles              269.3 / 171.1   57.1 / 53.9     133.0 / 120.0   57.1 / 53.9
-strip_ready out                 67.4 / 76.4     58.2 / 66.7     141.0 / 152.0   58.2 / 66.7
-cfg_* into tiles                414.3 / 489.6   63.0 / 53.6     145.1 / 130.3   63.0 / 53.6
-rec_* out                       175.9 / 176.3   53.8 / 36.7     144.8 / 102.1   53.8 / 36.7
-rec_ready into tiles            37.4 / 83.0     79.4 / 62.2     168.8 / 131.4   79.4 / 62.2
-scan into tiles                 52.2 / 103.2    38.0 / 26.1     70.7 / 68.2     31.4 / 19.0
-scan out                        486.7 / 489.9   55.9 / 52.9     147.7 / 120.3   55.9 / 52.9
-==============================  ==============  ==============  ==============  ==============
+======================  ================  ===============  ===============  =============
+Paths, func mode        Setup at SS       Hold at SS       Setup at FF      Hold at FF
+======================  ================  ===============  ===============  =============
+strip_* into tiles      269.3 / 171.1     133.0 / 120.0    541.6 / 500.8    57.1 / 53.9
+strip_ready out         67.4 / 76.4       141.0 / 152.0    420.9 / 442.4    58.2 / 66.7
+cfg_* into tiles        414.3 / 489.6     145.1 / 130.3    636.8 / 678.7    63.0 / 53.6
+rec_* out               175.9 / 176.3     144.8 / 102.1    501.6 / 526.1    53.8 / 36.7
+rec_ready into tiles    37.4 / 83.0       168.8 / 131.4    403.6 / 443.4    79.4 / 62.2
+scan into tiles         52.2 / 103.2      79.1 / 62.5      238.0 / 257.6    38.0 / 26.1
+scan out                486.7 / 489.9     147.7 / 120.3    684.6 / 689.8    55.9 / 52.9
+======================  ================  ===============  ===============  =============
+
+======================  ================  ===============  ===============  =============
+Paths, shift mode       Setup at SS       Hold at SS       Setup at FF      Hold at FF
+======================  ================  ===============  ===============  =============
+strip_* into tiles      4380.4 / 4282.2   133.0 / 120.0    4652.7 / 4611.9  57.1 / 53.9
+strip_ready out         4178.5 / 4187.5   141.0 / 152.0    4532.0 / 4553.5  58.2 / 66.7
+cfg_* into tiles        4525.4 / 4600.7   145.1 / 130.3    4748.0 / 4789.8  63.0 / 53.6
+rec_* out               4287.0 / 4287.4   144.8 / 102.1    4612.7 / 4637.2  53.8 / 36.7
+rec_ready into tiles    4148.6 / 4194.1   168.8 / 131.4    4514.7 / 4554.5  79.4 / 62.2
+scan into tiles         4173.4 / 4209.4   70.7 / 68.2      4357.2 / 4377.6  31.4 / 19.0
+scan out                4597.8 / 4601.0   147.7 / 120.3    4795.7 / 4800.9  55.9 / 52.9
+======================  ================  ===============  ===============  =============
 
 ``rec_ready`` into the tiles gains 45.6 ps of setup from the ``entry_valid``
 flops beside the tiles; the tightest hold across the edge stays on the scan
