@@ -594,7 +594,8 @@ passes at the time of writing.
        that a column keeps 0.7 tracks of stacks in place of 3.3.
      - first global route of the trial layouts by layer and gcell edge (run
        record Release 1.5, section The grid)
-     - run
+     - run. On release 1.4's placement the stacks alone take 19 tracks to 2;
+       the release's layout keeps 5 of demand, on the pending list
    * - GR-3
      - Halving the stacks returns about 1.2 tracks of an edge after the M4
        reserve, which leaves edges that are 2 over, and the rail's drop
@@ -619,7 +620,7 @@ passes at the time of writing.
        (``make clock-trace``, ``make boundary-paths``).
      - ``make clock-trace`` and ``make boundary-paths`` on releases 1.4 and
        1.5; flat timing in both modes
-     - run
+     - run, passes (buffers at idle 100 to 69, idle 3.807 mW)
    * - GR-5
      - The clock fix and the repairs after it come before the first global
        route, so a grid judged on release 1.4's tree could overflow again
@@ -630,4 +631,5 @@ passes at the time of writing.
        the chosen flow on more than one placement of the final netlist.
      - first global route of the trial layouts with both fixes, on
        placements drawn with different seeds (run record Release 1.5)
-     - run
+     - run, not met: placements of the kept flow leave 5 and 0 tracks, and
+       no flow tried gave zero on two placements
