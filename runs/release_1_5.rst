@@ -264,6 +264,8 @@ The top's goals, from its run::
 
 The record check compares the run with the figures that release 1.4 wrote
 with ``--record`` (runs/signoff.csv, signoff-35), and passes within its 2%.
+A run with ``--record`` on the clean build then wrote release 1.5's figures
+there (commit 154b2fa).
 ``make signoff`` exits non-zero, since the own check grt_overflow fails on the
 pending item; every other own check passes.
 
