@@ -16,6 +16,7 @@
     "rtl/top/subtree_terms.sv",
     "rtl/top/group_select.sv",
     "rtl/top/strip_feeder.sv",
+    "rtl/top/record_column.sv",
     "rtl/top/record_merge.sv",
     "rtl/top/merlot_aoi.sv"
   ],

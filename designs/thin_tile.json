@@ -15,7 +15,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "merlot_tb",
-    "files": ["rtl/top/reset_sync.sv", "rtl/top/axis_ingest.sv", "rtl/top/cfg_regs.sv", "rtl/top/row_assembler.sv", "rtl/top/subtree_terms.sv", "rtl/top/group_select.sv", "rtl/top/strip_feeder.sv", "rtl/top/record_merge.sv", "rtl/top/merlot_aoi.sv", "tb/frame_order.sv", "tb/merlot_tb.sv"],
+    "files": ["rtl/top/reset_sync.sv", "rtl/top/axis_ingest.sv", "rtl/top/cfg_regs.sv", "rtl/top/row_assembler.sv", "rtl/top/subtree_terms.sv", "rtl/top/group_select.sv", "rtl/top/strip_feeder.sv", "rtl/top/record_column.sv", "rtl/top/record_merge.sv", "rtl/top/merlot_aoi.sv", "tb/frame_order.sv", "tb/merlot_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 30,

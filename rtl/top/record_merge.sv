@@ -15,16 +15,12 @@ module record_merge (
 );
 
   localparam int TILES = 8;
+  localparam int COLUMNS = 4;
 
   // record bits 47:42 are reserved and always 0, so they are not stored
   localparam int STORED = 42;
 
-  logic [TILES-1:0]       relay_valid;
-  logic [TILES-1:0][STORED-1:0] relay_data;
   logic [TILES-1:0]       wait_valid;
-  logic [TILES-1:0][STORED-1:0] wait_data;
-  logic [TILES-1:0]       take;
-
   logic [TILES-1:0]       priority_mask;
   logic [TILES-1:0]       upper;
   logic [TILES-1:0]       candidates;
@@ -32,101 +28,69 @@ module record_merge (
   logic [TILES-1:0]       grant;
   logic                   load;
   logic                   send;
+  logic                   transfer;
+  logic                   out_load;
+  logic                   skid_load;
   logic [STORED-1:0]      chosen;
   logic [2:0]             chosen_tile;
+  logic [COLUMNS:0][STORED-1:0] bus;
 
+  logic                   east_clk;
   logic                   out_valid;
   logic                   out_clk;
   logic [2:0]             out_tile_n;
   logic [STORED-1:0]      out_record_n;
   logic                   out_last_n;
+  logic                   skid_valid;
+  logic                   skid_clk;
+  logic [2:0]             skid_tile;
+  logic [STORED-1:0]      skid_record;
 
-  for (genvar i = 0; i < TILES; i++) begin : g_tile
-    logic [1:0]             entry_valid;
-    logic [1:0][STORED-1:0] entry_data;
-    logic                   write_entry;
-    logic                   read_entry;
-    logic                   accept;
-    logic                   wait_clk;
-    logic [STORED-1:0]      waiting;
+  // one record group per tile column, tiles k and k + 4, on the bus from column 0 east
+  assign bus[0] = '0;
 
-    // relay beside the tile, two entries
-    assign rec_ready[i] = ~&entry_valid;
-    assign accept = rec_valid[i] & rec_ready[i];
-    assign relay_valid[i] = |entry_valid;
-    assign relay_data[i] = entry_data[read_entry];
+  for (genvar k = 0; k < COLUMNS; k++) begin : g_column
+    logic [1:0] column_waiting;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        entry_valid <= 2'b00;
-        write_entry <= 1'b0;
-        read_entry <= 1'b0;
-      end else begin
-        if (accept) begin
-          entry_valid[write_entry] <= 1'b1;
-          write_entry <= ~write_entry;
-        end
-        if (take[i]) begin
-          entry_valid[read_entry] <= 1'b0;
-          read_entry <= ~read_entry;
-        end
-      end
-    end
-
-    for (genvar e = 0; e < 2; e++) begin : g_entry
-      logic        entry_clk;
-      logic [STORED-1:0] record;
-
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      ((accept & (write_entry == 1'(e))) | ~rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        record <= rec_data[i][STORED-1:0];
-      end
-
-      assign entry_data[e] = record;
-    end
-
-    // waiting slot beside the arbiter, refilled in the cycle it is granted
-    assign take[i] = relay_valid[i] & (~wait_valid[i] | grant[i]);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        wait_valid[i] <= 1'b0;
-      end else if (take[i]) begin
-        wait_valid[i] <= 1'b1;
-      end else if (grant[i]) begin
-        wait_valid[i] <= 1'b0;
-      end
-    end
-
-    clock_gate u_wait_gate (
-      .clk         (clk),
-      .enable      (take[i] | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (wait_clk)
+    record_column u_column (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .rec_valid ({rec_valid[k + 4], rec_valid[k]}),
+      .rec_ready ({rec_ready[k + 4], rec_ready[k]}),
+      .rec_data  ({rec_data[k + 4], rec_data[k]}),
+      .pick      ({pick[k + 4], pick[k]}),
+      .grant     ({grant[k + 4], grant[k]}),
+      .waiting   (column_waiting),
+      .bus_in    (bus[k]),
+      .bus_out   (bus[k + 1])
     );
 
-    always_ff @(posedge wait_clk) begin
-      waiting <= relay_data[i];
-    end
-
-    assign wait_data[i] = waiting;
+    assign wait_valid[k] = column_waiting[0];
+    assign wait_valid[k + 4] = column_waiting[1];
   end
 
+  assign chosen = bus[COLUMNS];
+
+  // East end: arbiter, output register and skid register, behind one gate that is open while a
+  // slot or the output holds a record, and in reset. m_axis_tready reaches only the output and
+  // skid registers here; load, which the arbiter and the columns read, is the skid register empty.
+  clock_gate u_east_gate (
+    .clk         (clk),
+    .enable      ((|wait_valid) | out_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (east_clk)
+  );
+
   // round robin, the tile after the last grant comes first
-  assign load = ~out_valid | m_axis_tready;
+  assign load = ~skid_valid;
   assign send = load & (|wait_valid);
   assign upper = wait_valid & priority_mask;
   assign candidates = (|upper) ? upper : wait_valid;
   assign pick = candidates & (~candidates + 8'd1);
   assign grant = load ? pick : 8'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge east_clk) begin
     if (!rst_n) begin
       priority_mask <= '1;
     end else if (send) begin
@@ -135,34 +99,58 @@ module record_merge (
   end
 
   always_comb begin
-    chosen = '0;
     chosen_tile = '0;
     for (int i = 0; i < TILES; i++) begin
-      chosen = chosen | (wait_data[i] & {STORED{pick[i]}});
       chosen_tile = chosen_tile | (3'(i) & {3{pick[i]}});
     end
   end
 
-  // output register, stored inverted so the flip-flops drive the ports directly
-  always_ff @(posedge clk) begin
+  // A sent record goes to the output register when it is empty or sends in this cycle, else to
+  // the skid register, which then stops the grants until the output register takes it back.
+  assign transfer = out_valid & m_axis_tready;
+  assign out_load = (skid_valid & transfer) | (send & (~out_valid | transfer));
+  assign skid_load = send & out_valid & ~transfer;
+
+  always_ff @(posedge east_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (load) begin
-      out_valid <= |wait_valid;
+      skid_valid <= 1'b0;
+    end else begin
+      out_valid <= skid_valid | send | (out_valid & ~transfer);
+      skid_valid <= ~transfer & (skid_valid | skid_load);
     end
   end
 
+  clock_gate u_skid_gate (
+    .clk         (east_clk),
+    .enable      (skid_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_tile <= chosen_tile;
+    skid_record <= chosen;
+  end
+
+  // output register, stored inverted so the flip-flops drive the ports directly
   clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (send | ~rst_n),
+    .clk         (east_clk),
+    .enable      (out_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_tile_n <= ~chosen_tile;
-    out_record_n <= ~chosen;
-    out_last_n <= chosen[27:25] != 3'd7;
+    if (skid_valid) begin
+      out_tile_n <= ~skid_tile;
+      out_record_n <= ~skid_record;
+      out_last_n <= skid_record[27:25] != 3'd7;
+    end else begin
+      out_tile_n <= ~chosen_tile;
+      out_record_n <= ~chosen;
+      out_last_n <= chosen[27:25] != 3'd7;
+    end
   end
 
   assign m_axis_tvalid = out_valid & rst_n;
