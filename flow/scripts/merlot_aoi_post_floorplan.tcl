@@ -58,20 +58,43 @@ proc place_near { name insts x y width rows } {
   place_group $name $insts $x0 $y0 [expr { $x0 + $width }] [expr { $y0 + $height }]
 }
 
-# rec_ready from registers beside each tile
-# rec_ready is the inverse of both relay entries being full, and the tile reads it deep into its queue
-# (about 380 ps of setup at its pin). With the relays beside the output register at the east end, the
-# wire back to tiles 0 and 4 left 6 to 28 ps of setup. The two entry_valid flops of each tile are held
-# beside the tile's rec_ready pin; the paths that leave them are the top's own and have a whole cycle.
+# record groups beside the record pins
+# Each tile's relay, waiting slot and their gates sit in a band along the spine's edge under the
+# tile's rec_* pins, so that the records reach the spine only as the column's bus. The band is
+# the pins' width and holds its flip-flops at about half density.
 foreach tile $tiles index {0 1 2 3 4 5 6 7} {
-  set insts [members "^u_record_merge\\.g_tile\\\\?\\\[$index\\\\?\\\]\\.entry_valid"]
-  if { [llength $insts] != 2 } {
-    utl::error FLW 934 "Expected the two entry_valid flops of tile $index, found [llength $insts]."
+  set column [expr { $index % 4 }]
+  set side [expr { $index / 4 }]
+  set insts [members "^u_record_merge\\.g_column\\\\?\\\[$column\\\\?\\\]\\.u_column\\.g_tile\\\\?\\\[$side\\\\?\\\]\\."]
+  if { $side == 0 } {
+    lappend insts {*}[members "^u_record_merge\\.g_column\\\\?\\\[$column\\\\?\\\]\\.u_column\\.u_column_gate\\."]
   }
-  set pin [[$tile findITerm rec_ready] getBBox]
-  set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
-  set y [expr { [$tile getOrient] == "R0" ? $::spine_top : $::spine_bottom }]
-  place_near rec_ready_$index $insts $x $y [ord::microns_to_dbu 4.32] 4
+  set area 0
+  foreach inst $insts {
+    set area [expr { $area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] }]
+  }
+  if { [llength $insts] < 100 } {
+    utl::error FLW 934 "Expected the record group of tile $index, found [llength $insts] cells."
+  }
+
+  set x0 {}
+  set x1 {}
+  foreach iterm [$tile getITerms] {
+    if { [regexp {^rec_} [[$iterm getMTerm] getName]] } {
+      set box [$iterm getBBox]
+      set x0 [expr { $x0 == {} ? [$box xMin] : min($x0, [$box xMin]) }]
+      set x1 [expr { $x1 == {} ? [$box xMax] : max($x1, [$box xMax]) }]
+    }
+  }
+  set width [expr { $x1 - $x0 }]
+  set rows [expr { int(ceil(2.0 * $area / $width / $::row_height)) }]
+  set height [expr { $rows * $::row_height }]
+  if { [$tile getOrient] == "R0" } {
+    set y0 [expr { $::spine_top - $height }]
+  } else {
+    set y0 $::spine_bottom
+  }
+  place_group record_$index $insts $x0 $y0 $x1 [expr { $y0 + $height }]
 }
 
 # ingest clock gates beside the stream ports
