@@ -121,7 +121,11 @@ module record_column (
     assign wait_data[t] = record_waiting;
   end
 
-  // the column's record by pick, onto the bus
-  assign bus_out = bus_in | (wait_data[0] & {STORED{pick[0]}}) | (wait_data[1] & {STORED{pick[1]}});
+  // The column's record by pick, onto the bus. The bus is kept, or synthesis merges the columns'
+  // selects into one tree at the east end, and every waiting record crosses the spine on its own.
+  (* keep *) logic [STORED-1:0] column_bus;
+
+  assign column_bus = bus_in | (wait_data[0] & {STORED{pick[0]}}) | (wait_data[1] & {STORED{pick[1]}});
+  assign bus_out = column_bus;
 
 endmodule
