@@ -49,7 +49,7 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/merlot_aoi_pre_cts.tcl
 export CTS_BUF_LIST = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
   BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/merlot_aoi_post_cts.tcl
 # Setup is repaired towards the top's goal of +30.7 ps at SS and some room above it. Hold keeps the
 # margin set with the tile views written from extracted wires (view against flat within 5 ps).
 export SETUP_SLACK_MARGIN = 40
