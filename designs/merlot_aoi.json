@@ -40,7 +40,7 @@
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
       "+test=widths",
       "+test=plane",
-      "+test=dense",
+      "+test=dense +then=merge_stall",
       "+test=random +seed=3 +then=pass_change"
     ]
   },

@@ -902,9 +902,97 @@ def case_offsets():
     return stimulus
 
 
+# Gap after the last beat of a two-row dot frame that puts the next cycle with m_axis_tready low on
+# the frame's first record, from a simulation of the RTL. It moves with the latency of the tiles and
+# of the merge.
+FIRST_RECORD = 198
+
+
+# m_axis_tready low while every tile has records waiting: from the first record offered, for 1 to
+# 60 cycles, back to back, released as the skid register would fill, and from before each reset into
+# the first cycle after it. The case runs chained behind dense, whose ready mode adds random stalls
+# between the ready_low items. The first cycle after the power-on reset, and after the reset that the
+# bench puts ahead of a chained case, cannot be stalled, because the bench sets m_axis_tready for it
+# before it reads an item.
+def case_merge_stall():
+    stimulus = Stimulus("merge_stall", 14)
+
+    def stalls(pattern):
+        # cycles with m_axis_tready low, then high
+        for low, high in pattern:
+            stimulus.ready_low(low)
+            stimulus.gap(low + high)
+
+    def dots(height):
+        image = Image(height)
+        dot_field(image, 1, height - 1)
+        return image
+
+    def first_record(start, low, pattern):
+        # a short frame, then a stall that starts that many cycles after its first record is offered
+        stimulus.frame(dots(2))
+        stimulus.gap(FIRST_RECORD + start)
+        stalls([(low, 4)] + pattern)
+
+    def backlog(height, patterns):
+        # a frame that the reset cuts, with stalls once its records stop the tiles
+        for index, pixels in enumerate(dots(height).rows):
+            stimulus.row(pixels, index == 0)
+            if index >= height - len(patterns):
+                stalls(patterns[index - height])
+
+    def reset(before, after):
+        # m_axis_tready low from that many cycles ahead of the reset, and for that many cycles after it
+        stimulus.ready_low(before + RESET_CYCLES + 1 + after)
+        stimulus.gap(before)
+        stimulus.reset()
+
+    single = [(1, 1)] * 4 + [(1, 2), (1, 3), (1, 5)]
+    short = [(2, 1), (2, 1), (2, 2), (2, 4), (3, 1), (3, 2), (3, 3), (3, 6)]
+    long = [(4, 1), (5, 2), (7, 1), (9, 3), (16, 1), (33, 2), (60, 7)]
+    mixed = [(1, 1), (2, 1), (1, 2), (3, 1), (1, 1), (4, 2), (2, 2), (1, 3)]
+
+    # first record stalled, reset as the skid empties
+    first_record(0, 3, single + short)
+    backlog(13, [long + mixed, single + short, mixed + [(1, 1), (1, 1)]])
+    reset(0, 1)
+
+    # stall from the cycle before the first record, reset with the skid full
+    first_record(-1, 4, mixed + single)
+    backlog(12, [short + long, single + mixed])
+    reset(20, 3)
+
+    # first record stalled for one cycle, reset with the skid empty
+    first_record(0, 1, long)
+    backlog(13, [mixed + short, long + single, short + [(1, 1)] * 6 + [(2, 3)]])
+    reset(0, 2)
+
+    # stall released in the cycle of the first record, where the skid would fill, then a frame to
+    # its end
+    first_record(-3, 3, short + mixed)
+    for index, pixels in enumerate(dots(12).rows):
+        stimulus.row(pixels, index == 0, index == 11)
+        if index >= 9:
+            stalls(single + long + mixed)
+
+    # single endpoints in every tile, without narrow runs at min_width 1, so that records reach an
+    # idle merge during stalls and releases
+    stimulus.config(1, model.STAGES, offsets_from(0, 16))
+    image = Image(17)
+    for row in range(1, 17, 2):
+        for tile in range(model.TILES):
+            image.pixel(row, 64 * tile + 2 + (13 * row + 7 * tile) % 60)
+    for index, pixels in enumerate(image.rows):
+        stimulus.row(pixels, index == 0, index == 16)
+        stalls(single + short)
+    stalls((long + single + short + mixed) * 2)
+    stimulus.end()
+    return stimulus
+
+
 CASES = (case_workload, case_idle, case_backlog, case_cfgchange, case_malformed, case_reset_mid,
          case_reset_stall, case_reset_random, case_widths, case_plane, case_dense, case_random,
-         case_pass_change, case_offsets)
+         case_pass_change, case_offsets, case_merge_stall)
 
 
 # tile cases
