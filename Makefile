@@ -299,13 +299,20 @@ boundary-paths:
 
 # the top's final layout with all tiles in one colour and each unit of the spine in its own
 UNIT_PICTURE ?= $(BUILD)/merlot_aoi/units.png
+# the top's hold buffers by launch and capture group, with their power in sign-off's run
+HOLD_CLASSES_SIGNOFF ?= $(SIGNOFF_OUT)
+.PHONY: hold-classes
+hold-classes:
+	python3 $(SCRIPTS)/hold_classes.py $(HOLD_CLASSES_SIGNOFF)/merlot_aoi/layout/final.v \
+	  $(HOLD_CLASSES_SIGNOFF)/merlot_aoi/power/instances.tsv
+
 .PHONY: unit-picture
 unit-picture:
 	python3 $(SCRIPTS)/unit_picture.py --def $(BUILD)/merlot_aoi/final.def \
 	  $(addprefix --lef ,$(CELL_LEFS) $(BUILD)/thin_tile/thin_tile.lef) \
 	  --unit 'g_strip?[0-7]?.u_tile' tiles --unit 'u_row_assembler.*' 'row slots' \
-	  --unit 'g_strip?[0-7]?.u_feeder.*' 'feeders and trees' --unit 'u_record_merge.*' 'record merge' \
-	  --unit 'u_ingest.*' ingest --unit 'u_cfg_regs.*' configuration --out $(UNIT_PICTURE)
+	  --unit 'g_strip?[0-7]?.u_feeder.*' 'feeders and trees' --unit 'u_record_merge.g_column*' 'record groups' \
+	  --unit 'u_record_merge.*' 'merge east end' --unit 'u_ingest.*' ingest --unit 'u_cfg_regs.*' configuration --out $(UNIT_PICTURE)
 
 # horizontal wires across the top's spine per gcell column by net class, and the congestion map, on the
 # top's global route
@@ -320,7 +327,7 @@ top-crossings: $(merlot_aoi_RESULTS)/5_1_grt.odb
 	python3 $(SCRIPTS)/congestion_map.py --guide $(merlot_aoi_RESULTS)/route.guide \
 	  $(if $(wildcard $(CROSSINGS_REPORT)),--report $(CROSSINGS_REPORT),--grt-log $(BUILD)/merlot_aoi/logs/asap7/merlot_aoi/base/5_1_grt.log) \
 	  --def $(merlot_aoi_RESULTS)/3_place.def \
-	  --tile-lef $(BUILD)/thin_tile/thin_tile.lef --label 35 124 "row slots and group selections" --label 137 198 "record merge" \
+	  --tile-lef $(BUILD)/thin_tile/thin_tile.lef --label 35 124 "row slots and group selections" \
 	  --title "$(CROSSINGS_TITLE)" --out $(CROSSINGS_DIR)/congestion.png
 CROSSINGS_TITLE ?= first global route of the top
 CROSSINGS_REPORT = $(BUILD)/merlot_aoi/reports/asap7/merlot_aoi/base/congestion.rpt
