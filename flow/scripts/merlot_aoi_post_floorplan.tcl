@@ -61,7 +61,10 @@ proc place_near { name insts x y width rows } {
 # record groups beside the record pins
 # Each tile's relay, waiting slot and their gates sit in a band along the spine's edge under the
 # tile's rec_* pins, so that the records reach the spine only as the column's bus. The band is
-# the pins' width and holds its flip-flops at about half density.
+# the pins' width, and its flip-flops fill the share of it below. Every other cell is kept out of the
+# band, and at half density the cells pushed out of it crowded the rows just beyond the bands of
+# columns 1 and 2 into first-route overflow on three of four trial placements.
+set band_fill 0.7
 foreach tile $tiles index {0 1 2 3 4 5 6 7} {
   set column [expr { $index % 4 }]
   set side [expr { $index / 4 }]
@@ -87,7 +90,7 @@ foreach tile $tiles index {0 1 2 3 4 5 6 7} {
     }
   }
   set width [expr { $x1 - $x0 }]
-  set rows [expr { int(ceil(2.0 * $area / $width / $::row_height)) }]
+  set rows [expr { int(ceil($area / $band_fill / $width / $::row_height)) }]
   set height [expr { $rows * $::row_height }]
   if { [$tile getOrient] == "R0" } {
     set y0 [expr { $::spine_top - $height }]

@@ -42,3 +42,23 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 951 "$added port buffers added again, $kept kept from repair."
+
+# record groups released after global placement
+# The bands hold the record groups through global placement only. Kept for the rest of the flow, they
+# also kept out the hold buffers of rec_* into the relay entries, which then sat in the rows just beyond
+# the bands, where the first route overflowed by a track beside column 1 on two placements.
+set released 0
+foreach group [$block getGroups] {
+  if { [string match record_* [$group getName]] } {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if { $region != "NULL" } {
+      odb::dbRegion_destroy $region
+    }
+    incr released
+  }
+}
+if { $released != 8 } {
+  utl::error FLW 956 "Expected the 8 record groups after global placement, found $released."
+}
+utl::info FLW 957 "Record groups released from their bands."
