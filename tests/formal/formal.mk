@@ -296,15 +296,17 @@ formal-isolation-bad: $(call tree_copy_file,held-term) $(FORMAL_DIR)/isolation_m
 formal: formal-tree formal-tree-bad formal-tree-survivor formal-tree-term-bad
 formal: formal-isolation formal-isolation-release formal-isolation-bad
 
-# top against releases 1.2, 1.3 and 1.4, the tile a black box in all
+# top against releases 1.2 to 1.5, the tile and the record merge black boxes in all
 TOP_WORK := $(FORMAL_WORK)/top
-TOP_RELEASES := 1.2 1.3 1.4
+TOP_RELEASES := 1.2 1.3 1.4 1.5
 top_commit_1.2 := 3a7cd31
 top_commit_1.3 := eca7415
 top_commit_1.4 := 76c4e93
+top_commit_1.5 := 3dcd1a1
 top_modules_1.2 := merlot_aoi axis_ingest cfg_regs row_assembler strip_feeder record_merge reset_sync clock_gate
 top_modules_1.3 := $(top_modules_1.2) group_select
 top_modules_1.4 := $(top_modules_1.3) subtree_terms
+top_modules_1.5 := $(top_modules_1.4)
 top_reference = $(foreach module,$(top_modules_$(1)),$(TOP_WORK)/reference/$(1)/$(module).sv)
 TOP_RENAME := s/\b(merlot_aoi|axis_ingest|cfg_regs|row_assembler|strip_feeder|group_select|subtree_terms|record_merge|reset_sync|clock_gate)\b/\1_reference/g
 TOP_SOURCES := $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
@@ -325,11 +327,11 @@ $(filter-out $(TOP_ASSUMED_1.4),$(foreach release,$(TOP_RELEASES),$(call top_ref
 # index registers loaded beside them. The induction shows it, from any state, after a cycle in
 # domain reset and across every step that starts where it holds. The equivalence then runs on a
 # copy of the RTL that reads the terms of the index registers in place of the term registers,
-# which are removed with their loads, and pairs every other register with its namesake in each
-# release. Together they are sound: whatever the inputs, the invariant holds in every state after
-# the first domain reset cycle, in such a state the copy gives the RTL's outputs and next states
-# of every other register, and the copy's are the release's wherever the paired registers are
-# equal. States before the first domain reset cycle are not covered, since the term registers
+# which are removed with their loads, and pairs every other register with its namesake in
+# releases 1.2 to 1.4. Together they are sound: whatever the inputs, the invariant holds in every
+# state after the first domain reset cycle, in such a state the copy gives the RTL's outputs and
+# next states of every other register, and the copy's are the release's wherever the paired
+# registers are equal. States before the first domain reset cycle are not covered, since the term registers
 # may start with any value there.
 #
 # The slot registers terms only for the subtrees that a first index reaches, and its read terms
@@ -342,8 +344,15 @@ $(filter-out $(TOP_ASSUMED_1.4),$(foreach release,$(TOP_RELEASES),$(call top_ref
 # 1.4 covers two tops that each have had a domain reset cycle, from any pair of such states in
 # which the registers paired by name are equal, whatever the inputs: the outputs and the paired
 # registers' next states are equal. It does not cover a state of either top before its first
-# domain reset cycle, nor the tile, which is a black box in both and whose RTL is compared by
-# the tile proofs.
+# domain reset cycle, nor the tile and the record merge, which are black boxes in both. The tile's
+# RTL is compared by the tile proofs, and the record merge is proved on its own by the merge
+# proofs, not against any release.
+#
+# Release 1.5's row assembler and feeder are those of the RTL, so both register the same terms.
+# The proof against release 1.5 therefore runs on the RTL as it is, and pairs the term registers
+# by name like every other register. It needs no invariant, and it covers every pair of states in
+# which the paired registers are equal, those before the first domain reset cycle among them.
+# The tile and the record merge are black boxes here too.
 TOP_COPIES := $(TOP_WORK)/assumed/row_assembler.sv $(TOP_WORK)/assumed/strip_feeder.sv
 TOP_ASSUMED := $(filter-out %/row_assembler.sv %/strip_feeder.sv,$(TOP_SOURCES)) $(TOP_COPIES)
 TOP_SWAPPED := $(filter-out %/group_select.sv,$(TOP_ASSUMED)) $(call tree_copy_file,swapped)
@@ -439,17 +448,21 @@ formal-top-terms-bad: $(TOP_WORK)/terms-current/design.json
 formal-top-terms-slot-bad: $(TOP_WORK)/terms-slot-clocked/design.json
 	@$(call term_induction,terms-slot-clocked,top-terms-slot-bad)
 
-# Every flip-flop is kept, so the counters that only record_merge's assertion reads are compared
-# as well. The clock gates become their flip-flops' enables, so a changed enable shows as a
-# changed next state. The swapped tree runs against releases 1.2 and 1.4.
-TOP_TASKS := release-1.2 release-1.3 release-1.4 swapped swapped-1.4
+# Every flip-flop outside the black boxes is kept, and the clock gates become their flip-flops'
+# enables, so a changed enable shows as a changed next state. The record merge changed after
+# release 1.5 and is proved on its own, so it is a black box in both tops (record_merge and
+# record_merge_reference), and the counters of its wait check are not compared. The swapped tree
+# runs against releases 1.2 and 1.4.
+TOP_TASKS := release-1.2 release-1.3 release-1.4 release-1.5 swapped swapped-1.4
+top_sources = $(if $(filter swapped%,$(1)),$(TOP_SWAPPED),$(if $(filter release-1.5,$(1)),$(TOP_SOURCES),$(TOP_ASSUMED)))
+TOP_BOXES := --blackboxed-module thin_tile --blackboxed-module record_merge --blackboxed-module record_merge_reference
 top_release = $(if $(filter swapped,$(1)),1.2,$(patsubst swapped-%,%,$(patsubst release-%,%,$(1))))
 
-$(foreach task,$(TOP_TASKS),$(TOP_WORK)/$(task)/design.json): $(TOP_WORK)/%/design.json: $(TOP_ASSUMED) $(TILE_SOURCES) \
+$(foreach task,$(TOP_TASKS),$(TOP_WORK)/$(task)/design.json): $(TOP_WORK)/%/design.json: $(TOP_ASSUMED) $(TOP_SOURCES) $(TILE_SOURCES) \
   $(foreach release,$(TOP_RELEASES),$(call top_reference,$(release))) $(TOP_MODELS) $(FORMAL_DIR)/ungate.py
 	mkdir -p $(@D)
-	$(SLANG) -l $(@D)/flatten.log -p "read_slang --no-implicit-memories --ignore-assertions --blackboxed-module thin_tile \
-	  $(if $(filter swapped%,$*),$(TOP_SWAPPED),$(TOP_ASSUMED)) $(call top_reference,$(call top_release,$*)) $(TOP_MODELS) \
+	$(SLANG) -l $(@D)/flatten.log -p "read_slang --no-implicit-memories --ignore-assertions $(TOP_BOXES) \
+	  $(call top_sources,$*) $(call top_reference,$(call top_release,$*)) $(TOP_MODELS) \
 	  $(TILE_SOURCES) --top merlot_aoi --top merlot_aoi_reference; proc; dffunmap; $(TOP_HIDE) setattr -set keep 1 t:\$$dff; opt_clean; \
 	  write_json $(@D)/flat.json" > /dev/null
 	python3 $(FORMAL_DIR)/ungate.py $(@D)/flat.json $(@D)/half.json merlot_aoi_reference
@@ -457,12 +470,14 @@ $(foreach task,$(TOP_TASKS),$(TOP_WORK)/$(task)/design.json): $(TOP_WORK)/%/desi
 
 $(TOP_WORK)/swapped/design.json $(TOP_WORK)/swapped-1.4/design.json: $(call tree_copy_file,swapped)
 
-# The tile's pins become ports of both tops. The simple prover steps back through plain
-# flip-flops only, so the enables go back into multiplexers, and its second step is each
-# register's next state. The trees' kept nodes are left out of the name matching, because a gated
-# subtree that is not indexed rests where release 1.3's subtree follows the index. Only the group
-# chosen at the root must be equal.
-TOP_EQUIV := read_json design.json; dffunmap; expose -evert t:thin_tile; select -assert-none t:thin_tile; \
+# The pins of the tile and of the record merge become ports of both tops, so the tops are
+# compared at rec_valid, rec_ready, rec_data and m_axis. The simple prover steps back through
+# plain flip-flops only, so the enables go back into multiplexers, and its second step is each
+# register's next state. The trees' kept nodes are left out of the name matching, because a
+# gated subtree that is not indexed rests where release 1.3's subtree follows the index. Only the
+# group chosen at the root must be equal.
+TOP_EQUIV := read_json design.json; dffunmap; expose -evert t:thin_tile t:record_merge t:record_merge_reference; \
+  select -assert-none t:thin_tile t:record_merge t:record_merge_reference; \
   rename -hide w:*.u_select.tree; equiv_make merlot_aoi_reference merlot_aoi equiv; hierarchy -top equiv; write_json points.json; \
   equiv_simple -seq 2; equiv_status -assert
 
@@ -496,3 +511,4 @@ formal-top-equiv-1.4-bad: $(TOP_WORK)/swapped-1.4/design.json $(FORMAL_DIR)/top_
 formal: formal-top-terms formal-top-terms-1.4 formal-top-terms-bad formal-top-terms-slot-bad
 formal: formal-top-equiv formal-top-equiv-bad formal-top-equiv-1.4-bad
 include $(FORMAL_DIR)/term_bit.mk
+include $(FORMAL_DIR)/merge.mk
