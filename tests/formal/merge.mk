@@ -21,13 +21,14 @@
 # equal copies is needed. The column gate drives the entry and slot gates, and ungate.py gives a
 # flip-flop behind both gates the two enables together.
 MERGE_WORK := $(FORMAL_WORK)/merge
-MERGE_TASKS := proof skid-lost column-crossed
+MERGE_TASKS := proof skid-lost column-crossed out-reset
 MERGE_MODELS := $(ROOT)/rtl/lib/clock_gate.sv $(ROOT)/tests/models/icg.sv
 
 # task: record_merge, record_column, INVARIANTS
 merge_proof := $(ROOT)/rtl/top/record_merge.sv $(ROOT)/rtl/top/record_column.sv 1
 merge_skid-lost := $(MERGE_WORK)/skid-lost/record_merge.sv $(ROOT)/rtl/top/record_column.sv 0
 merge_column-crossed := $(ROOT)/rtl/top/record_merge.sv $(MERGE_WORK)/column-crossed/record_column.sv 0
+merge_out-reset := $(MERGE_WORK)/out-reset/record_merge.sv $(ROOT)/rtl/top/record_column.sv 1
 merge_field = $(word $(2),$(merge_$(1)))
 
 # bad inputs: the skid register is never set, so a record granted behind a stalled output is
@@ -53,9 +54,25 @@ $(MERGE_WORK)/column-crossed/record_column.sv: $(ROOT)/rtl/top/record_column.sv 
 	test $$(diff $< $@.tmp | grep -c '^[<>] ') -eq 2
 	mv $@.tmp $@
 
+# Survivor of the top's mutant draw: the output register's gate without the domain reset in its
+# enable. The output register then keeps its last record through a reset, where it would load the
+# empty bus, and m_axis_tdata differs while m_axis_tvalid is low, which the interface leaves open.
+# The merge proof run on that copy shows every record sent, and the output held while stalled,
+# the same as on the RTL.
+OUT_GATE := .enable      (out_load | ~rst_n),
+OUT_GATE_MUTANT := .enable      (out_load),
+
+$(MERGE_WORK)/out-reset/record_merge.sv: $(ROOT)/rtl/top/record_merge.sv $(FORMAL_DIR)/merge.mk
+	mkdir -p $(@D)
+	test $$(grep -c -F '$(OUT_GATE)' $<) -eq 1
+	sed -e 's/$(OUT_GATE)/$(OUT_GATE_MUTANT)/' $< > $@.tmp
+	test $$(grep -c -F '$(OUT_GATE_MUTANT)' $@.tmp) -eq 1
+	test $$(diff $< $@.tmp | grep -c '^[<>] ') -eq 2
+	mv $@.tmp $@
+
 $(foreach task,$(MERGE_TASKS),$(MERGE_WORK)/$(task)/design.json): $(MERGE_WORK)/%/design.json: $(MERGE_MODELS) \
   $(ROOT)/rtl/top/record_merge.sv $(ROOT)/rtl/top/record_column.sv $(MERGE_WORK)/skid-lost/record_merge.sv \
-  $(MERGE_WORK)/column-crossed/record_column.sv $(FORMAL_DIR)/merge_check.sv $(FORMAL_DIR)/ungate.py
+  $(MERGE_WORK)/column-crossed/record_column.sv $(MERGE_WORK)/out-reset/record_merge.sv $(FORMAL_DIR)/merge_check.sv $(FORMAL_DIR)/ungate.py
 	mkdir -p $(@D)
 	$(SLANG) -l $(@D)/flatten.log -p "read_slang --no-implicit-memories -G INVARIANTS=$(call merge_field,$*,3) \
 	  $(MERGE_MODELS) $(call merge_field,$*,2) $(call merge_field,$*,1) $(FORMAL_DIR)/merge_check.sv --top merge_check; \
@@ -74,7 +91,7 @@ merge_sby = cd $(FORMAL_DIR) && MERGE_WORK=$(MERGE_WORK) sby -f -d $(MERGE_WORK)
 # only when BMC finds the watched record leaving with other data.
 MERGE_COVERS := 5
 
-.PHONY: formal-merge formal-merge-skid-bad formal-merge-column-bad
+.PHONY: formal-merge formal-merge-skid-bad formal-merge-column-bad formal-merge-out-reset
 formal-merge: $(MERGE_WORK)/proof/design.json $(FORMAL_DIR)/merge.sby
 	@$(call merge_sby,proof,prove,result); \
 	$(call merge_sby,proof,reach,reach); \
@@ -100,4 +117,11 @@ formal-merge-skid-bad: $(MERGE_WORK)/skid-lost/design.json $(FORMAL_DIR)/merge.s
 formal-merge-column-bad: $(MERGE_WORK)/column-crossed/design.json $(FORMAL_DIR)/merge.sby
 	@$(call merge_bad,column-crossed,merge-column-bad)
 
-formal: formal-merge formal-merge-skid-bad formal-merge-column-bad
+formal-merge-out-reset: $(MERGE_WORK)/out-reset/design.json $(FORMAL_DIR)/merge.sby
+	@$(call merge_sby,out-reset,out_reset,result); \
+	if [ $$result_status = 0 ] && [ "$$result" = PASS ]; then verdict="proved"; status=0; \
+	elif [ "$$result" = FAIL ]; then verdict="FAILED"; status=1; else verdict="NOT decided"; status=1; fi; \
+	echo "merge-out-reset: $$verdict (SBY $${result:-no result} in $${result_seconds:-?} s$${result_failed:+, $$result_failed})"; \
+	exit $$status
+
+formal: formal-merge formal-merge-skid-bad formal-merge-column-bad formal-merge-out-reset
