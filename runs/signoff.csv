@@ -4,19 +4,19 @@ merlot_aoi,bench_idle_from_ns,11.335
 merlot_aoi,bench_idle_to_ns,3036.6
 merlot_aoi,bench_max_wait,7
 merlot_aoi,bench_pixels_per_cycle,25.6
-merlot_aoi,cell_area_um2,2650.26
+merlot_aoi,cell_area_um2,2749.06
 merlot_aoi,core_area_um2,5752.92
 merlot_aoi,die_area_um2,33240.9
 merlot_aoi,excepted_endpoints,4
 merlot_aoi,exceptions,4
-merlot_aoi,hold_slack_ns,0.013659
+merlot_aoi,hold_slack_ns,0.011155
 merlot_aoi,max_delays_ns,0.4
 merlot_aoi,period_ns,0.88889
-merlot_aoi,power_mw,31.0866
-merlot_aoi,setup_slack_ns,0.03571
-merlot_aoi,synth_cells,11296
-merlot_aoi,timed_endpoints,13858
-merlot_aoi,wire_length_um,142095
+merlot_aoi,power_mw,31.0062
+merlot_aoi,setup_slack_ns,0.045553
+merlot_aoi,synth_cells,11698
+merlot_aoi,timed_endpoints,14054
+merlot_aoi,wire_length_um,127242
 merlot_aoi_eco,bench_cycles,1905
 merlot_aoi_eco,bench_idle_from_ns,11.335
 merlot_aoi_eco,bench_idle_to_ns,3036.6
