@@ -16,9 +16,10 @@ could break. PR-1 to PR-5 are the faults found in the plan of release 1.2
 (power recovery in the tile's storage), RR-1 to RR-5 those found in the
 plan of release 1.3 (the top's spine routed without global-route overflow),
 SR-1 to SR-5 those found in the plan of release 1.4 (the selection trees
-switched only along the indexed path), and GR-1 to GR-5 those found in the
+switched only along the indexed path), GR-1 to GR-5 those found in the
 plan of release 1.5 (the spine's grid from its own current, and a clean
-sign-off).
+sign-off), and MR-1 and MR-2 those found in the plan of release 1.6 (the
+records narrowed by tile column, and a clean sign-off).
 The bench runs
 named below are runs of the top-level testbench against the reference model.
 The last column says whether the covering checks have been run. Every bench run
@@ -633,3 +634,34 @@ passes at the time of writing.
        placements drawn with different seeds (run record Release 1.5)
      - run, not met: placements of the kept flow leave 5 and 0 tracks, and
        no flow tried gave zero on two placements
+   * - MR-1
+     - ``m_axis_tready`` reached the relay flops beside tile 0 through
+       ``load`` and the grant (release 1.5's worst path, +35.7 ps). With the
+       waiting slots in column 0, whose gate is clocked about 73 ps ahead of
+       its registers, that path would fail setup, and a select by grant would
+       add the bus back east.
+     - high
+     - ``m_axis_tready`` reaches only the output and skid registers at the
+       east end, and ``load`` is the skid register empty. The columns select
+       by pick, which depends on registers only. The merge is proved on its
+       own, and the top outside it against release 1.5.
+     - top setup at SS on both placements of the final netlist (trials
+       merge-10 and merge-11) with their worst paths; ``make formal``
+       (merge, merge-skid-bad, merge-column-bad, top-equiv-1.5); the bench's
+       exact-7 wait check, the merge's assertion and bench case
+       ``merge_stall``
+     - run, passes (+45.6 and +43.5 ps, worst paths from a tile into the
+       read slot's gate and within a feeder; from ``m_axis_tready`` +133.6
+       and +125.9 ps)
+   * - MR-2
+     - Column 1's record pins span x = 91 to 113 um, across the hot cut at
+       x = 106 to 122 um. A group moved east of the cut would send all 88
+       record wires of tiles 1 and 5 through it again, and the gain had been
+       counted against 176 wires where the crossings measured 120 to 170.
+     - medium
+     - The group stays at its pins and is never moved east. The gain is
+       stated against the measured class count (70 to 120 wires).
+     - crossings by class at the busiest cuts before and after, and the
+       congestion maps of both placements (run record Release 1.6)
+     - run, passes (at most 2 record wires besides the bus cross
+       x = 118 um; 0 tracks on both placements)

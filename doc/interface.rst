@@ -147,6 +147,14 @@ The eight tiles' records are merged round-robin. From the cycle in which a
 record of tile ``t`` is waiting at the merge until the cycle it is sent, at most
 7 records of other tiles are sent.
 
+A record that the top takes from a tile at edge ``r`` can reach ``m_axis``
+with ``m_axis_tvalid`` high after edge ``r + 2`` at the earliest. Records leave
+in the order in which the merge granted them. While ``m_axis_tvalid`` is high
+and ``m_axis_tready`` low, the merge grants one more record into a skid
+register behind the output, and that record leaves in the cycle after the
+stalled one is taken. No further record is granted until the skid register is
+empty again, so a stall changes when records leave, never their order.
+
 Defect record
 ~~~~~~~~~~~~~
 

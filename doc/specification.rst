@@ -49,8 +49,9 @@ summary in runs/). Release 1.1's ECO adds 101 cells to the tile. In release
 1.4 synthesis gives the top 11,310 cells and 3,238 registers, the 144 more
 being the subtree term registers, and the top has 18,785 cells after layout
 (run signoff-39). The row slot has since lost its term register of subtree 8,
-which was always loaded with zero, and synthesis of commit 4c8f5c0 gives the
-top 3,230 registers.
+which was always loaded with zero. In release 1.6 the record merge gains its
+skid register and its kept bus, and synthesis of commit 334ecf9 gives the top
+11,698 cells and 3,276 registers.
 
 Tile size
 ---------
@@ -243,12 +244,18 @@ Instance                   Module               Function                        
                                                 pixels a cycle, 20 beats a row,
                                                 flush rows, pin registers toward
                                                 the tile
-``u_record_merge``         ``record_merge``     per tile a two-entry relay and a     1,103
-                                                waiting slot, round-robin arbiter,
-                                                ``m_axis`` output register
+``u_record_merge``         ``record_merge``     four record groups, round-robin      1,149
+                                                arbiter, ``m_axis`` output and skid
+                                                registers
+``g_column[k].u_column``   ``record_column``    record group of tiles ``k`` and      262 each
+                                                ``k + 4``: per tile a two-entry
+                                                relay and a waiting slot, the
+                                                column's select onto the record
+                                                bus
 =========================  ===================  ===================================  ============
 
-The register counts are those of the top's synthesis at commit 4c8f5c0.
+The register counts are those of the top's synthesis at commit 334ecf9, and
+``u_record_merge`` counts its groups.
 ``clock_gate`` wraps the kit's integrated clock gate (``ICGx2_ASAP7_75t_R``)
 and is used at both levels.
 
@@ -386,20 +393,49 @@ flip-flops of the kit drive their loads without inverters.
 Record merge and the bounded wait
 ---------------------------------
 
-Each tile's records travel through a relay of two entries that belongs to that
-tile's path and holds only its records, in order. The eight waiting slots, one
-per tile, sit beside the arbiter at the east end of the spine. The arbiter
-grants one full slot per cycle while the ``m_axis`` output register can take a
-record. After it grants tile ``i`` the priority passes to tiles ``i + 1``,
-``i + 2`` and so on, modulo 8.
+The merge is split by tile column. Tiles ``k`` and ``k + 4`` face each other
+across the spine, and their record pins lie over the same 22 um of x. Each
+column has a record group (``record_column``) beside those pins. It holds each
+of its tiles' relay of two entries, which holds only that tile's records in
+order, and each tile's waiting slot, which takes the relay's oldest record.
+The arbiter sits at the east end. It reads the eight waiting flags and sends
+each column the picks and grants of its own tiles. The column that holds the
+picked slot puts its record onto the record bus, a 42-bit OR that starts at
+column 0 and ends in the ``m_axis`` output register at the east end. The pick
+depends on registers only (the waiting flags, the priority state and the
+skid register's state).
+
+The arbiter grants one full slot per cycle while the skid register is empty.
+After it grants tile ``i`` the priority passes to tiles ``i + 1``, ``i + 2``
+and so on, modulo 8. A granted record goes into the output register when that
+register is empty or sends in the same cycle, and otherwise into the skid
+register. The skid register then stops the grants until the output register
+has taken its record. ``m_axis_tready`` reaches only these two registers and
+their clock gates, so the grants and every register of the groups depend on
+the skid register and not on the port.
+
+==================  ========  ======================================================
+Register            Bits      Held
+==================  ========  ======================================================
+relay entry         42        two per tile, in the tile's group
+relay state         4         entry flags and pointers, per tile
+waiting slot        42 + 1    per tile, in the tile's group, with its flag
+priority            8         east end, tiles after the last grant
+output register     46 + 1    east end, record, tile index and last, stored
+                              inverted, with ``m_axis_tvalid``
+skid register       45 + 1    east end, record and tile index, with its flag
+==================  ========  ======================================================
+
+The skid changes the behaviour only after ``m_axis_tready`` falls. With the
+output register full and stalled, one more record is granted, into the skid
+register, and it leaves in the cycle after the stalled one. Records leave in
+grant order, under backpressure as without it, and none can overtake another.
 
 A tile's record waits from the cycle its slot is full until the cycle it is
 granted. In that window every other tile is granted at most once, so at most
-7 records of other tiles are sent. Granted records leave through the single
-output register in grant order, and none can overtake another. The bound is
-measured from the slot. A slot placed beside its tile would let older records
-of the same tile sit in relay stages ahead of it, and the bound would not
-hold.
+7 records of other tiles are sent. The bound is measured from the slot. The
+slot holds the tile's oldest record that is not granted, because the relay
+ahead of it holds only later records of the same tile.
 
 An assertion in ``record_merge`` counts the grants to other tiles while a slot
 is full and fails at 8. It is disabled until the domain reset has a known
@@ -407,6 +443,47 @@ value, because in four-state simulation the synchronizer is unknown for its
 first cycles. The testbench runs all eight tiles backlogged with
 ``m_axis_tready`` toggling and reports the largest wait it observed, which must
 be exactly 7.
+
+Each record group runs behind one column clock gate. It is open while either
+of its tiles offers a record, while a relay entry or waiting slot of the group
+holds one, and in reset. An accept needs ``rec_valid``, a take a full relay
+entry and a grant a full slot, so the group's state changes only while the
+gate is open. The gates of the relay entries and the waiting slots sit behind
+it. The east end's arbiter, output register and skid register run behind one
+gate, open while a slot or the output register holds a record and in reset,
+with the output and skid registers' own gates behind it. At idle the groups
+and the east end clock only those gates' clock pins.
+
+Handshakes across the spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A handshake that crosses more than 100 um of the spine has a register at each
+end, and a skid register. The top's handshakes are listed below with their
+length on the layout of commit 334ecf9 and their worst setup slack at SS.
+
+======================  ===========  ==============================================
+Handshake               Length       Registers
+======================  ===========  ==============================================
+``s_axis``              at the pins  two-entry skid buffer in ``u_ingest`` beside
+                                     the port
+``strip_*``             up to 70 um  feeder's pin registers and the tile's input
+                                     register; ``strip_ready`` comes from the
+                                     tile's logic and reaches the read slot's gate
+                                     with +45.6 ps
+``rec_*``               under 10 um  tile's queue output register, relay of two
+                                     entries beside the pins
+waiting slot to         about        waiting flag in the group, priority and skid
+arbiter                 160 um       state at the east end; the pick and grant
+                                     return in the same cycle, without a skid, and
+                                     column 0's flag reaches the output register
+                                     through the pick and the bus with +66.5 ps
+``m_axis``              at the pins  output and skid registers beside the port
+======================  ===========  ==============================================
+
+The waiting slot's exchange with the arbiter is the one crossing of more than
+100 um without a skid. A skid there would hold a granted record in the column
+for a cycle more and add a register stage to every record, while the paths
+meet timing from registers at both ends.
 
 Clocks, modes and reset
 -----------------------
@@ -468,7 +545,7 @@ Chain          Contents                               Registers
 tile, 0 to 3   a quarter of the tile's 3,204          about 800
 top, ``k``     tile ``k``'s four chains, then own     about 3,600
                segment ``k`` (a share of the top's
-               3,230)
+               3,276)
 =============  =====================================  ==============
 
 The own segments hold about 400 registers each. A full load of the longest
@@ -494,12 +571,19 @@ fill slot                  1       pixels of the fill slot            beat writt
 read slot                  1       pixels, tags and configuration     row copied in
                                    of the read slot
 feeder                     8       feeder registers                   beat loaded
-relay entry                16      the entry                          record taken into it
-waiting slot               8       the slot                           slot loaded
-``m_axis`` output          1       the output register                record sent
+record column              4       the group's registers, the relay   record offered or
+                                   entry and waiting slot gates       held, in the group
+relay entry                16      the entry, behind the column gate  record taken into it
+waiting slot               8       the slot, behind the column gate   slot loaded
+east end                   1       arbiter and output state, the      record waiting or in
+                                   output and skid gates              the output register
+``m_axis`` output          1       the output register, behind the    record sent to it
+                                   east gate
+skid                       1       the skid register, behind the      record sent to it
+                                   east gate
 =========================  ======  =================================  ====================
 
-The top has 37 gates and a tile 32, in two levels. In the tile, ``tile_ctrl``,
+The top has 43 gates and a tile 32. Both have gates in two levels. In the tile, ``tile_ctrl``,
 the ring index, the queue pointers and the queue's output register stay on the
 ungated clock. The tile's root gate sits beside its clock pin, near the root of
 the tree, and the word and entry gates sit behind it, so that an idle tile
@@ -564,21 +648,18 @@ the instance ``g_strip[k].u_tile`` in the RTL, the netlists and the layout.
 
 The spine holds all of the top's logic, and the rows beside the tiles are
 removed. Ingest sits at the west end, the row slots west of the middle and each
-feeder near its tile. The reset register of each tile sits beside it. The
-waiting slots, the arbiter and the output register sit at the east end, beside
-the ``m_axis`` pins. The pixel stream, the clock, the reset and the scan inputs
-enter on the top's west edge, and the defect stream and the scan outputs leave
-on its east edge.
+feeder near its tile. The reset register of each tile sits beside it. Each
+tile's relay and waiting slot are placed in a band along the spine's edge
+under its record pins, as wide as those pins (21.2 um) and 13 rows deep, which
+the floorplan script sets up and releases after global placement. The
+arbiter and the output and skid registers sit at the east end, beside the
+``m_axis`` pins. The pixel stream, the clock, the reset and the scan inputs
+enter on the top's west edge, and the defect stream and the scan outputs
+leave on its east edge.
 
-The relays are meant to sit beside their tiles, and the budget of the tiles'
-record ports assumes so. In the flow run named above the placement put every
-relay in the eastern half of the spine, about 100 um east of the record pins
-of tiles 0 and 4, and the routed top still met its timing with the tile's
-timing model.
-
-The spine's height is set by routing. The busiest section is next to the
-arbiter, where the record paths of the tiles (50 wires each) run side by side,
-about 400 wires at most. Across 25 um the horizontal layers M4 and M6 give
+The spine's height is set by routing. The busiest sections are those of the
+row slots, where the trees' selects, partial results and slot bits, the fill
+slot's shift links and the record bus cross, about 600 to 700 wires. Across 25 um the horizontal layers M4 and M6 give
 about 520 and 390 tracks, less those taken by power straps. The top's cells
 fill 36% of the spine after layout.
 

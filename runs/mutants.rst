@@ -349,3 +349,29 @@ thin_tile   71b617d  the same
 
 Not run: ``make ci``, and gate-level simulation of any mutant. The feeder
 proofs rest on the cycle model of the clock gates described above.
+
+Release 1.6
+-----------
+
+The top's draw on the release's RTL (sign-off's run with ``--record`` on
+trial layout merge-10, commit 7635fc5, whose RTL is the release's) passes
+both bars: 29 of 30 caught over all modules, with 4 others proved
+equivalent, and 17 of 20 in control logic. The survivors 101, 105 and 108
+are those of earlier releases, each settled by its proof in ``make formal``
+(``formal-mutant-advance`` and the feeder proofs). Survivor 13 is new:
+
+=====  =======  =======  ====================================================  ==========
+Level  Draw     Number   Mutant                                                Result
+=====  =======  =======  ====================================================  ==========
+top    all      13       ``record_merge.sv:139``: ``~rst_n`` stuck at 0 in     proved for
+                         the output register's gate enable                     valid records
+=====  =======  =======  ====================================================  ==========
+
+Without the domain reset in its enable, the output register keeps its last
+record through a reset, where it would load the empty bus, so
+``m_axis_tdata`` differs only while ``m_axis_tvalid`` is low, which the
+interface leaves open. The bench compares records only when they are valid.
+``make formal-merge-out-reset`` runs the merge proof on the mutant's copy and
+proves it (6 s): every record leaves in order with its tile and data, and a
+stalled output holds. No test kills the mutant, since none may read
+``m_axis_tdata`` while it is not valid.
