@@ -104,3 +104,14 @@ power-32,d386812 trial (power-22 with a hold repair margin of 5 ps; placement se
 power-33,d386812 trial (power-22 with a hold repair margin of 5 ps; placement seed 3),merlot_aoi,first global route (stopped on a full disk),,,,3,,33240.9
 signoff-40,3dcd1a1 clean (release 1.5),thin_tile,signed off: PASS,31.6,0.0,14.9,0,0,2781.3
 signoff-41,3dcd1a1 clean (release 1.5),merlot_aoi,signed off: PASS,35.7,0.0,13.7,5,0,33240.9
+merge-1,d3e0455 trial (record groups in bands at half density),merlot_aoi,routed,40.8,0.0,13.6,1,,33240.9
+merge-2,d3e0455 trial (merge-1 with column 1's band ending at x = 106 um),merlot_aoi,routed,71.9,0.0,13.3,2,,33240.9
+merge-3,d3e0455 trial (merge-1 with a delay buffer before each tile's clock pin),merlot_aoi,routed,59.1,0.0,12.8,2,,33240.9
+merge-4,5962e27 trial (merge-3 with the kept record bus),merlot_aoi,routed,61.3,0.0,14.3,1,,33240.9
+merge-5,5962e27 trial (merge-4; placement seed 2),merlot_aoi,routed,65.1,0.0,13.9,0,,33240.9
+merge-6,61c5108 trial (merge-4 with the fill slot's clock delayed),merlot_aoi,routed,70.5,0.0,13.6,2,,33240.9
+merge-7,61c5108 trial (merge-6; placement seed 2),merlot_aoi,routed,67.6,0.0,13.3,1,,33240.9
+merge-8,19ea91c trial (merge-6 with bands filled to 70%),merlot_aoi,routed,86.3,0.0,14.5,1,,33240.9
+merge-9,19ea91c trial (merge-8; placement seed 2),merlot_aoi,routed,58.6,0.0,14.0,0,,33240.9
+merge-10,4ce6dc5 trial (merge-8 with bands released after global placement; kept),merlot_aoi,routed,45.6,0.0,11.2,0,,33240.9
+merge-11,4ce6dc5 trial (merge-10; placement seed 2),merlot_aoi,routed,43.5,0.0,14.1,0,,33240.9
