@@ -526,15 +526,65 @@ added, is 1.19% on VDD and 1.22% on VSS of 0.7 V (0.90% and 1.06% before);
 the top's own share rose with the thinned rail stacks. The package
 requirements above are unchanged.
 
+Release 1.6
+-----------
+
+Release 1.6 changes the top's RTL, netlist and layout. The record merge is
+split by tile column, with each column's relays and waiting slots beside
+the tiles' record pins, and the ``m_axis`` output gains a skid register, so
+that ``m_axis_tready`` reaches only the output and skid registers at the east
+end (Specification, Record merge and the bounded wait). The top's clock tree
+has a delay buffer in front of each tile's clock pin and a delayed fill slot
+gate. The tile is release 1.5's.
+
+The ``m_axis`` protocol is unchanged, and so is the earliest latency
+(``m_axis_tvalid`` after edge ``r + 2`` for a record taken at edge ``r``).
+The cycle behaviour differs once ``m_axis_tready`` falls: one more record is
+granted into the skid register and leaves in the cycle after the stalled one.
+Records of one tile still leave in order, and the wait bound of 7 records of
+other tiles holds. A testbench that compares each tile's records, as the
+project's does, sees no difference; one that compares the interleaving of
+tiles cycle by cycle against release 1.5 under backpressure does.
+
+==========================  ==================================================
+View                        Release 1.6 against release 1.5
+==========================  ==================================================
+tile GDS, netlist, DEF,     unchanged: netlist and DEF equal byte for byte,
+SPEF, LEF, Liberty          GDS equal on every layer (``make tile-compare``)
+block GDS, netlist, DEF,    new: 46 registers more (3,276), new placement
+SPEF                        and clock tree
+block LEF                   unchanged, byte for byte
+block Liberty               written again; new delays on the same pins and
+                            arcs
+SDC of both levels          unchanged but for the header's commit
+power and IR maps           new figures, below
+scan chains                 tile chains of 801 registers, unchanged; top
+                            chains of 3,614 or 3,613 (3,608 or 3,607 in
+                            release 1.5)
+==========================  ==================================================
+
+An integrator who kept release 1.5's block needs the block's netlist, GDS,
+SPEF, Liberty, IR maps and power reports again, and new test patterns for
+the top's chains. Pins, outline, supply straps above M6, port budgets and the
+tile's chains are the same.
+
+At the typical corner, with activity from the simulator on release 1.6's
+final netlists, the block draws 32.71 mW of standard-cell power on the
+sustained workload and 3.65 mW idle, 11.2% of the full load (32.80 mW and
+3.81 mW in release 1.5). The static drop at 1.25 times peak, both levels
+added, is 1.06% on VDD and 1.35% on VSS of 0.7 V (1.19% and 1.22% before).
+The skew across the hierarchy is 56.9 ps at SS (30.0 ps before), since the
+tiles' clock pins are now driven through a delay buffer. The package
+requirements above are unchanged.
+
 Not signed off
 --------------
 
 Both levels give ``SIGNOFF PASS`` at releases 1.0 to 1.2 and at releases
-1.4 and 1.5, with the power goals from release 1.2 on. In release 1.3 the
+1.4 to 1.6, with the power goals from release 1.2 on. In release 1.3 the
 top's sign-off was open on its power at full load, which release 1.4 meets.
-The top's first global route has 5 tracks of overflow in release 1.5 (20 in
+The top's first global route had 5 tracks of overflow in release 1.5 (20 in
 release 1.4, none in release 1.3, 32 in release 1.2), which the detailed
-router clears; it stands on the pending list, and the project's own check of
-it fails. Open items and
+router cleared. Release 1.6 has none, and its pending list is empty. Open items and
 known weaknesses are listed in the README, section Open items and known
 weaknesses.

@@ -7,6 +7,70 @@ section here gives a release's status as it was recorded and its figures
 against the release before it, and the run record of the same name gives its
 runs in full.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 334ecf9. It splits the top's record merge by tile
+column: each column's record group holds the relays and waiting slots of its
+two tiles beside their record pins, behind one column clock gate, and puts
+its picked record onto a record bus that runs east to the output register.
+``m_axis_tready`` reaches only the output register and a new skid register
+at the east end. The top's clock script puts a delay buffer in front of each
+tile's clock pin and delays the fill slot's gate until the fill flops lag
+the read flops. The tile, outline, tile placement, pins, layer reserves and
+grid are release 1.5's.
+
+From a clean checkout of commit 334ecf9 with an empty build folder, ``make
+signoff`` exits 0 with ``SIGNOFF PASS`` for ``thin_tile`` and ``merlot_aoi``
+(runs signoff-42 and signoff-43), ``signoff run --release`` passes at both
+levels, and the pending list is empty. The top's first global route has no
+overflow on the release's layout and on a placement drawn with another seed
+(trial merge-11), and on both the top meets its setup goal of +30.7 ps
+(+45.6 and +43.5 ps), the power goal of 31.4 mW (31.01 and 31.18 mW) and the
+project's idle bar of 3.81 mW (3.649 and 3.680 mW). ``make handoff`` builds
+release 1.6's views and ``make handoff-sdc-check`` passes. ``make formal``
+proves the top's RTL outside the record merge equal to releases 1.2 to 1.5
+and the new merge on its own, and ``make tile-compare`` finds the tile equal
+to release 1.5's. The run record Release 1.6 gives the merge, the trials, the
+crossings, the hold classes and the figures.
+
+Release 1.6's figures come from its clean run (signoff-42 and signoff-43 and
+the own checks of ``make signoff`` and ``make handoff``), release 1.5's from
+its clean run (signoff-40 and signoff-41).
+
+========================================  ====================  ====================
+Figure                                    Release 1.5           Release 1.6
+========================================  ====================  ====================
+block power, sign-off (goal 31.4 mW)      31.09 mW              31.01 mW (31.18 on a
+                                                                second placement)
+block full load, own check (33.1 mW)      32.80 mW              32.71 mW (32.89)
+block idle (3.81 mW), share of full load  3.807 mW, 11.6%       3.649 mW, 11.2%
+                                                                (3.680 mW)
+top's clock buffers that run at idle      69                    54
+top's own cells at full load              4.11 mW               4.03 mW
+record merge at full load                 0.164 mW              0.097 mW
+first global route of the top, overflow   5 tracks (M4 5)       0 tracks (0)
+peak horizontal wires across the spine    769 at x = 107.2 um   568 at x = 151.1 um
+top setup at SS, hold at FF               +35.7 ps, +13.7 ps    +45.6 ps, +11.2 ps
+                                                                (+43.5 ps setup)
+worst feeder path at SS (flat)            +74.7 ps              +60.4 ps
+flat timing, hold FF func, shift          +13.7 ps, +13.7 ps    +11.2 ps, +11.2 ps
+clock skew across the hierarchy (make     30.0 ps, 28.5 ps      56.9 ps, 35.9 ps
+clock-skew, SS, FF)
+IR drop at peak, top, VDD, VSS            0.66%, 0.67%          0.56%, 0.77%
+static drop at 1.25 x peak, VDD, VSS      1.19%, 1.22%          1.06%, 1.35%
+top registers                             3,230                 3,276
+top cells after synthesis, layout         11,296, 18,139        11,698, 19,152
+SLVT share of the top's cells             9.6%                  12.0%
+top's scan chains                         3,608 or 3,607        3,614 or 3,613
+tile                                      equal to release 1.4  equal to release 1.5
+                                                                (netlist, DEF, GDS
+                                                                by layer XOR)
+========================================  ====================  ====================
+
+Figures in parentheses come from the second placement of the same netlist
+(trial merge-11, global placement's seed 2), which is not the release.
+
 Release 1.5
 -----------
 
@@ -384,30 +448,36 @@ Open items
 The README lists each open item and known weakness in one line. Each is given
 here with its cause and the runs behind it.
 
-- The top's first global route overflows by 5 tracks on M4 in the slot
-  region's east part (x = 106 to 122 um), and the detailed router clears
-  them. Release 1.4 had 20, in the M5 strap columns, where each column's rail
-  stacks closed 3.3 tracks of a gcell edge. Release 1.5 keeps one stack in
-  five, which took release 1.4's own placement from 19 tracks to 2; the rest
-  is demand. About 700 horizontal wires cross the busiest cuts of the slot
-  region: the western tiles' records (120 to 170), the trees' selects,
-  partial results and slot bits (about 270) and the fill slot's shift links
-  (about 70). Each tile's relay placed beside its tile, the western relays
-  held along the spine's edges and the eastern feeders' strip registers
-  placed beside their tiles left 1, 0 to 2 and 4 tracks, and cost setup or
-  idle power, so none is kept. Placements of the same netlist drawn with
-  other seeds leave 0 to 10 tracks, so neither margin that release 1.5 asked
-  for (zero on two placements of the final netlist, or two free tracks on
-  every gcell edge of the strap columns) is met (run record Release 1.5). The
-  item stands in ``signoff/pending`` as ``grt_overflow``, and the project's
-  own check fails on it, so ``make signoff`` exits non-zero although both
-  levels sign off.
-- The top's setup goal (+30.7 ps), the power goal (31.4 mW) and the idle bar
-  (3.81 mW) are met with +35.7 ps, 31.09 mW and 3.807 mW. On other placements
-  of the same flow the top's setup read +16.5 to +53.8 ps, the block's power
-  31.09 to 31.75 mW, and the idle of other flows 3.76 to 3.88 mW. Power
-  follows the hold buffers that repair puts on the row copy between the fill
-  and read slots, whose gated branches the tree balances only on average.
+- The first global route of the top has no overflow on the release's
+  layout and on a placement drawn with another seed (trials merge-10 and
+  merge-11). Three earlier flows of this release left 1 or 2 tracks on at
+  least one of their two placements. The margin is that of two placements, not a count of
+  free tracks. The busiest cuts now carry about 570 wires.
+- The top's goals hold with +45.6 and +43.5 ps of setup (goal +30.7 ps),
+  31.01 and 31.18 mW (goal 31.4 mW), and 3.649 and 3.680 mW idle (bar 3.81
+  mW) on the two placements.
+- The fill slot's clock delay is set from clock arrivals estimated after the
+  tree, which read the two slots within 2 ps where the routed layouts of the
+  flow before it read 20 to 27 ps. The row copy keeps 120 hold buffers on
+  the release's placement and 18 on the other, against 272 and 425 before.
+  The paths into the fill slot took about 500 buffers in their place, of
+  0.035 mW.
+- In the first cycle of a domain reset a tile, whose own reset comes one
+  cycle later, can still hand a record to its relay, and the reset then
+  drops it. ``rec_ready`` is not qualified by the domain reset, as in every
+  release before. A reset discards every record not yet sent, so no port
+  shows it, but the handshake completes.
+- The waiting slots' exchange with the arbiter crosses about 160 um of spine
+  with a register at each end but without a skid register, which the
+  specification's rule for handshakes asks for. The grant returns in the same
+  cycle, and column 0's waiting flag reaches the output register through the
+  pick and the bus with +66.5 ps at SS (the plan had estimated about 300 ps).
+- The merge proof does not cover shift mode, and it shows that record bits
+  47:42 leave as zero without checking what the tiles send there. The bench
+  case ``merge_stall`` places its first stalls from a latency measured on the
+  RTL (198 cycles), so a change of latency moves them without failing, and
+  the bench cannot stall the first cycle after the power-on reset or after
+  the reset it inserts before a chained case.
 - Release 1.4's choice of registered terms rests on one trial placement of
   each form.
   Combinational terms at level 4 met the bar of +45 ps on every feeder's
@@ -441,7 +511,10 @@ here with its cause and the runs behind it.
   ``pre_done`` set on every boundary is proved equivalent as before. Release
   1.4's draw leaves the last two, settled by the same proofs, and takes one
   term comparator with index bit 7 stuck at 0 as equivalent. ``make
-  formal-term-bit`` rejects it for each of the nine subtrees.
+  formal-term-bit`` rejects it for each of the nine subtrees. Release 1.6's draw adds survivor 13, the output register's gate
+  without the domain reset in its enable, which changes ``m_axis_tdata``
+  only while ``m_axis_tvalid`` is low. The merge proof run on its copy passes
+  (``make formal-merge-out-reset``).
 - The whole tile is not proved equal to release 1.1's at its ports from
   reset. ``make formal-tile-miter`` is not decided in 20 minutes (no
   difference in 152 steps of bounded search, before any record can leave the

@@ -115,3 +115,5 @@ merge-8,19ea91c trial (merge-6 with bands filled to 70%),merlot_aoi,routed,86.3,
 merge-9,19ea91c trial (merge-8; placement seed 2),merlot_aoi,routed,58.6,0.0,14.0,0,,33240.9
 merge-10,4ce6dc5 trial (merge-8 with bands released after global placement; kept),merlot_aoi,routed,45.6,0.0,11.2,0,,33240.9
 merge-11,4ce6dc5 trial (merge-10; placement seed 2),merlot_aoi,routed,43.5,0.0,14.1,0,,33240.9
+signoff-42,334ecf9 clean (release 1.6),thin_tile,signed off: PASS,31.6,0.0,14.9,0,0,2781.3
+signoff-43,334ecf9 clean (release 1.6),merlot_aoi,signed off: PASS,45.6,0.0,11.2,0,0,33240.9
