@@ -72,7 +72,7 @@ Trial     Flow                                            Seed  Overflow     Set
                                                                 (tracks)     (ps)      (mW)    at idle
 ========  ==============================================  ====  ===========  ========  ======  =======
 merge-1   record groups in bands at half density          1     1 (M4)       +40.8     31.094  50
-merge-2   merge-1, column 1's band ends at x = 106 um      1     2 (M4, M6)   +71.9     31.375  60
+merge-2   merge-1, column 1's band ends at x = 106 um     1     2 (M4, M6)   +71.9     31.375  60
 merge-3   merge-1, a delay buffer before each tile's      1     2 (M4, M6)   +59.1     31.125  58
           clock pin
 merge-4   merge-3 with the kept bus                       1     1 (M2)       +61.3     31.247  89
