@@ -1,6 +1,7 @@
 module merge_check #(
   parameter int BOUND = 26,
-  parameter bit INVARIANTS = 1
+  parameter bit INVARIANTS = 1,
+  parameter bit READY_IN_RESET = 1
 ) (
   input logic             clk,
   input logic             rst_n,
@@ -75,6 +76,13 @@ module merge_check #(
     always_comb begin
       if (started) begin
         capacity: assert (in_flight[t] <= 3'd5);
+      end
+    end
+
+    // ready low in every cycle of domain reset, the first included
+    always_comb begin
+      if (READY_IN_RESET && !rst_n) begin
+        ready_in_reset: assert (!rec_ready[t]);
       end
     end
   end
