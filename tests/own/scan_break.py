@@ -4,6 +4,7 @@ import re
 import sys
 
 FLOP = re.compile(r"^\s*SDFH\w+\s+(\S+)\s*\((.*?)\);", re.M | re.S)
+SPARE_FLOP = re.compile(r"^\\?spare_flop_")
 
 
 def pin(body, name):
@@ -15,7 +16,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("output")
-    parser.add_argument("--fault", choices=["skip", "enable"], required=True)
+    parser.add_argument("--fault", choices=["skip", "enable", "spare-clock"], required=True)
     parser.add_argument("--index", type=int, default=2000)
     parser.add_argument("--name", help="part of the name of the flop to break")
     arguments = parser.parse_args()
@@ -23,6 +24,21 @@ def main():
     with open(arguments.netlist) as file:
         text = file.read()
     flops = list(FLOP.finditer(text))
+    spares = [flop for flop in flops if SPARE_FLOP.match(flop[1])]
+    flops = [flop for flop in flops if not SPARE_FLOP.match(flop[1])]
+    if arguments.fault == "spare-clock":
+        # the first spare flop takes the clock net of the first functional flop in place of its tie
+        if not spares or not flops:
+            print(f"{arguments.netlist} has {len(spares)} spare and {len(flops)} functional scan flops")
+            return 1
+        target = spares[0]
+        clock = pin(flops[0][2], "CLK")
+        body = re.sub(r"\.CLK\([^()]*\)", f".CLK({clock})", target[2])
+        start, end = target.span(2)
+        with open(arguments.output, "w") as file:
+            file.write(text[:start] + body + text[end:])
+        print(f"{arguments.output}: {target[1]} is clocked by {clock} instead of {pin(target[2], 'CLK')}")
+        return 0
     if len(flops) <= arguments.index:
         print(f"{arguments.netlist} has only {len(flops)} scan flops")
         return 1

@@ -25,25 +25,37 @@ own-checks-a:
 
 own-checks-a-bad: own-scan-bad own-xstate-bad own-slvt-bad own-grt-overflow-bad own-selection-bad
 
+# spare flops of each level, one in each spare group
+OWN_TILE_SPARES := 16
+OWN_TOP_SPARES := 28
+
 # scan shift through every chain of both levels' final netlists
 OWN_SCAN = python3 $(OWN_DIR)/scan_chains.py $(addprefix --lef ,$(OWN_CELL_LEFS)) \
-  --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --threads $(OWN_THREADS)
+  --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --threads $(OWN_THREADS) \
+  --spare-flops thin_tile=$(OWN_TILE_SPARES) --spare-flops merlot_aoi=$(OWN_TOP_SPARES)
 
 own-scan:
 	$(OWN_SCAN) --tile $(OWN_TILE_NETLIST) --top $(OWN_TOP_NETLIST) --build $(OWN_BUILD)/scan
 
-# a tile chain that skips a flop, and a flop whose scan enable is tied low, must fail
+# a tile chain that skips a functional flop, a flop whose scan enable is tied low, and a spare flop on
+# the clock must fail
 own-scan-bad:
 	mkdir -p $(OWN_BUILD)
 	python3 $(OWN_TESTS)/scan_break.py $(OWN_TILE_NETLIST) $(OWN_BUILD)/scan_skip.v --fault skip
 	$(OWN_SCAN) --tile $(OWN_BUILD)/scan_skip.v --build $(OWN_BUILD)/scan_skip > $(OWN_BUILD)/scan_skip.log; \
 	  status=$$?; cat $(OWN_BUILD)/scan_skip.log; test $$status -eq 1
 	grep -q '^FAIL scan_shift' $(OWN_BUILD)/scan_skip.log
+	grep -q '^thin_tile: 1 functional scan flops on no chain' $(OWN_BUILD)/scan_skip.log
 	python3 $(OWN_TESTS)/scan_break.py $(OWN_TILE_NETLIST) $(OWN_BUILD)/scan_enable.v --fault enable --name 'u_ctrl.beat[0]'
 	$(OWN_SCAN) --tile $(OWN_BUILD)/scan_enable.v --build $(OWN_BUILD)/scan_enable > $(OWN_BUILD)/scan_enable.log; \
 	  status=$$?; cat $(OWN_BUILD)/scan_enable.log; test $$status -eq 1
 	grep -q '^FAIL scan_shift' $(OWN_BUILD)/scan_enable.log
-	@echo "the broken chains failed the scan shift, as they must"
+	python3 $(OWN_TESTS)/scan_break.py $(OWN_TILE_NETLIST) $(OWN_BUILD)/scan_spare_clock.v --fault spare-clock
+	$(OWN_SCAN) --tile $(OWN_BUILD)/scan_spare_clock.v --build $(OWN_BUILD)/scan_spare_clock \
+	  > $(OWN_BUILD)/scan_spare_clock.log; status=$$?; cat $(OWN_BUILD)/scan_spare_clock.log; test $$status -eq 1
+	grep -q '^FAIL scan_shift' $(OWN_BUILD)/scan_spare_clock.log
+	grep -q '^thin_tile: spare flip-flop .* has CLK on net .* not by a tie cell$$' $(OWN_BUILD)/scan_spare_clock.log
+	@echo "the broken chains and the clocked spare failed the scan shift, as they must"
 
 # control outputs known after reset, from an unknown start, on the rtl and the final netlists
 OWN_XSTATE = python3 $(OWN_DIR)/xstate.py --threads $(OWN_THREADS) --kit-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell

@@ -13,6 +13,9 @@ SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_\w+$")
+TIE = re.compile(r"^TIE(HI|LO)")
+SPARE_FLOP = re.compile(r"^\\?spare_flop_")
+SPARE_FLOP_INPUTS = ("D", "SI", "SE", "CLK")
 LIBRARY_KINDS = ("AO", "OA", "SIMPLE", "INVBUF", "SEQ")
 VTS = ("RVT", "LVT", "SLVT")
 
@@ -29,14 +32,20 @@ class Level:
         self.parent = {}
         for left, right in module.aliases:
             self.join(left, right)
+        self.directions = directions
         self.masters = {}
         self.pins = {}
         self.loads = collections.defaultdict(list)
+        self.drivers = collections.defaultdict(list)
         for bit in module.port_bits("output"):
             self.loads[self.find(bit)].append(("port", bit))
+        for bit in module.port_bits("input"):
+            self.drivers[self.find(bit)].append(("port", bit))
         for master, name, pins in module.instances:
             self.masters[name] = master
             for pin, bits in pins.items():
+                if not bits:
+                    continue
                 if master in blocks:
                     block = blocks[master].module
                     pin_bits = block.bits(pin)
@@ -53,6 +62,8 @@ class Level:
                     self.pins[(name, pin_bit)] = net
                     if direction == "input":
                         self.loads[net].append((name, pin_bit))
+                    elif direction == "output":
+                        self.drivers[net].append((name, pin_bit))
 
     def find(self, bit):
         while bit in self.parent:
@@ -66,6 +77,9 @@ class Level:
 
     def flops(self):
         return [name for name, master in self.masters.items() if SCAN_FLOP.match(master)]
+
+    def spare_flops(self):
+        return sorted(name for name in self.flops() if SPARE_FLOP.match(name))
 
     # the chain elements that a net reaches through buffers and inverters
     def successors(self, net, inverted):
@@ -128,7 +142,35 @@ class Level:
         raise ChainFault(f"{start}: no end after {limit} elements")
 
 
-def check_level(level, top_chains):
+# spare flops sit on no chain, with every input on a tie cell and every output open
+def check_spares(level, planned, on_chains):
+    faults = []
+    spares = level.spare_flops()
+    if len(spares) != planned:
+        faults.append(f"{len(spares)} spare flip-flops, {planned} planned")
+    for flop in spares:
+        if on_chains[flop]:
+            faults.append(f"spare flip-flop {flop} is on a chain")
+        for pin in SPARE_FLOP_INPUTS:
+            net = level.pins.get((flop, pin))
+            if net is None:
+                faults.append(f"spare flip-flop {flop} has {pin} open")
+                continue
+            drivers = level.drivers.get(net, [])
+            ties = [name for name, _ in drivers if name != "port" and TIE.match(level.masters[name])]
+            if len(drivers) != 1 or not ties:
+                what = ", ".join(f"{name} {pin_name}" for name, pin_name in drivers) or "nothing"
+                faults.append(f"spare flip-flop {flop} has {pin} on net {net}, driven by {what}, not by a tie cell")
+        master = level.masters[flop]
+        for pin, direction in level.directions.get(master, {}).items():
+            net = level.pins.get((flop, pin))
+            if direction == "output" and net is not None and level.loads.get(net):
+                loads = ", ".join(f"{name} {pin_name}" for name, pin_name in level.loads[net][:3])
+                faults.append(f"spare flip-flop {flop} drives {loads} from {pin}")
+    return len(spares), faults
+
+
+def check_level(level, top_chains, planned_spares):
     faults = []
     chains = {}
     inputs = [bit for bit in level.module.port_bits("input") if bit.startswith("scan_in[")]
@@ -157,10 +199,12 @@ def check_level(level, top_chains):
                 faults.append(f"chain {index} runs through {path}, not chains 0 to 3 of tile {index}")
             if not flops or elements[-1][0] != "flop" or any(kind == "flop" for kind, _, _ in elements[:-len(flops)]):
                 faults.append(f"chain {index} does not end with its own segment of the top")
-    off = [flop for flop in level.flops() if on_chains[flop] != 1]
+    off = [flop for flop in level.flops() if not SPARE_FLOP.match(flop) and on_chains[flop] != 1]
     if off:
-        faults.append(f"{len(off)} scan flops on no chain or on several ({', '.join(sorted(off)[:3])})")
-    return chains, faults
+        faults.append(f"{len(off)} functional scan flops on no chain or on several ({', '.join(sorted(off)[:3])})")
+    spares, spare_faults = check_spares(level, planned_spares, on_chains)
+    faults += spare_faults
+    return chains, faults, spares, not spare_faults
 
 
 def write_models(path, masters, library_dir):
@@ -315,7 +359,15 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--extra-cycles", type=int, default=256)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spare-flops", action="append", default=[], metavar="LEVEL=COUNT",
+                        help="planned spare flip-flops of a level, none where not given")
     arguments = parser.parse_args()
+    planned = {}
+    for item in arguments.spare_flops:
+        level_name, _, count = item.partition("=")
+        if not count.isdigit():
+            parser.error(f"--spare-flops {item}: LEVEL=COUNT expected")
+        planned[level_name] = int(count)
     started = time.time()
     os.makedirs(arguments.build, exist_ok=True)
 
@@ -338,9 +390,11 @@ def main():
 
     verdicts = []
     for name, level, count, files in levels:
-        chains, faults = check_level(level, count)
+        chains, faults, spares, spares_tied = check_level(level, count, planned.get(name, 0))
         for fault in faults:
             print(f"{name}: {fault}")
+        if spares_tied:
+            print(f"{name}: {spares} spare flip-flops off the chains, each tied")
         if len(chains) != count:
             verdicts.append((name, False, "chains that could not be traced"))
             continue
@@ -385,7 +439,7 @@ def main():
         if not matched and "SHIFT MISMATCH" not in lines:
             faults.append(f"the shift simulation ended without a verdict, see {log}")
         verdicts.append((name, matched and not faults, f"{count} chains of "
-                         + ", ".join(str(chains[index][1]) for index in range(count))))
+                         + ", ".join(str(chains[index][1]) for index in range(count)) + f", {spares} spare flops"))
 
     seconds = time.time() - started
     passed = all(ok for _, ok, _ in verdicts) and len(verdicts) == len(levels)
