@@ -15,17 +15,17 @@ OWN_RTL ?= $(ROOT)/rtl
 OWN_CELL_LEFS := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
 .PHONY: own-checks-a own-checks-a-bad own-scan own-scan-bad own-xstate own-xstate-bad own-slvt own-slvt-bad
-.PHONY: own-grt-overflow own-grt-overflow-bad own-selection own-selection-bad
+.PHONY: own-grt-overflow own-grt-overflow-bad own-selection own-selection-bad own-spares own-spares-bad
 
 # each check runs whatever the one before gave
 own-checks-a:
-	@status=0; for check in own-scan own-xstate own-slvt own-grt-overflow own-selection; do \
+	@status=0; for check in own-scan own-xstate own-slvt own-grt-overflow own-selection own-spares; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	  exit $$status
 
-own-checks-a-bad: own-scan-bad own-xstate-bad own-slvt-bad own-grt-overflow-bad own-selection-bad
+own-checks-a-bad: own-scan-bad own-xstate-bad own-slvt-bad own-grt-overflow-bad own-selection-bad own-spares-bad
 
-# spare flops of each level, one in each spare group
+# spare groups of each level, each with one spare flop
 OWN_TILE_SPARES := 16
 OWN_TOP_SPARES := 28
 
@@ -56,6 +56,31 @@ own-scan-bad:
 	grep -q '^FAIL scan_shift' $(OWN_BUILD)/scan_spare_clock.log
 	grep -q '^thin_tile: spare flip-flop .* has CLK on net .* not by a tie cell$$' $(OWN_BUILD)/scan_spare_clock.log
 	@echo "the broken chains and the clocked spare failed the scan shift, as they must"
+
+# distance from every cell to the nearest spare of each kind, on both levels' final layouts
+OWN_SPARES = python3 $(OWN_DIR)/spare_reach.py $(addprefix --lef ,$(OWN_CELL_LEFS) $(OWN_TILE_LEF)) \
+  --groups thin_tile=$(OWN_TILE_SPARES) --groups merlot_aoi=$(OWN_TOP_SPARES)
+
+own-spares:
+	$(OWN_SPARES) thin_tile=$(OWN_TILE_DEF) merlot_aoi=$(OWN_TOP_DEF)
+
+# $(1) level, $(2) its layout, $(3) planned groups
+define own_spares_drop
+	python3 $(OWN_TESTS)/spare_drop.py $(2) $(OWN_BUILD)/spares_dropped_$(1).def
+	$(OWN_SPARES) $(1)=$(OWN_BUILD)/spares_dropped_$(1).def > $(OWN_BUILD)/spares_dropped_$(1).log; \
+	  status=$$?; cat $(OWN_BUILD)/spares_dropped_$(1).log; test $$status -eq 1
+	grep -q '^FAIL spare_reach' $(OWN_BUILD)/spares_dropped_$(1).log
+	grep -q '^$(1): $(shell echo $$(($(3) - 1))) spare groups, $(3) planned$$' $(OWN_BUILD)/spares_dropped_$(1).log
+	grep -q '^$(1): .* um from the nearest spare flop$$' $(OWN_BUILD)/spares_dropped_$(1).log
+endef
+
+# each level without the group whose loss leaves a cell furthest from a spare must fail, on the count
+# and on the distance
+own-spares-bad:
+	mkdir -p $(OWN_BUILD)
+	$(call own_spares_drop,thin_tile,$(OWN_TILE_DEF),$(OWN_TILE_SPARES))
+	$(call own_spares_drop,merlot_aoi,$(OWN_TOP_DEF),$(OWN_TOP_SPARES))
+	@echo "the layouts short of a spare group failed the spare reach, as they must"
 
 # control outputs known after reset, from an unknown start, on the rtl and the final netlists
 OWN_XSTATE = python3 $(OWN_DIR)/xstate.py --threads $(OWN_THREADS) --kit-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell
