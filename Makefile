@@ -65,7 +65,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$$($(1)_ORFS) do-1_synth do-floorplan
 
 $(BUILD)/$(1)/place.stamp: $$($(1)_RESULTS)/2_floorplan.odb FORCE
-	$$(call stamp,$$($(1)_RESULTS)/2_floorplan.odb $$($(1)_SDCS) $(SCRIPTS)/first_placement.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/root_clock_gate.tcl $(SCRIPTS)/pre_resize.tcl $(wildcard $(SCRIPTS)/$(1)_post_place.tcl),$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,place)))
+	$$(call stamp,$$($(1)_RESULTS)/2_floorplan.odb $$($(1)_SDCS) $(SCRIPTS)/first_placement.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/root_clock_gate.tcl $(SCRIPTS)/pre_resize.tcl $(SCRIPTS)/spares.tcl $(wildcard $(SCRIPTS)/$(1)_post_place.tcl),$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,place)))
 
 $$($(1)_RESULTS)/3_3_place_gp.odb: $(BUILD)/$(1)/place.stamp
 	$$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -196,6 +196,10 @@ merlot_aoi_VIEW_PARASITICS ?= $(SIGNOFF_OUT)/merlot_aoi/parasitics
 $(eval $(call level,merlot_aoi,$(TOP_RTL),$(call constraints,merlot_aoi),$(TILE_VIEWS)))
 $(eval $(call views,merlot_aoi,6_final))
 
+# release 1.7.1: the patched sources and their synthesis, and the metal-only ECO on the routed top
+include $(ROOT)/eco/eco.mk
+include $(ROOT)/eco/layout.mk
+
 .PHONY: tile-synth tile-floorplan tile-place tile-views tile-gpl-ci tile-equiv top-synth top-floorplan top-place
 .PHONY: thin_tile-gpl-ci thin_tile-equiv tile-cts tile-route tile-eco tile-gds
 tile-synth: thin_tile-synth
@@ -296,6 +300,26 @@ boundary-paths:
 	  sessions="$$sessions $$!"; done; status=0; for session in $$sessions; do wait $$session || status=1; done; \
 	  test $$status = 0 || { tail -5 $(BOUNDARY_DIR)/*.log; exit 1; }
 	@cat $(BOUNDARY_DIR)/func_SS.txt $(BOUNDARY_DIR)/func_FF.txt $(BOUNDARY_DIR)/shift_SS.txt $(BOUNDARY_DIR)/shift_FF.txt
+
+# the domain reset at each record band, and rec_ready with an AND beside the band, flat at SS in the
+# functional mode, on a sign-off run's netlists and parasitics
+RESET_ARRIVAL_SIGNOFF ?= $(SIGNOFF_OUT)
+RESET_ARRIVAL_REPORT ?= $(BUILD)/reset_arrival.txt
+.PHONY: reset-arrival reset-arrival-bad
+reset-arrival:
+	cd $(ROOT) && env LIBERTY_FILES="$(call corner_libs,SS)" CORNER_NAME=SS TOP=merlot_aoi TILE=thin_tile \
+	  TOP_NETLIST=$(RESET_ARRIVAL_SIGNOFF)/merlot_aoi/layout/final.v TILE_NETLIST=$(RESET_ARRIVAL_SIGNOFF)/thin_tile/layout/final.v \
+	  TOP_SPEF=$(RESET_ARRIVAL_SIGNOFF)/merlot_aoi/parasitics/SS.spef TILE_SPEF=$(RESET_ARRIVAL_SIGNOFF)/thin_tile/parasitics/SS.spef \
+	  SDC=flow/constraints/merlot_aoi_func.sdc RESET_FLOP='u_reset_sync.domain_rst_n$$_DFF_P_' AND_DELAY_PS=20 \
+	  NEAR_BUDGET_PS=200 GOAL_PS=30.7 REPORT=$(RESET_ARRIVAL_REPORT) \
+	  sta -no_init -exit $(SCRIPTS)/reset_arrival.tcl > $(RESET_ARRIVAL_REPORT).log 2>&1; status=$$?; \
+	  cat $(RESET_ARRIVAL_REPORT) 2>/dev/null || tail -20 $(RESET_ARRIVAL_REPORT).log; exit $$status
+
+# release 1.6's layout, whose reset tree reaches the bands after the ready term, must fail
+reset-arrival-bad:
+	! $(MAKE) --no-print-directory reset-arrival RESET_ARRIVAL_SIGNOFF=$(RESET_ARRIVAL_BAD) RESET_ARRIVAL_REPORT=$(BUILD)/reset_arrival_bad.txt
+	grep -q '^FAIL reset_arrival: tiles' $(BUILD)/reset_arrival_bad.txt
+	@echo "release 1.6's reset tree failed the reset arrival, as it must"
 
 # the top's final layout with all tiles in one colour and each unit of the spine in its own
 UNIT_PICTURE ?= $(BUILD)/merlot_aoi/units.png

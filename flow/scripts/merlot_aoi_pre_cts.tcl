@@ -67,7 +67,11 @@ foreach bterm [$block getBTerms] {
     utl::error FLW 955 "The chain to [$bterm getName] starts at no block."
   }
   foreach link $links {
+    set net [$link getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $link disconnect
+    $net setDoNotTouch $held
   }
   # the port's own buffer is held against repair; its input moves here, and the hold stays
   set held 0

@@ -106,8 +106,23 @@ proc stitch { flops in_net out_load synchronizer } {
   if { [lindex $flops end] in $synchronizer } {
     set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
   }
+  # a link from a kept net, such as the reset register's, goes through a buffer of its own, which
+  # leaves hold repair a net to work on
   set net $in_net
   foreach flop $flops {
+    if { [$net isDoNotTouch] } {
+      set block [ord::get_db_block]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[$flop getName]_link"]
+      set link [odb::dbNet_create $block "[$flop getName]_link_net"]
+      $net setDoNotTouch 0
+      [$buffer findITerm A] connect $net
+      $net setDoNotTouch 1
+      [$buffer findITerm Y] connect $link
+      lassign [$flop getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $link
+    }
     [$flop findITerm SI] connect $net
     set net [qn_net $flop]
   }
@@ -140,8 +155,9 @@ set scan_ins [lmap item [lsort -integer -index 0 $scan_ins] { lindex $item 1 }]
 set chains [llength $scan_ins]
 set band [expr { [ord::microns_to_dbu 2.0] }]
 
+# spare flip-flops stay off the chains
 set flops [lmap inst [$block getInsts] {
-  if { ![string match SDFH* [[$inst getMaster] getName]] } continue
+  if { ![string match SDFH* [[$inst getMaster] getName]] || [string match spare_flop_* [$inst getName]] } continue
   set inst
 }]
 
