@@ -243,7 +243,9 @@ signoff:
 	$(call signoff_run,merlot_aoi) || status=1; \
 	$(MAKE) clock-skew || status=1; \
 	$(MAKE) frame-order || status=1; \
+	$(MAKE) reset-arrival || status=1; \
 	$(MAKE) own-checks-present own-checks || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # the end-of-frame record is written before the next frame's first row reloads the frame copy: a checker
@@ -374,8 +376,11 @@ HANDOFF_FLOW ?= $(BUILD)
 HANDOFF_LAYOUTS ?= $(TILE_VIEWS) $(merlot_aoi_VIEWS) $(BUILD)/thin_tile/views.source $(BUILD)/merlot_aoi/views.source \
   $(BUILD)/thin_tile/final.def $(BUILD)/merlot_aoi/final.def
 
-.PHONY: handoff
-handoff: $(HANDOFF_LAYOUTS)
+# make handoff gives release 1.7.1's (eco/checks.mk), make handoff-release-1-7 release 1.7's
+.PHONY: handoff-views handoff-release-1-7
+handoff-release-1-7: handoff-views
+
+handoff-views: $(HANDOFF_LAYOUTS)
 	rm -rf $(HANDOFF_DIR)
 	status=0; \
 	python3 $(HANDOFF_SCRIPTS)/collect.py --root $(ROOT) --flow $(HANDOFF_FLOW) --signoff $(SIGNOFF_OUT) --out $(HANDOFF_DIR) || status=1; \
@@ -390,19 +395,18 @@ handoff: $(HANDOFF_LAYOUTS)
 	exit $$status
 
 # each level, mode, and corner SS and FF in a bare timer with the hand-off views and sdc alone, against the sign-off's
-# slack
-HANDOFF_RUNS ?= $(SIGNOFF_OUT)
+# slack; HANDOFF_RUNS, the current release's sign-off runs, is set in eco/checks.mk
 HANDOFF_CHECK_DIR ?= $(ROOT)/build/handoff_check
 HANDOFF_SDC_CHECK = python3 $(HANDOFF_SCRIPTS)/sdc_check.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_RUNS) \
   --session $(HANDOFF_SCRIPTS)/sdc_session.tcl --liberty SS "$(call corner_libs,SS)" --liberty FF "$(call corner_libs,FF)" \
   --threads $(THREADS)
 
 .PHONY: handoff-sdc-check handoff-sdc-check-bad
-handoff-sdc-check:
+handoff-sdc-check: eco-runs
 	$(HANDOFF_SDC_CHECK) --sdc $(HANDOFF_DIR)/sdc --work $(HANDOFF_CHECK_DIR)/good
 
 # the tile's far budget 5 ps larger in a copy of its func sdc must fail
-handoff-sdc-check-bad:
+handoff-sdc-check-bad: eco-runs
 	rm -rf $(HANDOFF_CHECK_DIR)/bad && mkdir -p $(HANDOFF_CHECK_DIR)/bad
 	cp -r $(HANDOFF_DIR)/sdc $(HANDOFF_CHECK_DIR)/bad/sdc
 	sed -i 's/^set far_budget 450$$/set far_budget 455/' $(HANDOFF_CHECK_DIR)/bad/sdc/thin_tile_func.sdc
@@ -417,6 +421,9 @@ include $(ROOT)/flow/checks/checks.mk
 include $(ROOT)/flow/checks/compare.mk
 include flow/checks/own/own_b.mk
 include tests/ci.mk
+
+# the own checks, sign-off and hand-off of release 1.7.1
+include $(ROOT)/eco/checks.mk
 
 # every own check of the project
 .PHONY: own-checks

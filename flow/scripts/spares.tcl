@@ -53,12 +53,15 @@ if { [llength $tiles] } {
       set top [expr { max($top, [$box yMax]) }]
     }
   }
+  # The end columns stand 7 um inside the core, short of half a pitch, since a group's cells spread
+  # about 1.3 um either side of its centre and port buffers sit at the core's edge.
   set columns 14
-  set span [expr { [$core xMax] - [$core xMin] }]
+  set margin [ord::microns_to_dbu 7.0]
+  set pitch [expr { ([$core xMax] - [$core xMin] - 2 * $margin) / double($columns - 1) }]
   foreach fraction {0.25 0.75} {
     set y [expr { $bottom + round($fraction * ($top - $bottom)) }]
     for { set i 0 } { $i < $columns } { incr i } {
-      lappend centres [list [expr { [$core xMin] + round(($i + 0.5) * $span / $columns) }] $y]
+      lappend centres [list [expr { [$core xMin] + $margin + round($i * $pitch) }] $y]
     }
   }
   utl::info FLW 961 [format "Spares along the spine from y %.2f to %.2f um." \
