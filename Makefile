@@ -65,7 +65,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$$($(1)_ORFS) do-1_synth do-floorplan
 
 $(BUILD)/$(1)/place.stamp: $$($(1)_RESULTS)/2_floorplan.odb FORCE
-	$$(call stamp,$$($(1)_RESULTS)/2_floorplan.odb $$($(1)_SDCS) $(SCRIPTS)/first_placement.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/root_clock_gate.tcl $(SCRIPTS)/pre_resize.tcl $(SCRIPTS)/spares.tcl $(wildcard $(SCRIPTS)/$(1)_post_place.tcl),$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,place)))
+	$$(call stamp,$$($(1)_RESULTS)/2_floorplan.odb $$($(1)_SDCS) $(SCRIPTS)/first_placement.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/root_clock_gate.tcl $(SCRIPTS)/pre_resize.tcl $(SCRIPTS)/spares.tcl $(wildcard $(SCRIPTS)/$(1)_first_placement.tcl $(SCRIPTS)/$(1)_reset_tree.tcl $(SCRIPTS)/$(1)_post_place.tcl),$$($(1)_ORFS) -s $$(addprefix print-,$(COMMON_VARS) $$(call stage_vars,place)))
 
 $$($(1)_RESULTS)/3_3_place_gp.odb: $(BUILD)/$(1)/place.stamp
 	$$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -96,7 +96,7 @@ $$($(1)_RESULTS)/5_route.odb: $(BUILD)/$(1)/route.stamp
 
 # timing repair on extracted parasitics and incremental routing, on the routed database
 $(BUILD)/$(1)/eco.stamp: $$($(1)_RESULTS)/5_route.odb FORCE
-	$$(call stamp,$$($(1)_RESULTS)/5_route.odb $$($(1)_SDCS) $(SCRIPTS)/eco.tcl,$$($(1)_ORFS) $(ECO_ARGS) -s $$(addprefix print-,$(COMMON_VARS) ECO_REPAIR_ARGS ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN $$(call stage_vars,grt) $$(call stage_vars,route)))
+	$$(call stamp,$$($(1)_RESULTS)/5_route.odb $$($(1)_SDCS) $(SCRIPTS)/eco.tcl,$$($(1)_ORFS) $(ECO_ARGS) -s $$(addprefix print-,$(COMMON_VARS) ECO_REPAIR_ARGS ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN ECO_SETUP_FUNC $$(call stage_vars,grt) $$(call stage_vars,route)))
 
 $$($(1)_RESULTS)/5_4_eco.odb: $(BUILD)/$(1)/eco.stamp
 	$$($(1)_ORFS) $(ECO_ARGS) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \

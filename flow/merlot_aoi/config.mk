@@ -37,9 +37,10 @@ export MAX_ROUTING_LAYER = M7
 # first global route, next to M5 straps, while the spine's ends and the rows beside the tiles stayed
 # free. At 50% the first route is clear.
 export PLACE_DENSITY = 0.50
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/first_placement.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/merlot_aoi_first_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/merlot_aoi_post_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/merlot_aoi_pre_cts.tcl
@@ -68,3 +69,4 @@ export ADDITIONAL_GDS = $(TILE_VIEWS)/final.gds
 # hold and over the top's goal of +30.7 ps for setup.
 export ECO_SETUP_SLACK_MARGIN = 36
 export ECO_HOLD_SLACK_MARGIN = 5
+export ECO_SETUP_FUNC = 1

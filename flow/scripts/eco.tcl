@@ -97,7 +97,18 @@ set repair_args {}
 if { [env_var_exists_and_non_empty ECO_REPAIR_ARGS] } {
   set repair_args $::env(ECO_REPAIR_ARGS)
 }
-repair_timing_helper {*}$repair_args
+# The top's flow constraints leave scan_en free, and their setup miss from scan_en into the tiles,
+# which neither mode has, held the repair there while the functional mode's worst path stayed below the
+# margin. Where ECO_SETUP_FUNC is set, setup is repaired with scan_en low, as in the functional mode, and
+# hold on the flow's constraints.
+if { [env_var_exists_and_non_empty ECO_SETUP_FUNC] && $::env(ECO_SETUP_FUNC) } {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing_helper -setup {*}$repair_args
+  unset_case_analysis [get_ports scan_en]
+  repair_timing_helper -hold {*}$repair_args
+} else {
+  repair_timing_helper {*}$repair_args
+}
 
 # only new, resized and moved cells are legalized
 set locked {}

@@ -1,5 +1,8 @@
-# spare cell groups on a grid, after global placement
-# Each group has its own tie cells. The gates and ties are kept from repair and removal; the flip-flop
+# spare cell groups on a grid, after detailed placement
+# The groups go into the free sites near their grid points with every other cell locked, so that the
+# placement and the clock tree's sinks stay as they were. Created after global placement, they moved
+# the tile's flops enough that the tree came out with 164 buffers in place of 144, and the tile's power
+# rose by 0.08 mW. Each group has its own tie cells. The gates and ties are kept from repair and removal; the flip-flop
 # is left free, since a kept flip-flop stops the tree builder, and it has a prefix of its own so that
 # scan stitching skips it.
 set block [ord::get_db_block]
@@ -131,3 +134,16 @@ foreach centre $centres index [lsearch -all $centres *] {
 }
 utl::info FLW 962 [format "%d spare groups of %d cells, %.1f um2 without ties." [llength $centres] \
   [expr { $spares / [llength $centres] }] [expr { $area / double([[$db getTech] getLefUnits]) ** 2 }]]
+
+# only the spares move into legal sites
+set locked {}
+foreach inst [$block getInsts] {
+  if { ![string match spare_* [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}

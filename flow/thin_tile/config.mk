@@ -28,7 +28,8 @@ export MAX_ROUTING_LAYER = M6
 # placement
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/first_placement.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/thin_tile_post_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/root_clock_gate.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 
 # clock tree
