@@ -18,8 +18,10 @@ plan of release 1.3 (the top's spine routed without global-route overflow),
 SR-1 to SR-5 those found in the plan of release 1.4 (the selection trees
 switched only along the indexed path), GR-1 to GR-5 those found in the
 plan of release 1.5 (the spine's grid from its own current, and a clean
-sign-off), and MR-1 and MR-2 those found in the plan of release 1.6 (the
-records narrowed by tile column, and a clean sign-off).
+sign-off), MR-1 and MR-2 those found in the plan of release 1.6 (the
+records narrowed by tile column, and a clean sign-off), and SP-1 to SP-4 those
+found in the plan of release 1.7 (spare cells at both levels) and its
+metal-only ECO, release 1.7.1 (the relays' ready held low in reset).
 The bench runs
 named below are runs of the top-level testbench against the reference model.
 The last column says whether the covering checks have been run. Every bench run
@@ -665,3 +667,67 @@ passes at the time of writing.
        congestion maps of both placements (run record Release 1.6)
      - run, passes (at most 2 record wires besides the bus cross
        x = 118 um; 0 tracks on both placements)
+   * - SP-1
+     - Spares created after global placement would be stitched into the
+       top's chains by the stitch before the tree, with their clocks tied,
+       and the scan shift check would fail on every such chain. In the tile
+       they would stay off the chains, and the scan check would fail on 16
+       flip-flops off a chain.
+     - medium
+     - The spare flip-flops carry the prefix ``spare_flop_``, stitching
+       skips them, and the scan check accepts exactly the planned number of
+       them with D, SI, SE and CLK on tie nets. Any other flip-flop off a
+       chain still fails it.
+     - own check scan_shift on both levels of release 1.7 and of the ECO;
+       its bad inputs: a functional flip-flop left off a chain and a spare
+       flip-flop clocked from the tree (``make own-scan-bad``)
+     - run, passes
+   * - SP-2
+     - The ECO's new path starts at the domain reset's register, which
+       resets the whole top, and not at the relay beside the pins. On
+       release 1.6's layout the reset reached the record groups 385 to 490
+       ps after its register's clock, so an AND beside a group would have
+       left rec_ready -92 to -185 ps of setup slack, flat.
+     - medium
+     - The placement script holds the synchronizer midway between the
+       outer groups and rebuilds the domain reset's tree as a kept trunk to
+       a buffer at each column, with the column's tile reset registers and
+       local nets for the other loads. The synchronizer keeps its two
+       stages, and none is copied.
+     - ``make reset-arrival`` on release 1.6 (fails, as its bad input) and
+       on both placements of release 1.7; ``make eco-boundary-paths`` on
+       the ECO at SS and FF in both modes
+     - run, passes flat; against the tile's 200 ps budget the relays' ready
+       term leaves tiles 1 and 5 less than the goal on their own (run
+       record Release 1.7)
+   * - SP-3
+     - The tile pins are on M5, so M4, V4 and M5 change on all eight pin
+       nets, and the router rewires neighbouring nets and clock trunks
+       whatever their wire type. Written as the flow's route stage, the ECO
+       would also pass through the repair stage, which adds and resizes
+       cells.
+     - medium
+     - Every other net is held as a special net in a scratch session from
+       the DEF, only the changed nets are routed, and their wiring is
+       spliced into the patched DEF. The kept layers are those that a
+       trial route leaves unchanged, with M8 and M9. The ECO is a stage of
+       its own after release 1.7's routed and filled database.
+     - sign-off's frozen check of the ECO with base_layers, placement, pins,
+       pin order, outline, ports, clock tree and the kept layers; the
+       changed layers in the run record; ``make eco-layout``'s comparison
+       of the DEF outside the changed nets and its bad input
+     - run, passes
+   * - SP-4
+     - The kit has no 2-to-1 multiplexer, so a group as first listed could
+       not be created. Measured to group centres, a 3 by 3 grid leaves the
+       tile core's corners 16.9 um from a spare, and 12 groups along each
+       half of the spine leave points 16.0 um away.
+     - low
+     - An AO22 with an inverter stands for the multiplexer. Reach is
+       measured to the nearest spare of each kind, on a 4 by 4 grid in the
+       tile and 14 groups along each half of the spine, whose end columns
+       stand 7 um inside the core.
+     - own check spare_reach on both levels' final layouts and on the
+       second placement; its bad inputs, a layout of each level with one
+       group removed (``make own-spares-bad``)
+     - run, passes

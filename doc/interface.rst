@@ -395,6 +395,14 @@ queue therefore stalls the strip, and no record is ever dropped. ``rec_valid``,
 ``rec_data`` and ``rec_ready`` follow the same valid/ready rules as
 ``m_axis``.
 
+As of release 1.7.1 the top holds ``rec_ready`` low in every cycle in which
+the domain reset is asserted, so that no record is accepted while the relay
+behind the pin is in reset. A tile's ``rst_n`` is the domain reset delayed by
+one register, so in the first cycle of a reset the tile still runs and may
+offer a record. Up to release 1.7 the relay could accept it and the reset
+then cleared it. The tile drops the record by its own reset one cycle later
+in both cases, so nothing changes at the block's ports.
+
 Reset
 -----
 

@@ -426,6 +426,9 @@ output register     46 + 1    east end, record, tile index and last, stored
 skid register       45 + 1    east end, record and tile index, with its flag
 ==================  ========  ======================================================
 
+A relay's ready to its tile is high while it has a free entry. As of release
+1.7.1 it is also low while the domain reset is asserted (section Reset).
+
 The skid changes the behaviour only after ``m_axis_tready`` falls. With the
 output register full and stalled, one more record is granted, into the skid
 register, and it leaves in the cycle after the stalled one. Records leave in
@@ -518,8 +521,44 @@ synchronizer in ``u_reset_sync``, and the synchronizer's output is the reset of
 the clock domain. The flip-flops that are reset use a synchronous reset,
 because the kit has no scan flop with an asynchronous reset. Each tile receives
 the domain reset through its own register in the top, placed beside the tile.
-The clock runs during reset. The latencies at the ports and the minimum reset
+The clock runs during reset.
+
+From release 1.7 the synchronizer is placed midway between the outer record
+groups, and the domain reset leaves its second flip-flop through one inverter
+onto a trunk with a buffer at the middle of each tile column. That buffer
+drives the column's two tile reset registers and the local nets of the
+column's other reset loads. The domain reset then reaches every column about
+25 ps before the relays' ready term, so a gate of ``rec_ready`` with the reset
+beside the record group leaves the top's setup goal (run record Release 1.7).
+As of release 1.7.1 a relay's ``rec_ready`` is ``~&entry_valid & rst_n``, low
+whenever the domain reset is asserted. The latencies at the ports and the minimum reset
 length are given in the interface specification, section Reset.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes. A group holds two
+inverters, a buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21, AO22 (with an
+inverter, a 2-to-1 multiplexer, which the kit lacks), XOR2 and one scan
+flip-flop, all RVT at their smallest allowed size, with a tie-high and a
+tie-low cell of the group's own. Every input is tied and every output is
+open. The gates and ties are kept from repair, and the flip-flop is left
+free for the tree builder.
+
+=========  ======  ==================================================  ==========
+Level      Groups  Grid                                                Reach
+=========  ======  ==================================================  ==========
+tile       16      4 by 4 over the core                                15 um
+top        28      14 along each half of the spine, the end columns    15 um
+                   7 um inside the core
+=========  ======  ==================================================  ==========
+
+The groups are placed after detailed placement, in the free sites nearest
+their grid points, with every other cell locked. Reach is the Manhattan
+distance from any placed cell to the nearest spare of each kind. Spare cells
+are named ``spare_gNN_<kind>``, the flip-flops ``spare_flop_gNN``. Scan
+stitching skips the flip-flops, which sit on no chain and no clock net, with
+D, SI, SE and CLK on the group's tie-low net.
 
 Scan and clock gating
 ---------------------
