@@ -35,8 +35,10 @@ export MAX_ROUTING_LAYER = M7
 # placement
 # The selection trees' cells packed to 60% in the middle of the spine left 3 tracks of overflow at the
 # first global route, next to M5 straps, while the spine's ends and the rows beside the tiles stayed
-# free. At 50% the first route is clear.
-export PLACE_DENSITY = 0.50
+# free. At 50% the first route was clear in release 1.6, but with the spares and the rebuilt reset tree
+# of release 1.7 placements left 1 or 2 tracks in the spine's middle rows at x = 117 to 152 um, each
+# time in another gcell. At 45% both placements tried are clear.
+export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/merlot_aoi_first_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/merlot_aoi_post_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl

@@ -56,17 +56,27 @@ if { [llength $tiles] } {
       set top [expr { max($top, [$box yMax]) }]
     }
   }
-  # The end columns stand 7 um inside the core, short of half a pitch, since a group's cells spread
-  # about 1.3 um either side of its centre and port buffers sit at the core's edge.
-  set columns 14
-  set margin [ord::microns_to_dbu 7.0]
-  set pitch [expr { ([$core xMax] - [$core xMin] - 2 * $margin) / double($columns - 1) }]
-  foreach fraction {0.25 0.75} {
-    set y [expr { $bottom + round($fraction * ($top - $bottom)) }]
-    for { set i 0 } { $i < $columns } { incr i } {
-      lappend centres [list [expr { [$core xMin] + $margin + round($i * $pitch) }] $y]
-    }
+  # Each half has a group at both ends of the spine and 12 between them, and the two halves' inner
+  # groups alternate along x, each row 3.9 um inside the spine's edge. That leaves any point about
+  # 12.9 um from a spare of each kind, where rows at a quarter and three quarters of the spine, one
+  # above the other, left 14.6 um, and legalization moved the flip-flops past 15 um.
+  set end [ord::microns_to_dbu 5.0]
+  set inset [ord::microns_to_dbu 3.9]
+  set step [expr { ([$core xMax] - [$core xMin] - 2 * $end) / 25.0 }]
+  set south_y [expr { $bottom + $inset }]
+  set north_y [expr { $top - $inset }]
+  set west [expr { [$core xMin] + $end }]
+  set east [expr { [$core xMax] - $end }]
+  lappend centres [list $west $south_y]
+  for { set i 1 } { $i <= 12 } { incr i } {
+    lappend centres [list [expr { round($west + (2 * $i - 1) * $step) }] $south_y]
   }
+  lappend centres [list $east $south_y]
+  lappend centres [list $west $north_y]
+  for { set i 1 } { $i <= 12 } { incr i } {
+    lappend centres [list [expr { round($west + 2 * $i * $step) }] $north_y]
+  }
+  lappend centres [list $east $north_y]
   utl::info FLW 961 [format "Spares along the spine from y %.2f to %.2f um." \
     [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $top]]
 } else {
