@@ -334,9 +334,10 @@ hold-classes:
 
 .PHONY: unit-picture
 unit-picture:
-	python3 $(SCRIPTS)/unit_picture.py --def $(BUILD)/merlot_aoi/final.def \
+	python3 $(SCRIPTS)/unit_picture.py --def $(BUILD)/merlot_aoi/final.def --marked 'spare cells' --width 800 \
 	  $(addprefix --lef ,$(CELL_LEFS) $(BUILD)/thin_tile/thin_tile.lef) \
-	  --unit 'g_strip?[0-7]?.u_tile' tiles --unit 'u_row_assembler.*' 'row slots' \
+	  --unit 'g_strip?[0-7]?.u_tile' tiles --unit 'spare_*' 'spare cells' --unit 'reset_*' 'reset trunk and band buffers' \
+	  --unit 'u_row_assembler.*' 'row slots' \
 	  --unit 'g_strip?[0-7]?.u_feeder.*' 'feeders and trees' --unit 'u_record_merge.g_column*' 'record groups' \
 	  --unit 'u_record_merge.*' 'merge east end' --unit 'u_ingest.*' ingest --unit 'u_cfg_regs.*' configuration --out $(UNIT_PICTURE)
 

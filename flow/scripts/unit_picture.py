@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--unit", action="append", nargs=2, metavar=("PATTERN", "LABEL"), default=[])
     parser.add_argument("--width", type=int, default=600)
+    parser.add_argument("--marked", action="append", default=[], help="label of a unit drawn at least 3 px wide")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -54,6 +55,7 @@ def main():
     legend = 18
     shapes = []
     counts = [0] * len(args.unit)
+    marked = []
     for name, master, x, y, orient in insts:
         if master not in sizes:
             sys.exit(f"no LEF size for master {master}")
@@ -61,13 +63,20 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, tall = tall, width
         colour = OTHER
+        least = 0.4
         for index, (pattern, label) in enumerate(args.unit):
             if fnmatch.fnmatchcase(name, pattern):
                 colour = COLOURS[index % len(COLOURS)]
                 counts[index] += 1
+                if label in args.marked:
+                    least = 3.0
                 break
-        shapes.append(f'<rect x="{x * scale:.2f}" y="{height - (y + tall) * scale:.2f}" '
-                      f'width="{max(width * scale, 0.4):.2f}" height="{max(tall * scale, 0.4):.2f}" fill="{colour}"/>')
+        shape = (f'<rect x="{x * scale:.2f}" y="{height - (y + tall) * scale:.2f}" '
+                 f'width="{max(width * scale, least):.2f}" height="{max(tall * scale, least):.2f}" fill="{colour}"/>')
+        if least > 0.4:
+            marked.append(shape)
+        else:
+            shapes.append(shape)
     for index, count in enumerate(counts):
         if not count:
             sys.exit(f"no instance matches {args.unit[index][0]}")
@@ -80,7 +89,7 @@ def main():
                     f'fill="white">{label}</text>')
         x += 20 + 6.2 * len(label)
     svg = (f'<svg xmlns="http://www.w3.org/2000/svg" width="{args.width}" height="{height + legend:.0f}">'
-           f'<rect width="100%" height="100%" fill="black"/>' + "".join(shapes) + "".join(keys) + "</svg>")
+           f'<rect width="100%" height="100%" fill="black"/>' + "".join(shapes) + "".join(marked) + "".join(keys) + "</svg>")
     subprocess.run(["convert", "-font", "DejaVu-Sans", "svg:-", "-colors", "32", f"PNG8:{args.out}"], input=svg.encode(), check=True)
     print(f"{args.out}: {len(insts)} instances, " + ", ".join(f"{label} {count}" for (_, label), count
                                                                in zip(args.unit, counts)))
