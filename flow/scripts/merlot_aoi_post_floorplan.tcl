@@ -111,3 +111,18 @@ if { [llength $insts] != 2 } {
 set port [[$block findBTerm s_axis_tvalid] getBBox]
 place_near ingest_gates $insts [[$block getCoreArea] xMin] [expr { ([$port yMin] + [$port yMax]) / 2 }] \
   [ord::microns_to_dbu 4.32] 8
+
+# kept nets of the feeders' selections
+# The repair after the tree rebuilds cones of logic, and on release 1.7's first layout it folded a gated
+# select and three terms into copies of their gates, so that the kept nets left the netlist. The gated
+# selects, their complements and the terms are kept from repair, which still sizes their drivers.
+set kept 0
+foreach net [$block getNets] {
+  if { [regexp {^g_strip\\?\[\d+\\?\]\.u_feeder\.(u_select\.gated(_n)?|terms)\\?\[\d+\\?\]$} [$net getName]] } {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+if { $kept != 648 } {
+  utl::error FLW 937 "Expected the feeders' 648 kept select and term nets, found $kept."
+}

@@ -66,15 +66,26 @@ report_checks -path_delay max -group_path_count 5 -digits 2 > $::env(PATHS)
 report_checks -path_delay min -group_path_count 5 -digits 2 >> $::env(PATHS)
 report_parasitic_annotation >> $::env(PATHS)
 
-# clock arrival at every register, late edge
-set registers [all_registers -clock_pins -edge_triggered]
-puts $report "registers [llength $registers]"
-foreach pin $registers {
+# clock arrival at every register, late edge; the spare flip-flops' clocks are tied, and they are left out
+set registers {}
+set spares 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
     set arrival [get_property $pin arrival_max_rise]
+    set name [get_full_name $pin]
     if {$arrival eq "" || abs($arrival) > 1e20} {
-        puts "ERROR: no clock arrival at [get_full_name $pin]"
+        if {[string match *spare_flop_* $name]} {
+            incr spares
+            continue
+        }
+        puts "ERROR: no clock arrival at $name"
         exit 1
     }
+    lappend registers [list $pin $arrival]
+}
+puts $report "registers [llength $registers]"
+puts $report "spare_flops $spares"
+foreach item $registers {
+    lassign $item pin arrival
     set name [get_full_name $pin]
     set owner top
     foreach tile $tiles {
