@@ -82,6 +82,17 @@ class Handoff:
         self.commit = git(self.root, "rev-parse", "--short=7", "HEAD")
 
     def relative(self, path):
+        # a link inside the checkout, such as a level of the ECO's hierarchy, stands for its target, which
+        # is the name that the sign-off runs list
+        path = os.path.abspath(path)
+        parts = path.split(os.sep)
+        for end in range(len(parts), 1, -1):
+            head = os.sep.join(parts[:end])
+            if os.path.islink(head):
+                target = os.readlink(head)
+                if os.path.isabs(target) and target.startswith(self.root + os.sep):
+                    path = os.path.join(target, *parts[end:])
+                    break
         return os.path.relpath(path, self.root)
 
     def read_by_runs(self, path):
