@@ -31,17 +31,24 @@ foreach {side name} {max setup min hold} {
     puts $report [format "%s_slack_ps %.3f" $name $worst]
 }
 
-# registers that the timer leaves without a clock edge, behind a gate held open by its test enable
+# registers that the timer leaves without a clock edge, behind a gate held open by its test enable;
+# the spare flip-flops' clocks are tied, and they are counted apart
 set unclocked 0
+set spares 0
 set registers [all_registers -edge_triggered -clock_pins]
 foreach pin $registers {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || abs($arrival) > 1e20} {
-        incr unclocked
+        if {[string match *spare_flop_* [get_full_name $pin]]} {
+            incr spares
+        } else {
+            incr unclocked
+        }
     }
 }
 puts $report "registers [llength $registers]"
 puts $report "unclocked $unclocked"
+puts $report "spare_flops $spares"
 
 # the port budgets' reference pin as the sdc chose it, with its clock arrival
 if {[info exists ::outside] && [set at [lsearch -exact $::outside -reference_pin]] >= 0} {
