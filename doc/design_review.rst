@@ -697,9 +697,10 @@ passes at the time of writing.
      - ``make reset-arrival`` on release 1.6 (fails, as its bad input) and
        on both placements of release 1.7; ``make eco-boundary-paths`` on
        the ECO at SS and FF in both modes
-     - run, passes flat; against the tile's 200 ps budget the relays' ready
-       term leaves tiles 1 and 5 less than the goal on their own (run
-       record Release 1.7)
+     - run, passes flat on both placements (+113.0 and +132.2 ps with the
+       AND) and on the ECO (+93.0 ps); against the tile's 200 ps budget the
+       ECO's path into tile 5 misses by 4.2 ps, set by the ready term and
+       the AND, not by the reset (run records Release 1.7 and 1.7.1)
    * - SP-3
      - The tile pins are on M5, so M4, V4 and M5 change on all eight pin
        nets, and the router rewires neighbouring nets and clock trunks

@@ -577,6 +577,100 @@ The skew across the hierarchy is 56.9 ps at SS (30.0 ps before), since the
 tiles' clock pins are now driven through a delay buffer. The package
 requirements above are unchanged.
 
+Release 1.7
+-----------
+
+Release 1.7 adds spare cells to both levels and moves the top's reset
+synchronizer, and changes nothing at the ports. The RTL of both levels is
+release 1.6's.
+
+Each tile holds 16 spare groups on a 4 by 4 grid over its core, and the top
+holds 28, 14 along each half of the spine: a group at both ends of each half
+and 12 between them, the two halves' inner groups alternating along x, with
+the rows 3.9 um inside the spine's edges. A group has two inverters, a
+buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21, AO22, XOR2 and a scan flip-flop
+(SDFHx1), all RVT, named ``spare_gNN_<kind>`` and ``spare_flop_gNN``, with
+their inputs on the group's own tie cells (``spare_gNN_tiehi``,
+``spare_gNN_tielo``) and their outputs open. No placed cell of either level
+is more than 15 um from a spare of each kind. The spare flip-flops are on no
+scan chain and no clock net, so the chains keep their lengths (tile 4 x 801,
+top 8 x 3,614 or 3,613).
+
+The synchronizer's two flip-flops sit midway between the outer record
+groups, at x = 130.7 um in the spine, and the domain reset runs from there on
+a trunk to a buffer at the middle of each tile column's record pins. Those
+buffers (``reset_band_0`` to ``reset_band_3``) carry the true domain reset
+beside every record group, for a fix that gates a tile's record handshake
+with the reset.
+
+==========================  ==================================================
+View                        Release 1.7 against release 1.6
+==========================  ==================================================
+tile GDS, netlist, DEF,     new: 224 spare cells in 16 groups, the rest of the
+SPEF, Liberty               placement and the clock tree as in release 1.6
+tile LEF                    unchanged, byte for byte
+block GDS, netlist, DEF,    new: 392 spare cells in 28 groups, the reset
+SPEF, Liberty               tree rebuilt, new placement
+block LEF                   unchanged
+SDC of both levels          unchanged
+scan chains                 unchanged lengths; spare flip-flops off them
+==========================  ==================================================
+
+An integrator who kept release 1.6's block needs every view of both levels
+again but the LEFs and SDC, and new test patterns only where they reach the
+spare flip-flops, which no chain does. At the typical corner, with activity
+from the simulator on release 1.7's final netlists, the block draws 32.79 mW
+of standard-cell power on the sustained workload and 3.63 mW idle, 11.1% of
+the full load (32.71 mW and 3.65 mW in release 1.6). The spares are static
+and add only leakage. The static drop at 1.25 times peak, both levels added,
+is VDD 1.23%, VSS 1.53% of 0.7 V (1.06% and 1.35% before). The skew across the hierarchy
+is 62.2 ps at SS (56.9 ps before).
+
+How a metal-only change is made
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix on the spares keeps every base layer, the placement and the clock
+tree. Release 1.7.1 shows the way, and its scripts serve as the pattern:
+
+1. The RTL change is a patch in ``eco/``, applied to a copy of the sources,
+   and the patched RTL is synthesized as the release's, so that equivalence
+   compares the new layout with the new function.
+2. A script on the release's routed and filled database takes the nearest
+   spares of the kinds needed, cuts their inputs from the group's ties and
+   connects them. It adds, moves, resizes and removes no cell.
+3. The changed nets alone are routed in a scratch session from the DEF, with
+   every other net held as a special net, since the detailed router rewires
+   neighbouring nets and clock trunks otherwise. Their wiring is spliced
+   into the DEF, and the stock finish writes the GDS.
+4. The fix has a sign-off configuration of its own with the release's
+   limits and a ``[frozen]`` table: base_layers, placement, pins, pin order,
+   outline, ports and clock tree, with the upper layers that the route left
+   unchanged, and goals of no added, removed, resized or moved cell.
+
+Release 1.7.1
+-------------
+
+Release 1.7.1 is a metal-only ECO on release 1.7's top. Each relay now holds
+``rec_ready`` low while the domain reset is asserted (Interface, Tile
+interface), on eight AND2 spares beside the record groups. The block's ports
+behave as in release 1.7, and the tile is release 1.7's.
+
+==========================  ==================================================
+View                        Release 1.7.1 against release 1.7
+==========================  ==================================================
+tile, all views             unchanged
+block GDS                   base layers (FEOL, contacts) and V7 to M9 equal;
+                            M1 to M7 and V1 to V6 changed on 28 nets
+block netlist               eight spare AND2 cells connected, no cell added
+block DEF, SPEF, Liberty    new for the changed nets; the same cells in the
+                            same places
+block LEF, SDC              unchanged
+scan chains                 unchanged
+==========================  ==================================================
+
+An integrator who kept release 1.7's block needs the block's GDS, netlist,
+DEF, SPEF and Liberty again. The masks below M1's wires do not change.
+
 Not signed off
 --------------
 

@@ -7,6 +7,94 @@ section here gives a release's status as it was recorded and its figures
 against the release before it, and the run record of the same name gives its
 runs in full.
 
+Release 1.7.1
+-------------
+
+Release 1.7.1 is a metal-only ECO on release 1.7's routed top, built by the
+same clean run (commit 4c2027e). Each relay holds ``rec_ready`` low while the
+domain reset is asserted, so no tile can hand a record to a relay that is in
+reset. The change is ``eco/rtl.patch`` on a copy of the RTL and eight AND2
+spares beside the record groups, connected between each relay's ready term
+and its tile's pin with the domain reset from the column's band buffer. No
+cell was added, moved, resized or removed.
+
+``make signoff`` signs off the ECO's configuration (``SIGNOFF PASS
+merlot_aoi_eco: 30 passed``, run signoff-48), whose ``[frozen]`` table keeps
+base_layers, placement, pins, pin order, outline, ports, clock tree and the
+layers V7, M8, V8 and M9 with no change, and no cell added, removed,
+resized or moved. Every own check passes on the ECO's hierarchy, and
+``signoff run --release`` passes (31 passed) on the ECO's configuration. The merge
+proof's new property, ``rec_ready`` low while the domain reset is asserted,
+is proved on the patched RTL and fails on release 1.7's. The new paths keep
++93.0 ps of setup flat at SS and +68.8 ps of hold at FF. Against the tile's
+200 ps budget tile 5's ``rec_ready`` misses by 4.2 ps. ``make handoff``
+gives release 1.7.1's views from the ECO's database, and the hand-off constraints check passes (8 sessions within 1.0 ps), with the
+hand-off scripts of the two commits after the release, which read the
+ECO's hierarchy and the tied spare flip-flops. The run
+record Release 1.7.1 gives the spares used, the changed layers and the
+timing.
+
+Release 1.7
+-----------
+
+Release 1.7 is commit 4c2027e. It adds spare cells to both levels (16
+groups on a 4 by 4 grid in the tile, 28 along the spine at the top) and
+rebuilds the top's domain reset distribution from a synchronizer midway
+between the outer record groups, so that a gate of the tiles' ``rec_ready``
+with the reset beside the groups leaves the top's setup goal. The RTL of
+both levels, the tile's outline, pins, grid and layer reserves, and the top's
+floorplan, record bands, clock script and grid are release 1.6's. The top's
+placement density is 0.45 (0.50 in release 1.6), and the feeders' kept
+select and term nets are kept from repair.
+
+From a clean checkout of commit 4c2027e with an empty build folder, ``make
+signoff`` gives ``SIGNOFF PASS`` for ``thin_tile`` and ``merlot_aoi`` (runs
+signoff-46 and signoff-47), every own check passes, and ``signoff run
+--release`` passes at both levels. The top's first global route has no
+overflow on the release's layout and on a placement drawn with another seed
+(trial t17-17), and on both the top meets its setup goal of +30.7 ps (+34.1
+and +57.0 ps), the power goal of 31.4 mW (31.09 and 31.10 mW) and the
+project's idle bar of 3.81 mW (3.634 and 3.673 mW). The spares' reach is
+14.01 um in the tile and 14.50 um at the top (14.36 um on the second
+placement). The tile's LEF abstract is equal to release 1.6's byte for
+byte. The run record Release 1.7 gives the reset's arrival before and after,
+the spares, the trials and the figures.
+
+Release 1.7's figures come from its clean run (signoff-46 and signoff-47 and
+the own checks of ``make signoff``), release 1.6's from its clean run
+(signoff-42 and signoff-43).
+
+========================================  ====================  ====================
+Figure                                    Release 1.6           Release 1.7
+========================================  ====================  ====================
+block power, sign-off (goal 31.4 mW)      31.01 mW              31.09 mW (31.10 on a
+                                                                second placement)
+block full load, own check (33.1 mW)      32.71 mW              32.79 mW (32.80)
+block idle (3.81 mW), share of full load  3.649 mW, 11.2%       3.634 mW, 11.1%
+                                                                (3.673 mW)
+tile power, sign-off                      3.37 mW               3.38 mW
+first global route of the top, overflow   0 tracks (0)          0 tracks (0)
+peak horizontal wires across the spine    568 at x = 151.1 um   571 at x = 67.8 um
+top setup at SS, hold at FF               +45.6 ps, +11.2 ps    +34.1 ps, +12.4 ps
+                                                                (+57.0 ps setup)
+tile setup at SS, hold at FF              +31.6 ps, +14.9 ps    +24.9 ps, +15.0 ps
+flat timing, hold FF func, shift          +11.2 ps, +11.2 ps    +12.4 ps, +12.4 ps
+clock skew across the hierarchy (make     56.9 ps, 35.9 ps      62.2 ps, 44.8 ps
+clock-skew, SS, FF)
+IR drop at peak, top, VDD, VSS            0.56%, 0.77%          0.63%, 0.86%
+static drop at 1.25 x peak, VDD, VSS      1.06%, 1.35%          VDD 1.23%, VSS 1.53%
+domain reset at the record groups, after  385 to 490 ps         123 to 130 ps
+its register's clock
+spare cells, tile and top                 none                  224 and 392 in 16
+                                                                and 28 groups
+top cells after synthesis, layout         11,698, 19,117        11,790, 19,584
+SLVT share of the top's cells             12.0%                 12.0%
+top's scan chains                         3,614 or 3,613        3,614 or 3,613
+========================================  ====================  ====================
+
+Figures in parentheses come from the second placement of the same netlist
+(trial t17-17, global placement's seed 2), which is not the release.
+
 Release 1.6
 -----------
 
@@ -449,24 +537,47 @@ The README lists each open item and known weakness in one line. Each is given
 here with its cause and the runs behind it.
 
 - The first global route of the top has no overflow on the release's
-  layout and on a placement drawn with another seed (trials merge-10 and
-  merge-11). Three earlier flows of this release left 1 or 2 tracks on at
-  least one of their two placements. The margin is that of two placements, not a count of
-  free tracks. The busiest cuts now carry about 570 wires.
-- The top's goals hold with +45.6 and +43.5 ps of setup (goal +30.7 ps),
-  31.01 and 31.18 mW (goal 31.4 mW), and 3.649 and 3.680 mW idle (bar 3.81
-  mW) on the two placements.
+  layout and on a placement drawn with another seed (trials t17-16 and
+  t17-17). Six flows tried for release 1.7, with the spares and the rebuilt
+  reset tree, left 1 or 2 tracks on one of their placements, each time in
+  another gcell of the spine's middle rows at x = 117 to 152 um, until the
+  placement density went from 0.50 to 0.45. The margin is that of two
+  placements, not a count of free tracks.
+- The top's goals hold with +34.1 and +57.0 ps of setup (goal +30.7 ps),
+  31.09 and 31.10 mW (goal 31.4 mW), and 3.634 and 3.673 mW idle (bar 3.81
+  mW) on the two placements. The release's own placement keeps 3.4 ps above
+  the setup goal, on the path from a tile's ``strip_ready`` into the read
+  slot's gate.
+- The spares' reach at the top is 14.50 um on the release and 14.36 um on
+  the second placement, against 15 um. Legalization moves spares by up to
+  about 2 um from their grid points, and one flow's flip-flop spare came to
+  15.09 um (t17-5) before the rows were made to alternate.
+- Against the tile's 200 ps budget for ``rec_ready``, counted from the mean
+  clock arrival at the tile's registers, the ready terms of tiles 2 and 5
+  reach their pins 159 to 161 ps after it on release 1.7. With the ECO's
+  ANDs, which add 33 to 52 ps at the pins, tile 5's path misses the budget
+  by 4.2 ps and tiles 2 and 6 keep 1.4 and 5.9 ps. Release 1.6's pins of
+  tiles 1 and 5 kept 18.3 and 21.0 ps before any AND. Flat, where sign-off's
+  timing reads them, the new paths keep at least +93.0 ps (run record
+  Release 1.7.1). The reset's own path keeps at least 56.8 ps against the
+  budget. No other spare was tried to mend tile 5's path.
+- ``make reset-arrival`` passes when an AND beside each group would leave
+  the goal flat and the domain reset reaches the group before the ready term.
+  The second placement misses the second condition at tiles 0, 3, 4 and 6 by
+  up to 16.3 ps, while the AND would still leave +134.7 ps flat and the reset
+  path 37.8 ps against the budget.
+- Release 1.7.1 keeps only V7, M8, V8 and M9 above the base layers, since
+  the ready terms of some tiles reached their pins through M6 and M7 and the
+  rerouted nets change M1 to M7.
+- The feeders' 648 gated select, complement and term nets are kept from
+  repair from the floorplan on. On the first clean run of the flow (d20f831,
+  signoff-44 and signoff-45) the repair after the tree had rebuilt cones of
+  logic and folded a gated select of feeder 0 and three terms of feeders 3
+  and 5 into copies of their gates, and the selection check failed on the
+  final netlist. The repair can still size their drivers.
 - The fill slot's clock delay is set from clock arrivals estimated after the
   tree, which read the two slots within 2 ps where the routed layouts of the
-  flow before it read 20 to 27 ps. The row copy keeps 120 hold buffers on
-  the release's placement and 18 on the other, against 272 and 425 before.
-  The paths into the fill slot took about 500 buffers in their place, of
-  0.035 mW.
-- In the first cycle of a domain reset a tile, whose own reset comes one
-  cycle later, can still hand a record to its relay, and the reset then
-  drops it. ``rec_ready`` is not qualified by the domain reset, as in every
-  release before. A reset discards every record not yet sent, so no port
-  shows it, but the handshake completes.
+  flow before it read 20 to 27 ps.
 - The waiting slots' exchange with the arbiter crosses about 160 um of spine
   with a register at each end but without a skid register, which the
   specification's rule for handshakes asks for. The grant returns in the same

@@ -375,3 +375,14 @@ interface leaves open. The bench compares records only when they are valid.
 proves it (6 s): every record leaves in order with its tile and data, and a
 stalled output holds. No test kills the mutant, since none may read
 ``m_axis_tdata`` while it is not valid.
+
+Releases 1.7 and 1.7.1
+----------------------
+
+Release 1.7 changes no RTL, and its draws at both levels leave the survivors
+of release 1.6: the tile's survivors 13 and 23 and the top's 13, 101, 105
+and 108, each settled as above (clean run of 4c2027e, signoff-46 and
+signoff-47). The ECO's configuration draws on the patched copy of the RTL,
+where ``rec_ready`` of each relay is ANDed with the domain reset, and leaves
+the same four survivors at the top (signoff-48, and CI's function run of the
+configuration). None of them lies in the new term.

@@ -117,3 +117,25 @@ merge-10,4ce6dc5 trial (merge-8 with bands released after global placement; kept
 merge-11,4ce6dc5 trial (merge-10; placement seed 2),merlot_aoi,routed,43.5,0.0,14.1,0,,33240.9
 signoff-42,334ecf9 clean (release 1.6),thin_tile,signed off: PASS,31.6,0.0,14.9,0,0,2781.3
 signoff-43,334ecf9 clean (release 1.6),merlot_aoi,signed off: PASS,45.6,0.0,11.2,0,0,33240.9
+t17-1,e92f313 trial (spares after global placement; reset tree rebuilt after timing-driven placement),merlot_aoi,routed,11.1,0.0,10.7,1,,33240.9
+t17-2,e92f313 trial (t17-1; placement seed 2),merlot_aoi,routed,17.7,0.0,14.0,0,,33240.9
+t17-3,e92f313 trial (reset tree rebuilt on the quick placement),merlot_aoi,routed,24.4,0.0,10.9,0,,33240.9
+t17-4,e92f313 trial (t17-3; placement seed 2),merlot_aoi,routed,,,,1,,33240.9
+t17-5,e92f313 trial (t17-3 with spares after detailed placement),merlot_aoi,routed,81.5,0.0,13.9,0,,33240.9
+t17-6,e92f313 trial (t17-5; placement seed 2),merlot_aoi,routed,26.7,0.0,12.2,0,,33240.9
+t17-7,f5baaba trial (t17-5 with setup repaired with scan_en low; placement seed 2),merlot_aoi,routed,37.9,0.0,12.2,0,,33240.9
+t17-8,f5baaba trial (t17-7 with alternating spare rows),merlot_aoi,routed,,,,1,,33240.9
+t17-9,f5baaba trial (t17-8; placement seed 2),merlot_aoi,routed,,,,0,,33240.9
+t17-10,f5baaba trial (t17-8 with the trunk 16 rows above the south edge),merlot_aoi,routed,,,,2,,33240.9
+t17-11,f5baaba trial (t17-10; placement seed 2),merlot_aoi,routed,,,,0,,33240.9
+t17-12,f5baaba trial (t17-10 at placement density 0.45),merlot_aoi,routed,,,,1,,33240.9
+t17-13,f5baaba trial (t17-12; placement seed 2),merlot_aoi,routed,,,,0,,33240.9
+t17-14,d20f831 trial (t17-8 at placement density 0.45),merlot_aoi,routed,34.2,0.0,13.3,0,,33240.9
+t17-15,d20f831 trial (t17-14; placement seed 2),merlot_aoi,routed,49.6,0.0,13.8,0,,33240.9
+t17-16,4c2027e trial (t17-14 with the kept select and term nets kept from repair),merlot_aoi,routed,34.1,0.0,12.4,0,,33240.9
+t17-17,4c2027e trial (t17-16; placement seed 2),merlot_aoi,routed,57.0,0.0,14.2,0,,33240.9
+signoff-44,d20f831 clean (own check of the selections failed),thin_tile,signed off: PASS,24.9,0.0,15.0,0,0,2781.3
+signoff-45,d20f831 clean (own check of the selections failed),merlot_aoi,signed off: PASS,35.2,0.0,14.0,0,0,33240.9
+signoff-46,4c2027e clean (release 1.7),thin_tile,signed off: PASS,24.9,0.0,15.0,0,0,2781.3
+signoff-47,4c2027e clean (release 1.7),merlot_aoi,signed off: PASS,34.1,0.0,12.4,0,0,33240.9
+signoff-48,4c2027e clean (release 1.7.1),merlot_aoi_eco,signed off: PASS,34.1,0.0,12.4,0,0,33240.9

@@ -4,54 +4,54 @@ merlot_aoi,bench_idle_from_ns,11.335
 merlot_aoi,bench_idle_to_ns,3036.6
 merlot_aoi,bench_max_wait,7
 merlot_aoi,bench_pixels_per_cycle,25.6
-merlot_aoi,cell_area_um2,2749.06
+merlot_aoi,cell_area_um2,2801.96
 merlot_aoi,core_area_um2,5752.92
 merlot_aoi,die_area_um2,33240.9
 merlot_aoi,excepted_endpoints,4
 merlot_aoi,exceptions,4
-merlot_aoi,hold_slack_ns,0.011155
+merlot_aoi,hold_slack_ns,0.012373
 merlot_aoi,max_delays_ns,0.4
 merlot_aoi,period_ns,0.88889
-merlot_aoi,power_mw,31.0062
-merlot_aoi,setup_slack_ns,0.045553
-merlot_aoi,synth_cells,11698
+merlot_aoi,power_mw,31.094
+merlot_aoi,setup_slack_ns,0.034065
+merlot_aoi,synth_cells,11790
 merlot_aoi,timed_endpoints,14054
-merlot_aoi,wire_length_um,127242
+merlot_aoi,wire_length_um,131094
 merlot_aoi_eco,bench_cycles,1905
 merlot_aoi_eco,bench_idle_from_ns,11.335
 merlot_aoi_eco,bench_idle_to_ns,3036.6
 merlot_aoi_eco,bench_max_wait,7
 merlot_aoi_eco,bench_pixels_per_cycle,25.6
-merlot_aoi_eco,cell_area_um2,2370.24
+merlot_aoi_eco,cell_area_um2,2801.96
 merlot_aoi_eco,core_area_um2,5752.92
 merlot_aoi_eco,die_area_um2,33240.9
 merlot_aoi_eco,excepted_endpoints,4
 merlot_aoi_eco,exceptions,4
-merlot_aoi_eco,hold_slack_ns,0.013141
+merlot_aoi_eco,hold_slack_ns,0.012373
 merlot_aoi_eco,max_delays_ns,0.4
 merlot_aoi_eco,period_ns,0.88889
-merlot_aoi_eco,power_mw,59.8972
-merlot_aoi_eco,setup_slack_ns,0.049953
-merlot_aoi_eco,synth_cells,8353
-merlot_aoi_eco,timed_endpoints,13314
-merlot_aoi_eco,wire_length_um,124438
+merlot_aoi_eco,power_mw,31.0946
+merlot_aoi_eco,setup_slack_ns,0.034123
+merlot_aoi_eco,synth_cells,11794
+merlot_aoi_eco,timed_endpoints,14054
+merlot_aoi_eco,wire_length_um,131281
 thin_tile,bench_cycles,1905
 thin_tile,bench_idle_from_ns,11.335
 thin_tile,bench_idle_to_ns,3036.6
 thin_tile,bench_max_wait,7
 thin_tile,bench_pixels_per_cycle,25.6
-thin_tile,cell_area_um2,1978.99
+thin_tile,cell_area_um2,2004.69
 thin_tile,core_area_um2,2551.97
 thin_tile,die_area_um2,2781.3
 thin_tile,excepted_endpoints,0
 thin_tile,exceptions,2
-thin_tile,hold_slack_ns,0.014853
+thin_tile,hold_slack_ns,0.014996
 thin_tile,period_ns,0.88889
-thin_tile,power_mw,3.3738
-thin_tile,setup_slack_ns,0.031583
+thin_tile,power_mw,3.38101
+thin_tile,setup_slack_ns,0.024946
 thin_tile,synth_cells,8441
 thin_tile,timed_endpoints,12976
-thin_tile,wire_length_um,46592.6
+thin_tile,wire_length_um,46628.6
 thin_tile_eco,bench_cycles,1905
 thin_tile_eco,bench_idle_from_ns,11.335
 thin_tile_eco,bench_idle_to_ns,3036.6
