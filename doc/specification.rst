@@ -527,9 +527,10 @@ From release 1.7 the synchronizer is placed midway between the outer record
 groups, and the domain reset leaves its second flip-flop through one inverter
 onto a trunk with a buffer at the middle of each tile column. That buffer
 drives the column's two tile reset registers and the local nets of the
-column's other reset loads. The domain reset then reaches every column about
-25 ps before the relays' ready term, so a gate of ``rec_ready`` with the reset
-beside the record group leaves the top's setup goal (run record Release 1.7).
+column's other reset loads. The domain reset then reaches the record groups
+about 125 ps after its register's clock, close to the relays' ready terms,
+so a gate of ``rec_ready`` with the reset beside a record group leaves the
+top's setup goal (run record Release 1.7).
 As of release 1.7.1 a relay's ``rec_ready`` is ``~&entry_valid & rst_n``, low
 whenever the domain reset is asserted. The latencies at the ports and the minimum reset
 length are given in the interface specification, section Reset.

@@ -63,7 +63,7 @@ Tile   Reset     Ready     Flat now  Flat with    Budget now
 The reset register sat at the west end (x = 10 um), its clock arrived at
 352 ps, and synthesis and repair had built one tree for its 270 loads, whose
 branch to a group ran through up to eight buffers. The reset reached the
-groups 385 to 490 ps after its register's clock, 218 to 320 ps after the
+groups 385 to 490 ps after its register's clock, 208 to 320 ps after the
 ready term, so every band would miss the top's goal by far. The check fails
 on this layout, and ``make reset-arrival-bad`` runs it there as the check's
 bad input.
@@ -74,8 +74,8 @@ quick placement ahead of timing-driven placement. The second flip-flop's
 output goes through one inverter onto a trunk with a buffer at the middle of
 each column's record pins (x = 43.9, 101.8, 159.7 and 217.6 um). Each band
 buffer drives its column's two tile reset registers and a true and an
-inverted local net for the other reset loads nearest that column (113, 44,
-60 and 53 loads). The register's own net, the inverter, the trunk and the
+inverted local net for the other reset loads nearest that column (113, 42,
+39 and 77 loads on the release). The register's own net, the inverter, the trunk and the
 band buffers are kept from repair, and small regions hold the synchronizer
 and the band buffers through the timing-driven placement. The synchronizer
 keeps its two stages, its output is the one domain reset, and no stage is
