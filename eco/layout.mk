@@ -28,13 +28,18 @@ $(ECO_TOP_RESULTS)/5_0_start.odb: $(ECO_TOP)/start.stamp
 # the netlist edit on spare gates; nets that lose a pin lose their wires. The AND's reset input is taken
 # from the nearest copy of domain_rst_n that a cell named ECO_RESET_DRIVERS drives.
 ECO_RESET_DRIVERS ?= reset_band*
+# Tiles whose path through the AND kept least of the tile's 200 ps budget for rec_ready on the first ECO
+# (sign-off run signoff-48, SS: tile 5 missed by 4.2 ps, tile 6 kept 5.9), mended on an OAI21 and an
+# inverter of other spares, which leave the term's OR2 out of the path. Tile 2 (1.4 ps) keeps its AND:
+# its OR2 reads the register's output directly, and the mend's longer wire on it lost 2 ps there.
+ECO_MEND_TILES ?= 5 6
 ECO_PATCH_OUT := $(addprefix $(ECO_TOP)/,ready_reset.txt changed_nets.txt spares.txt)
 $(ECO_TOP)/patch.stamp: $(ECO_TOP_RESULTS)/5_0_start.odb FORCE
-	$(call stamp,$(ECO_TOP_RESULTS)/5_0_start.odb $(ECO_SCRIPTS)/ready_reset.tcl,echo 'ECO_RESET_DRIVERS=$(ECO_RESET_DRIVERS)')
+	$(call stamp,$(ECO_TOP_RESULTS)/5_0_start.odb $(ECO_SCRIPTS)/ready_reset.tcl,echo 'ECO_RESET_DRIVERS=$(ECO_RESET_DRIVERS) ECO_MEND_TILES=$(ECO_MEND_TILES)')
 
 $(ECO_TOP_RESULTS)/5_1_patch.def $(ECO_PATCH_OUT) &: $(ECO_TOP)/patch.stamp
 	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/ready_reset.tcl RUN_LOG_NAME_STEM=5_1_patch \
-	  ECO_RESET_DRIVERS='$(ECO_RESET_DRIVERS)' ECO_SUMMARY=$(ECO_TOP)/ready_reset.txt ECO_CHANGED_NETS=$(ECO_TOP)/changed_nets.txt ECO_SPARES=$(ECO_TOP)/spares.txt > /dev/null
+	  ECO_RESET_DRIVERS='$(ECO_RESET_DRIVERS)' ECO_MEND_TILES='$(ECO_MEND_TILES)' ECO_SUMMARY=$(ECO_TOP)/ready_reset.txt ECO_CHANGED_NETS=$(ECO_TOP)/changed_nets.txt ECO_SPARES=$(ECO_TOP)/spares.txt > /dev/null
 	@cat $(ECO_TOP)/ready_reset.txt
 
 # the changed nets alone, routed in a scratch session, and their wiring spliced into the patched DEF;

@@ -123,7 +123,7 @@ proc tied { inst } {
 
 set groups {}
 foreach inst [$block getInsts] {
-  if { [regexp {^spare_g([0-9]+)_(and2|nand2|inv_a|inv_b)$} [$inst getName] -> group kind] && [tied $inst] } {
+  if { [regexp {^spare_g([0-9]+)_(and2|nand2|oai21|inv_a|inv_b)$} [$inst getName] -> group kind] && [tied $inst] } {
     dict lappend groups $group [list [string map {inv_a inv inv_b inv} $kind] $inst]
   }
 }
@@ -184,6 +184,29 @@ proc pick_spare { point } {
   return $best
 }
 
+# A tile's path through the AND that misses the tile's budget is mended on other spares: an OAI21 of the
+# term's OR2 inputs and the reset, with an inverter of the same group, leaves the OR2 out of the pin's path
+# (rec_ready = (a | b) & reset = ~OAI21(a, b, reset)). The group is the one whose OAI21 lies nearest along
+# the way from the OR2 to the pin.
+proc pick_mend { from point } {
+  set best {}
+  foreach group [dict keys $::groups] {
+    set oai [spare $group oai21]
+    set inverter [spare $group inv]
+    if { $oai == {} || $inverter == {} } {
+      continue
+    }
+    set way [expr { [distance $from [inst_center $oai]] + [distance [inst_center $oai] $point] }]
+    if { $best == {} || $way < [lindex $best 0] } {
+      set best [list $way $oai $inverter]
+    }
+  }
+  if { $best == {} } {
+    utl::error FLW 967 "No spare group has a free OAI21 and inverter for the mend."
+  }
+  return $best
+}
+
 # a pin onto another net, with dont_touch lifted for the edit
 proc move_pin { iterm net } {
   set inst [$iterm getInst]
@@ -212,6 +235,7 @@ set changed {}
 set lost {}
 set created {}
 set rows {}
+set mends {}
 set tiles {}
 foreach inst [$block getInsts] {
   if { [regexp {^g_strip\\?\[([0-9]+)\\?\]\.u_tile$} [$inst getName] -> k] } {
@@ -225,6 +249,38 @@ foreach k [lsort -integer [dict keys $tiles]] {
   set term [$tile_pin getNet]
   set term_driver [driver $term]
   set other_loads [expr { [llength [$term getITerms]] - 2 }]
+
+  if { [lsearch -exact $::env(ECO_MEND_TILES) $k] >= 0 } {
+    set or2 [$term_driver getInst]
+    if { ![regexp {^OR2} [[$or2 getMaster] getName]] } {
+      utl::error FLW 968 "Tile $k's ready term is driven by [$or2 getName] ([[$or2 getMaster] getName]), not an OR2."
+    }
+    set choice [pick_mend [inst_center $or2] $point]
+    lassign $choice way gate inverter
+    dict set used [$gate getName] 1
+    dict set used [$inverter getName] 1
+    set reset [nearest_reset [center [$gate findITerm B]]]
+    set reset_net [lindex $reset 0]
+    set inputs [list [[$or2 findITerm A] getNet] [[$or2 findITerm B] getNet]]
+    set output [odb::dbNet_create $block eco_rec_ready_$k]
+    set inverted [odb::dbNet_create $block eco_rec_ready_n_$k]
+    dict set created [$output getName] 1
+    dict set created [$inverted getName] 1
+    move_pin [$gate findITerm A1] [lindex $inputs 0]
+    move_pin [$gate findITerm A2] [lindex $inputs 1]
+    move_pin [$gate findITerm B] $reset_net
+    move_pin [$gate findITerm Y] $inverted
+    move_pin [$inverter findITerm A] $inverted
+    move_pin [$inverter findITerm Y] $output
+    move_pin $tile_pin $output
+    lappend mends [format "tile %s: %s and %s read %s's inputs %s and %s and the reset; %.2f um from %s to the pin through %s" \
+      $k [$gate getName] [$inverter getName] [$or2 getName] [[lindex $inputs 0] getName] [[lindex $inputs 1] getName] \
+      $way [$or2 getName] [$gate getName]]
+    lappend rows [list $k "[$gate getName] [$inverter getName]" [format %.2f [distance $point [inst_center $gate]]] \
+      [$term getName] [$or2 getName] $other_loads [$reset_net getName] \
+      [[[driver $reset_net] getInst] getName] [format %.2f [lindex $reset 1]] [$output getName]]
+    continue
+  }
 
   set choice [pick_spare $point]
   set gate [lindex $choice 1]
@@ -300,8 +356,13 @@ foreach row $rows {
     "$reset ($reset_driver)" $reset_reach $output]
 }
 puts $file ""
-puts $file "um: from the tile's rec_ready pin to the spare (the NAND2 where a pair is used), and from the spare's"
+puts $file "um: from the tile's rec_ready pin to the spare (the NAND2 or OAI21 where a pair is used), and from the spare's"
 puts $file "B pin to the nearest wire or pin of the reset net; loads: the term net's loads other than the tile"
+puts $file ""
+puts $file "mended on an OAI21 and an inverter (ECO_MEND_TILES: [expr { $::env(ECO_MEND_TILES) eq {} ? {none} : $::env(ECO_MEND_TILES) }]):"
+foreach line $mends {
+  puts $file "  $line"
+}
 puts $file ""
 puts $file "cells added 0, removed 0, moved 0, resized 0"
 set extended [lmap name $changed_names {
