@@ -698,9 +698,11 @@ passes at the time of writing.
        on both placements of release 1.7; ``make eco-boundary-paths`` on
        the ECO at SS and FF in both modes
      - run, passes flat on both placements (+113.0 and +132.2 ps with the
-       AND) and on the ECO (+93.0 ps); against the tile's 200 ps budget the
-       ECO's path into tile 5 misses by 4.2 ps, set by the ready term and
-       the AND, not by the reset (run records Release 1.7 and 1.7.1)
+       AND) and on the ECO (+100.2 ps); against the tile's 200 ps budget
+       every pin keeps at least 1.4 ps (tile 2). The first ECO's path into
+       tile 5 missed by 4.2 ps, set by the ready term and the AND, not by
+       the reset, and is mended on an OAI21 and an inverter (run records
+       Release 1.7 and 1.7.1)
    * - SP-3
      - The tile pins are on M5, so M4, V4 and M5 change on all eight pin
        nets, and the router rewires neighbouring nets and clock trunks

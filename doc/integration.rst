@@ -637,7 +637,10 @@ tree. Release 1.7.1 shows the way, and its scripts serve as the pattern:
    compares the new layout with the new function.
 2. A script on the release's routed and filled database takes the nearest
    spares of the kinds needed, cuts their inputs from the group's ties and
-   connects them. It adds, moves, resizes and removes no cell.
+   connects them. It adds, moves, resizes and removes no cell. A path that
+   then misses its budget is mended on other spares: release 1.7.1 takes
+   two ready terms' OR2s out of their pins' paths with an OAI21 and an
+   inverter (``ECO_MEND_TILES``).
 3. The changed nets alone are routed in a scratch session from the DEF, with
    every other net held as a special net, since the detailed router rewires
    neighbouring nets and clock trunks otherwise. Their wiring is spliced
@@ -652,7 +655,8 @@ Release 1.7.1
 
 Release 1.7.1 is a metal-only ECO on release 1.7's top. Each relay now holds
 ``rec_ready`` low while the domain reset is asserted (Interface, Tile
-interface), on eight AND2 spares beside the record groups. The block's ports
+interface), on six AND2 spares and two OAI21 and inverter pairs beside the
+record groups. The block's ports
 behave as in release 1.7, and the tile is release 1.7's.
 
 ==========================  ==================================================
@@ -660,8 +664,9 @@ View                        Release 1.7.1 against release 1.7
 ==========================  ==================================================
 tile, all views             unchanged
 block GDS                   base layers (FEOL, contacts) and V7 to M9 equal;
-                            M1 to M7 and V1 to V6 changed on 28 nets
-block netlist               eight spare AND2 cells connected, no cell added
+                            M1 to M7 and V1 to V6 changed on 36 nets
+block netlist               six spare AND2, two OAI21 and two inverter cells
+                            connected, no cell added
 block DEF, SPEF, Liberty    new for the changed nets; the same cells in the
                             same places
 block LEF, SDC              unchanged

@@ -10,29 +10,36 @@ runs in full.
 Release 1.7.1
 -------------
 
-Release 1.7.1 is a metal-only ECO on release 1.7's routed top, built by the
-same clean run (commit 4c2027e). Each relay holds ``rec_ready`` low while the
-domain reset is asserted, so no tile can hand a record to a relay that is in
-reset. The change is ``eco/rtl.patch`` on a copy of the RTL and eight AND2
-spares beside the record groups, connected between each relay's ready term
-and its tile's pin with the domain reset from the column's band buffer. No
-cell was added, moved, resized or removed.
+Release 1.7.1 is commit 61e1666, a metal-only ECO on release 1.7's routed
+top; its clean run builds release 1.7 again and then the ECO. Each relay
+holds ``rec_ready`` low while the domain reset is asserted, so no tile can
+hand a record to a relay that is in reset. The change is ``eco/rtl.patch``
+on a copy of the RTL and spares beside the record groups: six AND2s between
+the relays' ready terms and their tiles' pins with the domain reset from the
+column's band buffer, and for tiles 5 and 6 an OAI21 of the term's OR2
+inputs and the reset with an inverter. No cell was added, moved, resized or
+removed.
+
+The first ECO, built by release 1.7's clean run (commit 4c2027e, run
+signoff-48), had an AND2 in every tile's path. It signed off, but its path
+into tile 5 missed the tile's 200 ps budget for ``rec_ready`` by 4.2 ps.
+Commit 61e1666 mends the paths into tiles 5 and 6 on the OAI21s and
+inverters.
 
 ``make signoff`` signs off the ECO's configuration (``SIGNOFF PASS
-merlot_aoi_eco: 30 passed``, run signoff-48), whose ``[frozen]`` table keeps
+merlot_aoi_eco: 30 passed``, run signoff-51), whose ``[frozen]`` table keeps
 base_layers, placement, pins, pin order, outline, ports, clock tree and the
 layers V7, M8, V8 and M9 with no change, and no cell added, removed,
 resized or moved. Every own check passes on the ECO's hierarchy, and
 ``signoff run --release`` passes (31 passed) on the ECO's configuration. The merge
 proof's new property, ``rec_ready`` low while the domain reset is asserted,
 is proved on the patched RTL and fails on release 1.7's. The new paths keep
-+93.0 ps of setup flat at SS and +68.8 ps of hold at FF. Against the tile's
-200 ps budget tile 5's ``rec_ready`` misses by 4.2 ps. ``make handoff``
-gives release 1.7.1's views from the ECO's database, and the hand-off constraints check passes (8 sessions within 1.0 ps), with the
-hand-off scripts of the two commits after the release, which read the
-ECO's hierarchy and the tied spare flip-flops. The run
-record Release 1.7.1 gives the spares used, the changed layers and the
-timing.
++100.2 ps of setup flat at SS and +68.8 ps of hold at FF, and against the
+tile's 200 ps budget every pin keeps at least 1.4 ps (tile 2; tiles 5 and 6
+keep 14.7 and 16.9 ps). ``make handoff`` gives release 1.7.1's views from
+the ECO's database, and the hand-off constraints check passes. The run
+record Release 1.7.1 gives the spares used, the mends, the changed layers
+and the timing.
 
 Release 1.7
 -----------
@@ -554,13 +561,14 @@ here with its cause and the runs behind it.
   15.09 um (t17-5) before the rows were made to alternate.
 - Against the tile's 200 ps budget for ``rec_ready``, counted from the mean
   clock arrival at the tile's registers, the ready terms of tiles 2 and 5
-  reach their pins 159 to 161 ps after it on release 1.7. With the ECO's
-  ANDs, which add 33 to 52 ps at the pins, tile 5's path misses the budget
-  by 4.2 ps and tiles 2 and 6 keep 1.4 and 5.9 ps. Release 1.6's pins of
-  tiles 1 and 5 kept 18.3 and 21.0 ps before any AND. Flat, where sign-off's
-  timing reads them, the new paths keep at least +93.0 ps (run record
-  Release 1.7.1). The reset's own path keeps at least 56.8 ps against the
-  budget. No other spare was tried to mend tile 5's path.
+  reach their pins 159 to 161 ps after it on release 1.7. With the first
+  ECO's ANDs, which add 33 to 52 ps at the pins, tile 5's path missed the
+  budget by 4.2 ps (signoff-48). Release 1.7.1 mends tiles 5 and 6 on an
+  OAI21 and an inverter (14.7 and 16.9 ps left), and tile 2 keeps its AND
+  with 1.4 ps, since the mend lost 2 ps there (trial t18-2). Flat, where
+  sign-off's timing reads them, the new paths keep at least +100.2 ps (run
+  record Release 1.7.1). The reset's own path keeps at least 56.8 ps against
+  the budget.
 - ``make reset-arrival`` passes when an AND beside each group would leave
   the goal flat and the domain reset reaches the group before the ready term.
   The second placement misses the second condition at tiles 0, 3, 4 and 6 by

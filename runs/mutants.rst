@@ -384,5 +384,5 @@ of release 1.6: the tile's survivors 13 and 23 and the top's 13, 101, 105
 and 108, each settled as above (clean run of 4c2027e, signoff-46 and
 signoff-47). The ECO's configuration draws on the patched copy of the RTL,
 where ``rec_ready`` of each relay is ANDed with the domain reset, and leaves
-the same four survivors at the top (signoff-48, and CI's function run of the
-configuration). None of them lies in the new term.
+the same four survivors at the top (signoff-48 and signoff-51, and CI's
+function run of the configuration). None of them lies in the new term.

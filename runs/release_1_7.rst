@@ -12,7 +12,10 @@ commit with an empty build folder and ``THREADS=8``: ``make signoff`` with
 ``SIGNOFF_ARGS=--record``, which builds release 1.7, signs off both levels,
 runs the project's own checks and then builds and signs off release 1.7.1,
 and ``signoff run signoff/<configuration>.toml --release`` for ``thin_tile``,
-``merlot_aoi`` and ``merlot_aoi_eco`` (runs signoff-46 tile, signoff-47 top, signoff-48 release 1.7.1). Later commits change
+``merlot_aoi`` and ``merlot_aoi_eco`` (runs signoff-46 tile, signoff-47 top, signoff-48 the first ECO). Release 1.7.1 is
+commit 61e1666, whose ECO script mends two of the new paths; its clean run
+(signoff-49 to signoff-51) builds release 1.7's layouts again equal byte
+for byte. The other commits after 4c2027e change hand-off scripts,
 documents and run records only.
 
 Both levels sign off: ``make signoff`` gives ``SIGNOFF PASS`` for
@@ -317,8 +320,10 @@ Not run or not met
   domain reset reaches the groups of tiles 0, 3, 4 and 6 up to 16.3 ps after
   their ready terms. The margin that the plan asks for holds there (above).
 - Against the tile's 200 ps budget the ready terms of tiles 2 and 5 leave
-  about 20 ps with an AND of 20 ps, below the top's goal. Release 1.7.1's
-  real ANDs leave less (run record Release 1.7.1).
+  about 20 ps with an AND of 20 ps, below the top's goal. The first ECO's
+  real ANDs left less, and tile 5's path missed by 4.2 ps; release 1.7.1
+  mends tiles 5 and 6 on other spares and tile 2 keeps 1.4 ps (run record
+  Release 1.7.1).
 - The power check on the second placement ran on the trial's layout with the
   release's tile run beside it. Its IR drop and static drop at 1.25 times
   peak were not read.

@@ -138,4 +138,10 @@ signoff-44,d20f831 clean (own check of the selections failed),thin_tile,signed o
 signoff-45,d20f831 clean (own check of the selections failed),merlot_aoi,signed off: PASS,35.2,0.0,14.0,0,0,33240.9
 signoff-46,4c2027e clean (release 1.7),thin_tile,signed off: PASS,24.9,0.0,15.0,0,0,2781.3
 signoff-47,4c2027e clean (release 1.7),merlot_aoi,signed off: PASS,34.1,0.0,12.4,0,0,33240.9
-signoff-48,4c2027e clean (release 1.7.1),merlot_aoi_eco,signed off: PASS,34.1,0.0,12.4,0,0,33240.9
+signoff-48,4c2027e clean (first ECO; tile 5's rec_ready 4.2 ps over the tile's budget),merlot_aoi_eco,signed off: PASS,34.1,0.0,12.4,0,0,33240.9
+t18-1,4c2027e build with 61e1666's ECO script (ECO_MEND_TILES=5),merlot_aoi_eco,ECO routed,32.6,0.0,13.1,,0,33240.9
+t18-2,4c2027e build with 61e1666's ECO script (ECO_MEND_TILES=2 5 6; tile 2 lost 2.0 ps),merlot_aoi_eco,ECO routed,32.6,0.0,13.1,,0,33240.9
+t18-3,4c2027e build with 61e1666's ECO script (ECO_MEND_TILES=5 6),merlot_aoi_eco,signed off: PASS,34.1,0.0,12.4,0,0,33240.9
+signoff-49,61e1666 clean (release 1.7 again; layouts equal to 4c2027e's),thin_tile,signed off: PASS,24.9,0.0,15.0,0,0,2781.3
+signoff-50,61e1666 clean (release 1.7 again; layouts equal to 4c2027e's),merlot_aoi,signed off: PASS,34.1,0.0,12.4,0,0,33240.9
+signoff-51,61e1666 clean (release 1.7.1),merlot_aoi_eco,signed off: PASS,34.1,0.0,12.4,0,0,33240.9

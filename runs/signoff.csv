@@ -30,11 +30,11 @@ merlot_aoi_eco,exceptions,4
 merlot_aoi_eco,hold_slack_ns,0.012373
 merlot_aoi_eco,max_delays_ns,0.4
 merlot_aoi_eco,period_ns,0.88889
-merlot_aoi_eco,power_mw,31.0946
-merlot_aoi_eco,setup_slack_ns,0.034123
+merlot_aoi_eco,power_mw,31.0943
+merlot_aoi_eco,setup_slack_ns,0.034059
 merlot_aoi_eco,synth_cells,11794
 merlot_aoi_eco,timed_endpoints,14054
-merlot_aoi_eco,wire_length_um,131281
+merlot_aoi_eco,wire_length_um,131238
 thin_tile,bench_cycles,1905
 thin_tile,bench_idle_from_ns,11.335
 thin_tile,bench_idle_to_ns,3036.6
