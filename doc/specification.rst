@@ -405,9 +405,9 @@ column 0 and ends in the ``m_axis`` output register at the east end. The pick
 depends on registers only (the waiting flags, the priority state and the
 skid register's state).
 
-The arbiter grants one full slot per cycle while the skid register is empty.
-After it grants tile ``i`` the priority passes to tiles ``i + 1``, ``i + 2``
-and so on, modulo 8. A granted record goes into the output register when that
+The arbiter grants one full slot per cycle while the skid register is empty
+and no slot asks for a free cycle (below). After it grants tile ``i`` the
+priority passes to tiles ``i + 1``, ``i + 2`` and so on, modulo 8. A granted record goes into the output register when that
 register is empty or sends in the same cycle, and otherwise into the skid
 register. The skid register then stops the grants until the output register
 has taken its record. ``m_axis_tready`` reaches only these two registers and
@@ -420,14 +420,15 @@ Register            Bits      Held
 relay entry         42        two per tile, in the tile's group
 relay state         4         entry flags and pointers, per tile
 waiting slot        42 + 1    per tile, in the tile's group, with its flag
+fill request        1         per tile, in the tile's group
 priority            8         east end, tiles after the last grant
 output register     46 + 1    east end, record, tile index and last, stored
                               inverted, with ``m_axis_tvalid``
 skid register       45 + 1    east end, record and tile index, with its flag
 ==================  ========  ======================================================
 
-A relay's ready to its tile is high while it has a free entry. As of release
-1.7.1 it is also low while the domain reset is asserted (section Reset).
+A relay's ready to its tile is high while it has a free entry and the domain
+reset is released, so that no record is taken while the relay is in reset.
 
 The skid changes the behaviour only after ``m_axis_tready`` falls. With the
 output register full and stalled, one more record is granted, into the skid
@@ -435,15 +436,42 @@ register, and it leaves in the cycle after the stalled one. Records leave in
 grant order, under backpressure as without it, and none can overtake another.
 
 A tile's record waits from the cycle its slot is full until the cycle it is
-granted. In that window every other tile is granted at most once, so at most
-7 records of other tiles are sent. The bound is measured from the slot. The
-slot holds the tile's oldest record that is not granted, because the relay
-ahead of it holds only later records of the same tile.
+sent, and in that window at most 7 records of other tiles are sent. The slot
+holds the tile's oldest record that is not granted, because the relay behind
+it holds only later records of the same tile. Records granted before the slot
+filled and still in the output or skid register are sent inside the window,
+so a slot fills only where these and the grants still to come add up to 7 at
+most. For a waiting record of tile ``t`` the count is the records of other
+tiles sent since its slot filled, plus those in the output and skid
+registers, plus the tiles that the arbiter can grant before ``t``, that is
+those strictly between the last granted tile and ``t`` (7 when ``t`` was
+granted last). A grant moves one tile from the last term to the second, and a
+send moves one record from the second to the first, so neither raises the
+count. The slot's fill keeps the count at 7 or less when the slot fills, with
+these rules:
 
-An assertion in ``record_merge`` counts the grants to other tiles while a slot
-is full and fails at 8. It is disabled until the domain reset has a known
-value, because in four-state simulation the synchronizer is unknown for its
-first cycles. The testbench runs all eight tiles backlogged with
+- A slot takes a record while the output register is empty or holds a record
+  of its own tile.
+- While the output register holds another tile's record, the slot does not
+  fill in a cycle in which its own tile or tile ``t + 1`` is granted, since the
+  grant can go to the skid register behind the stalled record, nor while the
+  skid register holds a record of tile ``t`` or ``t + 1``.
+
+A granted slot is therefore refilled in the same cycle only behind a record of
+its own tile, and otherwise one cycle later, when the output register holds the
+granted record. With two or more tiles sending this costs no cycle, and a
+single tile still sends a record in every cycle. An empty slot that a grant of
+tile ``t + 1`` kept from filling sets its fill request, and the arbiter then
+grants nothing for one cycle, in which the slot fills. Without it a single tile
+``t + 1`` granted in every cycle would hold tile ``t`` back without limit.
+``m_axis_tready`` still reaches only the output and skid registers, since the
+fill reads their state and the grants.
+
+Assertions in ``record_merge`` follow each record from its slot into the
+output or skid register and count the records of other tiles sent since its
+slot filled. They fail at 8, and are disabled until the domain reset has a
+known value, because in four-state simulation the synchronizer is unknown for
+its first cycles. The testbench runs all eight tiles backlogged with
 ``m_axis_tready`` toggling and reports the largest wait it observed, which must
 be exactly 7.
 
@@ -523,16 +551,15 @@ because the kit has no scan flop with an asynchronous reset. Each tile receives
 the domain reset through its own register in the top, placed beside the tile.
 The clock runs during reset.
 
-From release 1.7 the synchronizer is placed midway between the outer record
-groups, and the domain reset leaves its second flip-flop through one inverter
-onto a trunk with a buffer at the middle of each tile column. That buffer
-drives the column's two tile reset registers and the local nets of the
-column's other reset loads. The domain reset then reaches the record groups
-about 125 ps after its register's clock, close to the relays' ready terms,
-so a gate of ``rec_ready`` with the reset beside a record group leaves the
-top's setup goal (run record Release 1.7).
-As of release 1.7.1 a relay's ``rec_ready`` is ``~&entry_valid & rst_n``, low
-whenever the domain reset is asserted. The latencies at the ports and the minimum reset
+The synchronizer is placed midway between the outer record groups, and the
+domain reset leaves its second flip-flop through one inverter onto a trunk
+with a buffer at the middle of each tile column. That buffer drives the
+column's two tile reset registers and the local nets of the column's other
+reset loads. The domain reset then reaches the record groups about 125 ps
+after its register's clock, close to the relays' ready terms, so the gate of
+``rec_ready`` with the reset beside each record group leaves the top's setup
+goal. A relay's ``rec_ready`` is ``~&entry_valid & rst_n``, low whenever the
+domain reset is asserted. The latencies at the ports and the minimum reset
 length are given in the interface specification, section Reset.
 
 Spare cells

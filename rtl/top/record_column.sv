@@ -13,10 +13,16 @@ module record_column (
   input  logic [1:0][47:0] rec_data,
 
   // from the arbiter at the east end; pick depends on registers only, grant is pick while the
-  // output can take a record
+  // output can take a record, and next_grant is the grant of tile t + 1 (modulo 8)
   input  logic [1:0]       pick,
   input  logic [1:0]       grant,
+  input  logic [1:0]       next_grant,
+  // from the output and skid registers' state: exposed, the output register holds a record of
+  // another tile; barred, that and the skid register holds a record of tile t or t + 1
+  input  logic [1:0]       exposed,
+  input  logic [1:0]       barred,
   output logic [1:0]       waiting,
+  output logic [1:0]       fill_request,
 
   input  logic [41:0]      bus_in,
   output logic [41:0]      bus_out
@@ -51,8 +57,9 @@ module record_column (
     logic                   wait_clk;
     logic [STORED-1:0]      record_waiting;
 
-    // relay beside the tile, two entries
-    assign rec_ready[t] = ~&entry_valid;
+    // Relay beside the tile, two entries. Ready is held low in domain reset: the tile's own reset
+    // comes a cycle later, and a record handed over in the first reset cycle would be dropped.
+    assign rec_ready[t] = ~&entry_valid & rst_n;
     assign accept = rec_valid[t] & rec_ready[t];
     assign relay_valid = |entry_valid;
     assign relay_data = entry_data[read_entry];
@@ -93,8 +100,16 @@ module record_column (
       assign entry_data[e] = record;
     end
 
-    // waiting slot, refilled in the cycle it is granted
-    assign take = relay_valid & (~wait_valid | grant[t]);
+    // Waiting slot. It takes the relay's oldest record when it is empty or granted, unless a
+    // record of another tile in the output register could then be sent after the slot fills
+    // together with one more in the skid register and six more grants (section Record merge and
+    // the bounded wait): never while the output register holds another tile's record and this
+    // tile or tile t + 1 is granted, or the skid register holds a record of either.
+    logic fill_safe;
+    logic request;
+
+    assign fill_safe = ~(barred[t] | (exposed[t] & (grant[t] | next_grant[t])));
+    assign take = relay_valid & (~wait_valid | grant[t]) & fill_safe;
 
     always_ff @(posedge column_clk) begin
       if (!rst_n) begin
@@ -105,6 +120,18 @@ module record_column (
         wait_valid <= 1'b0;
       end
     end
+
+    // An empty slot kept from filling by a grant of tile t + 1 asks the arbiter to grant nothing
+    // in the next cycle, so that it fills even while tile t + 1 is granted in every cycle.
+    always_ff @(posedge column_clk) begin
+      if (!rst_n) begin
+        request <= 1'b0;
+      end else begin
+        request <= relay_valid & ~wait_valid & exposed[t] & next_grant[t];
+      end
+    end
+
+    assign fill_request[t] = request;
 
     clock_gate u_wait_gate (
       .clk         (column_clk),

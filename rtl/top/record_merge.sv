@@ -21,6 +21,10 @@ module record_merge (
   localparam int STORED = 42;
 
   logic [TILES-1:0]       wait_valid;
+  logic [TILES-1:0]       fill_request;
+  logic [TILES-1:0]       next_grant;
+  logic [TILES-1:0]       exposed;
+  logic [TILES-1:0]       barred;
   logic [TILES-1:0]       priority_mask;
   logic [TILES-1:0]       upper;
   logic [TILES-1:0]       candidates;
@@ -51,6 +55,7 @@ module record_merge (
 
   for (genvar k = 0; k < COLUMNS; k++) begin : g_column
     logic [1:0] column_waiting;
+    logic [1:0] column_request;
 
     record_column u_column (
       .clk       (clk),
@@ -61,13 +66,29 @@ module record_merge (
       .rec_data  ({rec_data[k + 4], rec_data[k]}),
       .pick      ({pick[k + 4], pick[k]}),
       .grant     ({grant[k + 4], grant[k]}),
+      .next_grant ({next_grant[k + 4], next_grant[k]}),
+      .exposed   ({exposed[k + 4], exposed[k]}),
+      .barred    ({barred[k + 4], barred[k]}),
       .waiting   (column_waiting),
+      .fill_request (column_request),
       .bus_in    (bus[k]),
       .bus_out   (bus[k + 1])
     );
 
     assign wait_valid[k] = column_waiting[0];
     assign wait_valid[k + 4] = column_waiting[1];
+    assign fill_request[k] = column_request[0];
+    assign fill_request[k + 4] = column_request[1];
+  end
+
+  // Each slot's fill depends on the output and skid registers' state, from registers only, and on
+  // its own and the next tile's grant: exposed, the output register holds another tile's record;
+  // barred, that and the skid register holds a record of the tile or of the tile after it.
+  for (genvar i = 0; i < TILES; i++) begin : g_fill
+    assign next_grant[i] = grant[(i + 1) % TILES];
+    assign exposed[i] = out_valid & (~out_tile_n != 3'(i));
+    assign barred[i] = exposed[i] & skid_valid
+      & ((skid_tile == 3'(i)) | (skid_tile == 3'((i + 1) % TILES)));
   end
 
   assign chosen = bus[COLUMNS];
@@ -82,8 +103,9 @@ module record_merge (
     .gated_clk   (east_clk)
   );
 
-  // round robin, the tile after the last grant comes first
-  assign load = ~skid_valid;
+  // round robin, the tile after the last grant comes first; no grant while the skid register is
+  // full or a slot asks for a cycle without grants to fill
+  assign load = ~skid_valid & ~(|fill_request);
   assign send = load & (|wait_valid);
   assign upper = wait_valid & priority_mask;
   assign candidates = (|upper) ? upper : wait_valid;
@@ -157,21 +179,54 @@ module record_merge (
   assign m_axis_tdata = {13'd0, ~out_tile_n, 6'd0, ~out_record_n};
   assign m_axis_tlast = ~out_last_n;
 
-  // a waiting record sees at most seven grants of other tiles
-  for (genvar i = 0; i < TILES; i++) begin : g_wait_check
-    logic [3:0] passed;
+  // A record of tile i waits from the cycle its slot is full until the cycle it is sent, and in
+  // that window at most seven records of other tiles are sent. The counts follow each record from
+  // its slot into the output or skid register and count the records of other tiles sent since.
+  // The check rests until the reset pin and the domain reset are both released, because the
+  // counts hold their power-up values until the domain reset clears them.
+  logic [TILES-1:0][3:0] slot_passed;
+  logic [3:0]            out_passed;
+  logic [3:0]            skid_passed;
+  logic [2:0]            sent_tile;
 
+  function automatic logic [3:0] passed_on(input logic [3:0] count, input logic other);
+    return (other && count != 4'd15) ? count + 4'd1 : count;
+  endfunction
+
+  assign sent_tile = ~out_tile_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_passed <= '0;
+      skid_passed <= '0;
+    end else begin
+      if (skid_valid && transfer) begin
+        out_passed <= passed_on(skid_passed, sent_tile != skid_tile);
+      end else if (send && (!out_valid || transfer)) begin
+        out_passed <= passed_on(slot_passed[chosen_tile], transfer && sent_tile != chosen_tile);
+      end
+      if (skid_load) begin
+        skid_passed <= slot_passed[chosen_tile];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < TILES; i++) begin : g_wait_check
     always_ff @(posedge clk) begin
       if (!rst_n || !wait_valid[i] || grant[i]) begin
-        passed <= 4'd0;
-      end else if (send && passed != 4'd15) begin
-        passed <= passed + 4'd1;
+        slot_passed[i] <= 4'd0;
+      end else begin
+        slot_passed[i] <= passed_on(slot_passed[i], transfer && sent_tile != 3'(i));
       end
     end
 
-    // The check rests until the reset pin and the domain reset are both released,
-    // because the counter holds its power-up value until the domain reset clears it.
-    assert property (@(posedge clk) disable iff (reset_request_n !== 1'b1 || rst_n !== 1'b1) passed <= 4'd7);
+    assert property (@(posedge clk) disable iff (reset_request_n !== 1'b1 || rst_n !== 1'b1)
+      !wait_valid[i] || slot_passed[i] <= 4'd7);
   end
+
+  assert property (@(posedge clk) disable iff (reset_request_n !== 1'b1 || rst_n !== 1'b1)
+    !out_valid || out_passed <= 4'd7);
+  assert property (@(posedge clk) disable iff (reset_request_n !== 1'b1 || rst_n !== 1'b1)
+    !skid_valid || skid_passed <= 4'd7);
 
 endmodule
