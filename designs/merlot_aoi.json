@@ -32,13 +32,13 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=backlog",
+      "+test=backlog +then=merge_backlog",
       "+test=cfgchange +then=offsets",
-      "+test=malformed",
+      "+test=malformed +then=merge_light",
       "+test=reset_mid",
       "+test=reset_stall",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=widths",
+      "+test=widths +then=diagonal",
       "+test=plane",
       "+test=dense +then=merge_stall",
       "+test=random +seed=3 +then=pass_change"

@@ -29,7 +29,7 @@
       "+test=reset_mid",
       "+test=reset_stall",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=widths",
+      "+test=widths +then=diagonal",
       "+test=plane",
       "+test=dense",
       "+test=random +seed=3 +then=pass_change"

@@ -294,7 +294,10 @@ the removal of its north or west neighbor, would split the conductor.
 
 A conductor up to ``2 * pass_count + 1`` pixels wide thins to a line one pixel
 wide. Wider copper keeps a core of code 15 at least two pixels wide, which the
-classifier reports as plane.
+classifier reports as plane. Widths count pixels along a row or a column,
+whichever crossing of the conductor is shorter, so a conductor at 45 degrees
+with n pixels in each row is n pixels wide. Its core is a staircase with two
+pixels in each row.
 
 Classification
 ~~~~~~~~~~~~~~
@@ -305,8 +308,11 @@ outside the strip, above row 0 or below the frame's last row is background.
 For a pixel ``p`` in a center column:
 
 - ``sk(q)`` = 1 when pixel ``q`` has code 15.
-- ``plane(p)``: ``sk(p)`` and one of the four 2 x 2 squares that contain ``p``
-  has all four pixels with ``sk`` = 1.
+- ``plane(p)``: ``sk(p)``, and either one of the four 2 x 2 squares that
+  contain ``p`` has all four pixels with ``sk`` = 1, or exactly four neighbors
+  have ``sk`` = 1 and they are NW, W, S and SE, or E, N, NW and SE, or E, NE, SW
+  and S, or NE, N, W and SW. The second form holds at the inner pixels of a
+  45-degree core's staircase. A line one pixel wide has neither form.
 - ``n(p)`` = ``sk(E) + sk(NE) + ... + sk(SE)``, the number of skeleton
   neighbors.
 - ``T(p)`` = the number of pairs (``i``, ``i+1``) for ``i`` = 1 to 8, with
@@ -314,7 +320,10 @@ For a pixel ``p`` in a center column:
   ``sk`` of neighbor ``i+1`` is 1.
 - ``w(p)`` = the largest of ``d(E) + d(W) + 1``, ``d(N) + d(S) + 1``,
   ``d(NE) + d(SW) + 1`` and ``d(NW) + d(SE) + 1``. It is the estimated
-  conductor width at a skeleton pixel, and at most ``2 * STAGES + 1``.
+  conductor width at a skeleton pixel, and at most ``2 * STAGES + 1``. Widths
+  count pixels along a row or a column, whichever crossing of the conductor is
+  shorter, so a conductor at 45 degrees with n pixels in each row is n pixels
+  wide.
 
 Point records, at most one per pixel:
 
@@ -395,13 +404,11 @@ queue therefore stalls the strip, and no record is ever dropped. ``rec_valid``,
 ``rec_data`` and ``rec_ready`` follow the same valid/ready rules as
 ``m_axis``.
 
-As of release 1.7.1 the top holds ``rec_ready`` low in every cycle in which
-the domain reset is asserted, so that no record is accepted while the relay
-behind the pin is in reset. A tile's ``rst_n`` is the domain reset delayed by
-one register, so in the first cycle of a reset the tile still runs and may
-offer a record. Up to release 1.7 the relay could accept it and the reset
-then cleared it. The tile drops the record by its own reset one cycle later
-in both cases, so nothing changes at the block's ports.
+The top holds ``rec_ready`` low in every cycle in which the domain reset is
+asserted, so that no record is accepted while the relay behind the pin is in
+reset. A tile's ``rst_n`` is the domain reset delayed by one register, so in
+the first cycle of a reset the tile still runs and may offer a record, which it
+drops by its own reset one cycle later.
 
 Reset
 -----
@@ -418,20 +425,21 @@ reset of the block.
   after edge ``m+1``. A beat presented in that cycle is accepted at edge ``m+2``:
   ``s_axis_tready`` is high in the first cycle after the reset.
 - ``rst_n`` must stay low for at least 8 rising edges of ``clk``. That clears
-  the synchronizer, the registered reset of each tile, every clock gate (each
-  gate is forced open during reset) and every handshake register.
+  the synchronizer, the registered reset of each tile and every handshake
+  register. The tile's root gate and every clock gate of the top are open
+  during reset, and the tile's ring word and queue entry gates are not.
 - The clock runs during reset.
 
 A reset discards everything: rows and configuration words accepted before it,
 records not yet sent, open frames, and the shadow configuration, which returns
 to its reset values. After the reset the input stream is read from the start of
-a packet, so the remaining beats of an interrupted configuration packet are a
-packet of their own, which fails the header check and is discarded. Rows that
+a packet, so the remaining beats of an interrupted packet form a packet of
+their own, whose kind is read from the ``tuser`` of its first beat. Rows that
 arrive before the next start of frame are discarded.
 
 Each tile's ``rst_n`` is the domain reset delayed by one register in the top.
-While a tile's ``rst_n`` is low its ``strip_ready`` and ``rec_valid`` are low
-from the first cycle.
+A tile's ``rst_n`` must be low for at least 8 cycles. While it is low the
+tile's ``strip_ready`` and ``rec_valid`` are low from the first cycle.
 
 In mode ``shift`` (``scan_en`` high) every flip-flop shifts its scan input and
 reset has no effect on the chains.
@@ -441,7 +449,8 @@ Throughput
 
 In steady state a row enters in 8 beats and each tile takes a strip row in 20
 cycles, so ``s_axis_tready`` is high for 8 cycles in 20 and the block takes 512
-pixels per 20 cycles, 25.6 pixels per cycle. This holds while the eight tiles
+pixels per 20 cycles, 25.6 pixels per cycle. The 8 cycles need not be
+consecutive or belong to one row. This holds while the eight tiles
 together produce at most one record per cycle on average over the queue depth
 and ``m_axis_tready`` is high. With more records the tiles stall and no record
 is lost. Each frame adds ``STAGES + 3`` flush rows of 20 cycles.

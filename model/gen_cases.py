@@ -990,9 +990,78 @@ def case_merge_stall():
     return stimulus
 
 
+# Conductors at 45 degrees through strip 2's center, 2 * pass_count + 2 pixels wide, whose core is
+# the two-pixel staircase that the classifier reports as plane.
+def case_diagonal():
+    stimulus = Stimulus("diagonal", 15)
+    for min_width, pass_count, width, left in ((15, model.STAGES, 16, 107), (7, 3, 8, 111)):
+        stimulus.config(min_width, pass_count, offsets_from(0, 16))
+        for rising in (False, True):
+            image = Image(90)
+            image.diagonal(0, left + rising, 90, width, rising)
+            stimulus.frame(image)
+    stimulus.end()
+    return stimulus
+
+
+# m_axis_tready low in the first 10 cycles of every 25 while a frame's records leave. Each row is
+# followed by as many periods as the records of the row FLUSH_ROWS above it need, so that the tiles
+# stay backlogged and the beats seldom wait for them.
+STALL_LOW = 10
+STALL_PERIOD = 25
+
+
+def stalled_frame(stimulus, image, config):
+    def stalls(records, spare=1):
+        for _ in range(-(-records // (STALL_PERIOD - STALL_LOW)) + spare):
+            stimulus.ready_low(STALL_LOW)
+            stimulus.gap(STALL_PERIOD)
+
+    frame = model.Frame(config, 0)
+    frame.rows = image.rows
+    per_row = Counter(row for tile in range(model.TILES) for row, column, packed in model.tile_records(frame, tile))
+    height = len(image.rows)
+    for index, pixels in enumerate(image.rows):
+        stimulus.row(pixels, index == 0, index == height - 1)
+        stalls(per_row[index - FLUSH_ROWS])
+    stalls(sum(per_row[row] for row in range(height - FLUSH_ROWS, height)) + model.TILES, 40)
+
+
+# Every tile backlogged, a dot on every second column of every second row, so that every strip gives
+# far more than one record a cycle and each slot refills in the cycle it is granted.
+def case_merge_backlog():
+    stimulus = Stimulus("merge_backlog", 16)
+    image = Image(6)
+    dot_field(image, 1, 5)
+    stalled_frame(stimulus, image, model.default_config())
+    stimulus.end()
+    return stimulus
+
+
+# Strip 2 at image columns 500 to 579 gets one dot in every third row, so that its slot fills at
+# arbitrary times while the seven other tiles are backlogged.
+def case_merge_light():
+    stimulus = Stimulus("merge_light", 17)
+    offsets = offsets_from(0, 16)
+    offsets[2] = 127
+    config = model.Config(4, model.STAGES, offsets)
+    stimulus.config(config.min_width, config.pass_count, config.offsets)
+    image = Image(40)
+    dot_field(image, 1, 39)
+    light = ((1 << 16) - 1) << 496
+    for row in range(40):
+        image.rows[row] &= ~light
+        if row % 3 == 1:
+            image.pixel(row, 509 + row // 3 % 2)
+    stalled_frame(stimulus, image, config)
+    stimulus.end()
+    return stimulus
+
+
 CASES = (case_workload, case_idle, case_backlog, case_cfgchange, case_malformed, case_reset_mid,
          case_reset_stall, case_reset_random, case_widths, case_plane, case_dense, case_random,
-         case_pass_change, case_offsets, case_merge_stall)
+         case_pass_change, case_offsets, case_merge_stall,
+         case_diagonal, case_merge_backlog, case_merge_light)
 
 
 # tile cases
@@ -1326,6 +1395,25 @@ def check_seam(module, width=None, rows=None):
     return failures
 
 
+def check_diagonal(module, height=40):
+    # a 45-degree conductor in strip 2's center, plane rows expected away from its ends
+    failures = []
+    for pass_count in range(1, module.STAGES + 1):
+        for width in (2 * pass_count + 1, 2 * pass_count + 2):
+            wanted = set(range(pass_count + 1, height - pass_count - 1)) if width > 2 * pass_count + 1 else set()
+            for rising in (False, True):
+                image = Image(height)
+                image.diagonal(0, 160 - (height + width) // 2, height, width, rising)
+                frame = module.Frame(module.Config(4, pass_count, module.default_config().offsets), 0)
+                frame.rows = image.rows
+                rows = {row for row, strip_column, packed in module.tile_records(frame, 2)
+                        if packed >> 25 & 7 == module.PLANE}
+                if rows != wanted:
+                    failures.append("45-degree conductor %d wide, %s, pass_count %d: plane records in %d rows, %d expected"
+                                    % (width, "rising" if rising else "falling", pass_count, len(rows), len(wanted)))
+    return failures
+
+
 def check_beats(frames, limit=8):
     per_beat, per_row = beat_counts(frames)
     return ["%d records in frame %d tile %d row %d beat %d" % ((count,) + key)
@@ -1333,7 +1421,7 @@ def check_beats(frames, limit=8):
 
 
 def self_checks(module):
-    return check_two_wide(module) + check_islands(module) + check_seam(module)
+    return check_two_wide(module) + check_islands(module) + check_seam(module) + check_diagonal(module)
 
 
 def main():
@@ -1347,7 +1435,7 @@ def main():
         print("self-check failed:", failure)
     if failures:
         return 1
-    print("self-checks passed: two-wide lines, islands, seam")
+    print("self-checks passed: two-wide lines, islands, seam, 45-degree conductors")
     if arguments.checks_only:
         return 0
 

@@ -24,6 +24,10 @@ NEIGHBORS = ((0, 1), (-1, 1), (-1, 0), (-1, -1), (0, -1), (1, -1), (1, 0), (1, 1
 NORTH_BIT = 1 << 2
 WEST_BIT = 1 << 4
 
+# skeleton neighbors of an inner pixel of the two-pixel staircase that a 45-degree core leaves:
+# NW W S SE, E N NW SE, E NE SW S and NE N W SW
+STAIRCASE = (0xD8, 0x8D, 0x63, 0x36)
+
 
 class Config:
     def __init__(self, min_width, pass_count, offsets):
@@ -141,7 +145,8 @@ def classify(grid, min_width):
                         if (skeleton[1 + dr][column + dc] and skeleton[1 + dr][column + dc + 1]
                                 and skeleton[2 + dr][column + dc] and skeleton[2 + dr][column + dc + 1]):
                             square = True
-                if square:
+                mask = sum(1 << bit for bit, present in enumerate(neighbors) if present)
+                if square or mask in STAIRCASE:
                     plane[column] = True
                     continue
 

@@ -199,9 +199,13 @@ module skel_classify #(
         rises[i - 1] = ~ring[i] & ring[i % 8 + 1];
       end
 
+      // plane: a 2 x 2 square of skeleton pixels, or an inner pixel of the two-pixel staircase
+      // that a core at 45 degrees leaves (neighbors NW W S SE, E N NW SE, E NE SW S or NE N W SW)
       skeleton = middle_skeleton[p + 1];
       plane = skeleton & ((ring[1] & ring[2] & ring[3]) | (ring[3] & ring[4] & ring[5])
-                        | (ring[5] & ring[6] & ring[7]) | (ring[7] & ring[8] & ring[1]));
+                        | (ring[5] & ring[6] & ring[7]) | (ring[7] & ring[8] & ring[1])
+                        | (ring == 8'b1101_1000) | (ring == 8'b1000_1101)
+                        | (ring == 8'b0110_0011) | (ring == 8'b0011_0110));
       line_pixel = skeleton & ~plane;
       gap = (middle[p + 1] == 4'd0)
           & ((ring[1] & ring[5]) | (ring[2] & ring[6]) | (ring[3] & ring[7]) | (ring[4] & ring[8]));
