@@ -1,6 +1,10 @@
 include = ["signoff/merlot_aoi.limits.toml", "signoff/merlot_aoi_bumps.toml"]
 design = "designs/merlot_aoi.json"
 
+# power, the drop and the maps over the sustained run's steady window, as the testbench prints it
+power.from_ns = 279.813
+power.to_ns = 848.773
+
 [files]
 synth = "build/flow/merlot_aoi/synth/merlot_aoi.v"
 def = "build/flow/merlot_aoi/final.def"
@@ -65,11 +69,10 @@ lef = "build/flow/thin_tile/thin_tile.lef"
 gds = "build/flow/thin_tile/final.gds"
 lib = { slow = "build/flow/thin_tile/thin_tile_slow.lib", typical = "build/flow/thin_tile/thin_tile_typical.lib", fast = "build/flow/thin_tile/thin_tile_fast.lib" }
 
-# power at full load, typical corner, sustained run, the tiles included, 1 mW over release 1.2's 30.4 mW
-# for the feeders' selection trees
+# power at full load, typical corner, the sustained run's steady window, the tiles included
 [[goal]]
 figure = "power_mw"
-max = 31.4
+max = 41.9
 
 # setup at SS in the functional mode at least release 1.3's floor, since placements
 # scatter the top's paths by 20 to 40 ps

@@ -1,6 +1,10 @@
 include = "signoff/thin_tile.limits.toml"
 design = "designs/thin_tile.json"
 
+# power, the drop and the maps over the sustained run's steady window, as the testbench prints it
+power.from_ns = 279.813
+power.to_ns = 848.773
+
 [files]
 synth = "build/flow/thin_tile/synth/thin_tile.v"
 def = "build/flow/thin_tile/final.def"
@@ -46,7 +50,7 @@ reason = "the defect record's reserved bits 47:42 are zero by the interface"
 figure = "clock_skew_ns"
 max = 0.080
 
-# power at full load, typical corner, sustained run (release 1.1: 7.07 mW)
+# power at full load, typical corner, the sustained run's steady window
 [[goal]]
 figure = "power_mw"
 max = 4.82

@@ -186,6 +186,8 @@ module merlot_tb;
   int measure_last_row;
   longint measure_start;
   longint measure_stop;
+  real measure_start_ns;
+  real measure_stop_ns;
   int measure_beats;
   bit measuring;
 
@@ -657,11 +659,13 @@ module merlot_tb;
       if (parser.row == measure_first_row) begin
         measuring = 1'b1;
         measure_start = cycle;
+        measure_start_ns = $realtime;
         measure_beats = 0;
       end
       if (parser.row == measure_last_row && measuring) begin
         measuring = 1'b0;
         measure_stop = cycle;
+        measure_stop_ns = $realtime;
       end
     end
     if (measuring && parser.image)
@@ -821,6 +825,8 @@ module merlot_tb;
         $display("throughput rows %0d to %0d: %0d pixels in %0d cycles", measure_first_row, measure_last_row, pixels,
                  measure_stop - measure_start);
         $display("FIGURE pixels_per_cycle %0.4f", pixels_per_cycle);
+        $display("FIGURE workload_from_ns %0.3f", measure_start_ns);
+        $display("FIGURE workload_to_ns %0.3f", measure_stop_ns);
         if (pixels * 10 < 256 * (measure_stop - measure_start))
           fail($sformatf("throughput %0.4f pixels per cycle, below 25.6", pixels_per_cycle));
       end
@@ -888,6 +894,8 @@ module merlot_tb;
     measuring = 1'b0;
     measure_start = 0;
     measure_stop = 0;
+    measure_start_ns = 0.0;
+    measure_stop_ns = 0.0;
     measure_beats = 0;
     parse_reset(parser);
     parser.frames = 0;

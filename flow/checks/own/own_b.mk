@@ -155,10 +155,25 @@ define own_b_bench_run
 	  if ! grep -q '^BENCH PASS' $(3); then echo "FAIL power_ratio: the $(1) run did not pass on the netlists, see $(3)"; exit 1; fi
 endef
 
-$(POWER_OUT)/workload.saif: $(POWER_SIM_EXE)
-	rm -f $@ $@.part
-	@$(call own_b_bench_run,workload,$(call GATE_SIM_SAIF,$@.part),$(POWER_OUT)/workload.log)
-	mv $@.part $@
+# The full-load activity is the sustained run's steady window, which sign-off's [power] table also
+# gives: a record up to the window's end less one up to its start, from two runs that must print the
+# window that the table holds.
+POWER_WINDOW := $(shell python3 -c 'import tomllib, sys; power = tomllib.load(open(sys.argv[1], "rb"))["power"]; \
+  print(round(power["from_ns"] * 1000), round(power["to_ns"] * 1000))' $(ROOT)/signoff/merlot_aoi.toml 2>/dev/null)
+
+$(POWER_OUT)/workload.saif: $(POWER_SIM_EXE) $(OWN_B_DIR)/power_activity.py $(ROOT)/signoff/merlot_aoi.toml
+	rm -f $@ $(POWER_OUT)/workload_end.saif $(POWER_OUT)/workload_head.saif
+	@test "$(words $(POWER_WINDOW))" = 2 || { echo "FAIL power_ratio: no [power] window in signoff/merlot_aoi.toml"; exit 1; }
+	@( $(call own_b_bench_run,workload,$(call GATE_SIM_SAIF,$(POWER_OUT)/workload_end.saif) \
+	  $(call GATE_SIM_SAIF_TO,$(lastword $(POWER_WINDOW))),$(POWER_OUT)/workload.log) ) & whole=$$!; \
+	  ( $(call own_b_bench_run,workload,$(call GATE_SIM_SAIF,$(POWER_OUT)/workload_head.saif) \
+	  $(call GATE_SIM_SAIF_TO,$(firstword $(POWER_WINDOW))),$(POWER_OUT)/workload_head.log) ); \
+	  status=$$?; wait $$whole || status=1; exit $$status
+	python3 $(OWN_B_DIR)/power_window.py $(POWER_OUT)/workload.log $(POWER_WINDOW)
+	grep FIGURE $(POWER_OUT)/workload.log > $(POWER_OUT)/workload.figures
+	grep FIGURE $(POWER_OUT)/workload_head.log | cmp -s - $(POWER_OUT)/workload.figures \
+	  || { echo "FAIL power_ratio: the two workload runs differ"; exit 1; }
+	python3 $(OWN_B_DIR)/power_activity.py window $(POWER_OUT)/workload_end.saif $(POWER_OUT)/workload_head.saif $@
 
 # the idle window is the difference of a record of the whole run and one that stops at the window's start
 $(POWER_OUT)/idle.saif: $(POWER_SIM_EXE) $(OWN_B_DIR)/power_activity.py
@@ -193,9 +208,9 @@ POWER_TOGGLE_ARGS = --period $$(echo "$(POWER_PERIOD_NS) * 1000" | bc) \
   --rings '$(POWER_RING_REGISTERS)' --ring-count $(POWER_RING_COUNT) --words $(POWER_RING_WORDS) \
   --word-gates 'u_ring_index\.g_word\[([0-9]+)\]\.u_clock_gate\.u_cell' --root-gate 'u_clock_gate\.u_cell'
 
-# the block's standard-cell power at full load, 1 mW over release 1.2's 32.10 mW for the feeders' selection
-# trees, whose select bits change at every beat
-POWER_WORKLOAD_MW := 33.1
+# the block's standard-cell power at full load over the sustained run's window (Specification, section
+# Throughput and power)
+POWER_WORKLOAD_MW := 42.7
 # idle at most release 1.2's 3.74 mW and 2%
 POWER_IDLE_MW := 3.81
 
@@ -281,6 +296,8 @@ own-line-toggles-bad: own-views-b
 # the idle report with every figure 3% higher, which only the idle bar can fail
 own-power-ratio-bad: own-views-b
 	@$(OWN_B_MAKE) $(POWER_OUT)/workload.power
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_window.py $(POWER_OUT)/workload.log $(firstword $(POWER_WINDOW)) \
+	  $$(($(lastword $(POWER_WINDOW)) + 889)),power_ratio)
 	mkdir -p $(OWN_B_BAD)/power
 	cp $(POWER_OUT)/workload.saif $(OWN_B_BAD)/power/idle.saif
 	@$(call own_b_power,$(OWN_B_BAD)/power/idle.saif,$(OWN_B_BAD)/power/idle.power)
