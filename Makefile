@@ -197,9 +197,6 @@ $(eval $(call level,merlot_aoi,$(TOP_RTL),$(call constraints,merlot_aoi),$(TILE_
 $(eval $(call views,merlot_aoi,6_final))
 
 # release 1.7.1: the patched sources and their synthesis, and the metal-only ECO on the routed top
-include $(ROOT)/eco/eco.mk
-include $(ROOT)/eco/layout.mk
-
 .PHONY: tile-synth tile-floorplan tile-place tile-views tile-gpl-ci tile-equiv top-synth top-floorplan top-place
 .PHONY: thin_tile-gpl-ci thin_tile-equiv tile-cts tile-route tile-eco tile-gds
 tile-synth: thin_tile-synth
@@ -245,7 +242,6 @@ signoff:
 	$(MAKE) frame-order || status=1; \
 	$(MAKE) reset-arrival || status=1; \
 	$(MAKE) own-checks-present own-checks || status=1; \
-	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # the end-of-frame record is written before the next frame's first row reloads the frame copy: a checker
@@ -303,8 +299,9 @@ boundary-paths:
 	  test $$status = 0 || { tail -5 $(BOUNDARY_DIR)/*.log; exit 1; }
 	@cat $(BOUNDARY_DIR)/func_SS.txt $(BOUNDARY_DIR)/func_FF.txt $(BOUNDARY_DIR)/shift_SS.txt $(BOUNDARY_DIR)/shift_FF.txt
 
-# the domain reset at each record band, and rec_ready with an AND beside the band, flat at SS in the
-# functional mode, on a sign-off run's netlists and parasitics
+# the domain reset at each record band, and rec_ready through its reset gate, flat at SS in the
+# functional mode, on a sign-off run's netlists and parasitics; the gate is in the netlist, so no
+# delay is added for it
 RESET_ARRIVAL_SIGNOFF ?= $(SIGNOFF_OUT)
 RESET_ARRIVAL_REPORT ?= $(BUILD)/reset_arrival.txt
 .PHONY: reset-arrival reset-arrival-bad
@@ -312,7 +309,7 @@ reset-arrival:
 	cd $(ROOT) && env LIBERTY_FILES="$(call corner_libs,SS)" CORNER_NAME=SS TOP=merlot_aoi TILE=thin_tile \
 	  TOP_NETLIST=$(RESET_ARRIVAL_SIGNOFF)/merlot_aoi/layout/final.v TILE_NETLIST=$(RESET_ARRIVAL_SIGNOFF)/thin_tile/layout/final.v \
 	  TOP_SPEF=$(RESET_ARRIVAL_SIGNOFF)/merlot_aoi/parasitics/SS.spef TILE_SPEF=$(RESET_ARRIVAL_SIGNOFF)/thin_tile/parasitics/SS.spef \
-	  SDC=flow/constraints/merlot_aoi_func.sdc RESET_FLOP='u_reset_sync.domain_rst_n$$_DFF_P_' AND_DELAY_PS=20 \
+	  SDC=flow/constraints/merlot_aoi_func.sdc RESET_FLOP='u_reset_sync.domain_rst_n$$_DFF_P_' AND_DELAY_PS=0 \
 	  NEAR_BUDGET_PS=200 GOAL_PS=30.7 REPORT=$(RESET_ARRIVAL_REPORT) \
 	  sta -no_init -exit $(SCRIPTS)/reset_arrival.tcl > $(RESET_ARRIVAL_REPORT).log 2>&1; status=$$?; \
 	  cat $(RESET_ARRIVAL_REPORT) 2>/dev/null || tail -20 $(RESET_ARRIVAL_REPORT).log; exit $$status
@@ -377,11 +374,8 @@ HANDOFF_FLOW ?= $(BUILD)
 HANDOFF_LAYOUTS ?= $(TILE_VIEWS) $(merlot_aoi_VIEWS) $(BUILD)/thin_tile/views.source $(BUILD)/merlot_aoi/views.source \
   $(BUILD)/thin_tile/final.def $(BUILD)/merlot_aoi/final.def
 
-# make handoff gives release 1.7.1's (eco/checks.mk), make handoff-release-1-7 release 1.7's
-.PHONY: handoff-views handoff-release-1-7
-handoff-release-1-7: handoff-views
-
-handoff-views: $(HANDOFF_LAYOUTS)
+.PHONY: handoff
+handoff: $(HANDOFF_LAYOUTS)
 	rm -rf $(HANDOFF_DIR)
 	status=0; \
 	python3 $(HANDOFF_SCRIPTS)/collect.py --root $(ROOT) --flow $(HANDOFF_FLOW) --signoff $(SIGNOFF_OUT) --out $(HANDOFF_DIR) || status=1; \
@@ -396,18 +390,19 @@ handoff-views: $(HANDOFF_LAYOUTS)
 	exit $$status
 
 # each level, mode, and corner SS and FF in a bare timer with the hand-off views and sdc alone, against the sign-off's
-# slack; HANDOFF_RUNS, the current release's sign-off runs, is set in eco/checks.mk
+# slack
+HANDOFF_RUNS ?= $(SIGNOFF_OUT)
 HANDOFF_CHECK_DIR ?= $(ROOT)/build/handoff_check
 HANDOFF_SDC_CHECK = python3 $(HANDOFF_SCRIPTS)/sdc_check.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_RUNS) \
   --session $(HANDOFF_SCRIPTS)/sdc_session.tcl --liberty SS "$(call corner_libs,SS)" --liberty FF "$(call corner_libs,FF)" \
   --threads $(THREADS)
 
 .PHONY: handoff-sdc-check handoff-sdc-check-bad
-handoff-sdc-check: eco-runs
+handoff-sdc-check:
 	$(HANDOFF_SDC_CHECK) --sdc $(HANDOFF_DIR)/sdc --work $(HANDOFF_CHECK_DIR)/good
 
 # the tile's far budget 5 ps larger in a copy of its func sdc must fail
-handoff-sdc-check-bad: eco-runs
+handoff-sdc-check-bad:
 	rm -rf $(HANDOFF_CHECK_DIR)/bad && mkdir -p $(HANDOFF_CHECK_DIR)/bad
 	cp -r $(HANDOFF_DIR)/sdc $(HANDOFF_CHECK_DIR)/bad/sdc
 	sed -i 's/^set far_budget 450$$/set far_budget 455/' $(HANDOFF_CHECK_DIR)/bad/sdc/thin_tile_func.sdc
@@ -422,9 +417,6 @@ include $(ROOT)/flow/checks/checks.mk
 include $(ROOT)/flow/checks/compare.mk
 include flow/checks/own/own_b.mk
 include tests/ci.mk
-
-# the own checks, sign-off and hand-off of release 1.7.1
-include $(ROOT)/eco/checks.mk
 
 # every own check of the project
 .PHONY: own-checks

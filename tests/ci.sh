@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# landing checks: function at both levels and of the ECO's configuration, the proofs, the tile through global placement,
+# landing checks: function at both levels, the proofs, the tile through global placement,
 # equivalence of that netlist, early constraint checks and the floorplan check
 set -u
 
@@ -38,10 +38,6 @@ tile_function=$!
 function_run merlot_aoi lock,design,bench,mutants,coverage > "$out/merlot_aoi_function.log" 2>&1 &
 top_function=$!
 
-# the ECO's configuration on the patched copy of the rtl
-{ make eco-sources && function_run merlot_aoi_eco lock,design,bench,mutants,coverage; } > "$out/merlot_aoi_eco_function.log" 2>&1 &
-eco_function=$!
-
 step frame_order make frame-order
 step formal make -j4 formal
 step tile_gpl make thin_tile-gpl-ci
@@ -57,9 +53,7 @@ wait "$tile_function"
 tile_status=$?
 wait "$top_function"
 top_status=$?
-wait "$eco_function"
-eco_status=$?
-for run in thin_tile:$tile_status merlot_aoi:$top_status merlot_aoi_eco:$eco_status; do
+for run in thin_tile:$tile_status merlot_aoi:$top_status; do
   name=${run%:*}
   if [ "${run#*:}" = 0 ]; then
     passed=$((passed + 1))
