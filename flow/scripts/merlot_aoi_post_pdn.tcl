@@ -1,12 +1,12 @@
 # fewer rail stacks in the spine
 # Every M2 rail joins every M5 strap of its net through a V2 to V4 stack, and each stack closes M4
 # tracks at its strap column. In the spine between the first and the last strap column of each net a
-# rail keeps one stack in five, staggered from rail to rail, so that each column keeps the same share of
-# its stacks and every rail is fed every 13.5 um (five pitches of 2.7 um). VSS is shifted against VDD,
-# so that the two rails of a gcell row keep their stacks in different columns. The end columns keep all
-# their stacks, so no rail ends on an unfed stretch.
+# rail keeps one stack in five (VDD) or four (VSS), staggered from rail to rail, so that each column
+# keeps the same share of its stacks and every rail is fed every 13.5 or 10.8 um. VSS, which the bumps
+# feed at seven points to VDD's eight, dropped 7.1 mV at the clock root's buffer with one in five. VSS
+# is shifted against VDD, so that the two rails of a gcell row mostly keep their stacks in different
+# columns. The end columns keep all their stacks, so no rail ends on an unfed stretch.
 set block [ord::get_db_block]
-set keep 5
 set rail_pitch [ord::microns_to_dbu 0.54]
 
 # the spine lies between the two rows of tiles
@@ -29,7 +29,7 @@ if { $spine_bottom == {} || $spine_top == {} || $spine_top <= $spine_bottom } {
 
 set stack_layers {M3}
 set stack_vias {VIA23* VIA34* VIA45*}
-foreach name {VDD VSS} shift [list 0 [expr { $keep / 2 }]] {
+foreach name {VDD VSS} keep {5 4} shift {0 2} {
   set net [$block findNet $name]
   set stacks [dict create]
   foreach swire [$net getSWires] {
