@@ -462,8 +462,9 @@ its own tile, and otherwise one cycle later, when the output register holds the
 granted record. With two or more tiles sending this costs no cycle, and a
 single tile still sends a record in every cycle. An empty slot that a grant of
 tile ``t + 1`` kept from filling sets its fill request, and the arbiter then
-grants nothing for one cycle, in which the slot fills. Without it a single tile
-``t + 1`` granted in every cycle would hold tile ``t`` back without limit.
+grants nothing until the slot has filled, which it does once the skid register
+is empty. Without it a single tile ``t + 1`` granted in every cycle would hold
+tile ``t`` back without limit.
 ``m_axis_tready`` still reaches only the output and skid registers, since the
 fill reads their state and the grants.
 

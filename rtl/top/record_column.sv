@@ -122,12 +122,13 @@ module record_column (
     end
 
     // An empty slot kept from filling by a grant of tile t + 1 asks the arbiter to grant nothing
-    // in the next cycle, so that it fills even while tile t + 1 is granted in every cycle.
+    // until it has filled, so that it fills even while tile t + 1 would be granted in every cycle.
+    // The request holds while the skid register drains, since a fill behind it is barred too.
     always_ff @(posedge column_clk) begin
       if (!rst_n) begin
         request <= 1'b0;
       end else begin
-        request <= relay_valid & ~wait_valid & exposed[t] & next_grant[t];
+        request <= relay_valid & ~wait_valid & ~fill_safe & ((exposed[t] & next_grant[t]) | request);
       end
     end
 
