@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# landing checks: function at both levels, the proofs, the tile through global placement,
+# landing checks: function at both levels, the merge's random test, the proofs, the tile through global placement,
 # equivalence of that netlist, early constraint checks and the floorplan check
 set -u
 
@@ -39,6 +39,8 @@ function_run merlot_aoi lock,design,bench,mutants,coverage > "$out/merlot_aoi_fu
 top_function=$!
 
 step frame_order make frame-order
+step merge_stress make merge-stress
+step merge_stress_bad make merge-stress-bad
 step formal make -j4 formal
 step tile_gpl make thin_tile-gpl-ci
 step tile_equiv make thin_tile-equiv TILE_EQ_STAGE=3_3_place_gp
