@@ -2,46 +2,44 @@
 # m_axis_tready and a domain reset free to assert in any cycle, which drops every record in
 # flight. The check watches one record, chosen by the solver when it is taken, and shows that it
 # leaves after the records of its tile that were taken before it and are still in flight, with
-# its tile number and its data, and at the latest in the 26th cycle of m_axis_tready high after
-# the one it was taken in. Since the watched record may be any record, each tile's records leave
-# in the order taken and unchanged, and none is repeated or made up, nor lost unless a reset
-# drops it. The check also holds the merge's own wait check (at most seven grants of other
-# tiles), at most five records of a tile in flight, and a stalled output that keeps its valid and
-# data.
+# its tile number and its data, and at the latest in the 29th cycle of m_axis_tready high after
+# the one it was taken in. From the cycle after its slot takes it until the cycle it leaves, at
+# most seven records of other tiles are sent. Since the watched record may be any record, each
+# tile's records leave in the order taken and unchanged, none is repeated or made up, nor lost
+# unless a reset drops it, and the bound on records sent holds for every record. The check also
+# holds the merge's own counts of records sent while a record waits, at most five records of a
+# tile in flight, a stalled output that keeps its valid and data, and rec_ready low for every
+# tile in every cycle with rst_n low, the first cycle included.
 #
 # Strengthening assertions tie each tile's count to the records held in its relay and slot and
-# in the output and skid registers, place the watched record among them, and bound the grants
-# passed and the cycles still to come, so that one step of induction decides the proof. The
-# cover task reaches the watched record behind four of its tile, in the skid register and leaving
-# in the 26th cycle, so the bound is exact, as well as a stalled output and a seventh grant
-# passed. Scan mode is not covered, and record bits 47:42, which the merge does not store, are
-# checked to leave as zero.
+# in the output and skid registers, place the watched record among them, and bound the records
+# sent and the cycles still to come, so that one step of induction decides the proof. A waiting
+# record's records sent since its slot filled, the records of other tiles in the output and skid
+# registers and the tiles the arbiter looks at before its own add up to seven at most. A record
+# in its slot leaves within 11 cycles: one for each tile the arbiter looks at before its own,
+# one each for the output register, the skid register and a fill request, and one for itself.
+# Each record of its tile in the relay, up to the watched one, adds 9, so a record taken behind
+# four of its tile needs 29. The cover task reaches a record leaving in the 29th cycle, so the
+# bound is exact, as well as a record taken behind four of its tile, the watched record in the
+# skid register, a stalled output and a record that leaves after seven records of other tiles.
+# Scan mode and shift mode are not covered, and record bits 47:42, which the merge does not
+# store, are checked to leave as zero.
 #
 # The priority mask sits at the east end alone, and no column holds a copy of it, so no proof of
 # equal copies is needed. The column gate drives the entry and slot gates, and ungate.py gives a
 # flip-flop behind both gates the two enables together.
-#
-# Release 1.7.1 holds each relay's ready low while the domain reset is asserted. The ECO's check
-# asserts rec_ready low for every tile in every cycle with rst_n low, the first cycle included,
-# and runs with all the checks above on the ECO's patched copy (eco), where it must be proved
-# with every cover reached, and on the released RTL (ready-release), where the proof must fail on
-# that check alone. The release's own proof and its bad inputs run without it. Shift mode is not
-# covered here either.
 MERGE_WORK := $(FORMAL_WORK)/merge
-MERGE_TASKS := proof skid-lost column-crossed out-reset eco ready-release
+MERGE_TASKS := proof skid-lost column-crossed out-reset fill-unguarded request-once
 MERGE_MODELS := $(ROOT)/rtl/lib/clock_gate.sv $(ROOT)/tests/models/icg.sv
 
-# task: record_merge, record_column, INVARIANTS, READY_IN_RESET
-merge_proof := $(ROOT)/rtl/top/record_merge.sv $(ROOT)/rtl/top/record_column.sv 1 0
-merge_skid-lost := $(MERGE_WORK)/skid-lost/record_merge.sv $(ROOT)/rtl/top/record_column.sv 0 0
-merge_column-crossed := $(ROOT)/rtl/top/record_merge.sv $(MERGE_WORK)/column-crossed/record_column.sv 0 0
-merge_out-reset := $(MERGE_WORK)/out-reset/record_merge.sv $(ROOT)/rtl/top/record_column.sv 1 0
-merge_eco := $(ECO_SRC)/rtl/top/record_merge.sv $(ECO_SRC)/rtl/top/record_column.sv 1 1
-merge_ready-release := $(ROOT)/rtl/top/record_merge.sv $(ROOT)/rtl/top/record_column.sv 1 1
+# task: record_merge, record_column, INVARIANTS, assertion kept, READY_ALTERNATES
+merge_proof := $(ROOT)/rtl/top/record_merge.sv $(ROOT)/rtl/top/record_column.sv 1 all 0
+merge_skid-lost := $(MERGE_WORK)/skid-lost/record_merge.sv $(ROOT)/rtl/top/record_column.sv 0 all 0
+merge_column-crossed := $(ROOT)/rtl/top/record_merge.sv $(MERGE_WORK)/column-crossed/record_column.sv 0 all 0
+merge_out-reset := $(MERGE_WORK)/out-reset/record_merge.sv $(ROOT)/rtl/top/record_column.sv 1 all 0
+merge_fill-unguarded := $(MERGE_WORK)/fill-unguarded/record_merge.sv $(ROOT)/rtl/top/record_column.sv 0 sends_bound 0
+merge_request-once := $(ROOT)/rtl/top/record_merge.sv $(MERGE_WORK)/request-once/record_column.sv 0 response 1
 merge_field = $(word $(2),$(merge_$(1)))
-
-# the patched copy's clock gate for the ECO, the release's for the rest
-merge_models = $(if $(filter eco,$(1)),$(ECO_SRC)/rtl/lib/clock_gate.sv $(ROOT)/tests/models/icg.sv,$(MERGE_MODELS))
 
 # bad inputs: the skid register is never set, so a record granted behind a stalled output is
 # lost, and each column puts a tile's waiting record on the bus by the other tile's pick
@@ -82,17 +80,59 @@ $(MERGE_WORK)/out-reset/record_merge.sv: $(ROOT)/rtl/top/record_merge.sv $(FORMA
 	test $$(diff $< $@.tmp | grep -c '^[<>] ') -eq 2
 	mv $@.tmp $@
 
+# The arbitration and fill of release 1.7.1: a slot fills whatever the output register holds, and
+# the grants stop only for a full skid register. Its design keeps the bound on records sent as its
+# only assertion, because BMC with every check takes minutes a step from step 9 on, and with that
+# one alone fails in seconds.
+FILL_EXPOSED := assign exposed[i] = out_valid & (~out_tile_n != 3'(i));
+FILL_UNGUARDED := assign exposed[i] = 1'b0;
+GRANT_LOAD := assign load = ~skid_valid & ~(|fill_request);
+GRANT_LOAD_SKID := assign load = ~skid_valid;
+
+$(MERGE_WORK)/fill-unguarded/record_merge.sv: $(ROOT)/rtl/top/record_merge.sv $(FORMAL_DIR)/merge.mk
+	mkdir -p $(@D)
+	test $$(grep -c -F "$(FILL_EXPOSED)" $<) -eq 1
+	test $$(grep -c -F "$(GRANT_LOAD)" $<) -eq 1
+	sed -e "s/$(subst [,\[,$(FILL_EXPOSED))/$(FILL_UNGUARDED)/" -e "s/$(GRANT_LOAD)/$(GRANT_LOAD_SKID)/" $< > $@.tmp
+	test $$(grep -c -F "$(FILL_UNGUARDED)" $@.tmp) -eq 1
+	test $$(grep -c -F "$(GRANT_LOAD_SKID)" $@.tmp) -eq 1
+	test $$(diff $< $@.tmp | grep -c '^[<>] ') -eq 4
+	mv $@.tmp $@
+
+# The fill request raised for one cycle only. It falls while the skid register still holds tile
+# t + 1's record, so tile t + 1 streaming alone with m_axis_tready low in every second cycle keeps
+# tile t's record out of its slot, and the response bound fails. Its design keeps that bound as
+# its only assertion and holds m_axis_tready low in every second cycle, because with a free
+# m_axis_tready BMC has not passed step 36 after ten minutes. The failure then comes at step
+# 62, with the record still in flight after 29 cycles of m_axis_tready high.
+REQUEST_HELD := ((exposed[t] & next_grant[t]) | request)
+REQUEST_ONCE := (exposed[t] & next_grant[t])
+
+$(MERGE_WORK)/request-once/record_column.sv: $(ROOT)/rtl/top/record_column.sv $(FORMAL_DIR)/merge.mk
+	mkdir -p $(@D)
+	test $$(grep -c -F '$(REQUEST_HELD)' $<) -eq 1
+	sed -e 's/$(subst [,\[,$(REQUEST_HELD))/$(subst &,\&,$(REQUEST_ONCE))/' $< > $@.tmp
+	! grep -q -F '$(REQUEST_HELD)' $@.tmp
+	test $$(grep -c -F '$(REQUEST_ONCE);' $@.tmp) -eq 1
+	test $$(diff $< $@.tmp | grep -c '^[<>] ') -eq 2
+	mv $@.tmp $@
+
+merge_kept = $(if $(filter-out all,$(1)),select -assert-count 1 merge_check/c:$(1); \
+  chformal -assert -remove merge_check/c:* merge_check/c:$(1) %d; opt_clean;)
+
+MERGE_COPIES := $(MERGE_WORK)/skid-lost/record_merge.sv $(MERGE_WORK)/column-crossed/record_column.sv \
+  $(MERGE_WORK)/out-reset/record_merge.sv $(MERGE_WORK)/fill-unguarded/record_merge.sv \
+  $(MERGE_WORK)/request-once/record_column.sv
+
 $(foreach task,$(MERGE_TASKS),$(MERGE_WORK)/$(task)/design.json): $(MERGE_WORK)/%/design.json: $(MERGE_MODELS) \
-  $(ROOT)/rtl/top/record_merge.sv $(ROOT)/rtl/top/record_column.sv $(MERGE_WORK)/skid-lost/record_merge.sv \
-  $(MERGE_WORK)/column-crossed/record_column.sv $(MERGE_WORK)/out-reset/record_merge.sv $(FORMAL_DIR)/merge_check.sv $(FORMAL_DIR)/ungate.py
+  $(ROOT)/rtl/top/record_merge.sv $(ROOT)/rtl/top/record_column.sv $(MERGE_COPIES) \
+  $(FORMAL_DIR)/merge_check.sv $(FORMAL_DIR)/ungate.py
 	mkdir -p $(@D)
 	$(SLANG) -l $(@D)/flatten.log -p "read_slang --no-implicit-memories -G INVARIANTS=$(call merge_field,$*,3) \
-	  -G READY_IN_RESET=$(call merge_field,$*,4) \
-	  $(call merge_models,$*) $(call merge_field,$*,2) $(call merge_field,$*,1) $(FORMAL_DIR)/merge_check.sv --top merge_check; \
-	  $(FLATTEN); write_json $(@D)/flat.json" > /dev/null
+	  -G READY_ALTERNATES=$(call merge_field,$*,5) \
+	  $(MERGE_MODELS) $(call merge_field,$*,2) $(call merge_field,$*,1) $(FORMAL_DIR)/merge_check.sv --top merge_check; \
+	  $(FLATTEN); $(call merge_kept,$(call merge_field,$*,4)) write_json $(@D)/flat.json" > /dev/null
 	python3 $(FORMAL_DIR)/ungate.py $(@D)/flat.json $@ merge_check > /dev/null
-
-$(MERGE_WORK)/eco/design.json: $(ECO_SRC)/ready
 
 # one SBY task of a folder, with its result, time and first failed assertion
 merge_sby = cd $(FORMAL_DIR) && MERGE_DESIGN=$(MERGE_WORK)/$(1)/design.json sby -f -d $(MERGE_WORK)/$(1)/$(2) merge.sby $(2) \
@@ -103,7 +143,8 @@ merge_sby = cd $(FORMAL_DIR) && MERGE_DESIGN=$(MERGE_WORK)/$(1)/design.json sby 
   $(3)_failed=$$(grep -m 1 -o 'failed assertion.*' $(MERGE_WORK)/$(1)/$(2).log | sed -E 's/ at ([^ ]*\/)?([^ /]+):([0-9]+)[^ ]*/ at \2:\3/')
 
 # The proof passes only when induction decides it and every cover is reached. A bad input passes
-# only when BMC finds the watched record leaving with other data.
+# only when BMC finds its own assertion failing: the watched record leaving with other data, an
+# eighth record of another tile sent while it waits, or a record not sent by the 29th cycle.
 MERGE_COVERS := 5
 
 merge_proved = $(call merge_sby,$(1),prove,result); \
@@ -118,25 +159,28 @@ merge_proved = $(call merge_sby,$(1),prove,result); \
   exit $$status
 
 .PHONY: formal-merge formal-merge-skid-bad formal-merge-column-bad formal-merge-out-reset
-.PHONY: formal-merge-eco formal-merge-eco-bad
+.PHONY: formal-merge-fill-bad formal-merge-request-bad
 formal-merge: $(MERGE_WORK)/proof/design.json $(FORMAL_DIR)/merge.sby
 	@$(call merge_proved,proof,merge)
 
-formal-merge-eco: $(MERGE_WORK)/eco/design.json $(FORMAL_DIR)/merge.sby
-	@$(call merge_proved,eco,merge-eco)
-
 merge_bad = $(call merge_sby,$(1),$(subst -,_,$(1)),result); \
-  if [ $$result_status = 0 ] && [ "$$result" = FAIL ] && grep -q 'failed assertion merge_check.record_equal ' \
+  if [ $$result_status = 0 ] && [ "$$result" = FAIL ] && grep -q 'failed assertion merge_check.$(3) ' \
     $(MERGE_WORK)/$(1)/$(subst -,_,$(1)).log; then verdict="fails as it must"; status=0; \
   else verdict="FAILED"; status=1; fi; \
   echo "$(2): $$verdict (SBY $${result:-no result} in $${result_seconds:-?} s$${result_failed:+, $$result_failed})"; \
   exit $$status
 
 formal-merge-skid-bad: $(MERGE_WORK)/skid-lost/design.json $(FORMAL_DIR)/merge.sby
-	@$(call merge_bad,skid-lost,merge-skid-bad)
+	@$(call merge_bad,skid-lost,merge-skid-bad,record_equal)
 
 formal-merge-column-bad: $(MERGE_WORK)/column-crossed/design.json $(FORMAL_DIR)/merge.sby
-	@$(call merge_bad,column-crossed,merge-column-bad)
+	@$(call merge_bad,column-crossed,merge-column-bad,record_equal)
+
+formal-merge-fill-bad: $(MERGE_WORK)/fill-unguarded/design.json $(FORMAL_DIR)/merge.sby
+	@$(call merge_bad,fill-unguarded,merge-fill-bad,sends_bound)
+
+formal-merge-request-bad: $(MERGE_WORK)/request-once/design.json $(FORMAL_DIR)/merge.sby
+	@$(call merge_bad,request-once,merge-request-bad,response)
 
 formal-merge-out-reset: $(MERGE_WORK)/out-reset/design.json $(FORMAL_DIR)/merge.sby
 	@$(call merge_sby,out-reset,out_reset,result); \
@@ -145,18 +189,5 @@ formal-merge-out-reset: $(MERGE_WORK)/out-reset/design.json $(FORMAL_DIR)/merge.
 	echo "merge-out-reset: $$verdict (SBY $${result:-no result} in $${result_seconds:-?} s$${result_failed:+, $$result_failed})"; \
 	exit $$status
 
-# The released RTL passes only when the proof fails in its base case, and every assertion that
-# fails is the ECO's ready check.
-formal-merge-eco-bad: $(MERGE_WORK)/ready-release/design.json $(FORMAL_DIR)/merge.sby
-	@$(call merge_sby,ready-release,ready_release,result); \
-	failed=$$(grep -c 'basecase: .*Assert failed in merge_check: ' $(MERGE_WORK)/ready-release/ready_release.log); \
-	others=$$(grep 'basecase: .*Assert failed in merge_check: ' $(MERGE_WORK)/ready-release/ready_release.log \
-	  | grep -c -v -E 'g_count\[[0-7]\]\.ready_in_reset$$'); \
-	if [ $$result_status = 0 ] && [ "$$result" = FAIL ] && [ $$failed -gt 0 ] && [ $$others = 0 ]; then \
-	  verdict="fails as it must"; status=0; else verdict="FAILED"; status=1; fi; \
-	echo "merge-eco-bad: $$verdict (SBY $${result:-no result} in $${result_seconds:-?} s$${result_failed:+, $$result_failed}," \
-	  "$$failed failed assertions, $$others of other checks)"; \
-	exit $$status
-
 formal: formal-merge formal-merge-skid-bad formal-merge-column-bad formal-merge-out-reset
-formal: formal-merge-eco formal-merge-eco-bad
+formal: formal-merge-fill-bad formal-merge-request-bad
