@@ -620,10 +620,13 @@ The own segments hold about 400 registers each. A full load of the longest
 chain takes about 18 us at 200 MHz.
 
 The clock gates are listed below. Every gate takes ``scan_en`` as its test
-enable. The enable of the tile's root gate and of every gate at the top is ORed
-with the domain reset, so that the registers behind a closed gate see the
-synchronous reset. The tile's word and entry gates are not, because the ring
-words and the entries are not reset and hold while reset is asserted.
+enable. The enable of the tile's root gate and of every gate at the top whose
+registers are reset is ORed with the domain reset, so that the registers behind
+a closed gate see the synchronous reset. The tile's word and entry gates are
+not, because the ring words and the entries are not reset and hold while reset
+is asserted, and neither are the top's gates of the fill slot's tags, the
+feeders' row fields and the configuration's pending and frame registers, which
+are not reset either.
 
 =========================  ======  =================================  ====================
 Gate                       Count   Clocks                             Enable
@@ -636,9 +639,16 @@ tile word index            15      word ``w`` of the nine rings,      index at `
 tile queue entry           16      the entry, behind the root gate    write into the entry
 ``s_axis`` buffer entry    2       the entry                          beat taken into it
 fill slot                  1       pixels of the fill slot            beat written
+fill slot tags             2       tags taken with a row's first      first or last beat
+                                   beat, and with its last beat       written
 read slot                  1       pixels, tags and configuration     row copied in
                                    of the read slot
 feeder                     8       feeder registers                   beat loaded
+feeder row fields          8       the row's fields towards the tile  beat loaded at a row
+                                                                      boundary
+configuration              3       pending fields, shadow, frame      packet's field beat,
+                                   copy                               packet accepted, frame
+                                                                      start
 record column              4       the group's registers, the relay   record offered or
                                    entry and waiting slot gates       held, in the group
 relay entry                16      the entry, behind the column gate  record taken into it
@@ -651,7 +661,7 @@ skid                       1       the skid register, behind the      record sen
                                    east gate
 =========================  ======  =================================  ====================
 
-The top has 43 gates and a tile 32. Both have gates in two levels. In the tile, ``tile_ctrl``,
+The top has 56 gates and a tile 32. Both have gates in two levels. In the tile, ``tile_ctrl``,
 the ring index, the queue pointers and the queue's output register stay on the
 ungated clock. The tile's root gate sits beside its clock pin, near the root of
 the tree, and the word and entry gates sit behind it, so that an idle tile
@@ -839,8 +849,12 @@ At full load the sign-off's power figure (typical corner, activity of the
 sustained run) must be at most 4.82 mW for a tile and 41.9 mW for the block,
 and the project's power check must read at most 42.7 mW for the block. These
 are about 30% below the figures of the tile with shifting lines and ungated
-queue entries (7.07, 59.9 and 61.0 mW). The top's own part, about 3.3 mW, does
-not change, so eight tiles at 4.82 mW give the block's limit.
+queue entries (7.07, 59.9 and 61.0 mW). The block's limit counts eight tiles
+at 4.82 mW and about 3.3 mW for the top's own cells. Over the steady window the
+top's own cells draw more than that, so the block meets its limit only with the
+tiles below theirs. The registers of the top that hold still while a frame
+streams (the configuration, the feeders' row fields and the fill slot's tags)
+are therefore clocked only when they load.
 
 Port budget reference
 ---------------------

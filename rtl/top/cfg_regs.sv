@@ -4,6 +4,7 @@ module cfg_regs #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  config_valid,
   input  logic                  config_first,
@@ -31,6 +32,9 @@ module cfg_regs #(
   logic [4:0]            shadow_min_width;
   logic [3:0]            shadow_pass_count;
   logic [TILES-1:0][6:0] shadow_offset;
+  logic                  pending_clk;
+  logic                  shadow_clk;
+  logic                  frame_clk;
 
   // packet check
   assign index = config_first ? 2'd0 : beat;
@@ -55,22 +59,43 @@ module cfg_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (config_valid && index == 2'd1) begin
-      pending_min_width <= config_data[4:0];
-      pending_pass_count <= config_data[11:8];
-    end
+  // The configuration's registers hold still while a frame streams: each group is clocked only
+  // when it loads, the shadow also in reset.
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (config_valid & (index == 2'd1)),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_min_width <= config_data[4:0];
+    pending_pass_count <= config_data[11:8];
   end
 
   // shadow configuration
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shadow_clk) begin
     if (!rst_n) begin
       shadow_min_width <= 5'd4;
       shadow_pass_count <= 4'(STAGES);
       for (int k = 0; k < TILES; k++) begin
         shadow_offset[k] <= 7'(16 * k);
       end
-    end else if (load) begin
+    end else begin
       shadow_min_width <= pending_min_width;
       shadow_pass_count <= pending_pass_count;
       for (int k = 0; k < TILES; k++) begin
@@ -80,12 +105,10 @@ module cfg_regs #(
   end
 
   // configuration of the frame that is being filled
-  always_ff @(posedge clk) begin
-    if (frame_start) begin
-      frame_min_width <= shadow_min_width;
-      frame_pass_count <= shadow_pass_count;
-      frame_offset <= shadow_offset;
-    end
+  always_ff @(posedge frame_clk) begin
+    frame_min_width <= shadow_min_width;
+    frame_pass_count <= shadow_pass_count;
+    frame_offset <= shadow_offset;
   end
 
 endmodule

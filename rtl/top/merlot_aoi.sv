@@ -112,6 +112,7 @@ module merlot_aoi (
   ) u_cfg_regs (
     .clk             (clk),
     .rst_n           (domain_rst_n),
+    .scan_en         (scan_en),
     .config_valid    (config_valid),
     .config_first    (config_first),
     .config_last     (config_last),

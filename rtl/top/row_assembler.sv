@@ -55,6 +55,8 @@ module row_assembler #(
   logic                  fill_sof;
   logic                  fill_pre_flush;
   logic                  fill_post_flush;
+  logic                  first_clk;
+  logic                  last_clk;
   logic [7:0]            fill_pre_short_rows;
   logic [7:0]            fill_pre_long_rows;
   logic [7:0]            fill_post_short_rows;
@@ -121,19 +123,32 @@ module row_assembler #(
     end
   end
 
-  // fill slot tags
-  always_ff @(posedge clk) begin
-    if (write && beat_first) begin
-      fill_sof <= row_sof;
-      fill_pre_flush <= row_truncates;
-      fill_post_flush <= row_eof;
-      fill_pre_short_rows <= ended_short_rows;
-      fill_pre_long_rows <= ended_long_rows;
-    end
-    if (write && beat_last) begin
-      fill_post_short_rows <= frame_short_rows;
-      fill_post_long_rows <= frame_long_rows;
-    end
+  // fill slot tags, taken with a row's first and last beats, clocked only then
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (write & beat_first),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (write & beat_last),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    fill_sof <= row_sof;
+    fill_pre_flush <= row_truncates;
+    fill_post_flush <= row_eof;
+    fill_pre_short_rows <= ended_short_rows;
+    fill_pre_long_rows <= ended_long_rows;
+  end
+
+  always_ff @(posedge last_clk) begin
+    fill_post_short_rows <= frame_short_rows;
+    fill_post_long_rows <= frame_long_rows;
   end
 
   // fill slot, a beat shifts in at the top

@@ -44,6 +44,7 @@ module strip_feeder #(
   localparam int FLUSH_ROWS = STAGES + 3;
 
   logic          gated_clk;
+  logic          row_clk;
   logic [4:0]    beat;
   logic          boundary;
   logic          row_end;
@@ -178,24 +179,34 @@ module strip_feeder #(
     end
   end
 
-  // beat register toward the tile, row fields held from beat 0, all stored inverted so the
-  // inverted-output flip-flops drive the tile pins directly
+  // beat register toward the tile, stored inverted so the inverted-output flip-flops drive the
+  // tile pins directly
   always_ff @(posedge gated_clk) begin
     pixels_n <= ~pixels;
     position <= next_select;
     position_terms <= next_terms;
-    if (boundary) begin
-      row_flush <= ~start_image;
-      sof_n <= ~(start_image & read_sof);
-      eof_n <= ~(start_pre | start_post);
-      flush_n <= start_image;
-      trunc_n <= ~start_pre;
-      short_rows_n <= ~(start_pre ? read_pre_short_rows : read_post_short_rows);
-      long_rows_n <= ~(start_pre ? read_pre_long_rows : read_post_long_rows);
-      min_width_n <= ~read_min_width;
-      pass_count_n <= ~read_pass_count;
-      offset_n <= ~read_offset;
-    end
+  end
+
+  // the row fields change only with a beat loaded at a row boundary, and are held from beat 0 on,
+  // so their registers are clocked only then
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      ((load | ~rst_n) & boundary),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_flush <= ~start_image;
+    sof_n <= ~(start_image & read_sof);
+    eof_n <= ~(start_pre | start_post);
+    flush_n <= start_image;
+    trunc_n <= ~start_pre;
+    short_rows_n <= ~(start_pre ? read_pre_short_rows : read_post_short_rows);
+    long_rows_n <= ~(start_pre ? read_pre_long_rows : read_post_long_rows);
+    min_width_n <= ~read_min_width;
+    pass_count_n <= ~read_pass_count;
+    offset_n <= ~read_offset;
   end
 
   assign strip_pixels = ~pixels_n;
