@@ -42,12 +42,19 @@ IMPLICATION := s/^( *)([a-z_]+) \|-> (.*)\);$$/\1!\2 || (\3));/
 SLANG := yosys -q
 FLATTEN := proc; dffunmap; opt_clean
 
+# The classifier's reference takes the staircase plane term that release 1.8 added, so that its
+# proofs compare the storage of the two releases and not that deliberate change of the function.
+PLANE_TERM := s/| (ring\[7] \& ring\[8] \& ring\[1]));/| (ring[7] \& ring[8] \& ring[1]) | (ring == 8'b1101_1000) \
+  | (ring == 8'b1000_1101) | (ring == 8'b0110_0011) | (ring == 8'b0011_0110));/
+
 $(RELEASE_WORK)/reference/%.sv: $(FORMAL_DIR)/formal.mk
 	mkdir -p $(@D)
 	git -C $(ROOT) show $(RELEASE_COMMIT):rtl/$(if $(filter clock_gate,$*),lib,tile)/$*.sv > $@.git
 	sed -E -e '$(RELEASE_RENAME)' -e '$(IMPLICATION)' $@.git > $@.tmp
+	$(if $(filter skel_classify,$*),sed -i "$(PLANE_TERM)" $@.tmp)
 	grep -q '^module $*_reference ' $@.tmp
 	! grep -q -e '|->' $@.tmp
+	test $$(grep -c "ring == 8'b1101_1000" $@.tmp) -eq $(if $(filter skel_classify,$*),1,0)
 	mv $@.tmp $@
 
 $(RELEASE_WORK)/current/%.sv: $(ROOT)/rtl/tile/%.sv $(FORMAL_DIR)/formal.mk
@@ -475,8 +482,13 @@ $(TOP_WORK)/swapped/design.json $(TOP_WORK)/swapped-1.4/design.json: $(call tree
 # plain flip-flops only, so the enables go back into multiplexers, and its second step is each
 # register's next state. The trees' kept nodes are left out of the name matching, because a
 # gated subtree that is not indexed rests where release 1.3's subtree follows the index. Only the
-# group chosen at the root must be equal.
-TOP_EQUIV := read_json design.json; dffunmap; expose -evert t:thin_tile t:record_merge t:record_merge_reference; \
+# group chosen at the root must be equal. scan_en is held low in both tops: with it high every
+# gate is open and the scan flip-flops take the chain, not the next state that the RTL gives, and
+# release 1.8's gates of registers that load only at a row boundary or on a configuration packet
+# would then let them load the RTL's next state where the earlier tops held theirs. The scan
+# chains are checked by the own scan shift check.
+TOP_EQUIV := read_json design.json; dffunmap; cd merlot_aoi; connect -set scan_en 1'b0; \
+  cd merlot_aoi_reference; connect -set scan_en 1'b0; cd; expose -evert t:thin_tile t:record_merge t:record_merge_reference; \
   select -assert-none t:thin_tile t:record_merge t:record_merge_reference; \
   rename -hide w:*.u_select.tree; equiv_make merlot_aoi_reference merlot_aoi equiv; hierarchy -top equiv; write_json points.json; \
   equiv_simple -seq 2; equiv_status -assert

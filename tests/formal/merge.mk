@@ -29,7 +29,7 @@
 # equal copies is needed. The column gate drives the entry and slot gates, and ungate.py gives a
 # flip-flop behind both gates the two enables together.
 MERGE_WORK := $(FORMAL_WORK)/merge
-MERGE_TASKS := proof skid-lost column-crossed out-reset fill-unguarded request-once
+MERGE_TASKS := proof skid-lost column-crossed out-reset fill-unguarded request-once exposed-stuck
 MERGE_MODELS := $(ROOT)/rtl/lib/clock_gate.sv $(ROOT)/tests/models/icg.sv
 
 # task: record_merge, record_column, INVARIANTS, assertion kept, READY_ALTERNATES
@@ -38,6 +38,7 @@ merge_skid-lost := $(MERGE_WORK)/skid-lost/record_merge.sv $(ROOT)/rtl/top/recor
 merge_column-crossed := $(ROOT)/rtl/top/record_merge.sv $(MERGE_WORK)/column-crossed/record_column.sv 0 all 0
 merge_out-reset := $(MERGE_WORK)/out-reset/record_merge.sv $(ROOT)/rtl/top/record_column.sv 1 all 0
 merge_fill-unguarded := $(MERGE_WORK)/fill-unguarded/record_merge.sv $(ROOT)/rtl/top/record_column.sv 0 sends_bound 0
+merge_exposed-stuck := $(MERGE_WORK)/exposed-stuck/record_merge.sv $(ROOT)/rtl/top/record_column.sv 0 sends_bound 0
 merge_request-once := $(ROOT)/rtl/top/record_merge.sv $(MERGE_WORK)/request-once/record_column.sv 0 response 1
 merge_field = $(word $(2),$(merge_$(1)))
 
@@ -99,6 +100,20 @@ $(MERGE_WORK)/fill-unguarded/record_merge.sv: $(ROOT)/rtl/top/record_merge.sv $(
 	test $$(diff $< $@.tmp | grep -c '^[<>] ') -eq 4
 	mv $@.tmp $@
 
+# Survivor 6 of sign-off's mutant draw on release 1.8's top: the comparison of the output
+# register's tile stuck at 0 in exposed, so that a slot fills whatever tile the output register
+# holds, while the grants still stop for a fill request. No bench case kills it; the bound on
+# records sent must fail on it.
+FILL_EXPOSED_STUCK := assign exposed[i] = out_valid \& 1'b0;
+
+$(MERGE_WORK)/exposed-stuck/record_merge.sv: $(ROOT)/rtl/top/record_merge.sv $(FORMAL_DIR)/merge.mk
+	mkdir -p $(@D)
+	test $$(grep -c -F "$(FILL_EXPOSED)" $<) -eq 1
+	sed -e "s/$(subst [,\[,$(FILL_EXPOSED))/$(FILL_EXPOSED_STUCK)/" $< > $@.tmp
+	test $$(grep -c -F "assign exposed[i] = out_valid & 1'b0;" $@.tmp) -eq 1
+	test $$(diff $< $@.tmp | grep -c '^[<>] ') -eq 2
+	mv $@.tmp $@
+
 # The fill request raised for one cycle only. It falls while the skid register still holds tile
 # t + 1's record, so tile t + 1 streaming alone with m_axis_tready low in every second cycle keeps
 # tile t's record out of its slot, and the response bound fails. Its design keeps that bound as
@@ -122,7 +137,7 @@ merge_kept = $(if $(filter-out all,$(1)),select -assert-count 1 merge_check/c:$(
 
 MERGE_COPIES := $(MERGE_WORK)/skid-lost/record_merge.sv $(MERGE_WORK)/column-crossed/record_column.sv \
   $(MERGE_WORK)/out-reset/record_merge.sv $(MERGE_WORK)/fill-unguarded/record_merge.sv \
-  $(MERGE_WORK)/request-once/record_column.sv
+  $(MERGE_WORK)/request-once/record_column.sv $(MERGE_WORK)/exposed-stuck/record_merge.sv
 
 $(foreach task,$(MERGE_TASKS),$(MERGE_WORK)/$(task)/design.json): $(MERGE_WORK)/%/design.json: $(MERGE_MODELS) \
   $(ROOT)/rtl/top/record_merge.sv $(ROOT)/rtl/top/record_column.sv $(MERGE_COPIES) \
@@ -159,7 +174,7 @@ merge_proved = $(call merge_sby,$(1),prove,result); \
   exit $$status
 
 .PHONY: formal-merge formal-merge-skid-bad formal-merge-column-bad formal-merge-out-reset
-.PHONY: formal-merge-fill-bad formal-merge-request-bad
+.PHONY: formal-merge-fill-bad formal-merge-request-bad formal-merge-exposed-bad
 formal-merge: $(MERGE_WORK)/proof/design.json $(FORMAL_DIR)/merge.sby
 	@$(call merge_proved,proof,merge)
 
@@ -182,6 +197,9 @@ formal-merge-fill-bad: $(MERGE_WORK)/fill-unguarded/design.json $(FORMAL_DIR)/me
 formal-merge-request-bad: $(MERGE_WORK)/request-once/design.json $(FORMAL_DIR)/merge.sby
 	@$(call merge_bad,request-once,merge-request-bad,response)
 
+formal-merge-exposed-bad: $(MERGE_WORK)/exposed-stuck/design.json $(FORMAL_DIR)/merge.sby
+	@$(call merge_bad,exposed-stuck,merge-exposed-bad,sends_bound)
+
 formal-merge-out-reset: $(MERGE_WORK)/out-reset/design.json $(FORMAL_DIR)/merge.sby
 	@$(call merge_sby,out-reset,out_reset,result); \
 	if [ $$result_status = 0 ] && [ "$$result" = PASS ]; then verdict="proved"; status=0; \
@@ -190,4 +208,4 @@ formal-merge-out-reset: $(MERGE_WORK)/out-reset/design.json $(FORMAL_DIR)/merge.
 	exit $$status
 
 formal: formal-merge formal-merge-skid-bad formal-merge-column-bad formal-merge-out-reset
-formal: formal-merge-fill-bad formal-merge-request-bad
+formal: formal-merge-fill-bad formal-merge-request-bad formal-merge-exposed-bad
