@@ -447,7 +447,8 @@ handoff-ir: handoff-inputs
 	  --sources $(ROOT)/signoff/merlot_aoi_bumps.toml --block-power $(HANDOFF_SESSIONS)/merlot_aoi_full.power \
 	  --reference '$(HANDOFF_TILE)' --scale $(HANDOFF_IR_SCALE) --out $(HANDOFF_DIR)/ir
 
-# every VDD point of the tile 16 mV lower, and a power report without its clock row
+# every VDD point of the tile 16 mV lower, a power report without its clock row, and a full-load report
+# whose activity is not the bench's steady window (the idle run's)
 .PHONY: handoff-ir-bad handoff-power-bad
 handoff-ir-bad: handoff-inputs
 	rm -rf $(OWN_B_BAD)/handoff_ir && mkdir -p $(OWN_B_BAD)/handoff_ir
@@ -480,6 +481,11 @@ handoff-power-bad: handoff-inputs
 	  --bench-log $(HANDOFF_LOG.full) --liberty $(firstword $(call own_b_libs,TT)) \
 	  --sdc flow/constraints/thin_tile_func.sdc --runs $(OWN_B_SIGNOFF) --period-ns $(POWER_PERIOD_NS) \
 	  --scope "the tile alone" --output $(OWN_B_BAD)/handoff_power/thin_tile_full.txt,power_handoff)
+	$(call own_b_must_fail,python3 $(OWN_B_DIR)/power_handoff.py --level thin_tile --load full \
+	  --report $(HANDOFF_SESSIONS)/thin_tile_full.power --saif $(HANDOFF_SAIF.idle) \
+	  --bench-log $(HANDOFF_LOG.full) --liberty $(firstword $(call own_b_libs,TT)) \
+	  --sdc flow/constraints/thin_tile_func.sdc --runs $(OWN_B_SIGNOFF) --period-ns $(POWER_PERIOD_NS) \
+	  --scope "the tile alone" --output $(OWN_B_BAD)/handoff_power/thin_tile_window.txt,power_handoff)
 
 # worst setup paths into each feeder's beat registers, flat at SS, on the sign-off runs' netlists and parasitics
 FEEDER_PATHS_OUT ?= $(OWN_B_BUILD)/feeder_paths.txt

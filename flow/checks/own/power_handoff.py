@@ -104,8 +104,17 @@ if not re.search(r"^BENCH PASS", bench, re.M):
 test = re.search(r"^case (\S+):", bench, re.M)
 test = test[1] if test else ("workload" if arguments.load == "full" else "idle")
 figures = dict(re.findall(r"^FIGURE (\S+) (\S+)", bench, re.M))
-start = float(figures.get("idle_from_ns", 0.0)) if arguments.load == "idle" else 0.0
 duration = read_duration(arguments.saif)
+if arguments.load == "idle":
+    start = float(figures.get("idle_from_ns", 0.0))
+else:
+    # the full-load activity is the sustained run's steady window, which the bench prints
+    if "workload_from_ns" not in figures or "workload_to_ns" not in figures:
+        fail(f"{arguments.bench_log}: the bench printed no steady window")
+    start = float(figures["workload_from_ns"])
+    if abs(float(figures["workload_to_ns"]) - start - duration) > arguments.period_ns / 2:
+        fail(f"{arguments.saif}: {duration:.3f} ns of activity, not the bench's window of "
+             f"{float(figures['workload_to_ns']) - start:.3f} ns")
 voltage, temperature = read_corner(arguments.liberty)
 annotated, unannotated = read_annotation(arguments.report.with_name(arguments.report.name + ".annotation"))
 groups, instances = read_power(arguments.report)
@@ -116,7 +125,7 @@ if cells <= 0:
 window = (f"{start:.3f} to {start + duration:.3f} ns, {duration / arguments.period_ns:.0f} cycles of "
           f"{arguments.period_ns:g} ns")
 if arguments.load == "full":
-    window += ", the whole run from reset through the frame and its flush"
+    window += ", the sustained run's steady window, in which every tile advances"
 else:
     window += ", from the end of reset to the end of the run, clock running and no image streaming"
 
