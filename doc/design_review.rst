@@ -22,6 +22,8 @@ sign-off), MR-1 and MR-2 those found in the plan of release 1.6 (the
 records narrowed by tile column, and a clean sign-off), and SP-1 to SP-4 those
 found in the plan of release 1.7 (spare cells at both levels) and its
 metal-only ECO, release 1.7.1 (the relays' ready held low in reset).
+MR-3, CL-1 and PW-1 are faults found in release 1.7.1, each with its failing
+case, which release 1.8 fixes in one new layout of both levels.
 The bench runs
 named below are runs of the top-level testbench against the reference model.
 The last column says whether the covering checks have been run. Every bench run
@@ -734,3 +736,59 @@ passes at the time of writing.
        second placement; its bad inputs, a layout of each level with one
        group removed (``make own-spares-bad``)
      - run, passes
+   * - MR-3
+     - All tiles backlogged, ``m_axis_tready`` low 10 cycles in 25. The output
+       register holds tile 1's record while tile 2's record is granted into
+       the skid register and tile 2's slot refills in the same cycle. The
+       refilled record then waits while tile 1's record, the skid's and one
+       each of tiles 3 to 1 are sent, 8 of other tiles. With tile 2's slot
+       empty, a slot that fills behind a stalled record and a skid record of
+       two other tiles sees 8 as well. The merge's assertion and its proof
+       counted grants, so neither saw it.
+     - high
+     - A slot fills only where the records of other tiles sent while its
+       record waits stay at 7: behind an empty output register or one of its
+       own tile, and not while the output register holds another tile's
+       record and its own tile or tile t + 1 is granted, or the skid register
+       holds a record of either. A slot held by tile t + 1's grant asks for
+       a cycle without grants. The assertions count records sent.
+     - bench cases merge_backlog and merge_light (each fails on the previous
+       fill under the new assertions), backlog, merge_stall; the merge proof
+       of the bound on records sent and of the response bound, and its bad
+       inputs with the previous fill and with a one-cycle fill request;
+       ``make merge-stress``
+     - run, passes (clean run of 1e1a87f, runs signoff-54 and signoff-55, and
+       ``make formal``; run record Release 1.8)
+   * - CL-1
+     - A conductor at 45 degrees, 2 * pass_count + 2 pixels wide (16 pixels a
+       row at pass count 7), keeps a core of two pixels in each row, a
+       staircase with no 2 x 2 square. The classifier took plane only from
+       such squares, so each row gave a narrow record of width 14.
+     - medium
+     - The inner pixels of the staircase, with exactly the four skeleton
+       neighbours NW W S SE, E N NW SE, E NE SW S or NE N W SW, are plane in
+       the interface, the model and the RTL. A line one pixel wide has no
+       such pixel.
+     - bench case diagonal at pass counts 7 and 3, both directions (fails on
+       the previous classifier); the model's sweep over slopes, widths and
+       pass counts; of the other cases only random and tile_pass_change
+       change, regenerated from the model
+     - run, passes (clean run of 1e1a87f, runs signoff-54 and signoff-55, and
+       ``make formal``; run record Release 1.8)
+   * - PW-1
+     - Sign-off's power and the drop computed from it were the average of the
+       whole workload run, its fill, flush and tail included, and not of the
+       sustained window in which every tile advances. Estimated over that
+       window, the block draws about 39 mW, and the top's drop would exceed
+       its 1.0% share.
+     - medium
+     - Sign-off's [power] window and the project's power check take the
+       window that the testbench prints, at both levels. The power goals are
+       the specification's, on that window. Over it the top's own cells drew
+       5.0 mW and the block missed 41.9 mW, so the top's registers that hold
+       still while a frame streams are clocked only when they load.
+     - sign-off's power and ir checks at both levels, own checks power_ratio
+       and ir_maps, ``make handoff``'s IR maps and power reports; the
+       window check's bad input (a window 889 ps longer)
+     - run, passes (clean run of 1e1a87f, runs signoff-54 and signoff-55, and
+       ``make formal``; run record Release 1.8)

@@ -129,17 +129,17 @@ number of inversions delivers the complement of what was shifted in.
 =========  ============  ===========  =============  ===================
 Chain      Tile chains   Own segment  Length         Output
 =========  ============  ===========  =============  ===================
-0, 1, 2    4 x 800       387          3,587          inverted
-3          4 x 800       386          3,586          not inverted
-4, 5, 6    4 x 800       387          3,587          inverted
-7          4 x 800       386          3,586          not inverted
+0 to 3     4 x 801       411          3,615          inverted
+4 to 7     4 x 801       410          3,614          not inverted
 =========  ============  ===========  =============  ===================
 
-Each tile chain holds 800 flip-flops and does not invert. A full load of the
-block takes 3,587 cycles, 17.9 us at 200 MHz. The lengths, the order and the
-polarity are those found by the project's scan shift check (``make
-own-scan``), which traces and simulates every chain of both levels' final
-netlists.
+Each tile chain holds 801 flip-flops and inverts, so a tile's four chains
+together do not. A full load of the block takes 3,615 cycles, 18.1 us at 200
+MHz. The 16 spare flip-flops of each tile and the 28 of the top are on no
+chain. The lengths, the order and the polarity are those of release 1.8,
+found by the project's scan shift check (``make own-scan``), which traces and
+simulates every chain of both levels' final netlists (clean run of commit
+1e1a87f).
 
 Port budgets
 ------------
@@ -675,6 +675,52 @@ scan chains                 unchanged
 
 An integrator who kept release 1.7's block needs the block's GDS, netlist,
 DEF, SPEF and Liberty again. The masks below M1's wires do not change.
+
+Release 1.8
+-----------
+
+Release 1.8 is a new layout of both levels. Three changes reach the ports:
+
+- Under backpressure the block interleaves the tiles' records differently.
+  A tile's waiting slot now fills only where at most 7 records of other
+  tiles can be sent while its record waits, and a slot held back asks for a
+  cycle in which no tile is granted. Records of one tile still leave in
+  order, unchanged, and while a record waits at most 7 records of other
+  tiles are sent, with or without backpressure (Interface, Output stream).
+  With ``m_axis_tready`` high the rate is unchanged: a lone tile sends every
+  cycle, and two or more lose no cycle. A testbench that compares each
+  tile's records sees no difference from release 1.7.1; one that compares
+  the interleaving cycle by cycle under backpressure does.
+- A conductor at 45 degrees, 2 * pass_count + 2 pixels wide, now gives plane
+  records where release 1.7.1 gave narrow records of width 2 * pass_count
+  (Interface, Classification). Other inputs give the same records.
+- Each relay holds ``rec_ready`` low while the domain reset is asserted, as
+  release 1.7.1's ECO did; it is now in the RTL.
+
+==========================  ==================================================
+View                        Release 1.8 against release 1.7.1
+==========================  ==================================================
+tile GDS, netlist, DEF,     new: the classifier's plane term, new placement
+SPEF, Liberty, LEF          and routing; the LEF was not compared
+block GDS, netlist, DEF,    new: the merge's fill rule, the still registers'
+SPEF, Liberty               13 clock gates, new placement and routing
+block LEF                   pins and outline unchanged
+SDC of both levels          unchanged but for the header's commit
+power and IR maps           new, over the sustained run's steady window
+scan chains                 tile chains of 801 registers, unchanged; top
+                            chains of 3,615 or 3,614 (3,614 or 3,613 in
+                            release 1.7.1), with the 8 fill request
+                            registers
+==========================  ==================================================
+
+An integrator who kept release 1.7.1 needs every view of both levels again
+and new test patterns. Pins, outline, supply straps above M6 and port
+budgets are the same. Power is now given over the sustained run's steady
+window, from 279.8 to 848.8 ns of the run, in which every tile advances: at
+the typical corner sign-off reads 41.63 mW for the block and 4.668 mW for a
+tile (release 1.7.1, over the whole run with its fill, flush and tail:
+31.09 and 3.38 mW). The project's power check, which simulates every tile with its own activity, reads 43.05 mW at full load and 3.45 mW idle, 8.0% of the full load (32.79 and 3.63 mW in release 1.7.1, over the whole run). The static drop at peak is VDD
+0.69% and VSS 0.77% at the top and 0.53% in a tile; at 1.25 times peak, both levels added (``make handoff``), it is 1.58% on VDD and 1.70% on VSS of 0.7 V (1.23% and 1.53% in release 1.7.1, over the whole run).
 
 Not signed off
 --------------

@@ -7,6 +7,88 @@ section here gives a release's status as it was recorded and its figures
 against the release before it, and the run record of the same name gives its
 runs in full.
 
+Release 1.8
+-----------
+
+Release 1.8 is commit 1e1a87f, a new layout of both levels that mends three
+faults of release 1.7.1 (design review, rows MR-3, CL-1 and PW-1):
+
+- The record merge sent up to 8 records of other tiles while a record waited
+  in its slot under backpressure. A slot now fills only where at most 7 can
+  still be sent, and a slot held back raises a fill request, held until it
+  fills, which stops the grants for a cycle. The merge proof shows the bound
+  of 7 records sent and a response bound of 29 ready cycles, exact by its
+  cover; the first form of the request, raised for one cycle, starved a
+  record, which the proof's response bound found (commit a97993b mends it).
+- A conductor at 45 degrees, 2 * pass_count + 2 pixels wide, gave narrow
+  records. The inner pixels of the two-pixel staircase that it leaves are
+  plane now, in the interface, the model and the RTL.
+- Sign-off's power, drop and maps were of the whole sustained run. They are
+  of its steady window now, at both levels, and so is the project's power
+  check. Over the window the block drew 42.3 to 42.6 mW against the
+  specification's 41.9 mW, since the top's own cells draw 5.0 mW there. The
+  top's registers that hold still while a frame streams (the feeders' row
+  fields, the configuration and the fill slot's tags, 470 registers) are
+  clocked only when they load, behind 13 new gates, and the block draws
+  41.63 mW.
+
+Release 1.7.1's metal ECO, each relay's ``rec_ready`` low in reset, is part
+of the RTL. ``make signoff`` builds no ECO any more; release 1.7.1's scripts,
+patch and configuration stay in ``eco/`` and run at commit 61e1666.
+
+From a clean checkout of commit 1e1a87f with an empty build folder, ``make
+signoff`` gives ``SIGNOFF PASS`` for ``thin_tile`` (27 passed) and
+``merlot_aoi`` (29 passed), runs signoff-54 and signoff-55, with every goal
+met and the pending list empty. ``signoff run --release`` passes at both levels. Two of the project's own
+checks fail, and ``make signoff`` exits 1: the top's first global route
+leaves 1 track over on M4 on one gcell edge (none on a second placement,
+trial t22-3), and the project's full-load figure, which simulates every tile
+with its own activity, reads 43.05 mW against the specification's 42.7 mW.
+Both stand in ``signoff/pending``. The run record Release 1.8
+gives the faults, the mends, the trials and the figures.
+
+A clean build of a97993b, before the gates (runs signoff-52 and signoff-53),
+signed off the tile but not the top: its power was 42.445 mW and its setup
++30.1 ps, against the goals of 41.9 mW and +30.7 ps.
+
+Release 1.8's figures come from its clean run (signoff-54 and signoff-55 and
+the own checks of ``make signoff``), release 1.7's and 1.7.1's from the clean
+run of 61e1666 (signoff-49 to signoff-51). Power up to release 1.7.1 was the
+average of the whole sustained run; from release 1.8 it is that of the
+steady window, so the two columns' power figures are not alike.
+
+========================================  ====================  ====================
+Figure                                    Release 1.7.1         Release 1.8
+========================================  ====================  ====================
+block power, sign-off                     31.09 mW (whole run,  41.63 mW (window,
+                                          goal 31.4 mW)         goal 41.9 mW; 41.59
+                                                                on a second
+                                                                placement)
+block full load, own check                32.79 mW (whole run,  43.05 mW (window, bar
+                                          bar 33.1 mW)          42.7 mW; missed)
+block idle (3.81 mW), share of full load  3.634 mW, 11.1%       3.446 mW, 8.0%
+tile power, sign-off                      3.38 mW (whole run)   4.668 mW (window,
+                                                                goal 4.82 mW)
+top's own cells, sign-off                 about 4.1 mW (whole   4.29 mW (window)
+                                          run)
+first global route of the top, overflow   0 tracks (0)          1 track on M4 (0)
+top setup at SS, hold at FF               +34.1 ps, +12.4 ps    +44.2 ps, +10.0 ps
+                                                                (+36.1 ps, +14.2 ps)
+tile setup at SS, hold at FF              +24.9 ps, +15.0 ps    +11.2 ps, +17.5 ps
+flat timing, setup SS, hold FF            +24.9 ps, +12.4 ps    +26.6 ps, +10.0 ps
+clock skew across the hierarchy (make     62.2 ps, 44.8 ps      54.1 ps, 36.7 ps
+clock-skew, SS, FF)
+IR drop at peak, top, VDD, VSS            0.63%, 0.86%          0.69%, 0.77% (0.78%,
+                                          (whole run)           0.61%)
+static drop at 1.25 x peak, VDD, VSS      1.23%, 1.53%          1.58%, 1.70%
+top cells after synthesis, layout         11,790, 19,584        11,345, 18,794
+top registers, clock gates                3,276, 43             3,284, 56
+top's scan chains                         3,614 or 3,613        3,615 or 3,614
+========================================  ====================  ====================
+
+Figures in parentheses come from the second placement of the same netlist
+(trial t22-3, global placement's seed 2), which is not the release.
+
 Release 1.7.1
 -------------
 
@@ -543,40 +625,34 @@ Open items
 The README lists each open item and known weakness in one line. Each is given
 here with its cause and the runs behind it.
 
-- The first global route of the top has no overflow on the release's
-  layout and on a placement drawn with another seed (trials t17-16 and
-  t17-17). Six flows tried for release 1.7, with the spares and the rebuilt
-  reset tree, left 1 or 2 tracks on one of their placements, each time in
-  another gcell of the spine's middle rows at x = 117 to 152 um, until the
-  placement density went from 0.50 to 0.45. The margin is that of two
-  placements, not a count of free tracks.
-- The top's goals hold with +34.1 and +57.0 ps of setup (goal +30.7 ps),
-  31.09 and 31.10 mW (goal 31.4 mW), and 3.634 and 3.673 mW idle (bar 3.81
-  mW) on the two placements. The release's own placement keeps 3.4 ps above
-  the setup goal, on the path from a tile's ``strip_ready`` into the read
-  slot's gate.
-- The spares' reach at the top is 14.50 um on the release and 14.36 um on
-  the second placement, against 15 um. Legalization moves spares by up to
-  about 2 um from their grid points, and one flow's flip-flop spare came to
-  15.09 um (t17-5) before the rows were made to alternate.
+- The top's first global route leaves 1 track over on M4 on the release's
+  placement, on one gcell edge at x = 95.2 um in the spine's middle rows,
+  where the router still finds free tracks; detailed routing ends without a
+  violation, and a second placement (trial t22-3) has none. The tightest
+  gcells of the middle rows read 99 to 105% of what detailed routing can
+  fill on every layout of release 1.8's RTL and of a97993b's, so a change of
+  placement moves the edge. One attempt, one stack in five on VSS (t22-2),
+  left 1 track in another gcell and cost 19.7 ps of setup. The own check
+  grt_overflow fails, and the item stands in ``signoff/pending``.
+- The project's power check reads 43.05 mW at full load against the
+  specification's 42.7 mW. It simulates every tile with its own activity,
+  where sign-off counts each at tile 0's figure (41.63 mW against 41.9 mW).
+  The 1.42 mW between them was not split by tile; in release 1.0's run the
+  inner tiles drew 3% more than tile 0. The gates of the top's still
+  registers are the one attempt made.
+- The top's goals hold with +44.2 and +36.1 ps of setup (goal +30.7 ps) and
+  41.63 and 41.59 mW (goal 41.9 mW) on the release and on the second
+  placement; a trial with fewer VSS stacks reached only +21.2 ps in the
+  flow.
+- The spares' reach is 14.55 um in the tile and 14.69 um at the top,
+  against 15 um. Legalization moves spares by up to about 2 um from their
+  grid points.
 - Against the tile's 200 ps budget for ``rec_ready``, counted from the mean
-  clock arrival at the tile's registers, the ready terms of tiles 2 and 5
-  reach their pins 159 to 161 ps after it on release 1.7. With the first
-  ECO's ANDs, which add 33 to 52 ps at the pins, tile 5's path missed the
-  budget by 4.2 ps (signoff-48). Release 1.7.1 mends tiles 5 and 6 on an
-  OAI21 and an inverter (14.7 and 16.9 ps left), and tile 2 keeps its AND
-  with 1.4 ps, since the mend lost 2 ps there (trial t18-2). Flat, where
-  sign-off's timing reads them, the new paths keep at least +100.2 ps (run
-  record Release 1.7.1). The reset's own path keeps at least 56.8 ps against
-  the budget.
-- ``make reset-arrival`` passes when an AND beside each group would leave
-  the goal flat and the domain reset reaches the group before the ready term.
-  The second placement misses the second condition at tiles 0, 3, 4 and 6 by
-  up to 16.3 ps, while the AND would still leave +134.7 ps flat and the reset
-  path 37.8 ps against the budget.
-- Release 1.7.1 keeps only V7, M8, V8 and M9 above the base layers, since
-  the ready terms of some tiles reached their pins through M6 and M7 and the
-  rerouted nets change M1 to M7.
+  clock arrival at the tile's registers, the relay's ready term, now with the
+  domain reset in it, reaches tile 3's pin 16.4 ps late, and tiles 2 and 6
+  keep 8.1 and 5.5 ps. Flat, where sign-off's timing reads them, every such
+  path keeps at least +78.1 ps. The tile's sign-off assumes the budget, so
+  its paths from that pin keep 16.4 ps less than it reads in tile 3.
 - The feeders' 648 gated select, complement and term nets are kept from
   repair from the floorplan on. On the first clean run of the flow (d20f831,
   signoff-44 and signoff-45) the repair after the tree had rebuilt cones of
@@ -592,7 +668,13 @@ here with its cause and the runs behind it.
   cycle, and column 0's waiting flag reaches the output register through the
   pick and the bus with +66.5 ps at SS (the plan had estimated about 300 ps).
 - The merge proof does not cover shift mode, and it shows that record bits
-  47:42 leave as zero without checking what the tiles send there. The bench
+  47:42 leave as zero without checking what the tiles send there. Its bad
+  input of the one-cycle fill request fails only with ``m_axis_tready`` held
+  low in every second cycle, since with it free the search did not end in
+  600 s. The merge cases check the records and their order, not the exact
+  ready cycle of each record outside the stalls that they force. The top's
+  proofs against releases 1.2 to 1.5 hold ``scan_en`` low since release
+  1.8. The bench
   case ``merge_stall`` places its first stalls from a latency measured on the
   RTL (198 cycles), so a change of latency moves them without failing, and
   the bench cannot stall the first cycle after the power-on reset or after
@@ -633,7 +715,12 @@ here with its cause and the runs behind it.
   formal-term-bit`` rejects it for each of the nine subtrees. Release 1.6's draw adds survivor 13, the output register's gate
   without the domain reset in its enable, which changes ``m_axis_tdata``
   only while ``m_axis_tvalid`` is low. The merge proof run on its copy passes
-  (``make formal-merge-out-reset``).
+  (``make formal-merge-out-reset``). Release 1.8's draw leaves survivor 6,
+  the output register's tile comparison stuck at 0 in the fill rule's
+  ``exposed``, which no bench case catches; the merge proof's bound on
+  records sent fails on it (``make formal-merge-exposed-bad``). Its other
+  survivors are word 7's gate enable, ``pre_done`` and ``row_end`` without
+  reset, settled as before (run record Release 1.8).
 - The whole tile is not proved equal to release 1.1's at its ports from
   reset. ``make formal-tile-miter`` is not decided in 20 minutes (no
   difference in 152 steps of bounded search, before any record can leave the

@@ -51,7 +51,10 @@ being the subtree term registers, and the top has 18,785 cells after layout
 (run signoff-39). The row slot has since lost its term register of subtree 8,
 which was always loaded with zero. In release 1.6 the record merge gains its
 skid register and its kept bus, and synthesis of commit 334ecf9 gives the top
-11,698 cells and 3,276 registers.
+11,698 cells and 3,276 registers. Release 1.8 adds each waiting slot's fill
+request register (8) and 13 clock gates, and synthesis of commit 1e1a87f
+gives the top 11,345 cells and 3,284 registers (run signoff-55); the gates
+replaced the hold multiplexers of 470 registers.
 
 Tile size
 ---------
@@ -613,7 +616,7 @@ Chain          Contents                               Registers
 tile, 0 to 3   a quarter of the tile's 3,204          about 800
 top, ``k``     tile ``k``'s four chains, then own     about 3,600
                segment ``k`` (a share of the top's
-               3,276)
+               3,284)
 =============  =====================================  ==============
 
 The own segments hold about 400 registers each. A full load of the longest

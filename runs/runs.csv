@@ -145,3 +145,19 @@ t18-3,4c2027e build with 61e1666's ECO script (ECO_MEND_TILES=5 6),merlot_aoi_ec
 signoff-49,61e1666 clean (release 1.7 again; layouts equal to 4c2027e's),thin_tile,signed off: PASS,24.9,0.0,15.0,0,0,2781.3
 signoff-50,61e1666 clean (release 1.7 again; layouts equal to 4c2027e's),merlot_aoi,signed off: PASS,34.1,0.0,12.4,0,0,33240.9
 signoff-51,61e1666 clean (release 1.7.1),merlot_aoi_eco,signed off: PASS,34.1,0.0,12.4,0,0,33240.9
+t19-1,a97993b's RTL trial (spine rail stacks one in five on VDD and VSS; flow setup),merlot_aoi,routed,38.3,0.0,,0,,33240.9
+t19-2,a97993b's RTL trial (one in four on both),merlot_aoi,routed,,,,1,,33240.9
+t19-3,a97993b's RTL trial (one in five on VDD and one in four on VSS; flow setup),merlot_aoi,routed,56.6,0.0,,0,,33240.9
+t19-4,a97993b's RTL trial (t19-3; placement seed 2; sign-off slack),merlot_aoi,routed,50.5,0.0,14.1,0,,33240.9
+signoff-52,a97993b clean (not a release),thin_tile,signed off: PASS,11.2,0.0,17.5,0,0,2781.3
+signoff-53,a97993b clean (not a release; setup +30.1 ps and power 42.445 mW miss the goals),merlot_aoi,signed off: FAIL,30.1,0.0,14.1,1,0,33240.9
+t20-0,a97993b trial at 4 threads (the base of the power trials; 42.34 mW),merlot_aoi,routed,36.4,0.0,14.4,0,,33240.9
+t20-1,a97993b trial at 4 threads (repairs spend slack for area and power; 42.57 mW),merlot_aoi,routed,15.0,0.0,13.8,,,33240.9
+t20-2,a97993b trial at 4 threads (placement and repairs price the port activity of the sustained run; 42.34 mW),merlot_aoi,routed,12.7,0.0,,,,33240.9
+t21-1,b8a2f64's RTL without the tags' gates; trial at 4 threads (41.80 mW),merlot_aoi,routed,61.2,0.0,,0,,33240.9
+t21-2,b8a2f64's RTL trial at 4 threads (41.69 mW),merlot_aoi,routed,37.2,0.0,12.8,1,,33240.9
+signoff-54,1e1a87f clean (release 1.8),thin_tile,signed off: PASS,11.2,0.0,17.5,0,0,2781.3
+signoff-55,1e1a87f clean (release 1.8),merlot_aoi,signed off: PASS,44.2,0.0,10.0,1,0,33240.9
+t22-1,1e1a87f trial (the release's top again; flow setup),merlot_aoi,routed,40.9,0.0,10.6,1,,33240.9
+t22-2,1e1a87f trial (one stack in five on VSS; flow setup),merlot_aoi,routed,21.2,0.0,14.1,1,,33240.9
+t22-3,1e1a87f trial (placement seed 2; sign-off slack; 41.585 mW),merlot_aoi,routed,36.1,0.0,14.2,0,,33240.9

@@ -4,19 +4,21 @@ merlot_aoi,bench_idle_from_ns,11.335
 merlot_aoi,bench_idle_to_ns,3036.6
 merlot_aoi,bench_max_wait,7
 merlot_aoi,bench_pixels_per_cycle,25.6
-merlot_aoi,cell_area_um2,2801.96
+merlot_aoi,bench_workload_from_ns,279.813
+merlot_aoi,bench_workload_to_ns,848.773
+merlot_aoi,cell_area_um2,2752.91
 merlot_aoi,core_area_um2,5752.92
 merlot_aoi,die_area_um2,33240.9
 merlot_aoi,excepted_endpoints,4
 merlot_aoi,exceptions,4
-merlot_aoi,hold_slack_ns,0.012373
+merlot_aoi,hold_slack_ns,0.010007
 merlot_aoi,max_delays_ns,0.4
 merlot_aoi,period_ns,0.88889
-merlot_aoi,power_mw,31.094
-merlot_aoi,setup_slack_ns,0.034065
-merlot_aoi,synth_cells,11790
-merlot_aoi,timed_endpoints,14054
-merlot_aoi,wire_length_um,131094
+merlot_aoi,power_mw,41.6306
+merlot_aoi,setup_slack_ns,0.044166
+merlot_aoi,synth_cells,11345
+merlot_aoi,timed_endpoints,14112
+merlot_aoi,wire_length_um,130718
 merlot_aoi_eco,bench_cycles,1905
 merlot_aoi_eco,bench_idle_from_ns,11.335
 merlot_aoi_eco,bench_idle_to_ns,3036.6
@@ -40,18 +42,20 @@ thin_tile,bench_idle_from_ns,11.335
 thin_tile,bench_idle_to_ns,3036.6
 thin_tile,bench_max_wait,7
 thin_tile,bench_pixels_per_cycle,25.6
-thin_tile,cell_area_um2,2004.69
+thin_tile,bench_workload_from_ns,279.813
+thin_tile,bench_workload_to_ns,848.773
+thin_tile,cell_area_um2,2054.02
 thin_tile,core_area_um2,2551.97
 thin_tile,die_area_um2,2781.3
 thin_tile,excepted_endpoints,0
 thin_tile,exceptions,2
-thin_tile,hold_slack_ns,0.014996
+thin_tile,hold_slack_ns,0.017465
 thin_tile,period_ns,0.88889
-thin_tile,power_mw,3.38101
-thin_tile,setup_slack_ns,0.024946
-thin_tile,synth_cells,8441
+thin_tile,power_mw,4.66807
+thin_tile,setup_slack_ns,0.011154
+thin_tile,synth_cells,8484
 thin_tile,timed_endpoints,12976
-thin_tile,wire_length_um,46628.6
+thin_tile,wire_length_um,47970
 thin_tile_eco,bench_cycles,1905
 thin_tile_eco,bench_idle_from_ns,11.335
 thin_tile_eco,bench_idle_to_ns,3036.6
