@@ -18,11 +18,12 @@ module record_column (
   input  logic [1:0]       grant,
   input  logic [1:0]       next_grant,
   // from the output and skid registers' state: exposed, the output register holds a record of
-  // another tile; barred, that and the skid register holds a record of tile t or t + 1
+  // another tile; barred, that and the skid register holds a record of tile t or t + 1; stalled,
+  // the output register holds a record that does not leave in this cycle
   input  logic [1:0]       exposed,
   input  logic [1:0]       barred,
+  input  logic             stalled,
   output logic [1:0]       waiting,
-  output logic [1:0]       fill_request,
 
   input  logic [41:0]      bus_in,
   output logic [41:0]      bus_out
@@ -101,15 +102,16 @@ module record_column (
     end
 
     // Waiting slot. It takes the relay's oldest record when it is empty or granted, unless a
-    // record of another tile in the output register could then be sent after the slot fills
-    // together with one more in the skid register and six more grants (section Record merge and
-    // the bounded wait): never while the output register holds another tile's record and this
-    // tile or tile t + 1 is granted, or the skid register holds a record of either.
+    // record of another tile that stays in the output register could then be sent after the slot
+    // fills together with one more in the skid register and six more grants (section Record merge
+    // and the bounded wait): never while the output register is stalled on another tile's record
+    // and this tile or tile t + 1 is granted, or the skid register holds a record of either.
+    logic vacant;
     logic fill_safe;
-    logic request;
 
-    assign fill_safe = ~(barred[t] | (exposed[t] & (grant[t] | next_grant[t])));
-    assign take = relay_valid & (~wait_valid | grant[t]) & fill_safe;
+    assign vacant = relay_valid & (~wait_valid | grant[t]);
+    assign fill_safe = ~(stalled & (barred[t] | (exposed[t] & (grant[t] | next_grant[t]))));
+    assign take = vacant & fill_safe;
 
     always_ff @(posedge column_clk) begin
       if (!rst_n) begin
@@ -121,22 +123,11 @@ module record_column (
       end
     end
 
-    // An empty slot kept from filling by a grant of tile t + 1 asks the arbiter to grant nothing
-    // until it has filled, so that it fills even while tile t + 1 would be granted in every cycle.
-    // The request holds while the skid register drains, since a fill behind it is barred too.
-    always_ff @(posedge column_clk) begin
-      if (!rst_n) begin
-        request <= 1'b0;
-      end else begin
-        request <= relay_valid & ~wait_valid & ~fill_safe & ((exposed[t] & next_grant[t]) | request);
-      end
-    end
-
-    assign fill_request[t] = request;
-
+    // The slot's data loads whenever it could fill, so that m_axis_tready reaches only the slot's
+    // flag and the relay's state. A record loaded while the fill is held is loaded again later.
     clock_gate u_wait_gate (
       .clk         (column_clk),
-      .enable      (take | ~rst_n),
+      .enable      (vacant | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (wait_clk)
     );

@@ -21,7 +21,6 @@ module record_merge (
   localparam int STORED = 42;
 
   logic [TILES-1:0]       wait_valid;
-  logic [TILES-1:0]       fill_request;
   logic [TILES-1:0]       next_grant;
   logic [TILES-1:0]       exposed;
   logic [TILES-1:0]       barred;
@@ -33,6 +32,7 @@ module record_merge (
   logic                   load;
   logic                   send;
   logic                   transfer;
+  logic                   stalled;
   logic                   out_load;
   logic                   skid_load;
   logic [STORED-1:0]      chosen;
@@ -55,7 +55,6 @@ module record_merge (
 
   for (genvar k = 0; k < COLUMNS; k++) begin : g_column
     logic [1:0] column_waiting;
-    logic [1:0] column_request;
 
     record_column u_column (
       .clk       (clk),
@@ -69,16 +68,14 @@ module record_merge (
       .next_grant ({next_grant[k + 4], next_grant[k]}),
       .exposed   ({exposed[k + 4], exposed[k]}),
       .barred    ({barred[k + 4], barred[k]}),
+      .stalled   (stalled),
       .waiting   (column_waiting),
-      .fill_request (column_request),
       .bus_in    (bus[k]),
       .bus_out   (bus[k + 1])
     );
 
     assign wait_valid[k] = column_waiting[0];
     assign wait_valid[k + 4] = column_waiting[1];
-    assign fill_request[k] = column_request[0];
-    assign fill_request[k + 4] = column_request[1];
   end
 
   // Each slot's fill depends on the output and skid registers' state, from registers only, and on
@@ -94,8 +91,9 @@ module record_merge (
   assign chosen = bus[COLUMNS];
 
   // East end: arbiter, output register and skid register, behind one gate that is open while a
-  // slot or the output holds a record, and in reset. m_axis_tready reaches only the output and
-  // skid registers here; load, which the arbiter and the columns read, is the skid register empty.
+  // slot or the output holds a record, and in reset. The grants depend on registers only, since
+  // load is the skid register empty. m_axis_tready reaches the output and skid registers and, as
+  // stalled, the slots' flags and relays.
   clock_gate u_east_gate (
     .clk         (clk),
     .enable      ((|wait_valid) | out_valid | ~rst_n),
@@ -104,8 +102,8 @@ module record_merge (
   );
 
   // round robin, the tile after the last grant comes first; no grant while the skid register is
-  // full or a slot asks for a cycle without grants to fill
-  assign load = ~skid_valid & ~(|fill_request);
+  // full
+  assign load = ~skid_valid;
   assign send = load & (|wait_valid);
   assign upper = wait_valid & priority_mask;
   assign candidates = (|upper) ? upper : wait_valid;
@@ -130,6 +128,7 @@ module record_merge (
   // A sent record goes to the output register when it is empty or sends in this cycle, else to
   // the skid register, which then stops the grants until the output register takes it back.
   assign transfer = out_valid & m_axis_tready;
+  assign stalled = out_valid & ~m_axis_tready;
   assign out_load = (skid_valid & transfer) | (send & (~out_valid | transfer));
   assign skid_load = send & out_valid & ~transfer;
 

@@ -2,7 +2,7 @@
 # m_axis_tready and a domain reset free to assert in any cycle, which drops every record in
 # flight. The check watches one record, chosen by the solver when it is taken, and shows that it
 # leaves after the records of its tile that were taken before it and are still in flight, with
-# its tile number and its data, and at the latest in the 29th cycle of m_axis_tready high after
+# its tile number and its data, and at the latest in the 26th cycle of m_axis_tready high after
 # the one it was taken in. From the cycle after its slot takes it until the cycle it leaves, at
 # most seven records of other tiles are sent. Since the watched record may be any record, each
 # tile's records leave in the order taken and unchanged, none is repeated or made up, nor lost
@@ -16,10 +16,10 @@
 # sent and the cycles still to come, so that one step of induction decides the proof. A waiting
 # record's records sent since its slot filled, the records of other tiles in the output and skid
 # registers and the tiles the arbiter looks at before its own add up to seven at most. A record
-# in its slot leaves within 11 cycles: one for each tile the arbiter looks at before its own,
-# one each for the output register, the skid register and a fill request, and one for itself.
-# Each record of its tile in the relay, up to the watched one, adds 9, so a record taken behind
-# four of its tile needs 29. The cover task reaches a record leaving in the 29th cycle, so the
+# in its slot leaves within 10 cycles: one for each tile the arbiter looks at before its own,
+# one each for the output register and the skid register, and one for itself. Each record of
+# its tile in the relay, up to the watched one, adds 8, so a record taken behind four of its
+# tile needs 26. The cover task reaches a record leaving in the 26th cycle, so the
 # bound is exact, as well as a record taken behind four of its tile, the watched record in the
 # skid register, a stalled output and a record that leaves after seven records of other tiles.
 # Scan mode and shift mode are not covered, and record bits 47:42, which the merge does not
@@ -29,7 +29,7 @@
 # equal copies is needed. The column gate drives the entry and slot gates, and ungate.py gives a
 # flip-flop behind both gates the two enables together.
 MERGE_WORK := $(FORMAL_WORK)/merge
-MERGE_TASKS := proof skid-lost column-crossed out-reset fill-unguarded request-once exposed-stuck
+MERGE_TASKS := proof skid-lost column-crossed out-reset fill-unguarded fill-held exposed-stuck
 MERGE_MODELS := $(ROOT)/rtl/lib/clock_gate.sv $(ROOT)/tests/models/icg.sv
 
 # task: record_merge, record_column, INVARIANTS, assertion kept, READY_ALTERNATES
@@ -39,7 +39,7 @@ merge_column-crossed := $(ROOT)/rtl/top/record_merge.sv $(MERGE_WORK)/column-cro
 merge_out-reset := $(MERGE_WORK)/out-reset/record_merge.sv $(ROOT)/rtl/top/record_column.sv 1 all 0
 merge_fill-unguarded := $(MERGE_WORK)/fill-unguarded/record_merge.sv $(ROOT)/rtl/top/record_column.sv 0 sends_bound 0
 merge_exposed-stuck := $(MERGE_WORK)/exposed-stuck/record_merge.sv $(ROOT)/rtl/top/record_column.sv 0 sends_bound 0
-merge_request-once := $(ROOT)/rtl/top/record_merge.sv $(MERGE_WORK)/request-once/record_column.sv 0 response 1
+merge_fill-held := $(MERGE_WORK)/fill-held/record_merge.sv $(ROOT)/rtl/top/record_column.sv 0 response 1
 merge_field = $(word $(2),$(merge_$(1)))
 
 # bad inputs: the skid register is never set, so a record granted behind a stalled output is
@@ -81,29 +81,23 @@ $(MERGE_WORK)/out-reset/record_merge.sv: $(ROOT)/rtl/top/record_merge.sv $(FORMA
 	test $$(diff $< $@.tmp | grep -c '^[<>] ') -eq 2
 	mv $@.tmp $@
 
-# The arbitration and fill of release 1.7.1: a slot fills whatever the output register holds, and
-# the grants stop only for a full skid register. Its design keeps the bound on records sent as its
-# only assertion, because BMC with every check takes minutes a step from step 9 on, and with that
-# one alone fails in seconds.
+# The fill of release 1.7.1: a slot fills whatever the output register holds. Its design keeps the
+# bound on records sent as its only assertion, because BMC with every check takes minutes a step
+# from step 9 on, and with that one alone fails in seconds.
 FILL_EXPOSED := assign exposed[i] = out_valid & (~out_tile_n != 3'(i));
 FILL_UNGUARDED := assign exposed[i] = 1'b0;
-GRANT_LOAD := assign load = ~skid_valid & ~(|fill_request);
-GRANT_LOAD_SKID := assign load = ~skid_valid;
 
 $(MERGE_WORK)/fill-unguarded/record_merge.sv: $(ROOT)/rtl/top/record_merge.sv $(FORMAL_DIR)/merge.mk
 	mkdir -p $(@D)
 	test $$(grep -c -F "$(FILL_EXPOSED)" $<) -eq 1
-	test $$(grep -c -F "$(GRANT_LOAD)" $<) -eq 1
-	sed -e "s/$(subst [,\[,$(FILL_EXPOSED))/$(FILL_UNGUARDED)/" -e "s/$(GRANT_LOAD)/$(GRANT_LOAD_SKID)/" $< > $@.tmp
+	sed -e "s/$(subst [,\[,$(FILL_EXPOSED))/$(FILL_UNGUARDED)/" $< > $@.tmp
 	test $$(grep -c -F "$(FILL_UNGUARDED)" $@.tmp) -eq 1
-	test $$(grep -c -F "$(GRANT_LOAD_SKID)" $@.tmp) -eq 1
-	test $$(diff $< $@.tmp | grep -c '^[<>] ') -eq 4
+	test $$(diff $< $@.tmp | grep -c '^[<>] ') -eq 2
 	mv $@.tmp $@
 
 # Survivor 6 of sign-off's mutant draw on release 1.8's top: the comparison of the output
 # register's tile stuck at 0 in exposed, so that a slot fills whatever tile the output register
-# holds, while the grants still stop for a fill request. No bench case kills it; the bound on
-# records sent must fail on it.
+# holds. No bench case kills it; the bound on records sent must fail on it.
 FILL_EXPOSED_STUCK := assign exposed[i] = out_valid \& 1'b0;
 
 $(MERGE_WORK)/exposed-stuck/record_merge.sv: $(ROOT)/rtl/top/record_merge.sv $(FORMAL_DIR)/merge.mk
@@ -114,21 +108,19 @@ $(MERGE_WORK)/exposed-stuck/record_merge.sv: $(ROOT)/rtl/top/record_merge.sv $(F
 	test $$(diff $< $@.tmp | grep -c '^[<>] ') -eq 2
 	mv $@.tmp $@
 
-# The fill request raised for one cycle only. It falls while the skid register still holds tile
-# t + 1's record, so tile t + 1 streaming alone with m_axis_tready low in every second cycle keeps
-# tile t's record out of its slot, and the response bound fails. Its design keeps that bound as
-# its only assertion and holds m_axis_tready low in every second cycle, because with a free
-# m_axis_tready BMC has not passed step 36 after ten minutes. The failure then comes at step
-# 62, with the record still in flight after 29 cycles of m_axis_tready high.
-REQUEST_HELD := ((exposed[t] & next_grant[t]) | request)
-REQUEST_ONCE := (exposed[t] & next_grant[t])
+# The fill of release 1.8 without its fill request: a slot is held back behind another tile's
+# record in the output register whether or not that record leaves, so tile t + 1 streaming alone
+# keeps tile t's record out of its slot, and the response bound fails. Its design keeps that bound
+# as its only assertion and holds m_axis_tready low in every second cycle, because with a free
+# m_axis_tready BMC has not passed step 36 after ten minutes.
+FILL_STALLED := assign stalled = out_valid & ~m_axis_tready;
+FILL_HELD := assign stalled = out_valid;
 
-$(MERGE_WORK)/request-once/record_column.sv: $(ROOT)/rtl/top/record_column.sv $(FORMAL_DIR)/merge.mk
+$(MERGE_WORK)/fill-held/record_merge.sv: $(ROOT)/rtl/top/record_merge.sv $(FORMAL_DIR)/merge.mk
 	mkdir -p $(@D)
-	test $$(grep -c -F '$(REQUEST_HELD)' $<) -eq 1
-	sed -e 's/$(subst [,\[,$(REQUEST_HELD))/$(subst &,\&,$(REQUEST_ONCE))/' $< > $@.tmp
-	! grep -q -F '$(REQUEST_HELD)' $@.tmp
-	test $$(grep -c -F '$(REQUEST_ONCE);' $@.tmp) -eq 1
+	test $$(grep -c -F '$(FILL_STALLED)' $<) -eq 1
+	sed -e 's/$(FILL_STALLED)/$(FILL_HELD)/' $< > $@.tmp
+	test $$(grep -c -F '$(FILL_HELD)' $@.tmp) -eq 1
 	test $$(diff $< $@.tmp | grep -c '^[<>] ') -eq 2
 	mv $@.tmp $@
 
@@ -137,7 +129,7 @@ merge_kept = $(if $(filter-out all,$(1)),select -assert-count 1 merge_check/c:$(
 
 MERGE_COPIES := $(MERGE_WORK)/skid-lost/record_merge.sv $(MERGE_WORK)/column-crossed/record_column.sv \
   $(MERGE_WORK)/out-reset/record_merge.sv $(MERGE_WORK)/fill-unguarded/record_merge.sv \
-  $(MERGE_WORK)/request-once/record_column.sv $(MERGE_WORK)/exposed-stuck/record_merge.sv
+  $(MERGE_WORK)/fill-held/record_merge.sv $(MERGE_WORK)/exposed-stuck/record_merge.sv
 
 $(foreach task,$(MERGE_TASKS),$(MERGE_WORK)/$(task)/design.json): $(MERGE_WORK)/%/design.json: $(MERGE_MODELS) \
   $(ROOT)/rtl/top/record_merge.sv $(ROOT)/rtl/top/record_column.sv $(MERGE_COPIES) \
@@ -159,7 +151,7 @@ merge_sby = cd $(FORMAL_DIR) && MERGE_DESIGN=$(MERGE_WORK)/$(1)/design.json sby 
 
 # The proof passes only when induction decides it and every cover is reached. A bad input passes
 # only when BMC finds its own assertion failing: the watched record leaving with other data, an
-# eighth record of another tile sent while it waits, or a record not sent by the 29th cycle.
+# eighth record of another tile sent while it waits, or a record not sent by the 26th cycle.
 MERGE_COVERS := 5
 
 merge_proved = $(call merge_sby,$(1),prove,result); \
@@ -174,7 +166,7 @@ merge_proved = $(call merge_sby,$(1),prove,result); \
   exit $$status
 
 .PHONY: formal-merge formal-merge-skid-bad formal-merge-column-bad formal-merge-out-reset
-.PHONY: formal-merge-fill-bad formal-merge-request-bad formal-merge-exposed-bad
+.PHONY: formal-merge-fill-bad formal-merge-held-bad formal-merge-exposed-bad
 formal-merge: $(MERGE_WORK)/proof/design.json $(FORMAL_DIR)/merge.sby
 	@$(call merge_proved,proof,merge)
 
@@ -194,8 +186,8 @@ formal-merge-column-bad: $(MERGE_WORK)/column-crossed/design.json $(FORMAL_DIR)/
 formal-merge-fill-bad: $(MERGE_WORK)/fill-unguarded/design.json $(FORMAL_DIR)/merge.sby
 	@$(call merge_bad,fill-unguarded,merge-fill-bad,sends_bound)
 
-formal-merge-request-bad: $(MERGE_WORK)/request-once/design.json $(FORMAL_DIR)/merge.sby
-	@$(call merge_bad,request-once,merge-request-bad,response)
+formal-merge-held-bad: $(MERGE_WORK)/fill-held/design.json $(FORMAL_DIR)/merge.sby
+	@$(call merge_bad,fill-held,merge-held-bad,response)
 
 formal-merge-exposed-bad: $(MERGE_WORK)/exposed-stuck/design.json $(FORMAL_DIR)/merge.sby
 	@$(call merge_bad,exposed-stuck,merge-exposed-bad,sends_bound)
@@ -208,4 +200,4 @@ formal-merge-out-reset: $(MERGE_WORK)/out-reset/design.json $(FORMAL_DIR)/merge.
 	exit $$status
 
 formal: formal-merge formal-merge-skid-bad formal-merge-column-bad formal-merge-out-reset
-formal: formal-merge-fill-bad formal-merge-request-bad formal-merge-exposed-bad
+formal: formal-merge-fill-bad formal-merge-held-bad formal-merge-exposed-bad

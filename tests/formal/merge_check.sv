@@ -1,5 +1,5 @@
 module merge_check #(
-  parameter int BOUND = 29,
+  parameter int BOUND = 26,
   parameter bit INVARIANTS = 1,
   parameter bit READY_ALTERNATES = 0
 ) (
@@ -213,7 +213,6 @@ module merge_check #(
   logic [TILES-1:0]            wait_valid;
   logic [TILES-1:0][41:0]      wait_record;
   logic [TILES-1:0][3:0]       slot_passed;
-  logic [TILES-1:0]            fill_request;
   logic                        out_valid;
   logic                        skid_valid;
   logic [2:0]                  out_held_tile;
@@ -235,7 +234,6 @@ module merge_check #(
   end
 
   assign slot_passed = u_merge.slot_passed;
-  assign fill_request = u_merge.fill_request;
   assign out_valid = u_merge.out_valid;
   assign skid_valid = u_merge.skid_valid;
   assign out_held_tile = ~u_merge.out_tile_n;
@@ -279,7 +277,6 @@ module merge_check #(
         relay_filled: assert (accepted[t] - filled[t] == 3'(entry_valid[t][0]) + 3'(entry_valid[t][1]));
         passed_bound: assert (wait_valid[t] ? 5'(slot_passed[t]) + 5'(others_held) + 5'(order) <= 5'd7
           : slot_passed[t] == 4'd0);
-        request_after: assert (!fill_request[t] || (!wait_valid[t] && (|entry_valid[t]) && first == 3'(t) + 3'd2));
       end
     end
   end
@@ -297,13 +294,11 @@ module merge_check #(
   logic [4:0]  fill_wait;
 
   assign lead = watched_tile - first;
-  assign slot_wait = 5'(lead) + 5'(skid_valid) + 5'(|fill_request) + 5'd2;
+  assign slot_wait = 5'(lead) + 5'(skid_valid) + 5'd2;
   assign fill_wait = (skid_valid && (skid_tile == watched_tile
-      || (skid_tile == watched_tile + 3'd1 && out_held_tile == skid_tile
-        && !fill_request[watched_tile]))) ? 5'd11
+      || (skid_tile == watched_tile + 3'd1 && out_held_tile == skid_tile))) ? 5'd10
     : (skid_valid || first == watched_tile + 3'd1
-      || (out_valid && out_held_tile != watched_tile && wait_valid[watched_tile + 3'd1]
-        && !fill_request[watched_tile])) ? 5'd10 : 5'd9;
+      || (out_valid && out_held_tile != watched_tile && wait_valid[watched_tile + 3'd1])) ? 5'd9 : 5'd8;
 
   always_comb begin
     place = NOWHERE;
@@ -341,20 +336,17 @@ module merge_check #(
   end
 
   // A waiting record is granted before each slot from the first tile up to its own is granted
-  // once more, and each cycle of m_axis_tready high then sends a record, fills the empty output
-  // register once at most, or is a cycle without grants that a slot asked for. Such a cycle
-  // follows a grant of the tile after a slot that was passed over empty, so grants and these
-  // cycles together are at most the tiles ahead. A record in the relay needs 9 more for each
-  // record of its tile ahead of it in the slot or relay. One behind an empty slot needs 9 to 11,
-  // the more while a full skid register or a grant of the next tile can still keep it out. Its
-  // own fill request takes one off, because no tile is granted from then until its slot fills.
+  // once more, and each cycle of m_axis_tready high then sends a record or fills the empty output
+  // register once at most. A record in the relay needs 8 more for each record of its tile ahead
+  // of it in the slot or relay. One behind an empty slot needs 8 to 10, the more while a full
+  // skid register or a record of the next tile in the output register can still keep it out.
   always_comb begin
     case (place)
       OUTPUT: remaining = 9'd1;
       SKID: remaining = 9'd2;
       SLOT: remaining = 9'(slot_wait);
-      RELAY: remaining = wait_valid[watched_tile] ? 9'(slot_wait) + 9'd9 * (9'(rest) + 9'd1)
-        : 9'(fill_wait) + 9'd9 * 9'(rest);
+      RELAY: remaining = wait_valid[watched_tile] ? 9'(slot_wait) + 9'd8 * (9'(rest) + 9'd1)
+        : 9'(fill_wait) + 9'd8 * 9'(rest);
       default: remaining = 9'd0;
     endcase
   end

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: merge_stress_bad.sh BUILD; the previous fill and the one-cycle fill request must fail
+# usage: merge_stress_bad.sh BUILD; the fill of release 1.7.1 and a fill held behind a leaving record must fail
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -26,12 +26,12 @@ if [ $? -eq 0 ] || ! grep -q 'Assertion failed' "$build"/fill/run/seed_*.log; th
   status=1
 fi
 
-copy request record_column.sv "((exposed[t] & next_grant[t]) | request)" "(exposed[t] & next_grant[t])"
-bash "$root/tests/merge/merge_stress.sh" "$build/request/run" 1 20 "$build/request/rtl" > "$build/request.log"
-if [ $? -eq 0 ] || ! grep -q 'cycles of m_axis_tready high$' "$build/request.log"; then
-  echo "FAIL merge_stress: the one-cycle fill request passed, or failed without a record held too long"
+copy held record_merge.sv "assign stalled = out_valid & ~m_axis_tready;" "assign stalled = out_valid;"
+bash "$root/tests/merge/merge_stress.sh" "$build/held/run" 1 20 "$build/held/rtl" > "$build/held.log"
+if [ $? -eq 0 ] || ! grep -q 'cycles of m_axis_tready high$' "$build/held.log"; then
+  echo "FAIL merge_stress: the fill held behind a leaving record passed, or failed without a record held too long"
   status=1
 fi
 
-[ "$status" -eq 0 ] && echo "the previous fill and the one-cycle fill request failed the merge stress test, as they must"
+[ "$status" -eq 0 ] && echo "the fill of release 1.7.1 and the fill held behind a leaving record failed the merge stress test, as they must"
 exit "$status"
