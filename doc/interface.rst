@@ -426,8 +426,10 @@ reset of the block.
   ``s_axis_tready`` is high in the first cycle after the reset.
 - ``rst_n`` must stay low for at least 8 rising edges of ``clk``. That clears
   the synchronizer, the registered reset of each tile and every handshake
-  register. The tile's root gate and every clock gate of the top are open
-  during reset, and the tile's ring word and queue entry gates are not.
+  register. The tile's root gate and each gate of the top whose registers are
+  reset are open during reset. The tile's ring word and queue entry gates and
+  the top's gates of the fill slot's tags, the feeders' row fields and the
+  configuration's pending and frame registers are not.
 - The clock runs during reset.
 
 A reset discards everything: rows and configuration words accepted before it,
