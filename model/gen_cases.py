@@ -1058,10 +1058,43 @@ def case_merge_light():
     return stimulus
 
 
+# Strip 2 at image columns 0 to 79 crosses 13 vertical lines one pixel wide in its center and strip 1
+# at columns 112 to 191 crosses 3, the other strips see no copper. In rows 16 to 47 the two tiles
+# give 16 narrow records per strip row, within the rate at which the merge must keep the tiles
+# moving. The bench runs the case with m_axis_tready high and the beats back to back, and checks
+# that each of these rows enters 20 cycles after the one before it.
+def case_merge_rate():
+    stimulus = Stimulus("merge_rate", 18)
+    offsets = [60] * model.TILES
+    offsets[1] = 30
+    offsets[2] = 2
+    config = model.Config(4, model.STAGES, offsets)
+    stimulus.config(config.min_width, config.pass_count, config.offsets)
+    image = Image(64)
+    for line in range(16):
+        image.rect(line, 1 + 3 * line, 48, 1)
+    for column in (125, 145, 165):
+        image.rect(0, column, 64, 1)
+
+    # the load that the bench's check relies on
+    frame = model.Frame(config, 0)
+    frame.rows = image.rows
+    for tile in range(model.TILES):
+        per_row = Counter(row for row, column, packed in model.tile_records(frame, tile))
+        wanted = {1: 3, 2: 13}.get(tile, 0)
+        assert all(per_row[row] == wanted for row in range(16, 48)), \
+            "merge_rate: tile %d does not give %d records in every row of 16 to 47" % (tile, wanted)
+
+    for _ in range(3):
+        stimulus.frame(image)
+    stimulus.end()
+    return stimulus
+
+
 CASES = (case_workload, case_idle, case_backlog, case_cfgchange, case_malformed, case_reset_mid,
          case_reset_stall, case_reset_random, case_widths, case_plane, case_dense, case_random,
          case_pass_change, case_offsets, case_merge_stall,
-         case_diagonal, case_merge_backlog, case_merge_light)
+         case_diagonal, case_merge_backlog, case_merge_light, case_merge_rate)
 
 
 # tile cases
