@@ -23,7 +23,8 @@ records narrowed by tile column, and a clean sign-off), and SP-1 to SP-4 those
 found in the plan of release 1.7 (spare cells at both levels) and its
 metal-only ECO, release 1.7.1 (the relays' ready held low in reset).
 MR-3, CL-1 and PW-1 are faults found in release 1.7.1, each with its failing
-case, which release 1.8 fixes in one new layout of both levels.
+case, which release 1.8 fixes in one new layout of both levels. MR-4 is the
+fault of release 1.8's fill that release 1.9 fixes in a new layout of the top.
 The bench runs
 named below are runs of the top-level testbench against the reference model.
 The last column says whether the covering checks have been run. Every bench run
@@ -645,10 +646,12 @@ passes at the time of writing.
        its registers, that path would fail setup, and a select by grant would
        add the bus back east.
      - high
-     - ``m_axis_tready`` reaches only the output and skid registers at the
-       east end, and ``load`` is the skid register empty. The columns select
-       by pick, which depends on registers only. The merge is proved on its
-       own, and the top outside it against release 1.5.
+     - ``load`` is the skid register empty, so the grants depend on
+       registers only, and the columns select by pick, which does too.
+       ``m_axis_tready`` reaches the output and skid registers at the east
+       end and, through the fill rule (MR-4), the slots' flags and relays,
+       but no clock gate or data register of a column. The merge is proved
+       on its own, and the top outside it against release 1.5.
      - top setup at SS on both placements of the final netlist (trials
        merge-10 and merge-11) with their worst paths; ``make formal``
        (merge, merge-skid-bad, merge-column-bad, top-equiv-1.5); the bench's
@@ -748,17 +751,36 @@ passes at the time of writing.
      - high
      - A slot fills only where the records of other tiles sent while its
        record waits stay at 7: behind an empty output register or one of its
-       own tile, and not while the output register holds another tile's
-       record and its own tile or tile t + 1 is granted, or the skid register
-       holds a record of either. A slot held by tile t + 1's grant asks for
-       a cycle without grants. The assertions count records sent.
+       own tile or sends its record, and not while the output register is
+       stalled on another tile's record and its own tile or tile t + 1 is
+       granted, or the skid register holds a record of either (MR-4). The
+       assertions count records sent.
      - bench cases merge_backlog and merge_light (each fails on the previous
        fill under the new assertions), backlog, merge_stall; the merge proof
        of the bound on records sent and of the response bound, and its bad
-       inputs with the previous fill and with a one-cycle fill request;
-       ``make merge-stress``
+       input with the previous fill; ``make merge-stress``
      - run, passes (clean run of 1e1a87f, runs signoff-54 and signoff-55, and
        ``make formal``; run record Release 1.8)
+   * - MR-4
+     - Release 1.8's fill held a slot back whenever the output register held
+       another tile's record, even in a cycle in which that record left, and
+       a slot held by tile t + 1's grant stopped every grant for a cycle. With
+       ``m_axis_tready`` high, tile 2 giving 13 narrow records a strip row
+       and tile 1 three (16 in 20 cycles), each record of tile 1 cost two
+       cycles without a send, and rows entered every 21 cycles, not 20.
+     - high
+     - A slot is held back only in a cycle in which the output register is
+       stalled (``m_axis_tready`` low). The fill request is removed, since a
+       held slot fills at the latest when the stalled record leaves, while
+       the full skid register stops the grants anyway. The slot's data
+       register loads whenever the slot could fill, so that the port reaches
+       only the slots' flags and relays.
+     - bench case merge_rate (fails on release 1.8's fill, rows 27 to 61 of
+       each frame at 21 cycles); the merge proof, exact response bound 26
+       ready cycles, and its bad input with release 1.8's fill without its
+       request; ``make merge-stress``; top setup at SS from
+       ``m_axis_tready`` to column 0
+     - run, passes (run record Release 1.9)
    * - CL-1
      - A conductor at 45 degrees, 2 * pass_count + 2 pixels wide (16 pixels a
        row at pass count 7), keeps a core of two pixels in each row, a

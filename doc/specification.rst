@@ -408,14 +408,14 @@ column 0 and ends in the ``m_axis`` output register at the east end. The pick
 depends on registers only (the waiting flags, the priority state and the
 skid register's state).
 
-The arbiter grants one full slot per cycle while the skid register is empty
-and no slot asks for a free cycle (below). After it grants tile ``i`` the
+The arbiter grants one full slot per cycle while the skid register is empty.
+After it grants tile ``i`` the
 priority passes to tiles ``i + 1``, ``i + 2`` and so on, modulo 8. A granted record goes into the output register when that
 register is empty or sends in the same cycle, and otherwise into the skid
 register. The skid register then stops the grants until the output register
-has taken its record. ``m_axis_tready`` reaches only these two registers and
-their clock gates, so the grants and every register of the groups depend on
-the skid register and not on the port.
+has taken its record. The grants depend on registers only. ``m_axis_tready``
+reaches these two registers and their clock gates, and the slots' flags and
+relays through the fill rule below.
 
 ==================  ========  ======================================================
 Register            Bits      Held
@@ -423,7 +423,6 @@ Register            Bits      Held
 relay entry         42        two per tile, in the tile's group
 relay state         4         entry flags and pointers, per tile
 waiting slot        42 + 1    per tile, in the tile's group, with its flag
-fill request        1         per tile, in the tile's group
 priority            8         east end, tiles after the last grant
 output register     46 + 1    east end, record, tile index and last, stored
                               inverted, with ``m_axis_tvalid``
@@ -453,23 +452,19 @@ send moves one record from the second to the first, so neither raises the
 count. The slot's fill keeps the count at 7 or less when the slot fills, with
 these rules:
 
-- A slot takes a record while the output register is empty or holds a record
-  of its own tile.
-- While the output register holds another tile's record, the slot does not
-  fill in a cycle in which its own tile or tile ``t + 1`` is granted, since the
-  grant can go to the skid register behind the stalled record, nor while the
+- A slot takes a record while the output register is empty, holds a record of
+  its own tile, or sends its record in that cycle.
+- While the output register is stalled on another tile's record, the slot does
+  not fill in a cycle in which its own tile or tile ``t + 1`` is granted, since
+  the grant goes to the skid register behind the stalled record, nor while the
   skid register holds a record of tile ``t`` or ``t + 1``.
 
-A granted slot is therefore refilled in the same cycle only behind a record of
-its own tile, and otherwise one cycle later, when the output register holds the
-granted record. With two or more tiles sending this costs no cycle, and a
-single tile still sends a record in every cycle. An empty slot that a grant of
-tile ``t + 1`` kept from filling sets its fill request, and the arbiter then
-grants nothing until the slot has filled, which it does once the skid register
-is empty. Without it a single tile ``t + 1`` granted in every cycle would hold
-tile ``t`` back without limit.
-``m_axis_tready`` still reaches only the output and skid registers, since the
-fill reads their state and the grants.
+A slot is held back only in a cycle with ``m_axis_tready`` low, and it fills at
+the latest in the cycle in which the stalled record leaves. With ``m_axis_tready`` high the rule
+costs no cycle: a granted slot refills in the same cycle, and a record leaves
+in every cycle while a slot holds one. A waiting record leaves at the latest in
+the 26th cycle with ``m_axis_tready`` high after the one in which its relay
+took it.
 
 Assertions in ``record_merge`` follow each record from its slot into the
 output or skid register and count the records of other tiles sent since its
