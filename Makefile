@@ -230,7 +230,7 @@ check-bumps: $(BUILD)/merlot_aoi/final.def
 signoff_run = signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(THREADS) $(SIGNOFF_ARGS)
 HIERARCHY_SKEW_PS ?= 100
 
-.PHONY: signoff clock-skew own-checks-present frame-order
+.PHONY: signoff clock-skew own-checks-present frame-order row-rate
 signoff:
 	$(MAKE) tile-gds
 	status=0; \
@@ -240,6 +240,7 @@ signoff:
 	$(call signoff_run,merlot_aoi) || status=1; \
 	$(MAKE) clock-skew || status=1; \
 	$(MAKE) frame-order || status=1; \
+	$(MAKE) row-rate || status=1; \
 	$(MAKE) reset-arrival || status=1; \
 	$(MAKE) own-checks-present own-checks || status=1; \
 	exit $$status
@@ -248,6 +249,11 @@ signoff:
 # bound to each tile's queue in the rtl benches, and two copies with too few flush rows that must fail
 frame-order:
 	FRAME_ORDER_BUILD=$(ROOT)/build/frame_order bash $(ROOT)/tests/frame_order.sh
+
+# rows 16 to 47 of every frame enter 20 cycles apart on the bench lines with +row_rate: a checker bound
+# into their rtl runs, and release 1.8's merge, which must fail it
+row-rate:
+	ROW_RATE_BUILD=$(ROOT)/build/row_rate bash $(ROOT)/tests/row_rate.sh
 
 # clock arrival at every register of both levels, flat, on the sign-off runs' netlists and parasitics
 FLAT_CLOCK_DIR ?= $(BUILD)/flat

@@ -30,12 +30,12 @@
     "data": ["tests/cases"],
     "seconds": 30,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +then=merge_rate +row_rate",
       "+test=idle",
       "+test=backlog +then=merge_backlog",
       "+test=cfgchange +then=offsets",
       "+test=malformed +then=merge_light",
-      "+test=reset_mid +then=merge_rate",
+      "+test=reset_mid",
       "+test=reset_stall",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
       "+test=widths +then=diagonal",

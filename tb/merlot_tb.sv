@@ -13,9 +13,6 @@ module merlot_tb;
   localparam int WAIT_BOUND = 7;
   localparam int STALL_STRETCH = 400;
   localparam int STALL_RELEASE = 2000;
-  localparam int ROW_CYCLES = 20;
-  localparam int RATE_FIRST_ROW = 16;
-  localparam int RATE_LAST_ROW = 47;
 
   localparam logic [3:0] ITEM_BEAT = 4'd0;
   localparam logic [3:0] ITEM_RESET = 4'd1;
@@ -102,7 +99,6 @@ module merlot_tb;
   string test;
   string cases;
   string then_test;
-  int then_first;
   int seed;
   longint watchdog_limit;
   ready_mode_t ready_mode;
@@ -194,12 +190,6 @@ module merlot_tb;
   real measure_stop_ns;
   int measure_beats;
   bit measuring;
-
-  // row rate
-  bit rate_check;
-  int rate_frames_before;
-  longint rate_row_cycle;
-  int rate_intervals;
 
   function automatic int segment_first(int tile, int index);
     if (index == 0)
@@ -499,7 +489,6 @@ module merlot_tb;
       expected_end++;
     stimulus[stimulus_end] = {ITEM_DRAIN, 76'd0};
     stimulus[stimulus_end + 1] = {ITEM_RESET, 60'd0, 16'd8};
-    then_first = stimulus_end + 2;
     expected[expected_end] = {4'd1, 64'd0};
     $readmemh(stimulus_path, stimulus, stimulus_end + 2);
     $readmemh(expected_path, expected, expected_end + 1);
@@ -682,19 +671,6 @@ module merlot_tb;
     if (measuring && parser.image)
       measure_beats++;
 
-    // Rows 16 to 47 of every frame are checked, not only one frame, because each frame starts from
-    // empty queues after its flush rows and must reach the full rate again.
-    if (rate_check && parser.row_start) begin
-      if (parser.row >= RATE_FIRST_ROW && parser.row <= RATE_LAST_ROW) begin
-        rate_intervals++;
-        if (cycle - rate_row_cycle != ROW_CYCLES)
-          fail($sformatf("cycle %0d: frame %0d row %0d entered %0d cycles after row %0d, expected %0d",
-                         cycle, parser.frames - rate_frames_before - 1, parser.row, cycle - rate_row_cycle,
-                         parser.row - 1, ROW_CYCLES));
-      end
-      rate_row_cycle = cycle;
-    end
-
     // input progress for the bounded wait
     if (parser.row_start) begin
       if (parser.row == 0)
@@ -766,29 +742,6 @@ module merlot_tb;
       end
     end
   endtask
-
-  // merge_rate takes m_axis_tready high and beats back to back also behind another case, since the
-  // host case's random stalls and idle cycles would cut the rate that it checks.
-  task automatic start_rate_check();
-    rate_check = 1'b1;
-    rate_frames_before = parser.frames;
-    ready_mode = READY_ALWAYS;
-    ready_burst = 0;
-    idle_between_beats = 1'b0;
-  endtask
-
-  function automatic void report_rate();
-    int wanted;
-
-    wanted = 0;
-    for (int frame = rate_frames_before; frame < frame_rows.size(); frame++)
-      if (frame_rows[frame] > RATE_LAST_ROW)
-        wanted += RATE_LAST_ROW - RATE_FIRST_ROW + 1;
-    $display("row rate: %0d of %0d intervals of rows %0d to %0d checked at %0d cycles", rate_intervals, wanted,
-             RATE_FIRST_ROW, RATE_LAST_ROW, ROW_CYCLES);
-    if (wanted == 0 || rate_intervals != wanted)
-      fail($sformatf("row rate: %0d intervals checked, %0d expected", rate_intervals, wanted));
-  endfunction
 
   function automatic void report_outstanding();
     for (int tile = 0; tile < TILES; tile++)
@@ -883,8 +836,6 @@ module merlot_tb;
       $display("FIGURE idle_from_ns %0.3f", domain_reset_end_ns);
       $display("FIGURE idle_to_ns %0.3f", $realtime);
     end
-    if (rate_check)
-      report_rate();
     report_frame_order();
     conclude();
   endtask
@@ -946,11 +897,6 @@ module merlot_tb;
     measure_start_ns = 0.0;
     measure_stop_ns = 0.0;
     measure_beats = 0;
-    then_first = -1;
-    rate_check = 1'b0;
-    rate_frames_before = 0;
-    rate_row_cycle = 0;
-    rate_intervals = 0;
     parse_reset(parser);
     parser.frames = 0;
     parser.row = 0;
@@ -974,13 +920,12 @@ module merlot_tb;
       random_state = 64'd1;
 
     case (test)
-      "workload", "idle", "merge_rate": ready_mode = READY_ALWAYS;
+      "workload", "idle": ready_mode = READY_ALWAYS;
       "backlog": ready_mode = READY_TOGGLE;
       "reset_stall": ready_mode = READY_STALL;
       default: ready_mode = READY_RANDOM;
     endcase
-    idle_between_beats = !(test == "workload" || test == "idle" || test == "merge_rate");
-    rate_check = (test == "merge_rate");
+    idle_between_beats = !(test == "workload" || test == "idle");
     ready_hold = (ready_mode == READY_STALL);
 
     load_cases();
@@ -997,8 +942,6 @@ module merlot_tb;
     first = 1'b1;
     forever begin
       item = stimulus[index];
-      if (index == then_first && then_test == "merge_rate")
-        start_rate_check();
       case (item[79:76])
         ITEM_BEAT: send_beat(item, first);
         ITEM_RESET: apply_reset(int'(item[15:0]));

@@ -39,6 +39,7 @@ function_run merlot_aoi lock,design,bench,mutants,coverage > "$out/merlot_aoi_fu
 top_function=$!
 
 step frame_order make frame-order
+step row_rate make row-rate
 step merge_stress make merge-stress
 step merge_stress_bad make merge-stress-bad
 step formal make -j4 formal
