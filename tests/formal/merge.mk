@@ -29,7 +29,7 @@
 # equal copies is needed. The column gate drives the entry and slot gates, and ungate.py gives a
 # flip-flop behind both gates the two enables together.
 MERGE_WORK := $(FORMAL_WORK)/merge
-MERGE_TASKS := proof skid-lost column-crossed out-reset fill-unguarded fill-held exposed-stuck
+MERGE_TASKS := proof skid-lost column-crossed out-reset fill-unguarded fill-held exposed-stuck hold-inverted
 MERGE_MODELS := $(ROOT)/rtl/lib/clock_gate.sv $(ROOT)/tests/models/icg.sv
 
 # task: record_merge, record_column, INVARIANTS, assertion kept, READY_ALTERNATES
@@ -39,6 +39,7 @@ merge_column-crossed := $(ROOT)/rtl/top/record_merge.sv $(MERGE_WORK)/column-cro
 merge_out-reset := $(MERGE_WORK)/out-reset/record_merge.sv $(ROOT)/rtl/top/record_column.sv 1 all 0
 merge_fill-unguarded := $(MERGE_WORK)/fill-unguarded/record_merge.sv $(ROOT)/rtl/top/record_column.sv 0 sends_bound 0
 merge_exposed-stuck := $(MERGE_WORK)/exposed-stuck/record_merge.sv $(ROOT)/rtl/top/record_column.sv 0 sends_bound 0
+merge_hold-inverted := $(ROOT)/rtl/top/record_merge.sv $(MERGE_WORK)/hold-inverted/record_column.sv 0 sends_bound 0
 merge_fill-held := $(MERGE_WORK)/fill-held/record_merge.sv $(ROOT)/rtl/top/record_column.sv 0 response 1
 merge_field = $(word $(2),$(merge_$(1)))
 
@@ -108,6 +109,21 @@ $(MERGE_WORK)/exposed-stuck/record_merge.sv: $(ROOT)/rtl/top/record_merge.sv $(F
 	test $$(diff $< $@.tmp | grep -c '^[<>] ') -eq 2
 	mv $@.tmp $@
 
+# Survivor 93 of sign-off's mutant draw on release 1.9's top: the hold term inverted in a slot's
+# fill, so that a slot fills behind a stalled record exactly where it must not. No bench case
+# kills it in the one slot that the draw mutates; the bound on records sent must fail with every
+# slot mutated.
+FILL_HOLD := stalled & (barred[t] | (exposed[t] & (grant[t] | next_grant[t])))
+FILL_HOLD_INVERTED := stalled \& ~(barred[t] | (exposed[t] \& (grant[t] | next_grant[t])))
+
+$(MERGE_WORK)/hold-inverted/record_column.sv: $(ROOT)/rtl/top/record_column.sv $(FORMAL_DIR)/merge.mk
+	mkdir -p $(@D)
+	test $$(grep -c -F '$(FILL_HOLD)' $<) -eq 1
+	sed -e 's/$(subst [,\[,$(FILL_HOLD))/$(FILL_HOLD_INVERTED)/' $< > $@.tmp
+	test $$(grep -c -F 'stalled & ~(barred[t]' $@.tmp) -eq 1
+	test $$(diff $< $@.tmp | grep -c '^[<>] ') -eq 2
+	mv $@.tmp $@
+
 # The fill of release 1.8 without its fill request: a slot is held back behind another tile's
 # record in the output register whether or not that record leaves, so tile t + 1 streaming alone
 # keeps tile t's record out of its slot, and the response bound fails. Its design keeps that bound
@@ -129,7 +145,8 @@ merge_kept = $(if $(filter-out all,$(1)),select -assert-count 1 merge_check/c:$(
 
 MERGE_COPIES := $(MERGE_WORK)/skid-lost/record_merge.sv $(MERGE_WORK)/column-crossed/record_column.sv \
   $(MERGE_WORK)/out-reset/record_merge.sv $(MERGE_WORK)/fill-unguarded/record_merge.sv \
-  $(MERGE_WORK)/fill-held/record_merge.sv $(MERGE_WORK)/exposed-stuck/record_merge.sv
+  $(MERGE_WORK)/fill-held/record_merge.sv $(MERGE_WORK)/exposed-stuck/record_merge.sv \
+  $(MERGE_WORK)/hold-inverted/record_column.sv
 
 $(foreach task,$(MERGE_TASKS),$(MERGE_WORK)/$(task)/design.json): $(MERGE_WORK)/%/design.json: $(MERGE_MODELS) \
   $(ROOT)/rtl/top/record_merge.sv $(ROOT)/rtl/top/record_column.sv $(MERGE_COPIES) \
@@ -166,7 +183,7 @@ merge_proved = $(call merge_sby,$(1),prove,result); \
   exit $$status
 
 .PHONY: formal-merge formal-merge-skid-bad formal-merge-column-bad formal-merge-out-reset
-.PHONY: formal-merge-fill-bad formal-merge-held-bad formal-merge-exposed-bad
+.PHONY: formal-merge-fill-bad formal-merge-held-bad formal-merge-exposed-bad formal-merge-hold-bad
 formal-merge: $(MERGE_WORK)/proof/design.json $(FORMAL_DIR)/merge.sby
 	@$(call merge_proved,proof,merge)
 
@@ -192,6 +209,9 @@ formal-merge-held-bad: $(MERGE_WORK)/fill-held/design.json $(FORMAL_DIR)/merge.s
 formal-merge-exposed-bad: $(MERGE_WORK)/exposed-stuck/design.json $(FORMAL_DIR)/merge.sby
 	@$(call merge_bad,exposed-stuck,merge-exposed-bad,sends_bound)
 
+formal-merge-hold-bad: $(MERGE_WORK)/hold-inverted/design.json $(FORMAL_DIR)/merge.sby
+	@$(call merge_bad,hold-inverted,merge-hold-bad,sends_bound)
+
 formal-merge-out-reset: $(MERGE_WORK)/out-reset/design.json $(FORMAL_DIR)/merge.sby
 	@$(call merge_sby,out-reset,out_reset,result); \
 	if [ $$result_status = 0 ] && [ "$$result" = PASS ]; then verdict="proved"; status=0; \
@@ -200,4 +220,4 @@ formal-merge-out-reset: $(MERGE_WORK)/out-reset/design.json $(FORMAL_DIR)/merge.
 	exit $$status
 
 formal: formal-merge formal-merge-skid-bad formal-merge-column-bad formal-merge-out-reset
-formal: formal-merge-fill-bad formal-merge-held-bad formal-merge-exposed-bad
+formal: formal-merge-fill-bad formal-merge-held-bad formal-merge-exposed-bad formal-merge-hold-bad
