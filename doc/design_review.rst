@@ -652,14 +652,13 @@ passes at the time of writing.
        end and, through the fill rule (MR-4), the slots' flags and relays,
        but no clock gate or data register of a column. The merge is proved
        on its own, and the top outside it against release 1.5.
-     - top setup at SS on both placements of the final netlist (trials
-       merge-10 and merge-11) with their worst paths; ``make formal``
-       (merge, merge-skid-bad, merge-column-bad, top-equiv-1.5); the bench's
-       exact-7 wait check, the merge's assertion and bench case
-       ``merge_stall``
-     - run, passes (+45.6 and +43.5 ps, worst paths from a tile into the
-       read slot's gate and within a feeder; from ``m_axis_tready`` +133.6
-       and +125.9 ps)
+     - top setup at SS with its worst paths (release 1.9's clean run);
+       ``make formal`` (merge, merge-skid-bad, merge-column-bad,
+       top-equiv-1.5); the bench's exact-7 wait check, the merge's assertion
+       and bench case ``merge_stall``
+     - run, passes (release 1.9, run signoff-58: the worst path, +37.0 ps
+       against the goal of +30.7 ps, runs from ``m_axis_tready`` to the relay
+       state of tile 0 in column 0, about 190 um west)
    * - MR-2
      - Column 1's record pins span x = 91 to 113 um, across the hot cut at
        x = 106 to 122 um. A group moved east of the cut would send all 88
@@ -759,8 +758,8 @@ passes at the time of writing.
        fill under the new assertions), backlog, merge_stall; the merge proof
        of the bound on records sent and of the response bound, and its bad
        input with the previous fill; ``make merge-stress``
-     - run, passes (clean run of 1e1a87f, runs signoff-54 and signoff-55, and
-       ``make formal``; run record Release 1.8)
+     - run, passes (clean run of 7681e11, runs signoff-57 and signoff-58, and
+       ``make formal``; run records Release 1.8 and Release 1.9)
    * - MR-4
      - Release 1.8's fill held a slot back whenever the output register held
        another tile's record, even in a cycle in which that record left, and
@@ -778,9 +777,10 @@ passes at the time of writing.
      - bench case merge_rate (fails on release 1.8's fill, rows 27 to 61 of
        each frame at 21 cycles); the merge proof, exact response bound 26
        ready cycles, and its bad input with release 1.8's fill without its
-       request; ``make merge-stress``; top setup at SS from
-       ``m_axis_tready`` to column 0
-     - run, passes (run record Release 1.9)
+       request; ``make merge-stress``; ``make row-rate``; top setup at SS
+       from ``m_axis_tready`` to column 0
+     - run, passes (clean run of 7681e11, runs signoff-57 and signoff-58;
+       run record Release 1.9)
    * - CL-1
      - A conductor at 45 degrees, 2 * pass_count + 2 pixels wide (16 pixels a
        row at pass count 7), keeps a core of two pixels in each row, a

@@ -129,17 +129,17 @@ number of inversions delivers the complement of what was shifted in.
 =========  ============  ===========  =============  ===================
 Chain      Tile chains   Own segment  Length         Output
 =========  ============  ===========  =============  ===================
-0 to 3     4 x 801       411          3,615          inverted
-4 to 7     4 x 801       410          3,614          not inverted
+0 to 3     4 x 801       410          3,614          not inverted
+4 to 7     4 x 801       409          3,613          inverted
 =========  ============  ===========  =============  ===================
 
 Each tile chain holds 801 flip-flops and inverts, so a tile's four chains
-together do not. A full load of the block takes 3,615 cycles, 18.1 us at 200
+together do not. A full load of the block takes 3,614 cycles, 18.1 us at 200
 MHz. The 16 spare flip-flops of each tile and the 28 of the top are on no
-chain. The lengths, the order and the polarity are those of release 1.8,
+chain. The lengths, the order and the polarity are those of release 1.9,
 found by the project's scan shift check (``make own-scan``), which traces and
 simulates every chain of both levels' final netlists (clean run of commit
-1e1a87f).
+7681e11).
 
 Port budgets
 ------------
@@ -722,6 +722,48 @@ tile (release 1.7.1, over the whole run with its fill, flush and tail:
 31.09 and 3.38 mW). The project's power check, which simulates every tile with its own activity, reads 43.05 mW at full load and 3.45 mW idle, 8.0% of the full load (32.79 and 3.63 mW in release 1.7.1, over the whole run). The static drop at peak is VDD
 0.69% and VSS 0.77% at the top and 0.53% in a tile; at 1.25 times peak, both levels added (``make handoff``), it is 1.58% on VDD and 1.70% on VSS of 0.7 V (1.23% and 1.53% in release 1.7.1, over the whole run).
 
+Release 1.9
+-----------
+
+Release 1.9 is a new layout of the top around release 1.8's tile. One change
+reaches the ports: with ``m_axis_tready`` high, a light tile beside a busy one
+no longer costs the record merge any cycle, so the block takes 512 pixels per
+20 cycles whenever the tiles together produce at most one record per cycle
+(Interface, Throughput), where release 1.8 could fall to one row in 21
+cycles. A waiting slot is held back only while the output register is stalled
+on another tile's record, and the fill request is gone. Records of one tile
+still leave in order and unchanged, and while a record waits at most 7
+records of other tiles are sent. The interleaving of the tiles' records
+differs from release 1.8's wherever that release lost a cycle.
+
+==========================  ==================================================
+View                        Release 1.9 against release 1.8
+==========================  ==================================================
+tile GDS, netlist, DEF,     unchanged (the same layout, rebuilt)
+SPEF, Liberty, LEF
+block GDS, netlist, DEF,    new: the merge's fill, new placement and routing
+SPEF, Liberty
+block LEF                   pins and outline unchanged
+SDC of both levels          unchanged but for the header's commit
+power and IR maps           new
+scan chains                 tile chains of 801 registers, unchanged; top
+                            chains of 3,614 or 3,613 (3,615 or 3,614 in
+                            release 1.8), without the 8 fill request
+                            registers; the inverted chains are now 4 to 7
+==========================  ==================================================
+
+An integrator who kept release 1.8 needs the block's views again and new
+test patterns for the top's chains; the tile's views are those of release
+1.8. Pins, outline, supply straps above M6 and port budgets are the same.
+Over the sustained run's steady window at the typical corner, sign-off reads
+41.73 mW for the block (41.63 mW in release 1.8) and 4.668 mW for a tile.
+The project's power check, which simulates every tile with its own activity,
+reads 43.15 mW at full load and 3.49 mW idle, 8.1% of the full load (43.05
+and 3.45 mW). The static drop at peak is VDD 0.82% and VSS 0.83% at the top
+and 0.53% in a tile; at 1.25 times peak, both levels added (``make
+handoff``), it is 1.75% on VDD and 1.78% on VSS of 0.7 V (1.58% and 1.70% in
+release 1.8).
+
 Not signed off
 --------------
 
@@ -730,6 +772,10 @@ Both levels give ``SIGNOFF PASS`` at releases 1.0 to 1.2 and at releases
 top's sign-off was open on its power at full load, which release 1.4 meets.
 The top's first global route had 5 tracks of overflow in release 1.5 (20 in
 release 1.4, none in release 1.3, 32 in release 1.2), which the detailed
-router cleared. Release 1.6 has none, and its pending list is empty. Open items and
-known weaknesses are listed in the README, section Open items and known
-weaknesses.
+router cleared. Release 1.6 has none, and its pending list is empty. Releases
+1.7 to 1.9 give ``SIGNOFF PASS`` at both levels with every goal met. In
+release 1.9 two of the project's own checks miss, the full load of its power
+check (43.145 mW against 42.7 mW) and the reach of one spare buffer of the
+top (15.47 um against 15 um), and both stand in ``signoff/pending``. Open
+items and known weaknesses are listed in the README, section Open items and
+known weaknesses.

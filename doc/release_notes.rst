@@ -7,6 +7,64 @@ section here gives a release's status as it was recorded and its figures
 against the release before it, and the run record of the same name gives its
 runs in full.
 
+Release 1.9
+-----------
+
+Release 1.9 is commit 7681e11, a new layout of the top around release 1.8's
+tile that mends one fault of release 1.8 (design review, row MR-4). With
+``m_axis_tready`` high, a light tile beside a busy one cost the record merge
+two cycles for each record of the light tile, and rows entered every 21
+cycles where the interface promises 20. A slot is now held back only while
+the output register is stalled on another tile's record, so the fill costs
+no cycle with ``m_axis_tready`` high, and the fill request, which the full
+skid register made redundant, is removed. The merge proof shows the bound of
+7 records sent and a response bound of 26 ready cycles (29 in release 1.8),
+exact by its cover. The bench case ``merge_rate`` carries that input, and
+``make row-rate`` checks that its rows enter 20 cycles apart, which release
+1.8's merge fails.
+
+From a clean checkout of commit 7681e11 with an empty build folder, ``make
+signoff`` gives ``SIGNOFF PASS`` for ``thin_tile`` (27 passed) and
+``merlot_aoi`` (29 passed), runs signoff-57 and signoff-58, with every goal
+met. ``signoff run --release`` passes at both levels (28 and 30 passed).
+Two of the project's own checks fail, and ``make signoff`` exits 1: the
+project's full-load figure reads 43.145 mW against the specification's 42.7
+mW, and one spare buffer of the top lies 15.47 um from a cell against 15 um.
+Both stand in ``signoff/pending``. The top's first global route has no
+overflow, which release 1.8's had. ``make handoff`` gives the release's
+views, and ``make handoff-sdc-check`` passes (8 sessions within 1.0 ps of
+the sign-off). The run record Release 1.9 gives the fault, the mend, the
+trials and the figures.
+
+A first clean build of the mend (commit d557c7d, run signoff-56) was stopped
+when the tile's sign-off failed its lock check on the testbench file, which
+that commit had changed.
+
+Figures come from the clean runs of 7681e11 (signoff-57 and signoff-58 and
+the own checks of ``make signoff``) and of 1e1a87f (signoff-54 and
+signoff-55), both over the sustained run's steady window.
+
+========================================  ====================  ====================
+Figure                                    Release 1.8           Release 1.9
+========================================  ====================  ====================
+block power, sign-off (goal 41.9 mW)      41.63 mW              41.73 mW
+block full load, own check (42.7 mW)      43.05 mW, missed      43.145 mW, missed
+block idle (3.81 mW), share of full load  3.446 mW, 8.0%        3.489 mW, 8.1%
+tile power, sign-off (goal 4.82 mW)       4.668 mW              4.668 mW
+first global route of the top, overflow   1 track on M4         0 tracks
+top setup at SS (goal +30.7 ps), hold FF  +44.2 ps, +10.0 ps    +37.0 ps, +14.2 ps
+tile setup at SS, hold at FF              +11.2 ps, +17.5 ps    +11.2 ps, +17.5 ps
+flat timing, setup SS, hold FF            +26.6 ps, +10.0 ps    +26.6 ps, +14.2 ps
+clock skew across the hierarchy (make     54.1 ps, 36.7 ps      60.0 ps, 42.0 ps
+clock-skew, SS, FF)
+IR drop at peak, top, VDD, VSS            0.69%, 0.77%          0.82%, 0.83%
+static drop at 1.25 x peak, VDD, VSS      1.58%, 1.70%          1.75%, 1.78%
+top cells after synthesis, layout         11,345, 18,794        11,337, 17,854
+top registers, clock gates                3,284, 56             3,276, 56
+merge response bound (ready cycles)       29                    26
+top's scan chains                         3,615 or 3,614        3,614 or 3,613
+========================================  ====================  ====================
+
 Release 1.8
 -----------
 
@@ -625,34 +683,34 @@ Open items
 The README lists each open item and known weakness in one line. Each is given
 here with its cause and the runs behind it.
 
-- The top's first global route leaves 1 track over on M4 on the release's
-  placement, on one gcell edge at x = 95.2 um in the spine's middle rows,
-  where the router still finds free tracks; detailed routing ends without a
-  violation, and a second placement (trial t22-3) has none. The tightest
-  gcells of the middle rows read 99 to 105% of what detailed routing can
-  fill on every layout of release 1.8's RTL and of a97993b's, so a change of
-  placement moves the edge. One attempt, one stack in five on VSS (t22-2),
-  left 1 track in another gcell and cost 19.7 ps of setup. The own check
-  grt_overflow fails, and the item stands in ``signoff/pending``.
-- The project's power check reads 43.05 mW at full load against the
+- One spare buffer of the top, group 9's, stands 3.7 um west of where
+  release 1.8's stood, and the repair buffer ``load_slew7235`` lies 15.47 um
+  from it against 15 um, so the own check spare_reach fails and the item
+  stands in ``signoff/pending``. After the spares' own legalization the
+  buffer stood at x = 156.3 um; the legalization of the clock tree's and the
+  repairs' cells moved it. Every other kind at the top keeps 14.12 um or
+  less, and the tile 14.55 um. One attempt, the top's spares fixed once
+  legal (trial t23-2), kept every kind within 14.55 um but read a VDD drop
+  at peak of 1.38% at one clock buffer, against the top's share of 1.0%, and
+  was not taken.
+- The project's power check reads 43.145 mW at full load against the
   specification's 42.7 mW. It simulates every tile with its own activity,
-  where sign-off counts each at tile 0's figure (41.63 mW against 41.9 mW).
+  where sign-off counts each at tile 0's figure (41.73 mW against 41.9 mW).
   The 1.42 mW between them was not split by tile; in release 1.0's run the
   inner tiles drew 3% more than tile 0. The gates of the top's still
-  registers are the one attempt made.
-- The top's goals hold with +44.2 and +36.1 ps of setup (goal +30.7 ps) and
-  41.63 and 41.59 mW (goal 41.9 mW) on the release and on the second
-  placement; a trial with fewer VSS stacks reached only +21.2 ps in the
-  flow.
-- The spares' reach is 14.55 um in the tile and 14.69 um at the top,
-  against 15 um. Legalization moves spares by up to about 2 um from their
-  grid points.
+  registers (release 1.8) are the one attempt made.
+- The top's goals hold with +37.0 ps of setup (goal +30.7 ps) and 41.73 mW
+  (goal 41.9 mW). The worst path now runs from ``m_axis_tready`` through the
+  slots' fill to tile 0's relay in column 0, about 190 um west of the port.
+  No second placement of release 1.9 was laid out.
+- The top's first global route has no overflow on release 1.9's layout. On
+  release 1.8's it left 1 track over on M4 in the spine's middle rows, whose
+  tightest gcells read 99 to 105% of what detailed routing can fill, so a
+  change of placement can bring an edge over again.
 - Against the tile's 200 ps budget for ``rec_ready``, counted from the mean
-  clock arrival at the tile's registers, the relay's ready term, now with the
-  domain reset in it, reaches tile 3's pin 16.4 ps late, and tiles 2 and 6
-  keep 8.1 and 5.5 ps. Flat, where sign-off's timing reads them, every such
-  path keeps at least +78.1 ps. The tile's sign-off assumes the budget, so
-  its paths from that pin keep 16.4 ps less than it reads in tile 3.
+  clock arrival at the tile's registers, tiles 3 and 7 keep 7.4 and 8.4 ps
+  (tile 3 was 16.4 ps late in release 1.8). Flat, where sign-off's timing
+  reads them, every such path keeps at least +102.2 ps.
 - The feeders' 648 gated select, complement and term nets are kept from
   repair from the floorplan on. On the first clean run of the flow (d20f831,
   signoff-44 and signoff-45) the repair after the tree had rebuilt cones of
@@ -669,10 +727,13 @@ here with its cause and the runs behind it.
   pick and the bus with +66.5 ps at SS (the plan had estimated about 300 ps).
 - The merge proof does not cover shift mode, and it shows that record bits
   47:42 leave as zero without checking what the tiles send there. Its bad
-  input of the one-cycle fill request fails only with ``m_axis_tready`` held
-  low in every second cycle, since with it free the search did not end in
-  600 s. The merge cases check the records and their order, not the exact
-  ready cycle of each record outside the stalls that they force. The top's
+  input of release 1.8's fill without the fill request fails only with
+  ``m_axis_tready`` held low in every second cycle, since with it free the
+  search did not end in 600 s. The merge cases check the records and their
+  order, not the exact ready cycle of each record outside the stalls that
+  they force. The rows of ``merge_rate`` are checked 20 cycles apart only by
+  ``make row-rate`` on the RTL, since sign-off's benches may not bind a
+  checker and the testbench file is locked. The top's
   proofs against releases 1.2 to 1.5 hold ``scan_en`` low since release
   1.8. The bench
   case ``merge_stall`` places its first stalls from a latency measured on the
@@ -720,7 +781,11 @@ here with its cause and the runs behind it.
   ``exposed``, which no bench case catches; the merge proof's bound on
   records sent fails on it (``make formal-merge-exposed-bad``). Its other
   survivors are word 7's gate enable, ``pre_done`` and ``row_end`` without
-  reset, settled as before (run record Release 1.8).
+  reset, settled as before (run record Release 1.8). Release 1.9's draw
+  leaves survivor 6 again, survivor 93, the hold term inverted in tile 3's
+  fill, on which the bound on records sent fails (``make
+  formal-merge-hold-bad``), and word 7's gate enable and ``pre_done``
+  (run record Release 1.9).
 - The whole tile is not proved equal to release 1.1's at its ports from
   reset. ``make formal-tile-miter`` is not decided in 20 minutes (no
   difference in 152 steps of bounded search, before any record can leave the

@@ -54,7 +54,9 @@ skid register and its kept bus, and synthesis of commit 334ecf9 gives the top
 11,698 cells and 3,276 registers. Release 1.8 adds each waiting slot's fill
 request register (8) and 13 clock gates, and synthesis of commit 1e1a87f
 gives the top 11,345 cells and 3,284 registers (run signoff-55); the gates
-replaced the hold multiplexers of 470 registers.
+replaced the hold multiplexers of 470 registers. Release 1.9 removes the fill
+request registers, and synthesis of commit 7681e11 gives the top 11,337 cells
+and 3,276 registers (run signoff-58).
 
 Tile size
 ---------
@@ -611,7 +613,7 @@ Chain          Contents                               Registers
 tile, 0 to 3   a quarter of the tile's 3,204          about 800
 top, ``k``     tile ``k``'s four chains, then own     about 3,600
                segment ``k`` (a share of the top's
-               3,284)
+               3,276)
 =============  =====================================  ==============
 
 The own segments hold about 400 registers each. A full load of the longest

@@ -161,3 +161,8 @@ signoff-55,1e1a87f clean (release 1.8),merlot_aoi,signed off: PASS,44.2,0.0,10.0
 t22-1,1e1a87f trial (the release's top again; flow setup),merlot_aoi,routed,40.9,0.0,10.6,1,,33240.9
 t22-2,1e1a87f trial (one stack in five on VSS; flow setup),merlot_aoi,routed,21.2,0.0,14.1,1,,33240.9
 t22-3,1e1a87f trial (placement seed 2; sign-off slack; 41.585 mW),merlot_aoi,routed,36.1,0.0,14.2,0,,33240.9
+t23-1,ccd8728 trial (the mended merge on release 1.8's tile views; sign-off slack; 41.729 mW),merlot_aoi,routed,37.0,0.0,14.2,0,,33240.9
+t23-2,ccd8728 trial (t23-1 with the top's spares fixed once legal; spares' reach 14.55 um; VDD drop at peak 1.38% misses the top's 1.0%; 41.635 mW),merlot_aoi,routed,42.4,0.0,13.9,0,,33240.9
+signoff-56,d557c7d clean (stopped: the tile's lock check failed on the changed testbench file),thin_tile,signed off: FAIL (lock),11.2,0.0,17.5,0,0,2781.3
+signoff-57,7681e11 clean (release 1.9),thin_tile,signed off: PASS,11.2,0.0,17.5,0,0,2781.3
+signoff-58,7681e11 clean (release 1.9),merlot_aoi,signed off: PASS,37.0,0.0,14.2,0,0,33240.9

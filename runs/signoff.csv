@@ -1,24 +1,24 @@
 name,figure,value
-merlot_aoi,bench_cycles,1905
+merlot_aoi,bench_cycles,6360
 merlot_aoi,bench_idle_from_ns,11.335
 merlot_aoi,bench_idle_to_ns,3036.6
 merlot_aoi,bench_max_wait,7
 merlot_aoi,bench_pixels_per_cycle,25.6
 merlot_aoi,bench_workload_from_ns,279.813
 merlot_aoi,bench_workload_to_ns,848.773
-merlot_aoi,cell_area_um2,2752.91
+merlot_aoi,cell_area_um2,2669.86
 merlot_aoi,core_area_um2,5752.92
 merlot_aoi,die_area_um2,33240.9
 merlot_aoi,excepted_endpoints,4
 merlot_aoi,exceptions,4
-merlot_aoi,hold_slack_ns,0.010007
+merlot_aoi,hold_slack_ns,0.014199
 merlot_aoi,max_delays_ns,0.4
 merlot_aoi,period_ns,0.88889
-merlot_aoi,power_mw,41.6306
-merlot_aoi,setup_slack_ns,0.044166
-merlot_aoi,synth_cells,11345
-merlot_aoi,timed_endpoints,14112
-merlot_aoi,wire_length_um,130718
+merlot_aoi,power_mw,41.729
+merlot_aoi,setup_slack_ns,0.037038
+merlot_aoi,synth_cells,11337
+merlot_aoi,timed_endpoints,14080
+merlot_aoi,wire_length_um,126336
 merlot_aoi_eco,bench_cycles,1905
 merlot_aoi_eco,bench_idle_from_ns,11.335
 merlot_aoi_eco,bench_idle_to_ns,3036.6
